@@ -331,7 +331,21 @@ Resets seen from outside
    * - Loss of the reference
      - As a reset of both links and the core, held until the PLL relocks.
      - The host range and the supervisor status keep working and show the loss.
-     - As after a board reset, except that the active half is kept.
+     - As after a board reset, except that the active half is kept. The Specification,
+       Resets, gives each step with its time.
+   * - Link clock fault, left
+     - Ports 0 to 3 as in a left link reset, applied within 0.5 us of the stop and
+       released about 21.5 us later if the link clock runs again. Ports 4 to 7 carry on
+       and stay valid.
+     - STICKY bit 3 is set and LINK_FAULTS counts each restart. The left link range
+       returns 0x02 while the side is held. Everything else works, RELOCKS and the core
+       are unchanged.
+     - As after a left link reset. A side whose clock stays dead is retried every
+       21.76 us and stays out of service.
+   * - Link clock fault, right
+     - The same for ports 4 to 7, and ports 0 to 3 carry on.
+     - STICKY bit 4, and the right link range.
+     - As above.
 
 In every case an access made in the first cycle after the reset ends completes normally.
 

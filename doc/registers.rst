@@ -193,7 +193,8 @@ Oscillator range
      - STICKY
      - RW1C
      - 0
-     - bit 0 reference lost, bit 1 lock timed out, bit 2 lock dropped
+     - bit 0 reference lost, bit 1 lock timed out, bit 2 lock dropped, bit 3 left link
+       clock fault, bit 4 right link clock fault
    * - 0x2003
      - RELOCKS
      - R
@@ -203,7 +204,17 @@ Oscillator range
      - CORE_EDGES
      - R
      - 0
-     - core clock edges counted in the last window, see below
+     - core clock edges counted in the last window
+   * - 0x2005
+     - LINK_EDGES
+     - R
+     - 0
+     - link clock edges counted in the last window, bits 15:0 left, bits 31:16 right
+   * - 0x2006
+     - LINK_FAULTS
+     - R
+     - 0
+     - link clock faults, bits 15:0 left, bits 31:16 right, each saturating at 65,535
 
 These registers are reset by the board reset only.
 
@@ -253,7 +264,11 @@ domain restarts as described in the Specification, Resets.
    * - 4
      - right link out of reset
    * - 5
-     - last frequency window in range
+     - last core clock window in range
+   * - 6
+     - last left link clock window in range
+   * - 7
+     - last right link clock window in range
    * - 9:8
      - PLL state: 0 PLL reset, 1 waiting for lock, 2 running
    * - 14:12
@@ -262,44 +277,9 @@ domain restarts as described in the Specification, Resets.
    * - 18:16
      - right side state, as bits 14:12
 
-Supervisor timing
-~~~~~~~~~~~~~~~~~
-
-The supervisor counts oscillator cycles of 40 ns. The PLL reset pulse and the lock
-timeout are assumed figures, taken well above the ECP5 data sheet's PLL reset pulse width
-and lock time, and are to be checked.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 22 38
-
-   * - Interval
-     - Cycles
-     - Time
-   * - PLL reset pulse (assumed)
-     - 25,000
-     - 1 ms
-   * - Lock timeout before a retry (assumed)
-     - 500,000
-     - 20 ms
-   * - Each step of the edge clock start-up, and the core release delay
-     - 8
-     - 320 ns
-   * - Frequency window
-     - 512
-     - 20.48 µs
-
-The core clock is checked by a free-running six-bit counter on the core clock. Its top
-bit changes every 32 core cycles (341.3 ns), and both of its edges are counted in the
-oscillator domain, so a window of 512 oscillator cycles (20.48 µs) sees 60 edges. A window
-is good with 52 to 68 edges, so a core clock more than about 13 % off is taken as a loss
-of the reference. The PLL is declared running after two good windows in a row with lock,
-which is at most 61 µs after lock.
-
-Lock is taken as lost after four oscillator cycles in a row without it. On a loss the
-core and both links go into reset, both edge clocks stop, STICKY records the cause, and
-the PLL is restarted. The link and core resets are released again in the order of the
-start-up.
+The edge counts, their good ranges and every interval of the supervisor are given in the
+Specification, sections Clock supervision and Resets. A link clock fault counts once each
+time the side is restarted for it, including every failed retry.
 
 
 Link ranges

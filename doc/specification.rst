@@ -722,20 +722,75 @@ so each is its own domain, and nothing crosses between them. The rx_port and tx_
 modules get both their side's edge clock and its divided link clock as ports. The edge
 clock start-up below fixes the phase between the two.
 
+Clock supervision
+~~~~~~~~~~~~~~~~~
+
+The clock supervisor runs on the 25 MHz oscillator, the one clock that does not come from
+the backplane reference. It watches PLL lock, the core clock and the link clock of each
+side. Every watched clock drives its own free-running counter, which is never reset, and
+the top bit of that counter enters the oscillator domain through a two-flop synchroniser.
+The supervisor counts both edges of each synchronised bit over a window of 512
+oscillator cycles (20.48 us). Windows follow each other without a gap and are common to
+all three clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 14 14 16
+
+   * - Clock
+     - Counter bit
+     - Bit half period
+     - Edges per window
+     - Good range
+     - Outside the range
+   * - Core
+     - bit 5, core clock / 64
+     - 341.3 ns (8.5 cycles)
+     - 60
+     - 52 to 68
+     - loss of the reference
+   * - Link, each side
+     - bit 4, link clock / 32
+     - 128 ns (3.2 cycles)
+     - 160
+     - 140 to 181
+     - link clock fault of that side
+
+The link clock of a side is also timed for gaps. While a side is running, its
+synchronised bit changes at least every 4 oscillator cycles. If it has not changed for 8
+oscillator cycles (320 ns), the link clock has stopped and the side has a link clock
+fault at once, without waiting for the window to end. A link window counts only if the
+side was running for all of it, so the start and stop of a side never look like a fault.
+Link clock faults are taken only while the synchronised PLL lock is high.
+
+A link clock fault means that the PLL and the core clock are good but one side's
+ECLKSYNCB, edge clock bridge or CLKDIVF is not, so the supervisor restarts that side alone
+(Resets, Link clock fault). A dead PLL output CLKOP, which feeds both edge clocks, is not a
+link clock fault, because CLKOP is also the PLL's feedback and its loss drops lock.
+
+Loss of the oscillator itself is not detected. Every domain reset and the PLL reset are
+driven from the oscillator domain, so a stopped oscillator freezes them at their last
+values and nothing is left that could act on the loss. A watchdog in the core domain could
+see the oscillator stop, but to do anything it would need a second copy of the reset
+sequencing on a clock that is itself lost with the reference. With the oscillator
+stopped, traffic carries on as it was, every access to the oscillator range ends with
+status 0x02 while the host range keeps answering, and a later loss of the reference or of
+a link clock is not handled until the oscillator runs again.
+
 
 Resets
 ------
 
 Each domain has its own active-high reset, asserted at once and released synchronously
-to its own clock. A link side's reset is asserted at least one oscillator cycle (40 ns,
-five link cycles) before its edge clock stops, so its synchronously reset registers,
-link up and active among them, settle to their reset values first. The clock supervisor, on the oscillator clock, releases them in order
-after the PLL locks, first the edge clock start-up, then the link of each side, and the
-core last. The edge clock start-up of a side
+to its own clock on the third edge of that clock. The clock supervisor, on the oscillator
+clock, releases them in order after the PLL locks: first the edge clock start-up of each
+side, then the link of each side, and the core last. The edge clock start-up of a side
 raises ECLKSYNCB STOP, pulses the CLKDIVF reset and lowers STOP again, following the clock
 synchronisation procedure of the ECP5 and ECP5-5G High-Speed I/O Interface technical note
-for the x2 gearing. The host domain comes out of reset as soon
-as its clock runs.
+for the x2 gearing. A link side's reset is asserted at least one oscillator cycle (40 ns,
+five link cycles) before its edge clock stops, so its synchronously reset registers, link
+up and active among them, settle to their reset values first. The host domain comes out
+of reset as soon as its clock runs.
 
 .. list-table::
    :header-rows: 1
@@ -756,6 +811,10 @@ as its clock runs.
    * - Right link
      - The same for ports 4 to 7.
      - The same, the other way round.
+   * - Link clock fault
+     - A reset of the faulty side, applied by the supervisor and retried until the side's
+       link clock runs again (Link clock fault, below).
+     - As for a reset of that side.
    * - Core
      - Aborts every step, clears the expectation, flushes every port and cancels a pending
        swap with a sticky status bit. The active half is kept. The publication registers
@@ -769,18 +828,222 @@ as its clock runs.
      - Clears the host bridge, any command in progress (no reply) and the program
        address pointer. A half-written program stays half written in the shadow half.
      - All traffic, and a pending swap.
+   * - Loss of the reference
+     - Resets of both links and the core until the PLL has relocked (Loss of the
+       reference, below).
+     - The host domain and the supervisor. The active half is kept.
    * - Board (pin)
      - Resets every domain, the supervisor and the active half (back to 0), and restarts
        the PLL.
      - Nothing.
 
-The oscillator domain holds the supervisor, and it is reset only with the board. The
-supervisor treats a loss of PLL lock, or a core clock whose count over a window of
-oscillator cycles is out of range, as a loss of the reference. It then holds both link
-sides and the core in reset, reports the loss in its status register and retries the
-relock. The host domain keeps its own clock, so the host can read the loss. A host reset
-requested by register starts after a short delay, so that the write requesting it still
-gets its status byte. Registers gives the delays and windows.
+The oscillator domain holds the supervisor, and it is reset only with the board. A host
+reset requested by register starts 64 oscillator cycles (2.56 us) after the write and
+lasts 16 cycles (640 ns), so that the write requesting it still gets its status byte.
+
+Supervisor timing
+~~~~~~~~~~~~~~~~~
+
+The supervisor counts oscillator cycles of 40 ns. The PLL reset pulse and the lock
+timeout are assumed figures, taken well above the ECP5 data sheet's PLL reset pulse width
+and lock time, and are to be checked. The testbench builds the image with ``FAST_SIM``
+set, which shortens four of the intervals as the last column shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Interval
+     - Cycles
+     - Time
+     - ``FAST_SIM``
+   * - PLL reset pulse (assumed)
+     - 25,000
+     - 1 ms
+     - 8 cycles
+   * - Lock wait before a retry (assumed)
+     - 500,000
+     - 20 ms
+     - 4,000 cycles
+   * - Frequency window
+     - 512
+     - 20.48 us
+     - 128 cycles, 15 core edges (13 to 17 good), 40 link edges (35 to 46 good)
+   * - Hold of a side after a link clock fault
+     - 512
+     - 20.48 us
+     - 128 cycles
+   * - Lock low before it is taken as lost
+     - 4
+     - 160 ns
+     - same
+   * - Link clock gap taken as a stop
+     - 8
+     - 320 ns
+     - same
+   * - Each start-up step of a side (stopping, held, divider released) and the core
+       release delay
+     - 8
+     - 320 ns
+     - same
+   * - Edge clock started, until a link clock edge has been seen
+     - 8 to 16
+     - 320 to 640 ns
+     - same
+
+Start-up
+~~~~~~~~
+
+The supervisor resets the PLL, waits for lock and then checks the core clock. The PLL
+state becomes running at the end of the second window in a row that ends in range with
+lock high, 20.5 to 61.5 us after lock. Counting oscillator cycles from the cycle in
+which the PLL state becomes running (cycle 0), each side that is not held by the host
+goes through these steps, both sides together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Cycle
+     - Side state
+     - Action
+   * - 1
+     - divider released
+     - the CLKDIVF reset falls in cycle 2, STOP stays high
+   * - 9
+     - edge clock started
+     - STOP falls in cycle 10
+   * - 17 to 25
+     - running
+     - entered at cycle 17 once a link clock edge has been seen since STOP fell, or
+       as soon as one is seen up to cycle 25. The side's link reset is released on the
+       third link clock edge after.
+
+The core reset is released 9 oscillator cycles after the later of the two sides becomes
+running, on the third core clock edge after that, so 26 cycles (1.04 us) after the PLL
+state becomes running when both sides take 8 cycles to start. A side held by the host is
+not waited for. A side that has a link clock fault during its start is not waited for
+either, so one faulty side never keeps the core and the other side in reset. Once
+released, the core is not reset again by anything that happens to a side.
+
+Loss of the reference
+~~~~~~~~~~~~~~~~~~~~~
+
+The supervisor takes the reference as lost when PLL lock reads low in four oscillator
+cycles in a row, or when a core clock window ends outside 52 to 68 edges. A loss of the
+reference goes as follows, with cycles of the oscillator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Step
+     - When
+     - What happens
+   * - Detection
+     - 5 to 6 cycles (200 to 240 ns) after LOCK falls, or 2 cycles after the end of a
+       core window out of range. A core clock that stops without LOCK falling is
+       therefore caught within 1.14 windows (23.3 us).
+     - The PLL state leaves running. STICKY bit 2 is set for the lock, bit 0 for the
+       window, RELOCKS counts one and SUPERVISOR bit 1 falls.
+   * - Resets
+     - 1 cycle after detection for both links and the PLL reset, 2 cycles for the core
+       and for STOP of both edge clocks
+     - Both link resets and the core reset are asserted. The core aborts and flushes as in
+       a core reset and cancels a pending swap. The link and core register ranges answer
+       status 0x02. The host range and the oscillator range keep answering.
+   * - PLL reset
+     - 25,000 cycles (1 ms)
+     - Both sides are stopped with their dividers in reset.
+   * - Relock
+     - until lock, at most 500,000 cycles (20 ms)
+     - Without lock by then, STICKY bit 1 is set, RELOCKS counts one more and the PLL
+       reset is repeated, so an absent reference is retried every 21 ms.
+   * - Frequency check
+     - 20.5 to 61.5 us after lock
+     - Two windows in a row end in range with lock high and the PLL state becomes running.
+   * - Release
+     - as in Start-up, link resets 17 to 25 cycles and the core reset from 26 cycles
+       after the PLL state becomes running
+     - Both edge clocks are restarted and the links are released, then the core.
+   * - Retrain
+     - about 87 us from the first IDLE that the partners send
+     - Every receive lane trains as at start-up, followed by the deskew frame.
+   * - First good step
+     - 1 to P steps after the acquisition step
+     - The sequencer acquires phase and cycle from the first step with a strict majority
+       of CRC-good headers and sends no egress frame for it. Egress frames are sent from
+       the next step on, and each port is valid from its next good phase-0 frame.
+
+The active program half is kept, because only the board reset clears it. The STICKY bits
+and RELOCKS are cleared by the board reset only.
+
+Link clock fault
+~~~~~~~~~~~~~~~~
+
+A side has a link clock fault when its link clock stops or runs outside 140 to 181 edges
+per window while the side is running and PLL lock is high (Clock supervision). The
+supervisor then holds that side in reset and restarts its edge clock, and it retries until
+the link clock runs. The PLL, the core and the other side are not touched. A fault of the
+left side, whose link clock has stopped, goes as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Step
+     - When
+     - What happens
+   * - Detection
+     - 8 cycles after the last change of the synchronised bit, so the left link reset is
+       asserted 312 to 480 ns after the last edge of the left link clock. A clock that
+       runs but off its range is caught 2 cycles after the end of its first full window
+       out of range.
+     - The side leaves running. STICKY bit 3 is set (bit 4 for the right side) and
+       LINK_FAULTS counts one for the side.
+   * - Side reset
+     - in the same cycle
+     - The left link reset is asserted at once, which needs no link clock. Towards the
+       core, link up and framer active of ports 0 to 3 are forced low in the same cycle, so
+       the core flushes these ports and counts their framers as released even though
+       their registers are frozen. The left link range answers status 0x02.
+   * - Stop and hold
+     - STOP 1 cycle later, CLKDIVF reset 9 cycles later, held for 512 cycles (20.48 us)
+     - The left edge clock is stopped and its divider reset.
+   * - Restart
+     - divider released 520 cycles after detection, STOP lowered 8 cycles later
+     - The side waits 8 to 16 cycles for an edge of its link clock.
+   * - Retry
+     - no edge within 16 cycles of STOP falling
+     - Another fault, LINK_FAULTS counts one more, and the side goes back to the stop and
+       hold. A divider that stays dead is retried every 544 cycles (21.76 us) and counted
+       once per try.
+   * - Release
+     - 536 to 544 cycles (21.44 to 21.76 us) after detection, when the clock runs again
+       on the first retry
+     - The side is running again and its link reset is released on the third link clock
+       edge. The link counters of ports 0 to 3 read 0.
+   * - Retrain and rejoin
+     - as after a left link reset, about 87 us of training once the partners send IDLE,
+       then the deskew frame
+     - Ports 0 to 3 rejoin at their next good phase-0 frame, and their framers at the
+       first step published after the core sees them active.
+
+Between the stop and the side reset, up to 480 ns, the core still sees ports 0 to 3 link
+up and their framers active, with counts that no longer move. A frame of those ports that
+should end in that time misses its skew window and the port is flushed for the step as
+for a missing frame. The frozen framers can hold back the clear of a later region for at
+most that time plus the core synchroniser, about 0.51 us, and a region is needed again only
+four frames after it was sent, so no step of the other side is delayed for L of 2 or more.
+
+Throughout, the core and ports 4 to 7 carry on. The core is not reset, a pending swap
+stands, the expectation is kept, and ports 4 to 7 stay valid in every step. RELOCKS and
+STICKY bits 0 to 2 do not change. The host sees the fault in STICKY, LINK_FAULTS and the
+side state in SUPERVISOR, as status 0x02 from the side's link range while the side is
+held, and as invalid ports in the egress masks.
+
+Ports in reset
+~~~~~~~~~~~~~~
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -933,6 +1196,20 @@ that makes it safe. Left and right link domains never exchange a signal.
      - oscillator
      - toggle, edges counted over a window
      - 1.46 MHz toggle against 25 MHz, about 8.5 oscillator cycles per half period
+   * - link clock monitor (link clock divided by 32), each side
+     - link
+     - oscillator
+     - toggle, edges counted over a window and gaps timed
+     - 3.9 MHz toggle against 25 MHz. Each level lasts 3.2 oscillator cycles and is
+       sampled three or four times, so no edge is lost and a gap of 8 cycles is never
+       seen from a running clock
+   * - side running, each side
+     - oscillator
+     - core
+     - level, ANDed with link up and framer active of the side's ports ahead of their
+       two-flop synchronisers in the core
+     - rises only while the side's reset holds link up and active low, so the gate
+       output stays low, and forces both low as it falls
    * - ECLKSYNCB STOP and CLKDIVF reset
      - oscillator
      - edge and link
