@@ -301,7 +301,8 @@ Resets seen from outside
    * - Left link
      - Lanes of ports 0 to 3 are static while the reset is held, because the side's edge
        clock is stopped, and send IDLE once it restarts. Egress frames resume at the first
-       step published after the core sees the framers active, with the train request set
+       step published after the core sees the framers active, which is 1.28 us after
+       the side restarts at the earliest, with the train request set
        until the receivers are aligned. Ports 0 to 3 are invalid in the masks of the other
        ports' frames. Ports 4 to 7 carry on.
      - Accesses to the left link range return 0x02 while it lasts. Everything else works.

@@ -807,7 +807,9 @@ of reset as soon as its clock runs.
        released.
      - Core and ports 4 to 7 keep running. Ports 0 to 3 rejoin at a good phase-0 frame
        after training, and their framers rejoin at the first step published after the
-       core sees them active.
+       core sees them active. The core sees them 32 oscillator cycles (1.28 us) after the
+       side is running again, so every partner of the side gets at least 1.2 us of IDLE
+       to align on before its first egress frame.
    * - Right link
      - The same for ports 4 to 7.
      - The same, the other way round.
@@ -890,6 +892,10 @@ set, which shortens four of the intervals as the last column shows.
      - 8 to 16
      - 320 to 640 ns
      - same
+   * - Side running, until the core sees its ports (join delay)
+     - 32
+     - 1.28 us
+     - same
 
 Start-up
 ~~~~~~~~
@@ -918,6 +924,10 @@ goes through these steps, both sides together:
      - entered at cycle 17 once a link clock edge has been seen since STOP fell, or
        as soon as one is seen up to cycle 25. The side's link reset is released on the
        third link clock edge after.
+   * - 32 after running
+     - joined
+     - the core sees link up and framer active of the side's ports from here on, and
+       sees both low whenever the side is not joined
 
 The core reset is released 9 oscillator cycles after the later of the two sides becomes
 running, on the third core clock edge after that, so 26 cycles (1.04 us) after the PLL
@@ -941,8 +951,8 @@ reference goes as follows, with cycles of the oscillator:
      - When
      - What happens
    * - Detection
-     - 5 to 6 cycles (200 to 240 ns) after LOCK falls, or 2 cycles after the end of a
-       core window out of range. A core clock that stops without LOCK falling is
+     - 5 to 6 cycles (200 to 240 ns) after LOCK falls, or 1 cycle after a core window
+       ends out of range. A core clock that stops without LOCK falling is
        therefore caught within 1.14 windows (23.3 us).
      - The PLL state leaves running. STICKY bit 2 is set for the lock, bit 0 for the
        window, RELOCKS counts one and SUPERVISOR bit 1 falls.
@@ -995,10 +1005,10 @@ left side, whose link clock has stopped, goes as follows:
      - When
      - What happens
    * - Detection
-     - 8 cycles after the last change of the synchronised bit, so the left link reset is
-       asserted 312 to 480 ns after the last edge of the left link clock. A clock that
-       runs but off its range is caught 2 cycles after the end of its first full window
-       out of range.
+     - once the synchronised bit has not changed for 8 cycles, so the left link reset is
+       asserted 320 to 480 ns after the last edge of the left link clock. A clock that
+       runs but off its range is caught 1 cycle after its first full window ends out of
+       range.
      - The side leaves running. STICKY bit 3 is set (bit 4 for the right side) and
        LINK_FAULTS counts one for the side.
    * - Side reset
@@ -1008,10 +1018,11 @@ left side, whose link clock has stopped, goes as follows:
        the core flushes these ports and counts their framers as released even though
        their registers are frozen. The left link range answers status 0x02.
    * - Stop and hold
-     - STOP 1 cycle later, CLKDIVF reset 9 cycles later, held for 512 cycles (20.48 us)
+     - STOP 1 cycle after detection, CLKDIVF reset 9 cycles after, both held for 512
+       cycles (20.48 us)
      - The left edge clock is stopped and its divider reset.
    * - Restart
-     - divider released 520 cycles after detection, STOP lowered 8 cycles later
+     - divider released 521 cycles after detection, STOP lowered at 529
      - The side waits 8 to 16 cycles for an edge of its link clock.
    * - Retry
      - no edge within 16 cycles of STOP falling
@@ -1022,7 +1033,8 @@ left side, whose link clock has stopped, goes as follows:
      - 536 to 544 cycles (21.44 to 21.76 us) after detection, when the clock runs again
        on the first retry
      - The side is running again and its link reset is released on the third link clock
-       edge. The link counters of ports 0 to 3 read 0.
+       edge. The link counters of ports 0 to 3 read 0. The core sees the side's ports
+       again 32 cycles (1.28 us) later.
    * - Retrain and rejoin
      - as after a left link reset, about 87 us of training once the partners send IDLE,
        then the deskew frame
@@ -1203,13 +1215,15 @@ that makes it safe. Left and right link domains never exchange a signal.
      - 3.9 MHz toggle against 25 MHz. Each level lasts 3.2 oscillator cycles and is
        sampled three or four times, so no edge is lost and a gap of 8 cycles is never
        seen from a running clock
-   * - side running, each side
+   * - side joined, each side
      - oscillator
      - core
      - level, ANDed with link up and framer active of the side's ports ahead of their
        two-flop synchronisers in the core
-     - rises only while the side's reset holds link up and active low, so the gate
-       output stays low, and forces both low as it falls
+     - rises 32 oscillator cycles after the side's reset is released, when active is
+       already high and stable and link up is still low for training, so the gate output
+       makes one clean edge. It falls in the cycle the side's reset is asserted and
+       forces both low.
    * - ECLKSYNCB STOP and CLKDIVF reset
      - oscillator
      - edge and link

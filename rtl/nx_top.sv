@@ -27,6 +27,7 @@ module nx_top
   localparam int PLL_RESET_CYCLES    = FAST_SIM ? 8 : 25000;
   localparam int LOCK_TIMEOUT_CYCLES = FAST_SIM ? 4000 : 500000;
   localparam int WINDOW_CYCLES       = FAST_SIM ? 128 : 512;
+  localparam int RETRY_CYCLES        = FAST_SIM ? 128 : 512;
   localparam int HOST_IDLE_TIMEOUT   = FAST_SIM ? 4096 : 65536;
 
   // Clocks and resets
@@ -47,6 +48,7 @@ module nx_top
   logic       rst_link_r;
   logic       rst_host;
   logic       clocks_running;
+  logic [1:0] side_joined;
 
   assign board_reset = !board_reset_n;
 
@@ -66,12 +68,14 @@ module nx_top
   clock_supervisor #(
     .PLL_RESET_CYCLES(PLL_RESET_CYCLES),
     .LOCK_TIMEOUT_CYCLES(LOCK_TIMEOUT_CYCLES),
-    .WINDOW_CYCLES(WINDOW_CYCLES)
+    .WINDOW_CYCLES(WINDOW_CYCLES),
+    .RETRY_CYCLES(RETRY_CYCLES)
   ) supervisor (
     .clk_osc(osc_clk), .board_reset,
     .clk_core, .clk_link_l, .clk_link_r, .clk_host(host_clk),
     .pll_lock, .pll_reset, .eclk_stop, .divider_reset,
-    .rst_osc, .rst_core, .rst_board_core, .rst_link_l, .rst_link_r, .rst_host,
+    .rst_osc, .rst_core, .rst_board_core, .rst_link_l, .rst_link_r, .rst_host, .side_running(),
+    .side_joined,
     .reg_req(osc_req), .reg_we(osc_we), .reg_addr(osc_addr), .reg_wdata(osc_wdata),
     .reg_ack(osc_ack), .reg_rdata(osc_rdata), .reg_error(osc_error),
     .clocks_running
@@ -165,6 +169,19 @@ module nx_top
     );
   end
 
+  // Side gate towards the core
+  // A side whose link clock has stopped keeps link up and active at their last values,
+  // because its reset only acts on a clock edge. The core sees them low until the
+  // supervisor has had the side running for a while, so it flushes those ports and stops
+  // waiting for their framers.
+  logic [7:0] side_ports;
+  logic [7:0] core_link_up;
+  logic [7:0] core_tx_active;
+
+  assign side_ports     = {{PORTS_PER_SIDE{side_joined[1]}}, {PORTS_PER_SIDE{side_joined[0]}}};
+  assign core_link_up   = rx_link_up & side_ports;
+  assign core_tx_active = tx_active & side_ports;
+
   // Core
   logic        prog_we;
   logic  [1:0] prog_kind;
@@ -185,11 +202,11 @@ module nx_top
 
   nx_core core (
     .clk_core, .rst_core, .rst_board_core,
-    .rx_link_up, .rx_arrived_gray, .rx_header_toggle, .rx_header_base, .rx_header_phase,
+    .rx_link_up(core_link_up), .rx_arrived_gray, .rx_header_toggle, .rx_header_base, .rx_header_phase,
     .rx_header_length, .rx_header_cycle, .rx_end_toggle, .rx_end_crc_ok,
     .ingress_rd_addr, .ingress_rd_data,
     .egress_wr_en, .egress_wr_addr, .egress_wr_data,
-    .ready_toggle, .ready_region, .step_header, .tx_active, .tx_sent_gray,
+    .ready_toggle, .ready_region, .step_header, .tx_active(core_tx_active), .tx_sent_gray,
     .clk_host(host_clk), .prog_we, .prog_kind, .prog_half, .prog_expander, .prog_phase,
     .prog_index, .prog_wdata,
     .reg_req(core_req), .reg_we(core_we), .reg_addr(core_addr), .reg_wdata(core_wdata),
