@@ -1048,6 +1048,10 @@ for a missing frame. The frozen framers can hold back the clear of a later regio
 most that time plus the core synchroniser, about 0.51 us, and a region is needed again only
 four frames after it was sent, so no step of the other side is delayed for L of 2 or more.
 
+Setting the side's hold bit in RESET_CONTROL stops the retries. Clearing it restarts the
+side at once if the side has been held for at least 512 cycles, or when the 512 cycles
+are up.
+
 Throughout, the core and ports 4 to 7 carry on. The core is not reset, a pending swap
 stands, the expectation is kept, and ports 4 to 7 stay valid in every step. RELOCKS and
 STICKY bits 0 to 2 do not change. The host sees the fault in STICKY, LINK_FAULTS and the
@@ -1068,10 +1072,13 @@ No port accepts a transfer while the logic behind it is in reset:
      - How
    * - Receive lanes of a side
      - incoming frames
-     - link up is low, no slot is written and no header record is made
+     - link up is low, no slot is written and no header record is made. The core also
+       sees link up low while the side is not joined, which covers a side whose stopped
+       clock leaves its registers unreset.
    * - Transmit lanes of a side
      - egress frames
-     - the framer is inactive, sends no frame and is left out of the send mask
+     - the framer is inactive, sends no frame and is left out of the send mask, which
+       the core builds from active as gated by the side's joined level
    * - Ingress buffer read (core)
      - reads of a port that is not link up
      - its expander is not eligible and skips the step
