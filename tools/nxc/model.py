@@ -20,12 +20,26 @@ class Timing:
     skew_window_ns: float = 128.0
     tail_budget_ns: float = 640.0
     word_ns: int = 32
-    arrival_cycles: int = 3
+
+    # Copy path
+    arrival_cycles: int = 4
     expander_pipe: int = 3
-    header_start_cycles: int = 2
+    header_start_cycles: int = 5
     start_pipe: int = 6
+    write_cycles: int = 1
     done_cycles: int = 2
     start_cycles: int = 1
+
+    # Publication, region release and clear
+    publish_end_cycles: int = 26
+    publish_done_cycles: int = 2
+    release_cycles: int = 7
+    clear_free_cycles: int = 1
+    clear_create_cycles: int = 3
+    clear_chain_cycles: int = 2
+    clear_busy_cycles: int = 2
+    clear_start_cycles: int = 2
+
     model_cycles: int = 3
     random_skews: int = 256
     seed: int = 1
@@ -48,13 +62,19 @@ class Timing:
     def capacity(self, length):
         return math.floor((length + 3) * self.word)
 
+    @property
+    def handover(self):
+        """Cycles without a grant between the last copy of one step and the first of the next."""
+        return self.done_cycles + self.start_cycles + self.start_pipe - 1
+
     def frame_times(self, length, start):
-        """Header and slot availability in core cycles for a frame starting at `start`."""
+        """Header, slot and frame end availability in core cycles for a frame starting at `start`."""
         word = self.word
         header = math.ceil(start + 2 * word) + self.arrival_cycles
         slots = [math.ceil(start + (3 + slot) * word) + self.arrival_cycles
                  for slot in range(length)]
-        return header, slots
+        end = math.ceil(start + (3 + length) * word) + self.arrival_cycles
+        return header, slots, end
 
 
 class Steps:
@@ -74,16 +94,17 @@ class Steps:
 
         self.phase = [step % phases for step in range(self.count)]
         self.length = [lengths[phase] for phase in self.phase]
-        self.begin, self.period, self.header, self.slots = [], [], [], []
+        self.begin, self.period, self.header, self.slots, self.end = [], [], [], [], []
         start = Fraction(0)
         for step in range(self.count):
             if step:
                 start += (self.length[step - 1] + 3 + gaps[self.phase[step]]) * timing.word
-            header, slots = timing.frame_times(self.length[step], start)
+            header, slots, end = timing.frame_times(self.length[step], start)
             self.begin.append(math.floor(start))
             self.period.append(timing.capacity(self.length[step]))
             self.header.append(header)
             self.slots.append(slots)
+            self.end.append(end)
         self.last_slot = [slots[-1] for slots in self.slots]
 
 
@@ -95,9 +116,11 @@ class Expander:
         self.bank, self.ready = [], []
         self.chain = {}
         self.step_last = [-1] * steps.count
+        self.step_first = [0] * steps.count
         previous = -1
         for step in range(steps.count):
             words = lists[steps.phase[step]]
+            self.step_first[step] = len(self.bank)
             if not words:
                 continue
             self.chain[len(self.bank)] = (previous >= 0,
@@ -142,6 +165,85 @@ class Expander:
         return free
 
 
+class RegionClear:
+    """Wait of each step's starts for the clear of its egress region.
+
+    The clear of step n's region starts once the framers have sent step n - 4, the clear of
+    step n - 1 has ended and some expander has started step n - 1, which is when the
+    sequencer makes the context of step n. Crossbar writes of the three steps before it can
+    take the region's banks away from the clear, so each such write is counted as one lost
+    cycle in the bank that has the most of them.
+    """
+
+    def __init__(self, program, steps, timing):
+        self.timing = timing
+        self.steps = steps
+        count = steps.count
+        self.rows = [math.ceil(length / 4) for length in steps.length]
+        per_phase = []
+        for phase in range(steps.phases):
+            banks = [0] * 32
+            for port in range(PORTS):
+                for word in program.lists[port][phase]:
+                    banks[bank_of(word)] += 1
+            per_phase.append(banks)
+        self.lost = []
+        for step in range(count):
+            banks = [0] * 32
+            for before in range(max(0, step - 3), step):
+                for bank, writes in enumerate(per_phase[steps.phase[before]]):
+                    banks[bank] += writes
+            self.lost.append(max(banks))
+
+    def cleared(self, step, free, previous, first_start):
+        """End of the clear of `step`, given the release of step - 4, the previous clear's
+        end and the first start of step - 1 (each None when it does not apply)."""
+        timing = self.timing
+        begin = None
+        for term in (None if free is None else free + timing.clear_free_cycles,
+                     None if previous is None else previous + timing.clear_chain_cycles,
+                     None if first_start is None else first_start + timing.clear_create_cycles):
+            if term is not None and (begin is None or term > begin):
+                begin = term
+        if begin is None:
+            return None
+        return begin + self.rows[step] + timing.clear_busy_cycles + self.lost[step]
+
+    def release(self, step, publish):
+        return publish + self.timing.capacity(self.steps.length[step]) + self.timing.release_cycles
+
+    def may_wait(self, window):
+        """False if no start can wait for a clear in any program whose tails keep to the
+        budget, at any lag within the window."""
+        timing, steps = self.timing, self.steps
+        budget = timing.tail_budget
+        start_late = timing.header_start_cycles + window
+        done_latest, publish, cleared = [], [], None
+        for step in range(steps.count):
+            done = max(steps.last_slot[step] + window + budget - timing.write_cycles
+                       + timing.done_cycles,
+                       steps.header[step] + start_late + timing.done_cycles)
+            if step:
+                done = max(done, done_latest[-1] + timing.start_cycles + timing.done_cycles)
+            free = self.release(step - 4, publish[step - 4]) if step >= 4 else None
+            first_start = None
+            if step:
+                first_start = steps.header[step - 1] + start_late
+                if step >= 2:
+                    first_start = max(first_start, done_latest[step - 2] + timing.start_cycles)
+            cleared = self.cleared(step, free, cleared, first_start)
+            if cleared is not None and (cleared + timing.clear_start_cycles
+                                        > steps.header[step] + timing.header_start_cycles):
+                return True
+            done_latest.append(done)
+            latest = max(steps.end[step] + window + timing.publish_end_cycles,
+                         done + timing.publish_done_cycles)
+            if step:
+                latest = max(latest, publish[-1] + steps.period[step - 1])
+            publish.append(latest)
+        return False
+
+
 class Crossbar:
     """All eight expanders sharing the 32 egress banks under one global stall."""
 
@@ -151,6 +253,8 @@ class Crossbar:
         self.expanders = [Expander(program.lists[port], self.steps, timing)
                           for port in range(PORTS)]
         self.window = timing.skew_window
+        self.region_clear = RegionClear(program, self.steps, timing)
+        self.gated = self.region_clear.may_wait(self.window)
         self._index_collisions()
 
     def _index_collisions(self):
@@ -191,6 +295,197 @@ class Crossbar:
 
     def simulate(self, lags):
         """Grant times that differ from free running, and the stall cycles."""
+        late, stalls = self.simulate_free(lags)
+        if self.gated and not self.clears_in_time(lags, late):
+            return self.simulate_gated(lags)
+        return late, stalls
+
+    def clears_in_time(self, lags, late):
+        """True if no start of the free-running result comes before its region is cleared,
+        which makes that result exact."""
+        timing, steps, clear = self.timing, self.steps, self.region_clear
+        delay = timing.header_start_cycles
+        latest_lag = max(lags)
+        dones, publish, cleared = [], [], None
+        for step in range(steps.count):
+            starts, done = [], []
+            for port, expander in enumerate(self.expanders):
+                time = steps.header[step] + delay + lags[port]
+                if step:
+                    time = max(time, dones[-1][port] + timing.start_cycles)
+                last = expander.step_last[step]
+                if last >= 0:
+                    finish = late[port].get(last, expander.free[last] + lags[port])
+                else:
+                    finish = time
+                starts.append(time)
+                done.append(finish + timing.done_cycles)
+            free = clear.release(step - 4, publish[step - 4]) if step >= 4 else None
+            cleared = clear.cleared(step, free, cleared, min(first_starts) if step else None)
+            if cleared is not None and min(starts) < cleared + timing.clear_start_cycles:
+                return False
+            first_starts = starts
+            dones.append(done)
+            latest = max(steps.end[step] + latest_lag + timing.publish_end_cycles,
+                         max(done) + timing.publish_done_cycles)
+            if step:
+                latest = max(latest, publish[-1] + steps.period[step - 1])
+            publish.append(latest)
+        return True
+
+    def simulate_gated(self, lags):
+        """Cycle by cycle with the wait for each region clear, for programs whose starts can
+        wait for one."""
+        timing, steps, clear = self.timing, self.steps, self.region_clear
+        expanders = self.expanders
+        count = steps.count
+        never = 1 << 60
+        latest_lag = max(lags)
+        delay = timing.header_start_cycles
+
+        step_of = [0] * PORTS
+        done = [[None] * PORTS for _ in range(count)]
+        first_start = [None] * count
+        cleared = [None] * count
+        publish = [None] * count
+        following = [0] * PORTS
+        end_index = [0] * PORTS
+        load_at = [never] * PORTS
+        request = [-1] * PORTS
+        grants = [[None] * expander.count for expander in expanders]
+        stalls = []
+
+        def published(step):
+            if publish[step] is None:
+                if any(time is None for time in done[step]):
+                    return None
+                latest = max(steps.end[step] + latest_lag + timing.publish_end_cycles,
+                             max(done[step]) + timing.publish_done_cycles)
+                if step:
+                    previous = published(step - 1)
+                    latest = max(latest, previous + steps.period[step - 1])
+                publish[step] = latest
+            return publish[step]
+
+        def gate(step):
+            if step == 0:
+                return -never
+            if cleared[step] is None:
+                free = None
+                if step >= 4:
+                    sent = published(step - 4)
+                    if sent is None:
+                        return None
+                    free = clear.release(step - 4, sent)
+                previous = gate(step - 1)
+                if previous is None:
+                    return None
+                previous = cleared[step - 1]
+                cleared[step] = clear.cleared(step, free, previous, first_start[step - 1])
+            return cleared[step] + timing.clear_start_cycles
+
+        def earliest_start(port):
+            step = step_of[port]
+            if step >= count:
+                return never
+            time = steps.header[step] + delay + lags[port]
+            if step:
+                time = max(time, done[step - 1][port] + timing.start_cycles)
+            wait = gate(step)
+            if wait is None:
+                return None
+            return max(time, wait)
+
+        def start(port, time):
+            step = step_of[port]
+            if first_start[step] is None or time < first_start[step]:
+                first_start[step] = time
+            expander = expanders[port]
+            low = expander.step_first[step]
+            high = expander.step_last[step] + 1 if expander.step_last[step] >= 0 else low
+            if high == low:
+                done[step][port] = time + timing.done_cycles
+                step_of[port] += 1
+                return
+            following[port] = low
+            end_index[port] = high
+            load_at[port] = max(expander.ready[low] + lags[port], time + timing.start_pipe)
+
+        busy = [False] * PORTS
+        stalled = False
+        time = min(steps.header[0] + delay + lag for lag in lags)
+        while True:
+            # Starts
+            for port in range(PORTS):
+                while not busy[port]:
+                    begin = earliest_start(port)
+                    if begin is None or begin > time:
+                        break
+                    start(port, begin)
+                    if load_at[port] != never:
+                        busy[port] = True
+
+            # Loads
+            if not stalled:
+                for port in range(PORTS):
+                    if request[port] < 0 and busy[port] and load_at[port] <= time:
+                        request[port] = following[port]
+                        following[port] += 1
+                        load_at[port] = never
+
+            # Arbitration, lowest expander wins a bank
+            taken = 0
+            stalled = False
+            for port in range(PORTS):
+                index = request[port]
+                if index < 0:
+                    continue
+                expander = expanders[port]
+                bit = 1 << expander.bank[index]
+                if taken & bit:
+                    stalled = True
+                    continue
+                taken |= bit
+                grants[port][index] = time
+                request[port] = -1
+                if following[port] < end_index[port]:
+                    load_at[port] = max(expander.ready[following[port]] + lags[port], time + 1)
+                else:
+                    step = step_of[port]
+                    done[step][port] = time + timing.done_cycles
+                    step_of[port] += 1
+                    busy[port] = False
+            if stalled:
+                stalls.append(time)
+                time += 1
+                continue
+
+            # Next cycle with something to do
+            if any(index >= 0 for index in request):
+                time += 1
+                continue
+            upcoming = [load_at[port] for port in range(PORTS) if busy[port]]
+            for port in range(PORTS):
+                if not busy[port]:
+                    begin = earliest_start(port)
+                    if begin is not None:
+                        upcoming.append(begin)
+            following_time = min(upcoming, default=never)
+            if following_time >= never:
+                break
+            time = max(time + 1, following_time)
+
+        late = [{} for _ in range(PORTS)]
+        for port, expander in enumerate(expanders):
+            lag = lags[port]
+            for index, granted in enumerate(grants[port]):
+                if granted != expander.free[index] + lag:
+                    late[port][index] = granted
+        return late, stalls
+
+    def simulate_free(self, lags):
+        """Grant times that differ from free running, and the stall cycles, for starts that
+        never wait for a region clear."""
         expanders = self.expanders
         late = [{} for _ in range(PORTS)]
         stalls = []
@@ -417,7 +712,7 @@ def _sweep(crossbar, vectors):
                 continue
             phase = steps.phase[step]
             port = max(ends, key=lambda key: (ends[key], -key))
-            written = ends[port] + 1
+            written = ends[port] + crossbar.timing.write_cycles
             tail = max(0, written - (steps.last_slot[step] + latest_frame))
             if tail > result.tail[phase][0]:
                 result.tail[phase] = (tail, lags, port)
@@ -507,10 +802,11 @@ def check(program, timing=None, jobs=1):
             messages.append(f"phase {phase} port {result.growth_port}: backlog grows from "
                             f"cycle to cycle at skew {list(result.growth_skew)}")
         capacity = timing.capacity(result.length)
-        limit = min(LIST_WORDS, capacity - result.headroom)
+        limit = min(LIST_WORDS, capacity - timing.handover - result.headroom)
         for port, count in enumerate(result.list_lengths):
             if count > limit:
                 messages.append(f"phase {phase} port {port}: {count} copies exceed the limit "
                                 f"of {limit} (list memory {LIST_WORDS}, {capacity} cycles per "
-                                f"frame less {result.headroom} stall cycles of headroom)")
+                                f"frame less {timing.handover} of step hand-over and "
+                                f"{result.headroom} stall cycles of headroom)")
     return Report(not messages, messages, results, len(vectors), sweep.simulated)

@@ -9,7 +9,7 @@ def bank(copy):
 
 class _Schedule:
     def __init__(self, copies, length, timing):
-        header, slots = timing.frame_times(length, 0)
+        header, slots, _ = timing.frame_times(length, 0)
         start = header + timing.header_start_cycles + timing.start_pipe
         self.ready_of = [max(slots[slot] + timing.expander_pipe, start) for slot in range(length)]
         self.remaining = [sorted(port_copies, key=lambda copy: (copy.source_slot, copy.dest_port,

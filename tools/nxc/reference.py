@@ -62,7 +62,7 @@ def compare(crossbar, vectors):
     """Lag vectors on which the two models disagree."""
     differ = []
     for lags in vectors:
-        late, stalls = crossbar.simulate(lags)
+        late, stalls = crossbar.simulate_free(lags)
         grants, plain_stalls = simulate(crossbar, lags)
         fast = [[late[port].get(index, time + lags[port])
                  for index, time in enumerate(expander.free)]
