@@ -171,7 +171,7 @@ def sources(top, dut):
         return models + [str(ROOT / "tb" / "tb_io_models.sv")]
     bench = [str(ROOT / "tb" / name) for name in
              ("nx_ref_model.sv", "link_partner.sv", "host_fifo_model.sv")]
-    design = [str(ROOT / "tb" / "nx_top_model.sv")] if dut == "model" else rtl_sources()
+    design = [str(ROOT / "tb" / "nx_top_model.sv")] if dut == "model" else rtl_sources() + TAIL_MONITOR
     return models + bench + design + [str(ROOT / "tb" / "tb_top.sv")]
 
 
@@ -213,6 +213,30 @@ def simulate(command, plusargs, log, timeout):
         raise Failure(f"no PASS line, see {log}")
 
 
+# Copy tail check against the compiler's cycle model
+
+TAIL_MONITOR = [str(ROOT / "tb" / "tail_monitor.sv")]
+TAIL_SCENARIOS = ("full_rate", "collisions", "skew_collide")
+
+
+def tail_plusargs(name, dut, folder):
+    if dut != "rtl" or name not in TAIL_SCENARIOS:
+        return []
+    return [f"+tail_log={folder / 'tail.log'}"]
+
+
+def check_tail(name, dut, folder, timeout):
+    if not tail_plusargs(name, dut, folder):
+        return
+    programs = sorted(folder.glob("*.nxprog"))
+    log = folder / "check_tail.log"
+    code = run([sys.executable, str(ROOT / "tb" / "check_tail.py"), str(folder / "tail.log")]
+               + [str(path) for path in programs], log, timeout)
+    print(log.read_text(errors="replace"), end="", flush=True)
+    if code != 0:
+        raise Failure(f"copy tail check failed (exit {code}), see {log}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("scenarios", nargs="+",
@@ -248,7 +272,9 @@ def main():
             plusargs = [] if name == IO_MODELS else prepare(name, folder, args.timeout)
             if args.plant:
                 plusargs.append(f"+model_fault={args.plant}")
+            plusargs += tail_plusargs(name, args.dut, folder)
             simulate(binaries[key], plusargs, folder / "sim.log", args.timeout)
+            check_tail(name, args.dut, folder, args.timeout)
             passed += 1
             print(f"ok   {label}", flush=True)
         except Failure as error:

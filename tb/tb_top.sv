@@ -335,6 +335,43 @@ module tb_top;
   end
 `endif
 
+  // Copy tail log for the compiler model check
+`ifndef NX_TOP_MODEL
+  tail_monitor tail (
+    .clk_core       (dut.clk_core),
+    .rst_core       (dut.rst_core),
+    .arrived        (dut.core.arrived),
+    .header_edge    ({dut.core.tracker[7].port.header_edge, dut.core.tracker[6].port.header_edge,
+                      dut.core.tracker[5].port.header_edge, dut.core.tracker[4].port.header_edge,
+                      dut.core.tracker[3].port.header_edge, dut.core.tracker[2].port.header_edge,
+                      dut.core.tracker[1].port.header_edge, dut.core.tracker[0].port.header_edge}),
+    .header_base    (dut.core.rx_header_base),
+    .end_edge       ({dut.core.tracker[7].port.end_edge, dut.core.tracker[6].port.end_edge,
+                      dut.core.tracker[5].port.end_edge, dut.core.tracker[4].port.end_edge,
+                      dut.core.tracker[3].port.end_edge, dut.core.tracker[2].port.end_edge,
+                      dut.core.tracker[1].port.end_edge, dut.core.tracker[0].port.end_edge}),
+    .start          (dut.core.start),
+    .start_expand   (dut.core.start_expand),
+    .start_phase    (dut.core.start_phase),
+    .start_region   (dut.core.start_region),
+    .start_base     (dut.core.start_base),
+    .context_length ({dut.core.sequencer.context_length[3], dut.core.sequencer.context_length[2],
+                      dut.core.sequencer.context_length[1], dut.core.sequencer.context_length[0]}),
+    .done           (dut.core.done),
+    .egress_wr_en   (dut.core.egress_wr_en),
+    .egress_wr_addr (dut.core.egress_wr_addr),
+    .egress_wr_data (dut.core.egress_wr_data),
+    .retire         (dut.core.sequencer.retire),
+    .publish        (dut.core.sequencer.publish),
+    .head_region    (dut.core.sequencer.head[1:0]),
+    .head_late      (dut.core.sequencer.late[dut.core.sequencer.head[1:0]]),
+    .region_free    (dut.core.sequencer.region_free),
+    .clear_start    (dut.core.clear_start),
+    .clear_region   (dut.core.clear_region),
+    .clear_busy     (dut.core.clear_busy)
+  );
+`endif
+
   // Scenarios
   int watch_required = 0;
   real required_rate = 0.0;
