@@ -60,6 +60,15 @@ module tail_monitor (
   int     started [PORTS];
   int     current_region [PORTS];
 
+  // Flat write side, which Icarus can index with variables
+  logic [4 * PORTS - 1:0]      write_enable;
+  logic [9 * 4 * PORTS - 1:0]  write_address;
+  logic [36 * 4 * PORTS - 1:0] write_data;
+
+  assign write_enable = egress_wr_en;
+  assign write_address = egress_wr_addr;
+  assign write_data = egress_wr_data;
+
   // Region release and clear
   logic [3:0] free_seen;
   logic       busy_seen;
@@ -89,16 +98,15 @@ module tail_monitor (
       end
 
       // Copy writes, tagged with region and source port
-      for (int q = 0; q < PORTS; q++)
-        for (int b = 0; b < 4; b++)
-          if (egress_wr_en[q][b] && egress_wr_data[q][b][35]) begin
-            int r;
-            int p;
-            r = int'(egress_wr_addr[q][b][6:5]);
-            p = int'(egress_wr_data[q][b][34:32]);
-            write_last[p][r] = cycle;
-            write_count[p][r]++;
-          end
+      for (int bank = 0; bank < 4 * PORTS; bank++)
+        if (write_enable[bank] && write_data[36 * bank + 35]) begin
+          int r;
+          int p;
+          r = int'(write_address[9 * bank + 5 +: 2]);
+          p = int'(write_data[36 * bank + 32 +: 3]);
+          write_last[p][r] = cycle;
+          write_count[p][r]++;
+        end
 
       // Starts and dones
       for (int p = 0; p < PORTS; p++) begin
