@@ -108,83 +108,31 @@ class Steps:
         self.last_slot = [slots[-1] for slots in self.slots]
 
 
-class Expander:
-    """Flattened copy stream of one expander over every modelled step."""
-
-    def __init__(self, lists, steps, timing):
-        self.timing = timing
-        self.bank, self.ready = [], []
-        self.chain = {}
-        self.step_last = [-1] * steps.count
-        self.step_first = [0] * steps.count
-        previous = -1
-        for step in range(steps.count):
-            words = lists[steps.phase[step]]
-            self.step_first[step] = len(self.bank)
-            if not words:
-                continue
-            self.chain[len(self.bank)] = (previous >= 0,
-                                          tuple(steps.header[previous + 1:step + 1]))
-            slots = steps.slots[step]
-            for word in words:
-                source = (word >> 10) & 0x7F
-                self.bank.append(bank_of(word))
-                self.ready.append(slots[source] + timing.expander_pipe)
-            self.step_last[step] = len(self.bank) - 1
-            previous = step
-        self.count = len(self.bank)
-        self.free = self._free_running()
-
-    def first_ready(self, index, last, lag):
-        """Ready time of the first copy of a step, after the step hand-over."""
-        timing = self.timing
-        has_previous, headers = self.chain[index]
-        delay = timing.header_start_cycles + lag
-        done = last + timing.done_cycles if has_previous else None
-        for position, header in enumerate(headers):
-            start = header + delay
-            if done is not None:
-                start = max(start, done + timing.start_cycles)
-            if position < len(headers) - 1:
-                done = start + timing.done_cycles
-        return max(self.ready[index] + lag, start + timing.start_pipe)
-
-    def _free_running(self):
-        free = []
-        last = None
-        chain = self.chain
-        for index in range(self.count):
-            if index in chain:
-                ready = self.first_ready(index, last, 0)
-            else:
-                ready = self.ready[index]
-            if last is not None and ready <= last:
-                ready = last + 1
-            free.append(ready)
-            last = ready
-        return free
-
-
 class RegionClear:
-    """Wait of each step's starts for the clear of its egress region.
+    """Bound on the end of each step's region clear, in an expander's own time.
 
     The clear of step n's region starts once the framers have sent step n - 4, the clear of
     step n - 1 has ended and some expander has started step n - 1, which is when the
-    sequencer makes the context of step n. Crossbar writes of the three steps before it can
-    take the region's banks away from the clear, so each such write is counted as one lost
-    cycle in the bank that has the most of them.
+    sequencer makes the context of step n. Each expander bounds that with its own start of
+    step n - 1 and its own bound of the previous clear, which can only be later than the
+    first start and the real clear. The release is bounded from the tail budget and the skew
+    window, and every crossbar write of the three steps before the clear counts as one lost
+    clear cycle in the bank that has the most of them. All terms move with the expander's
+    lag, so the bound is the same in every expander's own time.
     """
 
-    def __init__(self, program, steps, timing):
+    def __init__(self, lists, steps, timing):
         self.timing = timing
         self.steps = steps
         count = steps.count
         self.rows = [math.ceil(length / 4) for length in steps.length]
+
+        # Lost clear cycles
         per_phase = []
         for phase in range(steps.phases):
             banks = [0] * 32
             for port in range(PORTS):
-                for word in program.lists[port][phase]:
+                for word in lists[port][phase]:
                     banks[bank_of(word)] += 1
             per_phase.append(banks)
         self.lost = []
@@ -195,53 +143,122 @@ class RegionClear:
                     banks[bank] += writes
             self.lost.append(max(banks))
 
-    def cleared(self, step, free, previous, first_start):
-        """End of the clear of `step`, given the release of step - 4, the previous clear's
-        end and the first start of step - 1 (each None when it does not apply)."""
+        # Release of each region, with every done at its latest and the latest frame at the
+        # edge of the window
+        window = timing.skew_window
+        latest_start = timing.header_start_cycles + window
+        self.release = []
+        done_before = publish_before = None
+        for step in range(count):
+            done = max(steps.last_slot[step] + window + timing.tail_budget
+                       - timing.write_cycles + timing.done_cycles,
+                       steps.header[step] + latest_start + timing.done_cycles)
+            publish = steps.end[step] + window + timing.publish_end_cycles
+            if step:
+                done = max(done, done_before + timing.start_cycles + timing.done_cycles)
+                publish = max(publish, publish_before + steps.period[step - 1])
+            publish = max(publish, done + timing.publish_done_cycles)
+            self.release.append(publish + timing.capacity(steps.length[step])
+                                + timing.release_cycles)
+            done_before, publish_before = done, publish
+
+    def cleared(self, step, lag, previous, started):
+        """Bound on the end of the clear of `step`, from the expander's own bound for the
+        clear of step - 1 and its start of step - 1 (None where there is none)."""
         timing = self.timing
-        begin = None
-        for term in (None if free is None else free + timing.clear_free_cycles,
-                     None if previous is None else previous + timing.clear_chain_cycles,
-                     None if first_start is None else first_start + timing.clear_create_cycles):
-            if term is not None and (begin is None or term > begin):
-                begin = term
-        if begin is None:
+        terms = []
+        if step >= 4:
+            terms.append(self.release[step - 4] + lag + timing.clear_free_cycles)
+        if previous is not None:
+            terms.append(previous + timing.clear_chain_cycles)
+        if started is not None:
+            terms.append(started + timing.clear_create_cycles)
+        if not terms:
             return None
-        return begin + self.rows[step] + timing.clear_busy_cycles + self.lost[step]
+        return max(terms) + self.rows[step] + timing.clear_busy_cycles + self.lost[step]
 
-    def release(self, step, publish):
-        return publish + self.timing.capacity(self.steps.length[step]) + self.timing.release_cycles
 
-    def may_wait(self, window):
-        """False if no start can wait for a clear in any program whose tails keep to the
-        budget, at any lag within the window."""
-        timing, steps = self.timing, self.steps
-        budget = timing.tail_budget
-        start_late = timing.header_start_cycles + window
-        done_latest, publish, cleared = [], [], None
+class Expander:
+    """Flattened copy stream of one expander over every modelled step."""
+
+    def __init__(self, lists, steps, timing, clear):
+        self.timing = timing
+        self.steps = steps
+        self.clear = clear
+        self.bank, self.ready = [], []
+        self.chain = {}
+        self.before = {}
+        self.step_last = [-1] * steps.count
+        previous = -1
+        previous_index = None
         for step in range(steps.count):
-            done = max(steps.last_slot[step] + window + budget - timing.write_cycles
-                       + timing.done_cycles,
-                       steps.header[step] + start_late + timing.done_cycles)
-            if step:
-                done = max(done, done_latest[-1] + timing.start_cycles + timing.done_cycles)
-            free = self.release(step - 4, publish[step - 4]) if step >= 4 else None
-            first_start = None
-            if step:
-                first_start = steps.header[step - 1] + start_late
-                if step >= 2:
-                    first_start = max(first_start, done_latest[step - 2] + timing.start_cycles)
-            cleared = self.cleared(step, free, cleared, first_start)
-            if cleared is not None and (cleared + timing.clear_start_cycles
-                                        > steps.header[step] + timing.header_start_cycles):
-                return True
-            done_latest.append(done)
-            latest = max(steps.end[step] + window + timing.publish_end_cycles,
-                         done + timing.publish_done_cycles)
-            if step:
-                latest = max(latest, publish[-1] + steps.period[step - 1])
-            publish.append(latest)
-        return False
+            words = lists[steps.phase[step]]
+            if not words:
+                continue
+            index = len(self.bank)
+            self.chain[index] = (previous >= 0, range(previous + 1, step + 1))
+            self.before[index] = previous_index
+            slots = steps.slots[step]
+            for word in words:
+                source = (word >> 10) & 0x7F
+                self.bank.append(bank_of(word))
+                self.ready.append(slots[source] + timing.expander_pipe)
+            self.step_last[step] = len(self.bank) - 1
+            previous = step
+            previous_index = index
+        self.count = len(self.bank)
+        self.free, self.state = self._free_running()
+
+    def first_ready(self, index, last, lag, before):
+        """Ready time of the first copy of a step, after the step hand-over and the clear of
+        its region, and the start and clear bound of that step. `before` holds the start and
+        clear bound of the expander's previous step with copies, or is None."""
+        timing, steps = self.timing, self.steps
+        has_previous, chain = self.chain[index]
+        delay = timing.header_start_cycles + lag
+        done = last + timing.done_cycles if has_previous else None
+        started, cleared = before if before is not None else (None, None)
+        for step in chain:
+            cleared = self.clear.cleared(step, lag, cleared, started)
+            start = steps.header[step] + delay
+            if done is not None:
+                start = max(start, done + timing.start_cycles)
+            if cleared is not None:
+                start = max(start, cleared + timing.clear_start_cycles)
+            done = start + timing.done_cycles
+            started = start
+        return max(self.ready[index] + lag, start + timing.start_pipe), (started, cleared)
+
+    def before_state(self, index, lag, states):
+        """Start and clear bound of the previous step with copies, from `states` where the
+        run recorded it and from free running otherwise."""
+        previous = self.before[index]
+        if previous is None:
+            return None
+        if previous in states:
+            return states[previous]
+        return self.shifted_state(previous, lag)
+
+    def shifted_state(self, index, lag):
+        started, cleared = self.state[index]
+        return started + lag, None if cleared is None else cleared + lag
+
+    def _free_running(self):
+        free = []
+        state = {}
+        last = None
+        chain = self.chain
+        for index in range(self.count):
+            if index in chain:
+                ready, state[index] = self.first_ready(index, last, 0,
+                                                       self.before_state(index, 0, state))
+            else:
+                ready = self.ready[index]
+            if last is not None and ready <= last:
+                ready = last + 1
+            free.append(ready)
+            last = ready
+        return free, state
 
 
 class Crossbar:
@@ -250,11 +267,10 @@ class Crossbar:
     def __init__(self, program, timing):
         self.timing = timing
         self.steps = Steps(program.lengths, program.gaps, timing)
-        self.expanders = [Expander(program.lists[port], self.steps, timing)
+        self.region_clear = RegionClear(program.lists, self.steps, timing)
+        self.expanders = [Expander(program.lists[port], self.steps, timing, self.region_clear)
                           for port in range(PORTS)]
         self.window = timing.skew_window
-        self.region_clear = RegionClear(program, self.steps, timing)
-        self.gated = self.region_clear.may_wait(self.window)
         self._index_collisions()
 
     def _index_collisions(self):
@@ -295,199 +311,9 @@ class Crossbar:
 
     def simulate(self, lags):
         """Grant times that differ from free running, and the stall cycles."""
-        late, stalls = self.simulate_free(lags)
-        if self.gated and not self.clears_in_time(lags, late):
-            return self.simulate_gated(lags)
-        return late, stalls
-
-    def clears_in_time(self, lags, late):
-        """True if no start of the free-running result comes before its region is cleared,
-        which makes that result exact."""
-        timing, steps, clear = self.timing, self.steps, self.region_clear
-        delay = timing.header_start_cycles
-        latest_lag = max(lags)
-        dones, publish, cleared = [], [], None
-        for step in range(steps.count):
-            starts, done = [], []
-            for port, expander in enumerate(self.expanders):
-                time = steps.header[step] + delay + lags[port]
-                if step:
-                    time = max(time, dones[-1][port] + timing.start_cycles)
-                last = expander.step_last[step]
-                if last >= 0:
-                    finish = late[port].get(last, expander.free[last] + lags[port])
-                else:
-                    finish = time
-                starts.append(time)
-                done.append(finish + timing.done_cycles)
-            free = clear.release(step - 4, publish[step - 4]) if step >= 4 else None
-            cleared = clear.cleared(step, free, cleared, min(first_starts) if step else None)
-            if cleared is not None and min(starts) < cleared + timing.clear_start_cycles:
-                return False
-            first_starts = starts
-            dones.append(done)
-            latest = max(steps.end[step] + latest_lag + timing.publish_end_cycles,
-                         max(done) + timing.publish_done_cycles)
-            if step:
-                latest = max(latest, publish[-1] + steps.period[step - 1])
-            publish.append(latest)
-        return True
-
-    def simulate_gated(self, lags):
-        """Cycle by cycle with the wait for each region clear, for programs whose starts can
-        wait for one."""
-        timing, steps, clear = self.timing, self.steps, self.region_clear
-        expanders = self.expanders
-        count = steps.count
-        never = 1 << 60
-        latest_lag = max(lags)
-        delay = timing.header_start_cycles
-
-        step_of = [0] * PORTS
-        done = [[None] * PORTS for _ in range(count)]
-        first_start = [None] * count
-        cleared = [None] * count
-        publish = [None] * count
-        following = [0] * PORTS
-        end_index = [0] * PORTS
-        load_at = [never] * PORTS
-        request = [-1] * PORTS
-        grants = [[None] * expander.count for expander in expanders]
-        stalls = []
-
-        def published(step):
-            if publish[step] is None:
-                if any(time is None for time in done[step]):
-                    return None
-                latest = max(steps.end[step] + latest_lag + timing.publish_end_cycles,
-                             max(done[step]) + timing.publish_done_cycles)
-                if step:
-                    previous = published(step - 1)
-                    latest = max(latest, previous + steps.period[step - 1])
-                publish[step] = latest
-            return publish[step]
-
-        def gate(step):
-            if step == 0:
-                return -never
-            if cleared[step] is None:
-                free = None
-                if step >= 4:
-                    sent = published(step - 4)
-                    if sent is None:
-                        return None
-                    free = clear.release(step - 4, sent)
-                previous = gate(step - 1)
-                if previous is None:
-                    return None
-                previous = cleared[step - 1]
-                cleared[step] = clear.cleared(step, free, previous, first_start[step - 1])
-            return cleared[step] + timing.clear_start_cycles
-
-        def earliest_start(port):
-            step = step_of[port]
-            if step >= count:
-                return never
-            time = steps.header[step] + delay + lags[port]
-            if step:
-                time = max(time, done[step - 1][port] + timing.start_cycles)
-            wait = gate(step)
-            if wait is None:
-                return None
-            return max(time, wait)
-
-        def start(port, time):
-            step = step_of[port]
-            if first_start[step] is None or time < first_start[step]:
-                first_start[step] = time
-            expander = expanders[port]
-            low = expander.step_first[step]
-            high = expander.step_last[step] + 1 if expander.step_last[step] >= 0 else low
-            if high == low:
-                done[step][port] = time + timing.done_cycles
-                step_of[port] += 1
-                return
-            following[port] = low
-            end_index[port] = high
-            load_at[port] = max(expander.ready[low] + lags[port], time + timing.start_pipe)
-
-        busy = [False] * PORTS
-        stalled = False
-        time = min(steps.header[0] + delay + lag for lag in lags)
-        while True:
-            # Starts
-            for port in range(PORTS):
-                while not busy[port]:
-                    begin = earliest_start(port)
-                    if begin is None or begin > time:
-                        break
-                    start(port, begin)
-                    if load_at[port] != never:
-                        busy[port] = True
-
-            # Loads
-            if not stalled:
-                for port in range(PORTS):
-                    if request[port] < 0 and busy[port] and load_at[port] <= time:
-                        request[port] = following[port]
-                        following[port] += 1
-                        load_at[port] = never
-
-            # Arbitration, lowest expander wins a bank
-            taken = 0
-            stalled = False
-            for port in range(PORTS):
-                index = request[port]
-                if index < 0:
-                    continue
-                expander = expanders[port]
-                bit = 1 << expander.bank[index]
-                if taken & bit:
-                    stalled = True
-                    continue
-                taken |= bit
-                grants[port][index] = time
-                request[port] = -1
-                if following[port] < end_index[port]:
-                    load_at[port] = max(expander.ready[following[port]] + lags[port], time + 1)
-                else:
-                    step = step_of[port]
-                    done[step][port] = time + timing.done_cycles
-                    step_of[port] += 1
-                    busy[port] = False
-            if stalled:
-                stalls.append(time)
-                time += 1
-                continue
-
-            # Next cycle with something to do
-            if any(index >= 0 for index in request):
-                time += 1
-                continue
-            upcoming = [load_at[port] for port in range(PORTS) if busy[port]]
-            for port in range(PORTS):
-                if not busy[port]:
-                    begin = earliest_start(port)
-                    if begin is not None:
-                        upcoming.append(begin)
-            following_time = min(upcoming, default=never)
-            if following_time >= never:
-                break
-            time = max(time + 1, following_time)
-
-        late = [{} for _ in range(PORTS)]
-        for port, expander in enumerate(expanders):
-            lag = lags[port]
-            for index, granted in enumerate(grants[port]):
-                if granted != expander.free[index] + lag:
-                    late[port][index] = granted
-        return late, stalls
-
-    def simulate_free(self, lags):
-        """Grant times that differ from free running, and the stall cycles, for starts that
-        never wait for a region clear."""
         expanders = self.expanders
         late = [{} for _ in range(PORTS)]
+        states = [{} for _ in range(PORTS)]
         stalls = []
         collisions = self.collision_times(lags)
         if not collisions:
@@ -521,6 +347,9 @@ class Crossbar:
                     following[port] = index
                     at[port] = target[port] = times[index] + lag if index < counts[port] else never
 
+        # A start or clear bound off free running moves the next step's clear bound too, so
+        # the run stays cycle by cycle until that step has started
+        unsettled = [False] * PORTS
         holders = []
         time = collisions[0]
         jump(time)
@@ -543,7 +372,11 @@ class Crossbar:
                     at[port] = target[port] = never
                     continue
                 if index in chains[port]:
-                    load = expanders[port].first_ready(index, time, lag)
+                    expander = expanders[port]
+                    load, state = expander.first_ready(
+                        index, time, lag, expander.before_state(index, lag, states[port]))
+                    states[port][index] = state
+                    unsettled[port] = state != expander.shifted_state(index, lag)
                 else:
                     load = ready[port][index] + lag
                 at[port] = load if load > time else time + 1
@@ -556,7 +389,7 @@ class Crossbar:
 
             # Loads for the next cycle
             following_time = time + 1
-            in_step = True
+            in_step = not any(unsettled)
             holders = []
             for port in ports:
                 load = at[port]

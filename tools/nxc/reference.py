@@ -15,6 +15,7 @@ def simulate(crossbar, lags):
     request = [-1] * PORTS
     following = [0] * PORTS
     last = [None] * PORTS
+    states = [{} for _ in range(PORTS)]
     stalls = []
     stalled = False
     time = min((expander.free[0] for expander in expanders if expander.count), default=0)
@@ -28,7 +29,9 @@ def simulate(crossbar, lags):
                 if request[port] >= 0 or index >= expander.count:
                     continue
                 if index in expander.chain:
-                    ready = expander.first_ready(index, last[port], lags[port])
+                    ready, states[port][index] = expander.first_ready(
+                        index, last[port], lags[port],
+                        expander.before_state(index, lags[port], states[port]))
                 else:
                     ready = expander.ready[index] + lags[port]
                 if last[port] is not None:
@@ -62,7 +65,7 @@ def compare(crossbar, vectors):
     """Lag vectors on which the two models disagree."""
     differ = []
     for lags in vectors:
-        late, stalls = crossbar.simulate_free(lags)
+        late, stalls = crossbar.simulate(lags)
         grants, plain_stalls = simulate(crossbar, lags)
         fast = [[late[port].get(index, time + lags[port])
                  for index, time in enumerate(expander.free)]
