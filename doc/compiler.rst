@@ -68,7 +68,7 @@ The table output for the balanced test step looks like this::
     core 93.75 MHz, skew window 12 cycles, tail budget 60 cycles
     phase    L  gap  copies per port                  tail  worst skew                 backlog
         0  128    0  128 128 128 128 128 128 128 128     4   0  0  0  0  0  0  0  0  steady
-    4409 skew vectors, 1230 with collisions, 1.0 s
+    4409 skew vectors, 2238 with collisions, 2.3 s
     accepted
     wrote build/balanced.nxprog and build/balanced.e0-7.mem, .len.mem
 
@@ -234,17 +234,24 @@ after frame N, plus its phase's gap in words. Slot s of a frame is complete on t
 at t0 + (3 + s) w, H1 at t0 + 2w, and both become available in the core A cycles later.
 
 An expander takes a step at its start, which comes H cycles after its frame's H1 is
-available, or one cycle after its done for the previous step, whichever is later. Done
-comes two cycles after the last grant of the step, when the last copy has been written,
-or two cycles after start for an empty list. A copy can become a crossbar request
-E cycles after its source slot is available, S cycles after start, and one cycle after
-its predecessor was granted, and it is only loaded in a cycle that follows a cycle
-without a stall.
+available, or one cycle after its done for the previous step, or two cycles after its
+region has been cleared, whichever is latest. Done comes two cycles after the last grant of
+the step, or two cycles after start for an empty list. A copy can become a crossbar request
+E cycles after its source slot is available, S cycles after start, and one cycle after its
+predecessor was granted, and it is only loaded in a cycle that follows a cycle without a
+stall.
 
 The crossbar sees the held requests. For every bank the lowest-numbered expander wins.
 If any bank has two or more requests, the cycle is a stall. The winners are written and
 leave, the losers keep their requests and nobody loads. Without a stall every request is
-written. A granted copy is written one cycle after its grant.
+written. A granted copy is written W cycles after its grant.
+
+Every latency of the model is a field of ``Timing`` in ``tools/nxc/model.py``, and nothing
+else in the compiler holds one. A change of the copy engine's pipeline is therefore one
+line there. The copy path figures were read off the top-level testbench with the tail
+monitor (see Copy tail in the testbench), and they agree with the copy engine timing that
+the copy engine unit testbench checks (E, E + W = 4 from arrival to write, S + W = 7 from
+start to the first write).
 
 .. list-table::
    :header-rows: 1
@@ -254,23 +261,31 @@ written. A granted copy is written one cycle after its grant.
      - Value
      - Where it comes from
    * - Arrival, slot complete to available (A)
-     - 3
-     - Gray-code crossing of the write pointer and its conversion
+     - 4
+     - Gray-code crossing of the write pointer and the registered count. It only places
+       the time line against the link, because every other figure counts from
+       availability.
    * - Request pipeline, available to request (E)
      - 3
-     - expander issue, ingress read, request register
+     - expander arrival check, ingress read, request register
    * - Header to start (H)
-     - 2
-     - frame tracker and sequencer (assumed, see Limits)
+     - 5
+     - from the cycle in which H1 is available in the core, which is also the cycle of the
+       tracker's header edge: record push, comparison, registered pop, attach and
+       registered start. Slot 0 is available 3 cycles after H1, so a start comes 2 cycles
+       after slot 0.
    * - Start to first request (S)
      - 6
      - list fetch through the program RAM, word register and queue
+   * - Grant to egress write (W)
+     - 1
+     - write stage register
    * - Last grant to done
      - 2
      - request register empty, then done
    * - Done to next start
      - 1
-     - sequencer
+     - registered start
    * - Emulated cycles modelled
      - 3
      - 3P steps from an idle start, more at some clocks (see Checks)
@@ -281,10 +296,105 @@ written. A granted copy is written one cycle after its grant.
      - 12
      - 128 ns at the core clock
 
-For a full frame at 93.75 MHz that starts at cycle 0, slot 0 is available at cycle 12 and
-slot 127 at cycle 393. H1 is available at 9, so the earliest start is 11 and the first
-request can be presented at 17. A single copy from slot 127 is requested at 396 and
-written at 397.
+For a full frame at 93.75 MHz that starts at cycle 0, slot 0 is available at cycle 13 and
+slot 127 at cycle 394. H1 is available at 10, so the earliest start is 15 and the first
+request can be presented at 21. A single copy from slot 127 is requested at 397 and
+written at 398.
+
+A backlogged expander spends 8 cycles between its last grant of one step and its first
+grant of the next (done after 2, start after 1 more, first request 6 after start). This
+is the step hand-over, and it counts against the per-port copy limit below.
+
+Region clear
+~~~~~~~~~~~~
+
+The sequencer clears a step's egress region before any expander may start the step, and
+the model follows that chain. It uses the fields below, counted in core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 10 42
+
+   * - Event
+     - Cycles
+     - Field
+   * - Latest frame end of the step to its publication (window and vote)
+     - 26
+     - ``publish_end_cycles``
+   * - Last done of the step to its publication
+     - 2
+     - ``publish_done_cycles``
+   * - Publication plus the egress frame 3(L + 3) to the region's release
+     - 7
+     - ``release_cycles``
+   * - Release to the clear request
+     - 1
+     - ``clear_free_cycles``
+   * - First start of the step before to the clear request
+     - 3
+     - ``clear_create_cycles``
+   * - End of the clear before to the clear request
+     - 2
+     - ``clear_chain_cycles``
+   * - Clear request to its end, beyond ceil(L / 4) rows
+     - 2
+     - ``clear_busy_cycles``
+   * - End of the clear to the earliest start
+     - 2
+     - ``clear_start_cycles``
+
+Publication also keeps the ready spacing, 3(L + 3) cycles of the previous step after the
+previous publication. A frame end is available one word after the frame's last slot.
+
+The clear of step n can begin once step n - 4 has been sent and released, once the clear
+of step n - 1 has ended, and once some expander has started step n - 1, because only then
+does the sequencer make the context of step n. The -8 figures were read in the full-rate
+run of the top-level testbench and in the RTL of the step sequencer and the region clear.
+That run shows the release 6 cycles after publication plus 393, and one cycle more is
+allowed for the framers' word-boundary wait. It shows the clear of a region 3 cycles after
+the first start of the step before, and 38 cycles from clear request to end at L = 128
+(32 rows, 2 cycles and 4 lost to crossbar writes).
+
+The model keeps every expander's start bound in the expander's own time, so that the
+collision search above stays valid. Each expander takes its own start of step n - 1 in
+place of the first one, and its own bound of the previous clear, which can only be later.
+The release assumes that every step before used its whole tail budget and that the
+latest frame lagged by the whole skew window. Crossbar writes take precedence in a bank,
+and every copy of steps n - 3 to n - 1 into the busiest bank counts as a lost clear cycle.
+The result is an upper bound on the wait. We compared it with a cycle-by-cycle model that
+shares one clear chain among all expanders (the model of commit 9bc98ef) on 40 random
+programs of one to three phases. The worst tails were equal in 36, and higher in the 4
+that run frames of 4 slots or fewer back to back.
+
+The wait matters when frames are short and when a full frame follows a very short one.
+For example, a step of L = 128 that follows a step of L = 1 cannot start until about 40
+cycles after the short step started, because its clear of 32 rows begins only then, while
+its H1 arrives 12 cycles after the short one.
+
+Copy tail in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copy tail of a step is the core cycle in which the egress write enable of the step's
+last copy is asserted, less the core cycle in which the frame tracker's arrival count first
+includes the last slot of the step's latest frame, or 0 if the difference is negative. In
+the RTL the first is the crossbar's write stage register (``egress_wr_en`` with the copy
+flag, bit 35 of the write data) for the step's region, and the second is ``arrived`` of
+``frame_tracker``. In the model these are the grant plus W, and the availability of the
+last slot plus the lag of the latest port. Both count only copies of expanders that take
+part in the step.
+
+The top-level testbench checks this in ``full_rate``, ``collisions`` and
+``skew_collide``. The tail monitor (``tb/tail_monitor.sv``) logs, for every retired step
+and port, the header, first slot, last slot and frame end availability, the start and
+done, the number of copies written and the cycle of the last one. After the simulation
+``tb/check_tail.py`` takes every published, timely step in which all eight ports expand,
+sets each port's lag to its last slot availability less the earliest one, runs the cycle
+model of the same program at that lag vector and compares the measured tail with the
+largest tail that the model gives for that phase. It compares the last write itself as
+well, before the clamp to 0, so that a step whose copies all end before its last slot
+arrives still tests the model. A step whose tail or last write is later than the model's
+fails the scenario, as do fewer than 10 compared steps, a copy count that differs from the
+program, or a line that cannot be parsed.
 
 Checks
 ~~~~~~
@@ -312,12 +422,33 @@ allows one cycle of difference.
 The stall headroom H(k) of phase k is the largest number of stall cycles that fall within
 one frame time, floor((L + 3) w) cycles from the start of the step's earliest frame, over
 every step of the phase and every lag vector. Every list of phase k must hold no more
-than min(384, floor((L + 3) w) - H(k)) copies. At L = 128 and no stalls this is 384, and
-at L = 32 it is 105.
+than min(384, floor((L + 3) w) - 8 - H(k)) copies, where 8 is the step hand-over.
 
 ``check`` also rejects a program whose gaps do not follow from its lengths, whose copy
 words have bad parity, whose copies fall outside the frame length, or which writes a
 destination slot twice in a phase. Each message names the phase and port.
+
+Per-port copy limit
+~~~~~~~~~~~~~~~~~~~
+
+An expander issues at most one copy per core cycle, and with frames back to back a step
+lasts 3(L + 3) core cycles at 93.75 MHz. An expander that is behind by a whole step loses
+8 of them to the hand-over between steps, so it can keep up with at most 3(L + 3) - 8
+copies per step, less the stall headroom H(k) that collisions need. At L = 128 that is
+393 - 8 = 385 copies, so the 384 words of the program memory fit only if the phase has at
+most one stall cycle per frame time. At L = 32 the limit is 105 - 8 = 97, and at L = 16 it
+is 57 - 8 = 49.
+
+In steady traffic the region clear does not lower the limit either. A step starts 2 cycles
+after its slot 0 is available. Its region was released once the step four before it had
+been published and sent, and the clear then needs ceil(L / 4) + 7 cycles from the first
+start of the step before, plus the crossbar writes it yields to. Both are done in time
+unless frames are very short. With one copy per slot on every port and frames back to
+back (each slot to the same slot of the next port), ``model.check`` at commit af1db9a shows
+a wait only at L of 3 or less, where the worst tails over the sweep are 9, 7 and 5 cycles
+at L = 1, 2 and 3, against 4 from L = 4 on. After a much shorter
+step the wait can be long, as in the example above. The model counts it in the tails and
+the backlog it checks, so a list that fits the arithmetic can still be refused there.
 
 Sweep of port skews
 ~~~~~~~~~~~~~~~~~~~
@@ -377,7 +508,12 @@ of one to three phases and on the test cases. It runs on a sample of the sweep::
 
 and exits 1 if the two models differ on any vector. Small programs run
 in one process, and larger ones split the vectors over forked workers. The table gives
-wall-clock times of ``compile`` on the test cases.
+wall-clock times of ``compile`` on the test cases at commit af1db9a, taken on a machine
+shared with other jobs (load average about 35 on 15 cores), so they are slower than on an
+idle one. Under the same load the model of commit bc3481d, before the region clear, took
+4.9 s and 18.6 s in one process on the two multi-phase cases. A start that is held off
+free running keeps the model cycle by cycle until the expander's next step has started,
+which is most of the difference.
 
 .. list-table::
    :header-rows: 1
@@ -389,23 +525,24 @@ wall-clock times of ``compile`` on the test cases.
      - Eight workers
    * - balanced, 1,024 copies
      - 1
-     - 3.9 s
-     - 1.0 s
+     - 6.0 s
+     - 2.9 s
    * - last slot to every port
      - 1
-     - 0.5 s
-     - 0.5 s
+     - 1.1 s
+     - 1.0 s
    * - multi-phase
      - 4
-     - 2.4 s
-     - 0.8 s
+     - 6.2 s
+     - 3.0 s
    * - multi-phase
      - 16
-     - 12.4 s
-     - 2.3 s
+     - 36.6 s
+     - 18.3 s
 
 Four full phases of 1,000 copies each with random destinations, where nearly every
-vector collides somewhere, take about 55 s in one process and 9 s on eight workers.
+vector collides somewhere, took about 55 s in one process and 9 s on eight workers before
+the region clear was modelled, and were not timed again.
 
 
 Report
@@ -443,10 +580,11 @@ its format checks is not run through the model, and its tails and skews are 0.
 Limits
 ------
 
-The model leaves out the wait for the region clear, which matters only for very short
-frames at full rate, and the link partner's own word alignment. The two cycles from H1 to
-start are an estimate of the frame tracker and sequencer. A sequencer that starts later
-only shifts the first copies of a step, because slot 0 arrives three cycles after H1.
+The model leaves out the link partner's own word alignment. Its region clear is an upper
+bound, as described above, so it can refuse a program of very short frames that the
+hardware would carry. The tail monitor checks the copy path only at L = 128, where no
+start waits for a clear, so the figures of the clear chain were read in that run and from
+the RTL, and no short-frame run compares them yet.
 
 The -7 build's registered stall and skid register are not modelled yet. The model
 follows the -8 stall rule only, so it cannot compare the programs that the two builds
