@@ -396,6 +396,42 @@ arrives still tests the model. A step whose tail or last write is later than the
 fails the scenario, as do fewer than 10 compared steps, a copy count that differs from the
 program, or a line that cannot be parsed.
 
+At commit 7b0338c (``python3 tb/run_tb.py NAME --sim verilator --build DIR``) the model's
+last write equals the measured one in every compared step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 30 16 16
+
+   * - Scenario
+     - Steps compared
+     - Measured skew (core cycles)
+     - Largest tail
+     - Model less measured
+   * - ``full_rate``
+     - 37
+     - ports 1 and 3 one cycle late
+     - 4
+     - 0 in every step
+   * - ``collisions``
+     - 27
+     - none
+     - 0
+     - 0 in every step
+   * - ``skew_collide``
+     - 27
+     - port 1 one cycle late
+     - 0
+     - 0 in every step
+
+In each scenario the first three retired steps are skipped, because they were not
+published. Every expander started 5 cycles after its header edge in every compared step.
+The check fails when a copy path latency of the model is one cycle short, which was tried
+on the same logs without committing the change. With E = 2 or W = 0, every step of
+``full_rate`` fails (tail 4 cycles against the model's 3), and every step of
+``collisions`` fails on its last write. With H = 4, every step of ``skew_collide`` fails
+by one cycle, and with the former A = 3 and H = 2 it fails by three.
+
 Checks
 ~~~~~~
 
