@@ -369,7 +369,14 @@ that run frames of 4 slots or fewer back to back.
 The wait matters when frames are short and when a full frame follows a very short one.
 For example, a step of L = 128 that follows a step of L = 1 cannot start until about 40
 cycles after the short step started, because its clear of 32 rows begins only then, while
-its H1 arrives 12 cycles after the short one.
+its H1 arrives 12 cycles after the short one. We ran such a program once through the
+top-level testbench at commit 22d7a59, outside the committed scenarios (two phases, L = 1
+with one copy per port and L = 128 with one copy per slot, no faults). Every full step
+started 32 or 33 cycles after its header edge instead of 5. Its clear was requested 3
+cycles after the first start of the short step, ended 35 cycles later (32 rows, 2 cycles
+and 1 lost to a crossbar write) and the starts followed 2 cycles after that. The tail
+check passed on all 32 compared steps with the model's last write equal to the measured
+one, and the largest tail was 9 cycles, in the short steps.
 
 Copy tail in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -618,9 +625,11 @@ Limits
 
 The model leaves out the link partner's own word alignment. Its region clear is an upper
 bound, as described above, so it can refuse a program of very short frames that the
-hardware would carry. The tail monitor checks the copy path only at L = 128, where no
-start waits for a clear, so the figures of the clear chain were read in that run and from
-the RTL, and no short-frame run compares them yet.
+hardware would carry. In the run above its start bound for the full steps lay well after
+the measured starts, because it counted 34 lost clear cycles where the hardware lost 1,
+and the tails still agreed only because those copies waited for their slots anyway. The
+committed scenarios checked by the tail monitor all run at L = 128, where no start waits
+for a clear.
 
 The -7 build's registered stall and skid register are not modelled yet. The model
 follows the -8 stall rule only, so it cannot compare the programs that the two builds
