@@ -20,12 +20,26 @@ class Timing:
     skew_window_ns: float = 128.0
     tail_budget_ns: float = 640.0
     word_ns: int = 32
-    arrival_cycles: int = 3
+
+    # Copy path
+    arrival_cycles: int = 4
     expander_pipe: int = 3
-    header_start_cycles: int = 2
+    header_start_cycles: int = 5
     start_pipe: int = 6
+    write_cycles: int = 1
     done_cycles: int = 2
     start_cycles: int = 1
+
+    # Publication, region release and clear
+    publish_end_cycles: int = 26
+    publish_done_cycles: int = 2
+    release_cycles: int = 7
+    clear_free_cycles: int = 1
+    clear_create_cycles: int = 3
+    clear_chain_cycles: int = 2
+    clear_busy_cycles: int = 2
+    clear_start_cycles: int = 2
+
     model_cycles: int = 3
     random_skews: int = 256
     seed: int = 1
@@ -48,13 +62,19 @@ class Timing:
     def capacity(self, length):
         return math.floor((length + 3) * self.word)
 
+    @property
+    def handover(self):
+        """Cycles without a grant between the last copy of one step and the first of the next."""
+        return self.done_cycles + self.start_cycles + self.start_pipe - 1
+
     def frame_times(self, length, start):
-        """Header and slot availability in core cycles for a frame starting at `start`."""
+        """Header, slot and frame end availability in core cycles for a frame starting at `start`."""
         word = self.word
         header = math.ceil(start + 2 * word) + self.arrival_cycles
         slots = [math.ceil(start + (3 + slot) * word) + self.arrival_cycles
                  for slot in range(length)]
-        return header, slots
+        end = math.ceil(start + (3 + length) * word) + self.arrival_cycles
+        return header, slots, end
 
 
 class Steps:
@@ -74,34 +94,110 @@ class Steps:
 
         self.phase = [step % phases for step in range(self.count)]
         self.length = [lengths[phase] for phase in self.phase]
-        self.begin, self.period, self.header, self.slots = [], [], [], []
+        self.begin, self.period, self.header, self.slots, self.end = [], [], [], [], []
         start = Fraction(0)
         for step in range(self.count):
             if step:
                 start += (self.length[step - 1] + 3 + gaps[self.phase[step]]) * timing.word
-            header, slots = timing.frame_times(self.length[step], start)
+            header, slots, end = timing.frame_times(self.length[step], start)
             self.begin.append(math.floor(start))
             self.period.append(timing.capacity(self.length[step]))
             self.header.append(header)
             self.slots.append(slots)
+            self.end.append(end)
         self.last_slot = [slots[-1] for slots in self.slots]
+
+
+class RegionClear:
+    """Bound on the end of each step's region clear, in an expander's own time.
+
+    The clear of step n's region starts once the framers have sent step n - 4, the clear of
+    step n - 1 has ended and some expander has started step n - 1, which is when the
+    sequencer makes the context of step n. Each expander bounds that with its own start of
+    step n - 1 and its own bound of the previous clear, which can only be later than the
+    first start and the real clear. The release is bounded from the tail budget and the skew
+    window, and every crossbar write of the three steps before the clear counts as one lost
+    clear cycle in the bank that has the most of them. All terms move with the expander's
+    lag, so the bound is the same in every expander's own time.
+    """
+
+    def __init__(self, lists, steps, timing):
+        self.timing = timing
+        self.steps = steps
+        count = steps.count
+        self.rows = [math.ceil(length / 4) for length in steps.length]
+
+        # Lost clear cycles
+        per_phase = []
+        for phase in range(steps.phases):
+            banks = [0] * 32
+            for port in range(PORTS):
+                for word in lists[port][phase]:
+                    banks[bank_of(word)] += 1
+            per_phase.append(banks)
+        self.lost = []
+        for step in range(count):
+            banks = [0] * 32
+            for before in range(max(0, step - 3), step):
+                for bank, writes in enumerate(per_phase[steps.phase[before]]):
+                    banks[bank] += writes
+            self.lost.append(max(banks))
+
+        # Release of each region, with every done at its latest and the latest frame at the
+        # edge of the window
+        window = timing.skew_window
+        latest_start = timing.header_start_cycles + window
+        self.release = []
+        done_before = publish_before = None
+        for step in range(count):
+            done = max(steps.last_slot[step] + window + timing.tail_budget
+                       - timing.write_cycles + timing.done_cycles,
+                       steps.header[step] + latest_start + timing.done_cycles)
+            publish = steps.end[step] + window + timing.publish_end_cycles
+            if step:
+                done = max(done, done_before + timing.start_cycles + timing.done_cycles)
+                publish = max(publish, publish_before + steps.period[step - 1])
+            publish = max(publish, done + timing.publish_done_cycles)
+            self.release.append(publish + timing.capacity(steps.length[step])
+                                + timing.release_cycles)
+            done_before, publish_before = done, publish
+
+    def cleared(self, step, lag, previous, started):
+        """Bound on the end of the clear of `step`, from the expander's own bound for the
+        clear of step - 1 and its start of step - 1 (None where there is none)."""
+        timing = self.timing
+        terms = []
+        if step >= 4:
+            terms.append(self.release[step - 4] + lag + timing.clear_free_cycles)
+        if previous is not None:
+            terms.append(previous + timing.clear_chain_cycles)
+        if started is not None:
+            terms.append(started + timing.clear_create_cycles)
+        if not terms:
+            return None
+        return max(terms) + self.rows[step] + timing.clear_busy_cycles + self.lost[step]
 
 
 class Expander:
     """Flattened copy stream of one expander over every modelled step."""
 
-    def __init__(self, lists, steps, timing):
+    def __init__(self, lists, steps, timing, clear):
         self.timing = timing
+        self.steps = steps
+        self.clear = clear
         self.bank, self.ready = [], []
         self.chain = {}
+        self.before = {}
         self.step_last = [-1] * steps.count
         previous = -1
+        previous_index = None
         for step in range(steps.count):
             words = lists[steps.phase[step]]
             if not words:
                 continue
-            self.chain[len(self.bank)] = (previous >= 0,
-                                          tuple(steps.header[previous + 1:step + 1]))
+            index = len(self.bank)
+            self.chain[index] = (previous >= 0, range(previous + 1, step + 1))
+            self.before[index] = previous_index
             slots = steps.slots[step]
             for word in words:
                 source = (word >> 10) & 0x7F
@@ -109,37 +205,60 @@ class Expander:
                 self.ready.append(slots[source] + timing.expander_pipe)
             self.step_last[step] = len(self.bank) - 1
             previous = step
+            previous_index = index
         self.count = len(self.bank)
-        self.free = self._free_running()
+        self.free, self.state = self._free_running()
 
-    def first_ready(self, index, last, lag):
-        """Ready time of the first copy of a step, after the step hand-over."""
-        timing = self.timing
-        has_previous, headers = self.chain[index]
+    def first_ready(self, index, last, lag, before):
+        """Ready time of the first copy of a step, after the step hand-over and the clear of
+        its region, and the start and clear bound of that step. `before` holds the start and
+        clear bound of the expander's previous step with copies, or is None."""
+        timing, steps = self.timing, self.steps
+        has_previous, chain = self.chain[index]
         delay = timing.header_start_cycles + lag
         done = last + timing.done_cycles if has_previous else None
-        for position, header in enumerate(headers):
-            start = header + delay
+        started, cleared = before if before is not None else (None, None)
+        for step in chain:
+            cleared = self.clear.cleared(step, lag, cleared, started)
+            start = steps.header[step] + delay
             if done is not None:
                 start = max(start, done + timing.start_cycles)
-            if position < len(headers) - 1:
-                done = start + timing.done_cycles
-        return max(self.ready[index] + lag, start + timing.start_pipe)
+            if cleared is not None:
+                start = max(start, cleared + timing.clear_start_cycles)
+            done = start + timing.done_cycles
+            started = start
+        return max(self.ready[index] + lag, start + timing.start_pipe), (started, cleared)
+
+    def before_state(self, index, lag, states):
+        """Start and clear bound of the previous step with copies, from `states` where the
+        run recorded it and from free running otherwise."""
+        previous = self.before[index]
+        if previous is None:
+            return None
+        if previous in states:
+            return states[previous]
+        return self.shifted_state(previous, lag)
+
+    def shifted_state(self, index, lag):
+        started, cleared = self.state[index]
+        return started + lag, None if cleared is None else cleared + lag
 
     def _free_running(self):
         free = []
+        state = {}
         last = None
         chain = self.chain
         for index in range(self.count):
             if index in chain:
-                ready = self.first_ready(index, last, 0)
+                ready, state[index] = self.first_ready(index, last, 0,
+                                                       self.before_state(index, 0, state))
             else:
                 ready = self.ready[index]
             if last is not None and ready <= last:
                 ready = last + 1
             free.append(ready)
             last = ready
-        return free
+        return free, state
 
 
 class Crossbar:
@@ -148,7 +267,8 @@ class Crossbar:
     def __init__(self, program, timing):
         self.timing = timing
         self.steps = Steps(program.lengths, program.gaps, timing)
-        self.expanders = [Expander(program.lists[port], self.steps, timing)
+        self.region_clear = RegionClear(program.lists, self.steps, timing)
+        self.expanders = [Expander(program.lists[port], self.steps, timing, self.region_clear)
                           for port in range(PORTS)]
         self.window = timing.skew_window
         self._index_collisions()
@@ -193,6 +313,7 @@ class Crossbar:
         """Grant times that differ from free running, and the stall cycles."""
         expanders = self.expanders
         late = [{} for _ in range(PORTS)]
+        states = [{} for _ in range(PORTS)]
         stalls = []
         collisions = self.collision_times(lags)
         if not collisions:
@@ -226,6 +347,9 @@ class Crossbar:
                     following[port] = index
                     at[port] = target[port] = times[index] + lag if index < counts[port] else never
 
+        # A start or clear bound off free running moves the next step's clear bound too, so
+        # the run stays cycle by cycle until that step has started
+        unsettled = [False] * PORTS
         holders = []
         time = collisions[0]
         jump(time)
@@ -248,7 +372,11 @@ class Crossbar:
                     at[port] = target[port] = never
                     continue
                 if index in chains[port]:
-                    load = expanders[port].first_ready(index, time, lag)
+                    expander = expanders[port]
+                    load, state = expander.first_ready(
+                        index, time, lag, expander.before_state(index, lag, states[port]))
+                    states[port][index] = state
+                    unsettled[port] = state != expander.shifted_state(index, lag)
                 else:
                     load = ready[port][index] + lag
                 at[port] = load if load > time else time + 1
@@ -261,7 +389,7 @@ class Crossbar:
 
             # Loads for the next cycle
             following_time = time + 1
-            in_step = True
+            in_step = not any(unsettled)
             holders = []
             for port in ports:
                 load = at[port]
@@ -417,7 +545,7 @@ def _sweep(crossbar, vectors):
                 continue
             phase = steps.phase[step]
             port = max(ends, key=lambda key: (ends[key], -key))
-            written = ends[port] + 1
+            written = ends[port] + crossbar.timing.write_cycles
             tail = max(0, written - (steps.last_slot[step] + latest_frame))
             if tail > result.tail[phase][0]:
                 result.tail[phase] = (tail, lags, port)
@@ -507,10 +635,11 @@ def check(program, timing=None, jobs=1):
             messages.append(f"phase {phase} port {result.growth_port}: backlog grows from "
                             f"cycle to cycle at skew {list(result.growth_skew)}")
         capacity = timing.capacity(result.length)
-        limit = min(LIST_WORDS, capacity - result.headroom)
+        limit = min(LIST_WORDS, capacity - timing.handover - result.headroom)
         for port, count in enumerate(result.list_lengths):
             if count > limit:
                 messages.append(f"phase {phase} port {port}: {count} copies exceed the limit "
                                 f"of {limit} (list memory {LIST_WORDS}, {capacity} cycles per "
-                                f"frame less {result.headroom} stall cycles of headroom)")
+                                f"frame less {timing.handover} of step hand-over and "
+                                f"{result.headroom} stall cycles of headroom)")
     return Report(not messages, messages, results, len(vectors), sweep.simulated)
