@@ -5,9 +5,9 @@
 // published step (ready toggle through a two-flop synchroniser) starts a frame
 // at the next word boundary, or straight after the CRC word of the frame in
 // flight. The frame is H0, H1, the step's slots and the CRC. Slots are read
-// one word ahead and pass three registers (buffer outputs, bank select, zero
-// rule) before their boundary, and the CRC takes one byte per link cycle of
-// the word in flight.
+// one word ahead from the buffer's two-cycle read and pass three registers
+// (buffer outputs, bank select, zero rule) before their boundary, and the CRC
+// takes one byte per link cycle of the word in flight.
 module tx_port
   import nx_pkg::*;
 #(
@@ -124,11 +124,12 @@ module tx_port
 
   // Slot read pipeline
   // The buffer address runs one slot ahead of the slot register, so the row of
-  // slot s is addressed while slot s-2 is on the lanes. The RAM outputs are
-  // registered as they come, the bank select and the zero rule take a register
-  // each, and slot s is ready a cycle before its boundary. The stages run free
-  // because the row of slot s stays in the output register through the two
-  // cycles that its select and zero rule need.
+  // slot s is addressed for the four cycles in which slot s-2 is on the lanes.
+  // The buffer takes two cycles (block RAM and its output register), its
+  // outputs are registered again here, the bank select and the zero rule take
+  // a register each, and slot s is ready a cycle before its boundary. That uses
+  // the address of the third of those four cycles, so the pipeline works for a
+  // buffer latency of one to four cycles and the stages can run free.
   logic [7:0]       valid_mask;
   logic [23:0]      cycle;
   logic             late;

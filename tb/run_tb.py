@@ -11,7 +11,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "bench"
-CELLS_SIM = Path("/usr/local/share/yosys/ecp5/cells_sim.v")
 
 # Image layout read by the reference model
 IMAGE_LENGTH_BASE = 16
@@ -158,10 +157,6 @@ def rtl_sources():
         files.insert(0, package)
     if str(ROOT / "rtl" / "nx_top.sv") not in files:
         raise Failure("missing RTL: rtl/nx_top.sv")
-    if any("DP16KD" in Path(name).read_text() for name in files):
-        if not CELLS_SIM.is_file():
-            raise Failure(f"missing {CELLS_SIM}")
-        files.append(str(CELLS_SIM))
     return files
 
 

@@ -193,18 +193,24 @@ module tb_link;
     .train_request(tx_train_request)
   );
 
-  // Egress buffer stand-in, one cycle read latency
+  // Egress buffer stand-in, read latency as in egress_buffer
+  localparam int EGRESS_READ_CYCLES = 2;
+
   logic [35:0] egress_bank0 [512];
   logic [35:0] egress_bank1 [512];
   logic [35:0] egress_bank2 [512];
   logic [35:0] egress_bank3 [512];
+  logic [3:0][35:0] egress_read [EGRESS_READ_CYCLES];
 
   always @(posedge clk_link) begin
-    egress_rd_data[0] <= egress_bank0[egress_rd_addr];
-    egress_rd_data[1] <= egress_bank1[egress_rd_addr];
-    egress_rd_data[2] <= egress_bank2[egress_rd_addr];
-    egress_rd_data[3] <= egress_bank3[egress_rd_addr];
+    egress_read[0][0] <= egress_bank0[egress_rd_addr];
+    egress_read[0][1] <= egress_bank1[egress_rd_addr];
+    egress_read[0][2] <= egress_bank2[egress_rd_addr];
+    egress_read[0][3] <= egress_bank3[egress_rd_addr];
+    for (int i = 1; i < EGRESS_READ_CYCLES; i++) egress_read[i] <= egress_read[i - 1];
   end
+
+  assign egress_rd_data = egress_read[EGRESS_READ_CYCLES - 1];
 
   task automatic write_egress(input int bank, input logic [8:0] address, input logic [35:0] value);
     case (bank)
