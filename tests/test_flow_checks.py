@@ -25,7 +25,9 @@ def test_check_pack(name, expected):
     assert run("check_pack.py", os.path.join(CASES, name)) == expected
 
 
-@pytest.mark.parametrize("name, expected", [("route_pass.log", 0), ("route_fail.log", 1)])
+@pytest.mark.parametrize("name, expected", [
+    ("route_pass.log", 0), ("route_fail.log", 1), ("route_hold.log", 1), ("route_hold_allowed.log", 1),
+    ("route_cross_fail.log", 1)])
 def test_timing_report(tmp_path, name, expected):
     shutil.copy(os.path.join(CASES, name), tmp_path / "nextpnr.log")
     assert run("timing_report.py", str(tmp_path)) == expected
