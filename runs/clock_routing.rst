@@ -64,6 +64,57 @@ constraint for every clock behind the PLL, so the LPF needs no FREQUENCY NET lin
 The packer also placed the host bridge's twelve output registers in the top-bank I/O
 cells (``SIOLOGIC: 12/141``).
 
+Gearing inside the I/O cells
+----------------------------
+
+Every lane crosses between the 250 MHz edge clock and its side's 125 MHz link clock
+inside its IOLOGIC. The IDDRX2F of a receive lane takes the pin on both edges of ECLK and
+hands four bits to the fabric on SCLK, and the ODDRX2F of a transmit lane does the
+reverse. nextpnr-ecp5 has no timing arcs between the ECLK and SCLK pins of these cells,
+so none of these transfers is timed. In the whole-device run of commit db4bf82 (seed 1)
+it derives 250 MHz for ``clk_eclk_l`` and ``clk_eclk_r``, but no Fmax line, critical path
+or cross-domain report names either edge clock. What is timed is the fabric side only:
+the nibble registers in front of the ODDRX2F D inputs and the registers behind the
+IDDRX2F Q outputs, against the link clock, like any other register.
+
+We rely on the structure of the clocks instead, in three points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Point
+     - Why it holds
+     - Basis
+   * - One edge clock tree per side
+     - ECLK reaches the IOLOGIC of a side only on the dedicated edge clock tree of its bank
+       (``Promoted 'clk_eclk_l' to bank 6 ECLK0``), and SCLK is that same edge clock divided
+       by the side's CLKDIVF. The phase between the two is then set by the silicon, not by
+       placement or routing, and no fabric path runs between the two clocks.
+     - ECP5 and ECP5-5G High-Speed I/O Interface (Lattice technical note), section High-Speed
+       I/O Interface Building Blocks, Edge Clocks. That the x2 gearing is characterised for
+       ECLK and a CLKDIVF output of the same ECLK is assumed.
+   * - Divider phase
+     - CLKDIVF divides by 2, so it can start on either of two ECLK edges. The clock
+       supervisor starts each side with its edge clock stopped (ECLKSYNCB STOP high) and its
+       divider in reset, releases the divider 8 oscillator cycles (320 ns) later and the
+       edge clock another 320 ns later. The divider and every DDR cell of the side then see
+       the same first edge. The side's link reset, which also resets every IDDRX2F and
+       ODDRX2F, is released only after that.
+     - ``nx_clocks`` and ``clock_supervisor``. That ECLKSYNCB stops and restarts without a
+       runt pulse and that this stop, reset and restart order is the one the device needs is
+       assumed from general knowledge of the part. The Lattice note was not read here.
+   * - Word phase
+     - A receive lane does not depend on the divider phase. Training finds the eye with the
+       DELAYF and then aligns bits (IDDRX2F ALIGNWD) and nibbles until IDLE is seen in the
+       right rotation. On transmit, both lanes of a port share one divider, so they stay
+       aligned to each other whatever its phase.
+     - ``rx_lane``, ``tx_port``, tb_link.
+
+The receive data eye itself (pin to IDDRX2F) is handled by the training and is not a
+static timing question. The primitive models used in simulation are written from general
+knowledge of the parts, so simulation cannot confirm any of the assumed points above.
+
 Not checked
 -----------
 
