@@ -22,14 +22,18 @@ case is below 166 MHz or has no report.
 | Module | Build | LUT4 | CCU2C | FF | -8 seed 1 | -8 seed 2 | -7 seed 1 |
 |---|---|---|---|---|---|---|---|
 | rx_port | before (3589bfa) | 746 | 93 | 576 | 127.57 | 142.84 | 107.99 |
-| rx_port | after (eb4a919) | 797 | 93 | 608 | 186.57 | 189.43 | 169.95 |
+| rx_port | eb4a919, unchanged at 3618d4d | 797 | 93 | 608 | 186.57 | 189.43 | 169.95 |
 | tx_port | before (3589bfa) | 507 | 12 | 142 | 98.62 | 91.75 | 83.35 |
-| tx_port | after (eb4a919) | 526 | 13 | 449 | 176.27 | 172.35 | 156.15 |
+| tx_port | eb4a919, and bc3481d | 526 | 13 | 449 | 176.27 | 172.35 | 156.15 |
+| tx_port | egress output register (3618d4d) | 526 | 13 | 449 | 197.75 | 193.05 | 178.60 |
 
 Frequencies are the routed Fmax of `clk_link` in MHz. Cell counts are for the module
 synthesized alone, because the wrappers add only flip-flops. Most of the new flip-flops of
 tx_port are the four registered buffer outputs (144), the selected entry and slot value
-(68) and the CRC shift register (32). Every case passes 166 MHz except tx_port on -7.
+(68) and the CRC shift register (32). The egress buffer is four DP16KD and no fabric logic
+in every build. The bc3481d and 3618d4d rows were run side by side from clean exports with
+the command above and give the eb4a919 figures exactly for the unchanged logic. At
+3618d4d every case passes 166 MHz, tx_port on -7 included.
 
 The figures move by up to about 10% when only source line numbers change, because the
 netlist order seeds the placer. For example, rx_port on -7 gave 173.0 and then 153.7 MHz on
@@ -79,6 +83,64 @@ register:
      routing  1.57  5.67 Net egress_rd_data[41] (51,46) -> (50,48)
        setup  0.00  5.67 Source transmitter.bank_data_TRELLIS_FF_Q_105.M
 
+### Egress RAM output register
+
+That path is now inside the block RAM. The egress buffer writes out each bank as a DP16KD
+in 36-bit pseudo-dual-port mode with REGMODE_A and REGMODE_B set to OUTREG, because Yosys
+maps a memory only without its output register. In this mode half of the read word leaves
+on DOA, so both output registers are needed. The read takes two link cycles instead of
+one, and the framer keeps its own register behind it, so the RAM output drives only a
+short route into a flip-flop. The path is no longer the worst one in the wrapper, so we
+timed the buffer alone between two registers (same nextpnr options, seed 1) to see its
+clock-to-out with and without the output register:
+
+    -8 OUTREG  clk-to-q  0.72  0.72 Source egress.bank[3].memory.DOB0
+    -8 NOREG   clk-to-q  4.26  4.26 Source egress.bank[0].memory.0.0.DOB6
+    -7 OUTREG  clk-to-q  0.84  0.84 Source egress.bank[2].memory.DOB16
+    -7 NOREG   clk-to-q  5.05  5.05 Source egress.bank[0].memory.0.0.DOB11
+
+With the 3.2 to 4.0 ns routes of the whole-device runs this path now needs under 5 ns.
+
+The framer needed no change. It holds the row address of slot s for the four link cycles
+in which slot s-2 is on the lanes and uses it in the third of them, so it works with a
+buffer latency of one to four cycles. In tb_link the buffer stand-in now reads in two
+cycles; with four it still passes, and with five it fails on the first slot word of a
+new row (`transmit word 6 of frame 0: afe19d19, expected 00000000`). The frame timing at
+the pins is unchanged: tb_link gives the same start latency before and after (50.8 to
+75.5 ns under Verilator, 48.2 to 70.1 ns under Icarus, 15 frames back to back), and the
+top-level scenarios give the same worst latency and skew as before (table below).
+
+Simulation keeps a behavioural memory with the same two-cycle read, because the installed
+Yosys library has no simulation model of the DP16KD, only a declaration. To check that
+the written-out RAM is the RAM that simulation runs, `tests/test_flow_egress_ram.py`
+synthesizes the buffer both ways and compares the DP16KD of each bank pin by pin, through
+the output flip-flops that Yosys adds behind the inferred RAM. The only differences
+allowed are the two REGMODE values and OCEA, which is tied high so that neither half of
+the output register can hold. A swapped address bit (ADB5 and ADB6) or REGMODE_A left at
+NOREG makes the test fail.
+
+| Scenario, Verilator | bc3481d (before) | 3618d4d (after) |
+|---|---|---|
+| smoke_short | pass, worst latency 390 ns, skew 0 ps, 186.4 M copies/s | the same |
+| full_rate | pass, worst latency 391 ns, skew 0 ps, 244.3 M copies/s | the same |
+
+Both were run with `python3 tb/run_tb.py NAME --sim verilator --build DIR` from clean
+exports.
+
+The worst remaining link paths out of context are in the framer's word and CRC logic, a
+few LUT levels from the state register or the CRC shift register into the word
+register:
+
+    -8 seed 1  clk-to-q  0.40  0.40 Source transmitter.state_TRELLIS_FF_Q.Q
+                 setup  0.00  5.06 Source transmitter.crc_shift_TRELLIS_FF_Q_12.DI
+               0.94 ns logic, 4.12 ns routing
+    -7 seed 1  clk-to-q  0.46  0.46 Source transmitter.crc_shift_TRELLIS_FF_Q_21.Q
+                 setup  0.00  5.60 Source transmitter.word_TRELLIS_FF_Q_5.M
+               1.29 ns logic, 4.31 ns routing
+
+and, for rx_port, the 16-bit CRC step on -7 (5.88 ns, four LUT levels) and the port
+reset fanout on -8 (3.31 ns of routing from `rst_port` to the lane LSR inputs).
+
 ## Whole device
 
 Each change was checked on the whole design with `flow/pnr.sh` (-8, seed 1), built from a
@@ -114,23 +176,69 @@ remaining path at eb4a919 is the one that the wrappers show too, with a longer r
      routing  3.20  7.30 Net egress_rd_data[943] (89,82) -> (97,83)
        setup  0.00  7.30 Source ports[6].transmitter.bank_data_TRELLIS_FF_Q_80.M
 
+## Hold
+
+nextpnr-ecp5 0.11.1 analyses hold for this family. Each register input carries the hold
+time of the timing database, the analyser propagates the least arrival time beside the
+greatest, and after routing it lists failing paths under `N Hold/min time violations`,
+one error per path (a warning with `--timing-allow-fail`, which the flow does not use).
+The count line is printed only when N is above zero. `--help` offers no hold option;
+only `--timing-allow-fail` and `--ignore-rel-clk` change what happens to a violation.
+
+We showed this with `tests/cases/flow/hold_pair.v`, a register pair whose launch or
+capture clock passes through a chain of 16 LUTs (2.88 ns of cell delay), placed and
+routed on the 85k part at 100 MHz by `tests/test_flow_hold.py`:
+
+| Case | nextpnr | `flow/timing_report.py` |
+|---|---|---|
+| no delay | no hold line | passes |
+| launch clock through the chain | `1 Hold/min time violations`, hold slack -4.66 ns | fails |
+| capture clock through the chain | no hold line | passes (a miss, kept as a strict xfail) |
+
+    Info: 1 Hold/min time violations (showing 10 worst paths):
+    ERROR: Hold/min time violation for path 'posedge clk_launch' -> 'posedge clk$TRELLIS_IO_IN':
+    Info: clk-to-clk -2.88 -2.88 Net  (101,48) -> (102,48)
+    Info:   clk-skew -2.26 -5.14 Net  (101,48) -> (102,48)
+    Info:   clk-to-q  0.33 -4.81 Source launch_TRELLIS_FF_Q.Q
+    Info:    routing  0.38 -4.43 Net launch (101,48) -> (102,48)
+    Info:       hold -0.23 -4.66 Source capture_TRELLIS_FF_Q.M
+
+The verdicts on the two delayed cases are the wrong way round. A capture clock that
+arrives 2.9 ns late takes the new value on the same edge, which is a real hold failure,
+and nextpnr passes it. A late launch clock is safe for hold, and nextpnr fails it. The
+`clk-to-clk` term, the cell delay between two clocks that share a driver, enters with
+the opposite sign, and the setup side shows the same (the late capture case reports a
+clk to clk_capture path of 5.9 ns where the capture edge actually moves 2.9 ns later).
+The `clk-skew` term, the difference of the routed delays of the two clock nets, enters as
+launch minus capture, which is the right sign. The report also uses the smaller
+clock-to-out of the database for hold (0.33 ns against 0.40 ns for setup).
+
+For nx_top this leaves a usable check. Its clocks come from pins, the PLL and the
+dividers, none passes through fabric logic, and the whole-device logs of db4bf82 have no
+related-clock line, so the sign error does not reach it. Since the analyser does run,
+the absence of a hold line in those logs and in every out-of-context run here means no
+violation in its model. What it does not cover is the gearing inside the I/O cells
+(`runs/clock_routing.rst`) and any future clock derived in fabric logic.
+
+`flow/timing_report.py` now fails on any hold/min time violation line and on a failing
+related-clock line (`Max frequency for posedge a -> posedge b: ... (FAIL at ...)`), which
+it did not read before. Besides the three runs above, `tests/test_flow_checks.py` feeds it
+three cut-down logs (hold as error, hold as warning, failing related-clock line). With the
+hold check disabled, three of these tests fail.
+
 ## Open
 
-tx_port on -7 stays at 156.2 MHz. The path is 5.05 ns of DP16KD clock-to-out and one route
-into the bank register, so nothing in the framer can shorten it. We did not run the whole
-device on -7, but with the 3.2 ns route of the -8 run this path alone comes to at least
-8.25 ns there, above the 8 ns period. We tried the output register of the block RAM on the
-routed netlist, with REGMODE_A and REGMODE_B set to OUTREG on the four egress DP16KD
-(timing only, seed 1). That gives 196.8 MHz on -8 and
-171.2 MHz on -7. REGMODE_B alone is not enough, because in 36-bit mode half of the read
-word leaves on DOA (164.3 MHz on -7). Yosys does not move a fabric register after the read
-into the block RAM, so the egress buffer would need the DP16KD written out with both
-output registers. The framer would then drop its own buffer register, and the read
-latency would stay as it is.
+rx_port on -7 passes with the least margin, 169.95 MHz against 166. Its path is the 16-bit
+CRC step, which must finish in two cycles so that the CRC word can be compared in the
+strobe cycle; a narrower step would move the compare and the frame end by a cycle. It is
+left as it is.
 
 The core-side read of the ingress buffer (DP16KD clock-to-out into the core register,
-4.26 ns on -8) is timed here only as a wrapper path and is not a link-domain path.
+4.26 ns on -8) is timed here only as a wrapper path and is not a link-domain path. Its
+wrapper clock reaches 155.13 MHz on -7, which the script does not check.
 
 The out-of-context placer puts the lane logic near the middle of the die, so the IDDRX2F
 outputs travel about 3 ns to their first fabric register. In the whole device the lanes
 sit next to their pins, so these figures should be pessimistic for that path.
+
+The -7 part has not been run as a whole device.
