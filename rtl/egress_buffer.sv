@@ -5,7 +5,7 @@
 // sees the short clock-to-out of that register. Yosys infers the block RAM only
 // without its output register, so synthesis instantiates it. Simulation uses
 // the equivalent memory below, because no simulation model of the DP16KD is
-// installed.
+// installed, and a flow test compares the two after synthesis.
 module egress_buffer (
   input  logic              clk_core,
   input  logic  [3:0]       wr_en,
