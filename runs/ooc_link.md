@@ -124,8 +124,8 @@ NOREG makes the test fail.
 | smoke_short | pass, worst latency 390 ns, skew 0 ps, 186.4 M copies/s | the same |
 | full_rate | pass, worst latency 391 ns, skew 0 ps, 244.3 M copies/s | the same |
 
-Both were run with `python3 tb/run_tb.py NAME --sim verilator --build DIR` from clean
-exports.
+Both were run with `python3 tb/run_tb.py NAME --sim verilator --build DIR`, before from a
+clean export and after from the checkout at 3618d4d.
 
 The worst remaining link paths out of context are in the framer's word and CRC logic, a
 few LUT levels from the state register or the CRC shift register into the word
@@ -187,7 +187,9 @@ only `--timing-allow-fail` and `--ignore-rel-clk` change what happens to a viola
 
 We showed this with `tests/cases/flow/hold_pair.v`, a register pair whose launch or
 capture clock passes through a chain of 16 LUTs (2.88 ns of cell delay), placed and
-routed on the 85k part at 100 MHz by `tests/test_flow_hold.py`:
+routed on the 85k part at 100 MHz by `tests/test_flow_hold.py`. The test uses nextpnr's
+default placer and router, which keep each run to a few seconds, because the timing
+analysis after routing is the same whichever placed and routed the design:
 
 | Case | nextpnr | `flow/timing_report.py` |
 |---|---|---|
