@@ -153,6 +153,8 @@ record.
 | 8fce01d | 122.50 | 120.79 | side reset across the die, tx start into the word mux |
 | ac65456 | 127.75 | 116.86 | merged port reset registers across the die |
 | eb4a919 | 139.10 | 136.91 | egress RAM clock-to-out into the bank register |
+| 770f8c8 | 153.75 | 136.05 | rx lane rotation check (left), link register read (right) |
+| 770f8c8, seed 2 | 134.17 | 147.51 | link register read, both sides |
 
 At 8fce01d two paths showed up that the wrappers cannot show. The side reset is a single
 net from the reset synchroniser to every port, and the transmit start fanned out from the
@@ -175,6 +177,21 @@ remaining path at eb4a919 is the one that the wrappers show too, with a longer r
     clk-to-q  4.10  4.10 Source ports[6].egress.bank[2].memory.0.0.DOA7
      routing  3.20  7.30 Net egress_rd_data[943] (89,82) -> (97,83)
        setup  0.00  7.30 Source ports[6].transmitter.bank_data_TRELLIS_FF_Q_80.M
+
+With the egress output register (770f8c8, `make synth` and `make pnr SEED=1` and `SEED=2`
+from a clean export, side by side) both link clocks pass on both seeds, and no egress RAM
+path appears among the worst paths. Before it, the db4bf82 runs had given 130.19 and
+120.89 MHz for clk_link_l on seeds 1 and 2. The limit is now the link register read,
+whose address crosses the die from the host bridge and then selects one port's status
+through a few LUT levels, and on seed 1 the rotation check of a receive lane:
+
+    seed 2 left   routing  4.50  4.89 Net link_l_addr[4] (38,23) -> (20,47)
+                    setup  0.00  7.45 Source left_regs.reg_rdata_TRELLIS_FF_Q_4.DI
+    seed 1 left   clk-to-q 0.40  0.40 Source ports[1].receiver.lanes[0].lane.rotor_TRELLIS_FF_Q_10.Q
+                    setup  0.00  6.50 Source ports[1].receiver.lanes[0].lane.seen_rotation_TRELLIS_FF_Q.CE
+
+clk_core failed in both runs (76.82 and 74.23 MHz) and the host and oscillator clocks
+passed. Neither log has a hold/min time violation line.
 
 ## Hold
 
