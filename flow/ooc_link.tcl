@@ -40,9 +40,19 @@ foreach wrapper {ooc_rx_port ooc_tx_port} {
     }
     if {$fmax eq "none" || $fmax < 166.0} { incr failed }
     if {$fmax ne "none"} { set fmax [format %.2f $fmax] }
-    lappend results [format "%-12s -%s seed %s  clk_link %s MHz" $wrapper $speed $seed $fmax]
+
+    # nextpnr prints the hold count only when it is above zero
+    set hold none
+    if {[file exists $run.log]} {
+      set log [open $run.log]
+      set hold [regexp -all {Hold/min time violation for } [read $log]]
+      close $log
+    }
+    if {$hold ne "0"} { incr failed }
+    lappend results [format "%-12s -%s seed %s  clk_link %s MHz  hold violations %s" \
+      $wrapper $speed $seed $fmax $hold]
   }
 }
 
 foreach line $results { puts $line }
-if {$failed} { error "ooc_link: $failed runs below 166 MHz or without a result" }
+if {$failed} { error "ooc_link: $failed runs below 166 MHz, with a hold violation or without a result" }
