@@ -14,8 +14,9 @@ Synthesis is `synth_ecp5 -nowidelut`. Place and route is `nextpnr-ecp5 --85k --p
 CABGA554 --out-of-context --freq 166 --placer static --router router2`, on -8 with seeds 1
 and 2 and on -7 with seed 1. The target of 166 MHz is the 125 MHz link clock with a third
 of margin, which the whole device takes back. No allow-fail option is used. The script
-runs every case, reads each figure from the routed report and ends with an error if any
-case is below 166 MHz or has no report.
+runs every case, reads each figure from the routed report and counts the hold/min time
+violation lines of each log. It ends with an error if any case is below 166 MHz, has a
+hold violation or has no report.
 
 ## Result
 
@@ -33,7 +34,9 @@ tx_port are the four registered buffer outputs (144), the selected entry and slo
 (68) and the CRC shift register (32). The egress buffer is four DP16KD and no fabric logic
 in every build. The bc3481d and 3618d4d rows were run side by side from clean exports with
 the command above and give the eb4a919 figures exactly for the unchanged logic. At
-3618d4d every case passes 166 MHz, tx_port on -7 included.
+3618d4d every case passes 166 MHz, tx_port on -7 included. The script run again on a
+clean export of 55ffa32, which adds the hold count, gave the same six figures and
+`hold violations 0` for each.
 
 The figures move by up to about 10% when only source line numbers change, because the
 netlist order seeds the placer. For example, rx_port on -7 gave 173.0 and then 153.7 MHz on
