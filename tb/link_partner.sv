@@ -240,26 +240,14 @@ module link_partner #(
   // Train request in egress H0 bit 17, followed from every intact frame
   logic train_requested = 1'b0;
 
-  // The reference checker takes H0 bit 17 as malformed, so the bit is cleared before the
-  // frame is handed over. The CRC is recomputed only for a frame that arrived intact, to
-  // keep a corrupted frame failing its CRC there.
   always @(rx_frames) begin
-    logic [31:0] header;
-    logic [31:0] crc_value;
     if (rx_frames > 0) begin
-      header = rx_h0;
-      crc_value = rx_crc;
       if (rx_crc_ok && train_requested != rx_h0[17]) begin
         train_requested = rx_h0[17];
         $display("port %0d train request %s, %0t ps", PORT,
                  train_requested ? "raised" : "released", $time);
       end
-      if (rx_h0[17] && rx_crc_ok) begin
-        header[17] = 1'b0;
-        crc_value = crc_value_after(crc_word(crc_word(32'hFFFF_FFFF, header), rx_h1), rx_slots,
-                                    int'(header[6:0]) + 1);
-      end
-      check_egress(PORT, header, rx_h1, rx_slots, crc_value, rx_start_ps);
+      check_egress(PORT, rx_h0, rx_h1, rx_slots, rx_crc, rx_start_ps);
     end
   end
 

@@ -48,6 +48,7 @@ package nx_ref_model;
   logic [6:0] source_slot [PROGRAMS][PHASES][PORTS][SLOTS];
   int copies_per_step [PROGRAMS][PHASES];
   int programs_loaded = 0;
+  logic parity_bad [PROGRAMS][PHASES][PORTS];
 
   // Link settings per port
   longint lane_offset_ps [PORTS][2];
@@ -66,6 +67,8 @@ package nx_ref_model;
   int active_program = 0;
   int extra_gap_words = 0;
   logic [PROGRAMS-1:0] next_programs = 2'b01;
+  int program_switch_cycle = -1;
+  int program_switch_id = 1;
   int plan_id [RING];
   longint plan_start_word [RING];
   int plan_cycle [RING];
@@ -91,12 +94,17 @@ package nx_ref_model;
   logic step_finalized [RING];
   logic step_expected [RING];
   logic strict_egress [PORTS];
+  logic step_late [RING];
+  logic step_parity [RING];
+  logic [31:0] watch_value [RING];
+  logic watch_seen [RING];
 
   // Expected valid mask
   int port_state [PORTS];
   logic port_held [PORTS];
   logic last_mask_bit [PORTS];
   int port_good_boundaries [PORTS];
+  logic [7:0] ports_out_of_time = 8'h00;
   int expectation_step = -1;
   logic [7:0] expected_mask [RING];
   logic [7:0] mask_care [RING];
@@ -106,6 +114,11 @@ package nx_ref_model;
   int settle_step = -1;
   logic allow_late = 1'b0;
   logic allow_parity = 1'b0;
+  logic require_single_program = 1'b0;
+  int late_steps_seen = 0;
+  int parity_steps_seen = 0;
+  int first_late_step = -1;
+  int train_request_frames = 0;
   int finalized_through = -1;
   int last_egress_step = -1;
   int errors = 0;
@@ -196,8 +209,10 @@ package nx_ref_model;
     phases = program_phases[id];
     for (int k = 0; k < PHASES; k++) begin
       copies_per_step[id][k] = 0;
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++) begin
+        parity_bad[id][k][p] = 1'b0;
         for (int s = 0; s < SLOTS; s++) source_named[id][k][p][s] = 1'b0;
+      end
     end
     for (int k = 0; k < phases; k++) begin
       for (int e = 0; e < PORTS; e++) begin
@@ -207,6 +222,7 @@ package nx_ref_model;
           dest_slot = word[6:0];
           if (^word !== 1'b0)
             fail($sformatf("program %0d: bad parity in expander %0d phase %0d word %0d", id, e, k, i));
+          if (^word !== 1'b0) parity_bad[id][k][e] = 1'b1;
           if (source_named[id][k][dest_port][dest_slot])
             fail($sformatf("program %0d: destination %0d.%0d named twice in phase %0d",
                            id, dest_port, dest_slot, k));
@@ -217,6 +233,12 @@ package nx_ref_model;
         end
       end
     end
+  endfunction
+
+  // Bad parity planted in one copy word after the image was read
+  function automatic void plant_parity(input int id, input int expander, input int phase, input int index);
+    program_word[id][expander][phase][index][17] = ~program_word[id][expander][phase][index][17];
+    parity_bad[id][phase][expander] = 1'b1;
   endfunction
 
   function automatic int ring(input int step);
@@ -239,6 +261,13 @@ package nx_ref_model;
       previous = ring(step - 1);
       phase = (plan_phase[previous] + 1) % program_phases[active_program];
       cycle = (phase == 0) ? plan_cycle[previous] + 1 : plan_cycle[previous];
+
+      // Partners change program together with the image at a cycle boundary
+      if (phase == 0 && program_switch_cycle >= 0 && cycle >= program_switch_cycle &&
+          active_program != program_switch_id) begin
+        active_program = program_switch_id;
+        next_programs = PROGRAMS'(1) << program_switch_id;
+      end
       gap = program_gap[active_program][phase];
       if (plan_length[previous] - program_length[active_program][phase] > gap)
         gap = plan_length[previous] - program_length[active_program][phase];
@@ -265,6 +294,10 @@ package nx_ref_model;
       egress_start_ps[r][p] = 0;
     end
     egress_mask_known[r] = 1'b0;
+    step_late[r] = 1'b0;
+    step_parity[r] = 1'b0;
+    watch_seen[r] = 1'b0;
+    watch_value[r] = 32'h0;
     step_programs[r] = next_programs;
     step_finalized[r] = 1'b0;
     step_expected[r] = 1'b0;
@@ -320,7 +353,9 @@ package nx_ref_model;
     for (int p = 0; p < PORTS; p++) begin
       logic good;
       good = ingress_good[r][p];
-      if (plan_fault[r][p] == FAULT_CRC || plan_fault[r][p] == FAULT_PHASE ||
+      if (ports_out_of_time[p]) begin
+        port_state[p] = PORT_FLUSHED;
+      end else if (plan_fault[r][p] == FAULT_CRC || plan_fault[r][p] == FAULT_PHASE ||
           plan_fault[r][p] == FAULT_CYCLE || plan_fault[r][p] == FAULT_COUNT) begin
         if (port_state[p] != PORT_LOOSE) port_state[p] = PORT_FLUSHED;
       end else if (planned_steps > step + 1 && plan_fault[ring(step + 1)][p] == FAULT_DROP) begin
@@ -372,9 +407,10 @@ package nx_ref_model;
 
   // A port turns valid again only at a cycle boundary. A loose port that does
   // so has rejoined, unless a reset window still holds it loose.
-  function automatic void observe_mask(input int step, input logic [7:0] mask);
+  function automatic void observe_mask(input int step, input logic [7:0] mask, input logic late);
     int r;
     r = ring(step);
+    if (late) return;
     for (int p = 0; p < PORTS; p++) begin
       if (mask[p] && !last_mask_bit[p]) begin
         if (plan_phase[r] != 0)
@@ -443,8 +479,15 @@ package nx_ref_model;
       fail($sformatf("port %0d egress CRC %08h, expected %08h (cycle %0d phase %0d)",
                      port, crc, crc_value, cycle, phase));
     end
-    if (h0[31:24] != SYNC || h0[15:8] != SYNC || h0[17:16] != 2'b00 || h0[7] != 1'b0)
+    if (h0[31:24] != SYNC || h0[15:8] != SYNC || h0[16] != 1'b0 || h0[7] != 1'b0)
       fail($sformatf("port %0d egress H0 %08h malformed", port, h0));
+
+    // Train request only while this port's receiver may be training
+    if (h0[17]) begin
+      train_request_frames++;
+      if (settled && strict_egress[port] && port_state[port] != PORT_LOOSE)
+        fail($sformatf("port %0d egress H0 %08h asks for training while its link is up", port, h0));
+    end
 
     step = find_step(cycle, phase);
     if (step < 0) begin
@@ -457,7 +500,7 @@ package nx_ref_model;
       fail($sformatf("port %0d step %0d egress L %0d, expected %0d", port, step, length, plan_length[r]));
     if (late && !allow_late)
       fail($sformatf("port %0d step %0d sent late", port, step));
-    if (parity && !allow_parity)
+    if (parity && !allow_parity && !parity_possible(r, phase))
       fail($sformatf("port %0d step %0d flags a program parity error", port, step));
     if (egress_seen[r][port])
       fail($sformatf("port %0d sent step %0d twice", port, step));
@@ -469,26 +512,39 @@ package nx_ref_model;
     if (!egress_mask_known[r]) begin
       egress_mask_known[r] = 1'b1;
       egress_mask[r] = mask;
-      if (!settled && mask == 8'hFF) begin
+      step_late[r] = late;
+      step_parity[r] = parity;
+      if (late) begin
+        late_steps_seen++;
+        if (first_late_step < 0) first_late_step = step;
+        $display("step %0d (cycle %0d phase %0d) sent late, mask %02h, %0t ps", step, cycle, phase, mask, $time);
+      end
+      if (parity) parity_steps_seen++;
+      if (!settled && mask == ~ports_out_of_time) begin
         settled = 1'b1;
         settle_step = step;
         $display("settled at step %0d (cycle %0d phase %0d), %0t ps", step, cycle, phase, $time);
         if (phase != 0) fail($sformatf("ports joined at step %0d, phase %0d, off a cycle boundary", step, phase));
         for (int p = 0; p < PORTS; p++) begin
-          port_state[p] = PORT_VALID;
-          last_mask_bit[p] = 1'b1;
+          port_state[p] = ports_out_of_time[p] ? PORT_FLUSHED : PORT_VALID;
+          last_mask_bit[p] = mask[p];
         end
       end
       if (settled) begin
         expect_through(step);
-        observe_mask(step, mask);
-        if (((mask ^ expected_mask[r]) & mask_care[r]) != 8'h00)
-          fail($sformatf("step %0d (cycle %0d phase %0d) valid mask %02h, expected %02h on %02h",
-                         step, cycle, phase, mask, expected_mask[r], mask_care[r]));
+        observe_mask(step, mask, late);
+        // A late step may clear the bit of a port whose list was cut short
+        if (((mask ^ expected_mask[r]) & mask_care[r] & (late ? mask : 8'hFF)) != 8'h00)
+          fail($sformatf("step %0d (cycle %0d phase %0d) valid mask %02h, expected %02h on %02h%s",
+                         step, cycle, phase, mask, expected_mask[r], mask_care[r], late ? ", late" : ""));
       end
-    end else if (egress_mask[r] != mask) begin
-      fail($sformatf("port %0d step %0d valid mask %02h differs from %02h on another port",
-                     port, step, mask, egress_mask[r]));
+    end else begin
+      if (egress_mask[r] != mask)
+        fail($sformatf("port %0d step %0d valid mask %02h differs from %02h on another port",
+                       port, step, mask, egress_mask[r]));
+      if (step_late[r] != late || step_parity[r] != parity)
+        fail($sformatf("port %0d step %0d late %0d parity %0d, another port showed %0d and %0d",
+                       port, step, late, parity, step_late[r], step_parity[r]));
     end
     for (int p = 0; p < PORTS; p++)
       if (mask[p] && !ingress_good[r][p])
@@ -501,7 +557,7 @@ package nx_ref_model;
     for (int id = 0; id < PROGRAMS; id++) begin
       logic all_match;
       if (!step_programs[r][id] || id >= programs_loaded) continue;
-      all_match = 1'b1;
+      all_match = parity_matches(id, phase, mask, late, parity);
       for (int s = 0; s < length; s++) begin
         logic [31:0] expected;
         expected = late ? 32'h0 : expected_slot(id, step, port, s, mask);
@@ -516,7 +572,10 @@ package nx_ref_model;
       end
       if (all_match) matching[id] = 1'b1;
     end
-    if (matching == 2'b00) begin
+    if (matching == 2'b00 && first_bad_slot < 0) begin
+      fail($sformatf("port %0d step %0d (cycle %0d phase %0d) parity flag %0d, mask %02h, against the program",
+                     port, step, cycle, phase, parity, mask));
+    end else if (matching == 2'b00) begin
       fail($sformatf("port %0d step %0d (cycle %0d phase %0d) slot %0d holds %08h, expected %08h",
                      port, step, cycle, phase, first_bad_slot, first_bad_value, first_bad_expected));
     end else begin
@@ -526,11 +585,40 @@ package nx_ref_model;
       if (port == watch_port && step_programs[r] == 2'b10 && watch_slot < length) watch_zero_steps++;
     end
 
+    if (port == watch_port && watch_slot >= 0 && watch_slot < length) begin
+      watch_seen[r] = 1'b1;
+      watch_value[r] = slots[watch_slot];
+    end
+
     // Steps well behind this one are complete on every port
     while (finalized_through < step - 3) begin
       finalized_through++;
       finalize_step(finalized_through);
     end
+  endfunction
+
+  // The flag is certain when an expander with a bad word was valid and not cut
+  // short by the deadline, and impossible without a bad word in the phase
+  function automatic logic parity_matches(input int id, input int phase, input logic [7:0] mask,
+                                          input logic late, input logic parity);
+    logic required;
+    logic possible;
+    required = 1'b0;
+    possible = 1'b0;
+    for (int e = 0; e < PORTS; e++) begin
+      if (!parity_bad[id][phase][e]) continue;
+      possible = 1'b1;
+      if (mask[e] && !late) required = 1'b1;
+    end
+    if (!settled) required = 1'b0;
+    return parity ? possible : !required;
+  endfunction
+
+  function automatic logic parity_possible(input int r, input int phase);
+    for (int id = 0; id < programs_loaded; id++)
+      if (step_programs[r][id])
+        for (int e = 0; e < PORTS; e++) if (parity_bad[id][phase][e]) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic logic [31:0] crc_value_after(input logic [31:0] crc, input logic [127:0][31:0] slots,
@@ -556,7 +644,8 @@ package nx_ref_model;
 
     last_ingress = 0;
     for (int p = 0; p < PORTS; p++)
-      if (ingress_sent[r][p] && ingress_end_ps[r][p] > last_ingress) last_ingress = ingress_end_ps[r][p];
+      if (ingress_sent[r][p] && !ports_out_of_time[p] && ingress_end_ps[r][p] > last_ingress)
+        last_ingress = ingress_end_ps[r][p];
     seen = 0;
     first_egress = 0;
     last_egress = 0;
@@ -597,6 +686,8 @@ package nx_ref_model;
     // Program order across a swap
     if (step_programs[r] == 2'b00)
       fail($sformatf("step %0d matches no single program on every port", step));
+    if (require_single_program && step_programs[r] == 2'b11 && programs_loaded == PROGRAMS)
+      fail($sformatf("step %0d could not be tied to one program", step));
     if (step > 0 && plan_id[ring(step - 1)] == step - 1) begin
       if (step_programs[ring(step - 1)] == 2'b10 && step_programs[r] == 2'b01)
         fail($sformatf("step %0d went back to the old program", step));
@@ -623,6 +714,8 @@ package nx_ref_model;
              frames_checked, cut_frames, slots_checked, nonzero_slots_checked, latency_steps);
     $display("worst latency %0d ns to the first egress bit, %0d ns to the last, worst skew %0d ps",
              worst_latency_ps / 1000, worst_latest_start_ps / 1000, worst_skew_ps);
+    $display("late steps %0d (first %0d), steps with the parity flag %0d, frames with the train request %0d",
+             late_steps_seen, first_late_step, parity_steps_seen, train_request_frames);
     if (rate_last_step > rate_first_step)
       $display("copy rate %0.1f M copies/s over steps %0d to %0d", copy_rate() / 1.0e6,
                rate_first_step, rate_last_step);

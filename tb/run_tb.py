@@ -31,6 +31,11 @@ SCENARIOS = {
     "collisions": ([("collisions", 1)], ["+steps=24"], 1500),
     "faults": ([("traffic_p4", 4)], ["+steps=24", "+first_phase=2"], 3000),
     "resets": ([("traffic_p4", 4)], ["+steps=16"], 4000),
+    # Program parity, late steps, frame lengths, swap under skew, frame count per cycle
+    "parity": ([("parity", 2), ("parity", 2)], ["+steps=12"], 1500),
+    "late_step": ([("late_step/a", 4), ("late_step/b", 4)], ["+steps=8"], 1500),
+    "mixed_lengths": ([("mixed_lengths/a", 4), ("mixed_lengths/b", 3)], ["+steps=16"], 1500),
+    "swap_skew": ([("swap_skew/a", 1), ("swap_skew/b", 1)], ["+steps=12"], 1500),
 }
 IO_MODELS = "io_models"
 
@@ -141,10 +146,11 @@ def prepare(scenario, folder, timeout):
         plusargs = plusargs + [f"+program_{'ab'[index]}={image}"]
     if len(programs) == 2:
         dropped = sorted(destinations(programs[0]) - destinations(programs[1]))
-        if not dropped:
+        if dropped:
+            port, slot, _ = dropped[0]
+            plusargs += [f"+watch_port={port}", f"+watch_slot={slot}"]
+        elif scenario.startswith("stale"):
             raise Failure(f"{scenario}: the second program names every slot of the first")
-        port, slot, _ = dropped[0]
-        plusargs += [f"+watch_port={port}", f"+watch_slot={slot}"]
     return plusargs + [f"+scenario={scenario}", f"+timeout_us={limit_us}"]
 
 

@@ -335,6 +335,259 @@ module tb_top;
   end
 `endif
 
+  // Step, program and frame-count scenarios
+  localparam logic [15:0] REG_EXPECTED = 16'h1002;
+  localparam logic [15:0] REG_STEPS = 16'h1010;
+  localparam logic [15:0] REG_LATE_STEPS = 16'h1011;
+  localparam logic [15:0] REG_PARITY_STEPS = 16'h1012;
+  localparam logic [15:0] REG_STALL_CYCLES = 16'h1013;
+  localparam int PORT_FRAMES = 0;
+  localparam int PORT_CRC_ERRORS = 1;
+  localparam int PORT_FLUSHES = 2;
+  localparam int PORT_DROPS = 3;
+
+  function automatic logic [15:0] port_counter_address(input int port, input int counter);
+    return 16'h1100 + 16'(4 * port + counter);
+  endfunction
+
+  function automatic logic step_scenario(input string name);
+    return name == "parity" || name == "late_step" || name == "mixed_lengths" || name == "swap_skew";
+  endfunction
+
+  task automatic read_counter(input logic [15:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    read_register(address, value, status);
+    if (status != 8'h00) local_fail($sformatf("read %04h: status %02h", address, status));
+  endtask
+
+  // Oldest unpublished step at the given phase, polled through EXPECTED
+  task automatic wait_expected_phase(input int phase, output int cycle);
+    logic [31:0] value;
+    longint deadline;
+    deadline = now() + 200_000_000;
+    cycle = -1;
+    while (now() < deadline) begin
+      read_counter(REG_EXPECTED, value);
+      if (int'(value[27:24]) == phase) begin
+        cycle = int'(value[23:0]);
+        $display("EXPECTED reads cycle %0d phase %0d at %0t ps", cycle, phase, $time);
+        return;
+      end
+    end
+    local_fail($sformatf("EXPECTED never showed phase %0d", phase));
+  endtask
+
+  task automatic setup_step_scenario();
+    int number;
+    if (scenario == "parity") plant_parity(0, 3, 1, 0);
+    if (scenario == "late_step") allow_late = 1'b1;
+    if (scenario == "swap_skew") begin
+      for (int p = 0; p < PORTS; p++) port_skew_ps[p] = 0;
+      port_skew_ps[7] = 200_000;
+      if ($value$plusargs("lag_ps=%d", number)) port_skew_ps[7] = number;
+
+      // Beyond about 180 ns a frame is always outside the skew window
+      if (port_skew_ps[7] > 180_000) ports_out_of_time[7] = 1'b1;
+      require_single_program = 1'b1;
+    end
+  endtask
+
+  // Bad word in phase 1 of expander 3, then the same program reloaded clean
+  task automatic run_parity();
+    logic [31:0] active_count;
+    logic [31:0] swapped_count;
+    logic [31:0] final_count;
+    int flagged;
+    wait_steps(12);
+    read_counter(REG_PARITY_STEPS, active_count);
+    $display("PARITY_STEPS %0d with the planted word active, %0d flagged steps seen", active_count, parity_steps_seen);
+    if (parity_steps_seen < 4) local_fail($sformatf("only %0d steps carried the parity flag", parity_steps_seen));
+    if (active_count == 0) local_fail("PARITY_STEPS reads 0 with a bad word in the active program");
+
+    load_program(1);
+    open_swap_window();
+    write_register(REG_SWAP, 32'h1, 8'h00);
+    wait_swap_done(100);
+    close_swap_window();
+    wait_steps(8);
+    read_counter(REG_PARITY_STEPS, swapped_count);
+    flagged = parity_steps_seen;
+    wait_steps(12);
+    read_counter(REG_PARITY_STEPS, final_count);
+    $display("PARITY_STEPS %0d and %0d after the swap, %0d flagged steps seen", swapped_count, final_count, parity_steps_seen);
+    if (parity_steps_seen != flagged) local_fail("steps still flagged after the clean program came in");
+    if (final_count != swapped_count) local_fail("PARITY_STEPS still counts after the clean program came in");
+    if (final_count != 32'(parity_steps_seen))
+      local_fail($sformatf("PARITY_STEPS reads %0d, the egress frames flagged %0d steps", final_count, parity_steps_seen));
+  endtask
+
+  // Collisions forced on the crossbar near the end of one step's frames
+  logic force_collisions = 1'b0;
+  int late_target = -1;
+  int late_watch_writes = 0;
+
+`ifndef NX_TOP_MODEL
+  always @(posedge force_collisions) begin
+    force dut.core.engine.xbar.offers_collide = 1'b1;
+    force dut.core.engine.xbar.losers_collide = 1'b1;
+  end
+
+  always @(negedge force_collisions) begin
+    release dut.core.engine.xbar.offers_collide;
+    release dut.core.engine.xbar.losers_collide;
+  end
+
+  // Writes of the watched slot's value in the late step. The value belongs to that
+  // step alone, so any write of it lands in the late step's region.
+  always @(posedge dut.clk_core) begin
+    int r;
+    int phase;
+    int source;
+    int slot;
+    logic [35:0] word;
+    if (late_target >= 0 && watch_port >= 0 && plan_id[ring(late_target)] == late_target) begin
+      r = ring(late_target);
+      phase = plan_phase[r];
+      if (source_named[0][phase][watch_port][watch_slot]) begin
+        source = source_port[0][phase][watch_port][watch_slot];
+        slot = source_slot[0][phase][watch_port][watch_slot];
+        word = dut.core.engine.xbar.egress_wr_data[watch_port][watch_slot % 4];
+        if (ingress_sent[r][source] && dut.core.engine.xbar.egress_wr_en[watch_port][watch_slot % 4] &&
+            word[35] && word[31:0] == ingress_value[r][source][slot])
+          late_watch_writes++;
+      end
+    end
+  end
+`endif
+
+  task automatic run_late_step();
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+    int cycle;
+    int r;
+    int forced_cycles;
+    longint skew;
+    longint end_ps;
+    longint on_ps;
+    longint off_ps;
+    wait_steps(8);
+    load_program(1);
+    read_counter(REG_LATE_STEPS, late_before);
+    read_counter(REG_STALL_CYCLES, stall_before);
+
+    // Swap lands at the next phase 0; the step before it goes late
+    wait_expected_phase(1, cycle);
+    open_swap_window();
+    write_register(REG_SWAP, 32'h1, 8'h00);
+    late_target = find_step(cycle, 1) + 2;
+    ensure_planned(late_target);
+    r = ring(late_target);
+    skew = 0;
+    for (int p = 0; p < PORTS; p++) if (port_skew_ps[p] > skew) skew = port_skew_ps[p];
+    end_ps = (plan_start_word[r] + plan_length[r] + 3) * WORD_PS + skew;
+    on_ps = end_ps - 40 * WORD_PS;
+    off_ps = end_ps + 850_000;
+    if (plan_phase[r] != 3 || on_ps < now())
+      local_fail($sformatf("step %0d (phase %0d) cannot be made late from %0t ps", late_target,
+                           plan_phase[r], $time));
+    #(on_ps - now());
+    force_collisions = 1'b1;
+    #(off_ps - now());
+    force_collisions = 1'b0;
+    forced_cycles = int'((off_ps - on_ps) / 10_667);
+    $display("collisions forced on step %0d from %0t to %0t ps (%0d core cycles)", late_target,
+             on_ps, off_ps, forced_cycles);
+
+    wait_swap_done(100);
+    close_swap_window();
+    while (last_egress_step < late_target + 8 && now() < off_ps + 200_000_000) #(1_000_000);
+    read_counter(REG_LATE_STEPS, late_after);
+    read_counter(REG_STALL_CYCLES, stall_after);
+    $display("LATE_STEPS %0d to %0d, STALL_CYCLES %0d to %0d", late_before, late_after, stall_before, stall_after);
+    $display("late step's slot %0d of port %0d written %0d times before the abort", watch_slot, watch_port,
+             late_watch_writes);
+
+    if (late_steps_seen != 1 || first_late_step != late_target)
+      local_fail($sformatf("%0d late steps seen, first %0d, expected exactly step %0d", late_steps_seen,
+                           first_late_step, late_target));
+    if (late_after - late_before != 32'd1)
+      local_fail($sformatf("LATE_STEPS went from %0d to %0d, expected one more", late_before, late_after));
+    if (stall_after - stall_before < 32'(forced_cycles - 2))
+      local_fail($sformatf("STALL_CYCLES grew by %0d over %0d forced cycles", stall_after - stall_before,
+                           forced_cycles));
+    if (late_watch_writes == 0)
+      local_fail("the late step never wrote the watched slot, so the check four steps later proves nothing");
+    r = ring(late_target + 4);
+    if (step_programs[r] != 2'b10)
+      local_fail($sformatf("step %0d ran program %b, not the one without slot %0d", late_target + 4,
+                           step_programs[r], watch_slot));
+    else if (!watch_seen[r] || watch_value[r] != 32'h0)
+      local_fail($sformatf("step %0d slot %0d of port %0d holds %08h, expected zero", late_target + 4,
+                           watch_slot, watch_port, watch_value[r]));
+  endtask
+
+  // Partners and image change program and lengths at one cycle boundary
+  task automatic run_mixed_lengths();
+    int cycle;
+    int last;
+    int counts [PROGRAMS];
+    wait_steps(8);
+    load_program(1);
+    wait_expected_phase(1, cycle);
+    last = planned_steps - 1;
+    if (plan_cycle[ring(last)] > cycle)
+      local_fail($sformatf("step %0d of cycle %0d already planned", last, plan_cycle[ring(last)]));
+    program_switch_cycle = cycle + 1;
+    write_register(REG_SWAP, 32'h1, 8'h00);
+    wait_swap_done(100);
+    wait_steps(12);
+    counts = '{0, 0};
+    for (int s = settle_step; s <= last_egress_step; s++) begin
+      if (plan_id[ring(s)] != s || !egress_mask_known[ring(s)]) continue;
+      if (step_programs[ring(s)] == 2'b01) counts[0]++;
+      if (step_programs[ring(s)] == 2'b10) counts[1]++;
+    end
+    $display("steps sent on the first program %0d, on the second %0d, switch at cycle %0d", counts[0],
+             counts[1], program_switch_cycle);
+    if (counts[0] < program_phases[0] || counts[1] < 2 * program_phases[1])
+      local_fail("each program must run at least one whole cycle");
+  endtask
+
+  // One port far behind the others across a swap, P = 1
+  task automatic run_swap_skew();
+    logic [31:0] steps [2];
+    logic [31:0] drops [2];
+    logic [31:0] drops_first [2];
+    read_counter(REG_STEPS, steps[0]);
+    read_counter(port_counter_address(7, PORT_DROPS), drops[0]);
+    read_counter(port_counter_address(0, PORT_DROPS), drops_first[0]);
+    wait_steps(6);
+    load_program(1);
+    open_swap_window();
+    write_register(REG_SWAP, 32'h1, 8'h00);
+    wait_swap_done(100);
+    close_swap_window();
+    wait_steps(8);
+    read_counter(REG_STEPS, steps[1]);
+    read_counter(port_counter_address(7, PORT_DROPS), drops[1]);
+    read_counter(port_counter_address(0, PORT_DROPS), drops_first[1]);
+    $display("STEPS %0d to %0d, DROPS(7) %0d to %0d, DROPS(0) %0d to %0d", steps[0], steps[1], drops[0],
+             drops[1], drops_first[0], drops_first[1]);
+    if (drops_first[1] != drops_first[0]) local_fail("port 0 dropped frames");
+    if (ports_out_of_time[7] && (drops[1] - drops[0] + 1 < steps[1] - steps[0] ||
+                                 drops[1] - drops[0] > steps[1] - steps[0] + 1))
+      local_fail("DROPS(7) does not count every step");
+  endtask
+
+  task automatic run_step_scenario();
+    if (scenario == "parity") run_parity();
+    if (scenario == "late_step") run_late_step();
+    if (scenario == "mixed_lengths") run_mixed_lengths();
+    if (scenario == "swap_skew") run_swap_skew();
+  endtask
+
   // Scenarios
   int watch_required = 0;
   real required_rate = 0.0;
@@ -383,6 +636,7 @@ module tb_top;
 `endif
     end
     if (scenario == "full_rate" || scenario == "last_slot") required_rate = 244.0e6;
+    if (step_scenario(scenario)) setup_step_scenario();
 
     // Board reset, then the host port. The reset needs an edge after time zero, or Icarus
     // never applies it to registers whose clocks have not started yet.
@@ -447,6 +701,8 @@ module tb_top;
       wait_swap_done(100);
       close_swap_window();
       watch_required = 10;
+    end else if (step_scenario(scenario)) begin
+      run_step_scenario();
     end
 
     wait_steps(steps_after_settle);

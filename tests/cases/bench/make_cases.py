@@ -100,6 +100,48 @@ def traffic_p4():
     return shifted(4, 16, lambda slot, phase: (slot + phase) % 7)
 
 
+# Step, program and frame-count scenarios
+
+def mixed(lengths, shift, skip=()):
+    """As shifted, with its own frame length in every phase."""
+    drivers, readers = [], []
+    for phase, length in enumerate(lengths):
+        for port in range(8):
+            for slot in range(length):
+                net = f"n{port}_{slot}_{phase}"
+                drivers.append((net, port, slot, phase))
+                reader = (port + 1 + shift(slot, phase)) % 8
+                if (reader, slot, phase) not in skip:
+                    readers.append((net, reader, slot, phase))
+    return drivers, readers
+
+
+def parity():
+    return shifted(2, 32, lambda slot, phase: (slot + phase) % 7)
+
+
+# 128 to 32 and 128 to 64 need the spacing gap, and so do the swap boundary
+# (64 to 24) and the wrap of the second program (40 to 24)
+def mixed_lengths():
+    a = mixed((128, 32, 128, 64), lambda slot, phase: (slot + phase) % 7)
+    b = mixed((24, 112, 40), lambda slot, phase: (slot + 2 * phase) % 7)
+    return a, b
+
+
+# The second program drops an early and a late source slot of port 3 in phase 3
+def late_step():
+    a = shifted(4, 128, lambda slot, phase: (slot + phase) % 7)
+    b = shifted(4, 128, lambda slot, phase: (slot + phase) % 7, {(3, 2, 3), (3, 120, 3)})
+    return a, b
+
+
+# Every destination changes source, so each frame tells the two programs apart
+def swap_skew():
+    a = shifted(1, 128, lambda slot, phase: slot % 7)
+    b = shifted(1, 128, lambda slot, phase: (slot + 3) % 7, {(3, 9, 0)})
+    return a, b
+
+
 def write(folder, lists):
     folder.mkdir(parents=True, exist_ok=True)
     for name, rows in zip(("drivers.csv", "readers.csv"), lists):
@@ -121,6 +163,11 @@ def main():
     write(root / "skew_collide", skew_collide())
     write(root / "collisions", collisions())
     write(root / "traffic_p4", traffic_p4())
+    write(root / "parity", parity())
+    for name, (a, b) in (("mixed_lengths", mixed_lengths()), ("late_step", late_step()),
+                         ("swap_skew", swap_skew())):
+        write(root / name / "a", a)
+        write(root / name / "b", b)
 
 
 if __name__ == "__main__":
