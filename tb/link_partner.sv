@@ -280,6 +280,13 @@ module link_partner #(
   int noise_left = 0;
   logic [31:0] frame_buffer [131];
 
+  // Extra frames after a faulty one: copies of it, a few IDLE words later. Their
+  // end is not recorded as the step's ingress end.
+  localparam int REPEAT_IDLE_WORDS = 4;
+  int repeats_left = 0;
+  longint repeat_word = 0;
+  logic frame_repeat = 1'b0;
+
   function automatic void build_frame(input int step, input int fault);
     int r;
     int phase;
@@ -313,7 +320,9 @@ module link_partner #(
     frame_step = step;
     in_frame = 1'b1;
     ingress_sent[r][PORT] = 1'b1;
-    ingress_good[r][PORT] = (fault == FAULT_NONE);
+    ingress_good[r][PORT] = (fault == FAULT_NONE || fault == FAULT_EXTRA || fault == FAULT_EXTRA2);
+    frame_repeat = 1'b0;
+    repeats_left = (fault == FAULT_EXTRA) ? 1 : (fault == FAULT_EXTRA2) ? 2 : 0;
   endfunction
 
   function automatic void prepare_word(input longint n);
@@ -330,6 +339,16 @@ module link_partner #(
       noise_left--;
       if (noise_left == 0) quiet_until_ps = now() + LEAD_WORDS * WORD_PS + train_wait_ps;
       return;
+    end
+
+    if (!in_frame && repeats_left > 0 && n >= repeat_word) begin
+      repeats_left--;
+      frame_position = 0;
+      frame_repeat = 1'b1;
+      in_frame = 1'b1;
+      ensure_planned(next_step);
+      if (plan_start_word[ring(next_step)] < n + frame_words)
+        fail($sformatf("port %0d: repeated frame of step %0d runs into step %0d", PORT, frame_step, next_step));
     end
 
     if (!in_frame && first_start_word >= 0 && programs_loaded > 0) begin
@@ -363,9 +382,10 @@ module link_partner #(
       word_step[slot] = frame_step;
       frame_position++;
       if (frame_position == frame_words) begin
-        word_last[slot] = 1'b1;
+        word_last[slot] = !frame_repeat;
         in_frame = 1'b0;
         partner_frames_sent[PORT]++;
+        repeat_word = n + 1 + (frame_repeat ? 0 : REPEAT_IDLE_WORDS);
       end
     end
   endfunction

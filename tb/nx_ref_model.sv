@@ -31,6 +31,8 @@ package nx_ref_model;
   localparam int FAULT_MISSING = 4;
   localparam int FAULT_COUNT = 5;
   localparam int FAULT_DROP = 6;
+  localparam int FAULT_EXTRA = 7;
+  localparam int FAULT_EXTRA2 = 8;
 
   // Expected port state in the valid mask
   localparam int PORT_VALID = 0;
@@ -115,6 +117,7 @@ package nx_ref_model;
   logic allow_late = 1'b0;
   logic allow_parity = 1'b0;
   logic require_single_program = 1'b0;
+  logic strict_frame_count = 1'b0;
   int late_steps_seen = 0;
   int parity_steps_seen = 0;
   int first_late_step = -1;
@@ -357,6 +360,12 @@ package nx_ref_model;
         port_state[p] = PORT_FLUSHED;
       end else if (plan_fault[r][p] == FAULT_CRC || plan_fault[r][p] == FAULT_PHASE ||
           plan_fault[r][p] == FAULT_CYCLE || plan_fault[r][p] == FAULT_COUNT) begin
+        if (port_state[p] != PORT_LOOSE) port_state[p] = PORT_FLUSHED;
+      end else if (step > 0 && (plan_fault[ring(step - 1)][p] == FAULT_EXTRA ||
+                                plan_fault[ring(step - 1)][p] == FAULT_EXTRA2)) begin
+        // Repeats of the previous step's frame are discarded at this step
+        if (port_state[p] != PORT_LOOSE) port_state[p] = PORT_FLUSHED;
+      end else if (strict_frame_count && plan_fault[r][p] == FAULT_MISSING) begin
         if (port_state[p] != PORT_LOOSE) port_state[p] = PORT_FLUSHED;
       end else if (planned_steps > step + 1 && plan_fault[ring(step + 1)][p] == FAULT_DROP) begin
         // The drop starts right after this frame and may flush the port before

@@ -351,7 +351,12 @@ module tb_top;
   endfunction
 
   function automatic logic step_scenario(input string name);
-    return name == "parity" || name == "late_step" || name == "mixed_lengths" || name == "swap_skew";
+    return name == "parity" || name == "late_step" || name == "mixed_lengths" || name == "swap_skew" ||
+           name == "frames_extra" || name == "frames_short" || name == "frames_slip2";
+  endfunction
+
+  function automatic logic [15:0] count_errors_address(input int port);
+    return 16'h1120 + 16'(port);
   endfunction
 
   task automatic read_counter(input logic [15:0] address, output logic [31:0] value);
@@ -389,6 +394,12 @@ module tb_top;
       // Beyond about 180 ns a frame is always outside the skew window
       if (port_skew_ps[7] > 180_000) ports_out_of_time[7] = 1'b1;
       require_single_program = 1'b1;
+    end
+
+    // Room between steps for two repeated frames
+    if (scenario == "frames_extra" || scenario == "frames_short" || scenario == "frames_slip2") begin
+      strict_frame_count = 1'b1;
+      extra_gap_words = 2 * (program_length[0][0] + 3) + 8;
     end
   endtask
 
@@ -581,11 +592,48 @@ module tb_top;
       local_fail("DROPS(7) does not count every step");
   endtask
 
+  // One port's frame count wrong in one cycle, at phase 1, and its counters
+  task automatic read_port_counters(output logic [31:0] counters [PORTS][3]);
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(count_errors_address(p), counters[p][0]);
+      read_counter(port_counter_address(p, PORT_FLUSHES), counters[p][1]);
+      read_counter(port_counter_address(p, PORT_DROPS), counters[p][2]);
+    end
+  endtask
+
+  task automatic run_frame_count(input int fault, input int drops);
+    int port;
+    string names [3];
+    logic [31:0] first [PORTS][3];
+    logic [31:0] second [PORTS][3];
+    int expected;
+    port = 5;
+    names = '{"COUNT_ERRORS", "FLUSHES", "DROPS"};
+    wait_steps(8);
+    read_port_counters(first);
+    inject(port, fault, 1);
+    wait_steps(3 * program_phases[0]);
+    read_port_counters(second);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        expected = (p != port) ? 0 : (k == 2) ? drops : 1;
+        if (second[p][k] - first[p][k] != 32'(expected))
+          local_fail($sformatf("%s(%0d) went from %0d to %0d, expected %0d more", names[k], p, first[p][k],
+                               second[p][k], expected));
+      end
+    end
+    $display("port %0d COUNT_ERRORS %0d to %0d, FLUSHES %0d to %0d, DROPS %0d to %0d", port, first[port][0],
+             second[port][0], first[port][1], second[port][1], first[port][2], second[port][2]);
+  endtask
+
   task automatic run_step_scenario();
     if (scenario == "parity") run_parity();
     if (scenario == "late_step") run_late_step();
     if (scenario == "mixed_lengths") run_mixed_lengths();
     if (scenario == "swap_skew") run_swap_skew();
+    if (scenario == "frames_extra") run_frame_count(FAULT_EXTRA, 0);
+    if (scenario == "frames_short") run_frame_count(FAULT_MISSING, 1);
+    if (scenario == "frames_slip2") run_frame_count(FAULT_EXTRA2, 0);
   endtask
 
   // Scenarios
