@@ -455,6 +455,9 @@ module tb_top;
     int phase;
     int source;
     int slot;
+    int bank;
+    logic [31:0] enables;
+    logic [32 * 36 - 1:0] words;
     logic [35:0] word;
     if (late_target >= 0 && watch_port >= 0 && plan_id[ring(late_target)] == late_target) begin
       r = ring(late_target);
@@ -462,9 +465,11 @@ module tb_top;
       if (source_named[0][phase][watch_port][watch_slot]) begin
         source = source_port[0][phase][watch_port][watch_slot];
         slot = source_slot[0][phase][watch_port][watch_slot];
-        word = dut.core.engine.xbar.egress_wr_data[watch_port][watch_slot % 4];
-        if (ingress_sent[r][source] && dut.core.engine.xbar.egress_wr_en[watch_port][watch_slot % 4] &&
-            word[35] && word[31:0] == ingress_value[r][source][slot])
+        enables = dut.core.engine.xbar.egress_wr_en;
+        words = dut.core.engine.xbar.egress_wr_data;
+        bank = 4 * watch_port + watch_slot % 4;
+        word = words[36 * bank +: 36];
+        if (ingress_sent[r][source] && enables[bank] && word[35] && word[31:0] == ingress_value[r][source][slot])
           late_watch_writes++;
       end
     end
@@ -593,37 +598,41 @@ module tb_top;
   endtask
 
   // One port's frame count wrong in one cycle, at phase 1, and its counters
-  task automatic read_port_counters(output logic [31:0] counters [PORTS][3]);
+  logic [31:0] port_counters [2][PORTS][3];
+
+  task automatic read_port_counters(input int set);
+    logic [31:0] value;
     for (int p = 0; p < PORTS; p++) begin
-      read_counter(count_errors_address(p), counters[p][0]);
-      read_counter(port_counter_address(p, PORT_FLUSHES), counters[p][1]);
-      read_counter(port_counter_address(p, PORT_DROPS), counters[p][2]);
+      read_counter(count_errors_address(p), value);
+      port_counters[set][p][0] = value;
+      read_counter(port_counter_address(p, PORT_FLUSHES), value);
+      port_counters[set][p][1] = value;
+      read_counter(port_counter_address(p, PORT_DROPS), value);
+      port_counters[set][p][2] = value;
     end
   endtask
 
   task automatic run_frame_count(input int fault, input int drops);
     int port;
     string names [3];
-    logic [31:0] first [PORTS][3];
-    logic [31:0] second [PORTS][3];
     int expected;
     port = 5;
     names = '{"COUNT_ERRORS", "FLUSHES", "DROPS"};
     wait_steps(8);
-    read_port_counters(first);
+    read_port_counters(0);
     inject(port, fault, 1);
     wait_steps(3 * program_phases[0]);
-    read_port_counters(second);
+    read_port_counters(1);
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < 3; k++) begin
         expected = (p != port) ? 0 : (k == 2) ? drops : 1;
-        if (second[p][k] - first[p][k] != 32'(expected))
-          local_fail($sformatf("%s(%0d) went from %0d to %0d, expected %0d more", names[k], p, first[p][k],
-                               second[p][k], expected));
+        if (port_counters[1][p][k] - port_counters[0][p][k] != 32'(expected))
+          local_fail($sformatf("%s(%0d) went from %0d to %0d, expected %0d more", names[k], p, port_counters[0][p][k],
+                               port_counters[1][p][k], expected));
       end
     end
-    $display("port %0d COUNT_ERRORS %0d to %0d, FLUSHES %0d to %0d, DROPS %0d to %0d", port, first[port][0],
-             second[port][0], first[port][1], second[port][1], first[port][2], second[port][2]);
+    $display("port %0d COUNT_ERRORS %0d to %0d, FLUSHES %0d to %0d, DROPS %0d to %0d", port, port_counters[0][port][0],
+             port_counters[1][port][0], port_counters[0][port][1], port_counters[1][port][1], port_counters[0][port][2], port_counters[1][port][2]);
   endtask
 
   task automatic run_step_scenario();
