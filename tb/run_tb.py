@@ -36,6 +36,7 @@ SCENARIOS = {
     "late_step": ([("late_step/a", 4), ("late_step/b", 4)], ["+steps=8"], 1500),
     "mixed_lengths": ([("mixed_lengths/a", 4), ("mixed_lengths/b", 3)], ["+steps=16"], 1500),
     "swap_skew": ([("swap_skew/a", 1), ("swap_skew/b", 1)], ["+steps=12"], 1500),
+    "swap_skew_80": ([("swap_skew/a", 1), ("swap_skew/b", 1)], ["+steps=12", "+lag_ps=80000"], 1500),
     "frames_extra": ([("traffic_p4", 4)], ["+steps=8"], 1500),
     "frames_short": ([("traffic_p4", 4)], ["+steps=8"], 1500),
     "frames_slip2": ([("traffic_p4", 4)], ["+steps=8"], 1500),

@@ -352,7 +352,7 @@ module tb_top;
 
   function automatic logic step_scenario(input string name);
     return name == "parity" || name == "late_step" || name == "mixed_lengths" || name == "swap_skew" ||
-           name == "frames_extra" || name == "frames_short" || name == "frames_slip2";
+           name == "swap_skew_80" || name == "frames_extra" || name == "frames_short" || name == "frames_slip2";
   endfunction
 
   function automatic logic [15:0] count_errors_address(input int port);
@@ -386,7 +386,7 @@ module tb_top;
     int number;
     if (scenario == "parity") plant_parity(0, 3, 1, 0);
     if (scenario == "late_step") allow_late = 1'b1;
-    if (scenario == "swap_skew") begin
+    if (scenario == "swap_skew" || scenario == "swap_skew_80") begin
       for (int p = 0; p < PORTS; p++) port_skew_ps[p] = 0;
       port_skew_ps[7] = 200_000;
       if ($value$plusargs("lag_ps=%d", number)) port_skew_ps[7] = number;
@@ -595,6 +595,7 @@ module tb_top;
     if (ports_out_of_time[7] && (drops[1] - drops[0] + 1 < steps[1] - steps[0] ||
                                  drops[1] - drops[0] > steps[1] - steps[0] + 1))
       local_fail("DROPS(7) does not count every step");
+    if (!ports_out_of_time[7] && drops[1] != drops[0]) local_fail("port 7 dropped frames inside the skew window");
   endtask
 
   // One port's frame count wrong in one cycle, at phase 1, and its counters
@@ -639,7 +640,7 @@ module tb_top;
     if (scenario == "parity") run_parity();
     if (scenario == "late_step") run_late_step();
     if (scenario == "mixed_lengths") run_mixed_lengths();
-    if (scenario == "swap_skew") run_swap_skew();
+    if (scenario == "swap_skew" || scenario == "swap_skew_80") run_swap_skew();
     if (scenario == "frames_extra") run_frame_count(FAULT_EXTRA, 0);
     if (scenario == "frames_short") run_frame_count(FAULT_MISSING, 1);
     if (scenario == "frames_slip2") run_frame_count(FAULT_EXTRA2, 0);
