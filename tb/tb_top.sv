@@ -356,7 +356,7 @@ module tb_top;
   endfunction
 
   function automatic logic [15:0] count_errors_address(input int port);
-    return 16'h1120 + 16'(port);
+    return 16'h1180 + 16'(port);
   endfunction
 
   task automatic read_counter(input logic [15:0] address, output logic [31:0] value);
