@@ -2,8 +2,8 @@ Core registers
 ==============
 
 The core range (0x1000 to 0x1FFF) is served by the core clock domain. The offsets below
-are 12-bit word offsets within that range, so STATUS is host address 0x1001 and the frame
-counter of port 3 is 0x110C. The core takes one access per rising request and raises its
+are 12-bit word offsets within that range, so STATUS is host address 0x1001, the frame
+counter of port 3 is 0x110C and the count error counter of port 3 is 0x1123. The core takes one access per rising request and raises its
 acknowledge on the next core cycle, with read data and the error flag valid in that cycle.
 The acknowledge stays up while the request does and falls one cycle after it. No access is
 taken while the core is in reset, so the bridge times out instead.
@@ -78,8 +78,14 @@ Register map
    * - 0x103 + 4p
      - DROPS(p)
      - read
-     - steps in which port p's frame was missing or had not ended when the skew window
-       closed, 16 bits
+     - steps that port p left without a frame, or in which its frame had not ended when
+       the skew window closed or ended before the step it left as ahead had closed,
+       16 bits
+   * - 0x120 + p
+     - COUNT_ERRORS(p)
+     - read
+     - emulated cycles of port p whose frame count was wrong (Specification, Frame count
+       per cycle), 16 bits
 
 STATUS
 ------

@@ -179,10 +179,17 @@ slots that the faulty port feeds, which go out as zero.
      - flushed as above
    * - Missing frame, or a frame ending after the skew window
      - as for a CRC error, the step is neither late nor delayed
+     - flushed as above, DROPS counts
+   * - Extra frame in a cycle, or a frame whose header names an earlier step
+     - the frame is discarded, and bit p is clear from the step that was waiting for
+       p's next frame
+     - flushed as above, no retrain, however many records it is behind
+   * - Frame with the next step's header in place of its own
+     - bit p clear, and clear in the next step too
      - flushed as above
-   * - Extra frame in a cycle
-     - the next step sees a phase mismatch on p
-     - flushed as above
+   * - Frame count of a cycle not exactly P, one frame per step
+     - nothing beyond the flush of the step where it showed
+     - COUNT_ERRORS counts once for the cycle
    * - A strict majority of good headers agree on another cycle or phase
      - no egress frame for the step, the image reacquires
      - every port rejoins at its next good phase-0 frame

@@ -439,15 +439,118 @@ right tree.
 Frame association
 ~~~~~~~~~~~~~~~~~
 
-Each port's frame tracker holds the header records of its frames in arrival order. When
-an expander starts step N it takes the port's next header record. If the record's phase,
-L and cycle equal the step's and the port is eligible, the expander walks its list for
-that frame, using the frame's base in the ingress buffer. Otherwise the frame is
-discarded, the port is flushed for the step and its expander finishes the step at once.
-Records of frames that began before the port became eligible are discarded. Because
-every step takes exactly one record from each port, an extra or a missing frame in a
-cycle shows up as a phase mismatch or a dropped frame, and this is how the frame count
-per cycle is checked.
+Each port's frame tracker holds the header records of its frames in arrival order, and
+the sequencer keeps a record pointer per port that names the step the port's next record
+is for. The pointer moves on by one step when a record is attached to its step, when the
+port leaves its step without a frame, or when the step closes with no frame from the
+port. A record is compared with the step's expected cycle, phase and L and takes one of
+four outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Record
+     - Outcome
+     - Port
+   * - equal to the step's cycle, phase and L
+     - attached, the expander walks its list if the port is eligible
+     - unchanged
+   * - an earlier step: the same cycle and a lower phase, or the previous cycle (stale)
+     - discarded, the pointer stays and the next record is compared with the same step
+     - flushed
+   * - the next step's cycle and phase (ahead)
+     - the port leaves the step without a frame and the record is compared with the next
+       step
+     - flushed, counted as a drop
+   * - anything else
+     - attached as a mismatch, the expander finishes the step at once
+     - flushed
+
+Only a step that is open takes a record, and records of frames that began before the
+port became eligible are discarded.
+
+Discarding stale records is what lets a port realign by itself. A port whose records
+have fallen behind the steps, for example after it sent extra frames, loses its stale
+records one by one within a single step, until the record at the head of its tracker
+belongs to the step or a later one. No retrain and no core reset are needed.
+
+An ahead record usually means that the port sent nothing for the step, and its next
+frame then ends in the time of the next step. A frame that ends before the step it left
+has closed was sent in the time of that step with a wrong header instead. Such an end
+opens no skew window, and the port is dropped from the next step as well. Without this
+rule the early end would open the next step's window a whole frame early and close it
+before the other ports' frames ended. For L of 5 or more, a frame that follows a
+skipped one always ends after the skipped step has closed, even with a port 85 ns ahead
+of the others.
+
+Frame count per cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+Every port must deliver exactly P frames per emulated cycle, one for each step. The
+sequencer counts, for each port and cycle, the frames attached to the cycle's steps and
+notes whether any frame was discarded or any step was left without a frame. A stale
+record discarded at the phase-0 step of cycle c + 1 whose header names cycle c is
+counted in cycle c, so a late frame counts in the cycle it belongs to.
+
+The count of cycle c is checked when the port's record pointer leaves the phase-0 step
+of cycle c + 1, because by then every record of cycle c has been taken. The cycle is
+good when exactly P frames were attached, none was discarded and no step was left
+without a frame. Otherwise COUNT_ERRORS of the port counts once for the cycle. P is the
+phase count of the program half of the cycle's steps. A cycle is checked only if the
+port's pointer entered its phase-0 step with the expectation in force and the port kept
+its link up, so no error is counted for the cycle of an acquisition, a link drop or a
+core reset.
+
+A wrong count always comes with a flush inside the cycle, at the step where the extra or
+missing frame showed, because a discarded record, an ahead record and a step closing
+without a frame each flush the port. The check therefore adds no flush of its own, and
+the port rejoins at its next good phase-0 frame with the expected cycle, whatever the
+count of the cycle before. The egress header of every step carries the expected cycle,
+which the sequencer captures at the cycle boundary, never a port's own cycle number.
+
+The cases below take P = 4, L of 5 or more, a port p that is live in cycle c, and
+frames that all end inside the skew window. A step of the valid mask named "bit p clear" is
+sent with bit p of the mask clear and the slots fed by p zero. Every other port is
+unaffected in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Port p sends
+     - Steps of the egress
+     - Counters of port p
+   * - one frame too many: a repeat of (c, 1) between (c, 1) and (c, 2)
+     - the repeat is discarded at step (c, 2), so bit p is set in (c, 0) and (c, 1) and
+       clear in (c, 2) and (c, 3), two steps. Bit p is set again from (c + 1, 0).
+     - COUNT_ERRORS + 1, FLUSHES + 1
+   * - one frame too few: nothing in the time of (c, 1)
+     - the port leaves (c, 1) without a frame. Bit p is clear in (c, 1), (c, 2) and
+       (c, 3), three steps, and set again from (c + 1, 0).
+     - COUNT_ERRORS + 1, DROPS + 1, FLUSHES + 1
+   * - a repeat of (c, 1) in place of (c, 2)
+     - the repeat is discarded at (c, 2) and the port leaves (c, 2) without a frame when
+       its (c, 3) record arrives. Bit p is clear in (c, 2) and (c, 3), two steps.
+     - COUNT_ERRORS + 1, DROPS + 1, FLUSHES + 1
+   * - records slipped by two steps: two extra frames, both repeats of (c, 1), between
+       (c, 1) and (c, 2)
+     - both repeats are discarded at step (c, 2) and the record of (c, 2) is attached to
+       it. Bit p is clear in (c, 2) and (c, 3), two steps, and set again from (c + 1, 0).
+     - COUNT_ERRORS + 1, FLUSHES + 1
+   * - the header of (c, 2) in place of (c, 1), then (c, 2) and (c, 3) as usual
+     - the port leaves (c, 1) as ahead, its early end drops it from (c, 2), and its real
+       (c, 2) frame is discarded at (c, 3). Bit p is clear in (c, 1), (c, 2) and (c, 3),
+       three steps.
+     - COUNT_ERRORS + 1, DROPS + 2, FLUSHES + 1
+
+In every case COUNT_ERRORS counts when the port's record pointer leaves step (c + 1, 0),
+which is normally when the record of (c + 1, 0) is attached, a few core cycles after its
+header arrives. If the port's frame of (c + 1, 0) is itself bad, the
+port stays flushed until its next good phase-0 frame, and the cycle c + 1 is counted by
+the same rules. A port whose own cycle and phase numbering stays behind or ahead of the
+others never matches a step and stays flushed, with one count error per cycle, until it
+sends the expected phase-0 frame in the time of the phase-0 step.
 
 Expectation and acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,6 +569,12 @@ than the expected ones, the sequencer reacquires from them. That step is treated
 acquisition step, with every port invalid and no egress frame, and every port is flushed
 again and rejoins at its next good phase-0 frame with the new expected cycle. A single port with a wrong cycle is never
 a strict majority of eight, so it is flushed alone and never locks out the other seven.
+
+Stale records are discarded before they reach a step, so they never vote. If every port
+falls behind the expectation by less than a cycle, no frame ends in the expected step
+and it waits until the ports' headers reach it. If a majority falls behind by less than
+a cycle while a minority stays on the expectation, the minority keeps the expectation and
+the majority stays flushed. The vote cannot see this case.
 
 Skew window and dropped frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,8 +641,9 @@ port is known only at its frame end, after its copies were written, so the frame
 the mask when it sends.
 
 A port is flushed when its link drops, its CRC fails, its header's cycle, phase or L is
-not the expected one, its frame is missing or late, or its frame count in the cycle is
-wrong. It stays flushed until its next good phase-0 frame with the expected cycle number.
+not the expected one, its frame is missing or late, or it delivers a stale or ahead
+record (see Frame count per cycle). It stays flushed until its next good phase-0 frame
+with the expected cycle number.
 A flushed port's expander skips its list, its bit in the mask is clear, and the slots
 that it feeds go out as zero. The other ports carry on unaffected.
 
