@@ -3,10 +3,11 @@ Core registers
 
 The core range (0x1000 to 0x1FFF) is served by the core clock domain. The offsets below
 are 12-bit word offsets within that range, so STATUS is host address 0x1001, the frame
-counter of port 3 is 0x110C and the count error counter of port 3 is 0x1123. The core takes one access per rising request and raises its
-acknowledge on the next core cycle, with read data and the error flag valid in that cycle.
-The acknowledge stays up while the request does and falls one cycle after it. No access is
-taken while the core is in reset, so the bridge times out instead.
+counter of port 3 is 0x110C and its count error counter is 0x1183. The core takes one
+access per rising request and raises its acknowledge on the next core cycle, with read
+data and the error flag valid in that cycle. The acknowledge stays up while the request
+does and falls one cycle after it. No access is taken while the core is in reset, so the
+bridge times out instead.
 
 An unmapped offset, or a write to a register without writable bits, is acknowledged with
 the error flag set and changes nothing. A write to a register that has writable bits
@@ -81,7 +82,7 @@ Register map
      - steps that port p left without a frame, or in which its frame had not ended when
        the skew window closed or ended before the step it left as ahead had closed,
        16 bits
-   * - 0x120 + p
+   * - 0x180 + p
      - COUNT_ERRORS(p)
      - read
      - emulated cycles of port p whose frame count was wrong (Specification, Frame count
