@@ -153,6 +153,8 @@ module step_sequencer
   logic [7:0]  flush_all_last;
   logic [7:0]  flushed;
   logic [7:0]  was_live;
+  logic [7:0]  ahead_held;
+  logic [7:0]  open_ahead;
 
   // Each port keeps its own copy of the context it attaches to, loaded from a rotating
   // broadcast of the table, and the phase of the step it last left unmatched. The steps
@@ -432,6 +434,10 @@ module step_sequencer
 
   logic [7:0] attach_end [4];
   logic [7:0] later_end [4];
+  logic [7:0] early_seen [4];
+  logic [7:0] early_now [4];
+  logic [7:0] early_port_now;
+  logic [3:0] prior_open;
   logic [7:0] end_seen [4];
   logic [7:0] end_bad_seen [4];
   logic [7:0] end_now [4];
@@ -449,12 +455,24 @@ module step_sequencer
   // Frame ends take effect one cycle after they are seen, the same for every port, which
   // keeps record attachment out of the window logic. An end seen as its step closes is
   // too late and is not taken.
+  // The frame of a port that left a step as ahead must end after that step has closed.
+  // An earlier end belongs to a frame sent in the step it left under a wrong header. It
+  // would open its own step's window a whole frame early and close it before the other
+  // ports' frames end, so it opens nothing and drops the port from its step instead. The
+  // closed state of the step before is taken from a register, a cycle late.
+  always_ff @(posedge clk_core) prior_open <= ~prior_closed;
+
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int p = 0; p < 8; p++) begin
-        attach_end[r][p] = attach[p] && attach_entry[p] == 2'(r) && record_ended[p];
+        early_seen[r][p] = prior_open[r]
+          && ((attach[p] && attach_entry[p] == 2'(r) && record_ended[p] && ahead_held[p])
+              || (frame_end[p] && open_valid[p] && open_step[p][1:0] == 2'(r) && open_ahead[p]
+                  && !dropped[r][p]));
+        attach_end[r][p] = attach[p] && attach_entry[p] == 2'(r) && record_ended[p]
+                           && !(ahead_held[p] && prior_open[r]);
         later_end[r][p] = frame_end[p] && open_valid[p] && open_step[p][1:0] == 2'(r)
-                          && !dropped[r][p];
+                          && !dropped[r][p] && !(open_ahead[p] && prior_open[r]);
         end_seen[r][p] = attach_end[r][p] || later_end[r][p];
         end_bad_seen[r][p] = (attach_end[r][p] && !record_crc_ok[p])
                              || (later_end[r][p] && !frame_crc_ok[p]);
@@ -470,14 +488,17 @@ module step_sequencer
         end_now[r] <= '0;
         end_bad_now[r] <= '0;
         match_end_bits[r] <= '0;
+        early_now[r] <= '0;
       end else if (closed[r] || closing[r]) begin
         end_now[r] <= '0;
         end_bad_now[r] <= '0;
         match_end_bits[r] <= '0;
+        early_now[r] <= '0;
       end else begin
         end_now[r] <= end_seen[r];
         end_bad_now[r] <= end_bad_seen[r];
         match_end_bits[r] <= match_end_seen_bits[r];
+        early_now[r] <= early_seen[r];
       end
     end
   end
@@ -527,9 +548,11 @@ module step_sequencer
       missing_now[p] = closing[attach_entry[p]] && attach_step[p] != tail;
       dropped_port_now[p] = 1'b0;
       crc_error_now[p] = 1'b0;
+      early_port_now[p] = 1'b0;
       for (int r = 0; r < 4; r++) begin
         if (drop_now[r][p]) dropped_port_now[p] = 1'b1;
         if (end_bad_now[r][p]) crc_error_now[p] = 1'b1;
+        if (early_now[r][p]) early_port_now[p] = 1'b1;
       end
     end
   end
@@ -688,7 +711,7 @@ module step_sequencer
 
       link_lost[p] = link_seen[p] && !link_up[p];
       abort_now[p] = busy[p] && expanding[p] && !aborting[p] && !done[p]
-        && (drop_now[busy_step[p][1:0]][p]
+        && (drop_now[busy_step[p][1:0]][p] || early_now[busy_step[p][1:0]][p]
             || ((late_hit || late[head_entry]) && busy_step[p] == head)
             || link_lost[p]);
     end
@@ -751,7 +774,7 @@ module step_sequencer
     for (int p = 0; p < 8; p++) begin
       flush_all[p] = link_lost[p] || record_overflow[p] || acquire_now;
       flush_port[p] = flush_all[p] || crc_error_now[p] || missing_now[p] || dropped_port_now[p]
-        || (attach[p] && context_expect[attach_entry[p]] && !attach_match[p])
+        || early_port_now[p] || (attach[p] && context_expect[attach_entry[p]] && !attach_match[p])
         || discard[p] || ahead_now[p];
     end
   end
@@ -1123,7 +1146,7 @@ module step_sequencer
 
           // Dropped at the window, attached as it closes, or the link went away under the
           // frame. A port that attaches as its step closes also counts as missing.
-          if (drop_now[r][p] || (attach[p] && attach_entry[p] == 2'(r) && closing[r])
+          if (drop_now[r][p] || early_now[r][p] || (attach[p] && attach_entry[p] == 2'(r) && closing[r])
               || (!link_up[p] && has_record[r][p] && !ended[r][p]))
             dropped[r][p] <= 1'b1;
 
@@ -1206,6 +1229,8 @@ module step_sequencer
       flush_all_last <= '0;
       flushed <= '0;
       was_live <= '0;
+      ahead_held <= '0;
+      open_ahead <= '0;
       vote_index <= '0;
       vote_reacquire <= 1'b0;
       vote_valid_a <= 1'b0;
@@ -1226,10 +1251,15 @@ module step_sequencer
         // Records move on by one step each, attached or missing
         if (attach[p] || ahead_now[p] || missing_now[p]) attach_step[p] <= attach_step[p] + 3'd1;
 
+        // A record taken as ahead, until its step takes it
+        if (ahead_now[p]) ahead_held[p] <= 1'b1;
+        else if (attach[p] || missing_now[p] || link_lost[p] || acquire_now) ahead_held[p] <= 1'b0;
+
         // The newest frame of the port, until it ends
         if (attach[p]) begin
           open_valid[p] <= !record_ended[p];
           open_step[p] <= attach_step[p];
+          open_ahead[p] <= ahead_held[p];
         end else if (frame_end[p] || dropped_port_now[p] || !link_up[p]) begin
           open_valid[p] <= 1'b0;
         end
@@ -1396,7 +1426,7 @@ module step_sequencer
   assign event_frame = attach;
   assign event_crc_error = crc_error_now;
   assign event_flush = was_live & flushed;
-  assign event_drop = dropped_port_now | ahead_now | (missing_now & link_up);
+  assign event_drop = dropped_port_now | early_port_now | ahead_now | (missing_now & link_up);
   assign event_step = publish;
   assign event_late = publish && late[head_entry];
   assign event_parity = publish && parity[head_entry];
