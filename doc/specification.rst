@@ -538,6 +538,11 @@ unaffected in every case.
      - both repeats are discarded at step (c, 2) and the record of (c, 2) is attached to
        it. Bit p is clear in (c, 2) and (c, 3), two steps, and set again from (c + 1, 0).
      - COUNT_ERRORS + 1, FLUSHES + 1
+   * - the frame of (c, 3) so late that its header arrives after step (c, 3) has closed
+     - the port has no frame in (c, 3), and the late record is discarded at (c + 1, 0) and
+       counted in cycle c. Bit p is clear in (c, 3), one step, and set again from
+       (c + 1, 0).
+     - COUNT_ERRORS + 1 for cycle c only, DROPS + 1, FLUSHES + 1
    * - the header of (c, 2) in place of (c, 1), then (c, 2) and (c, 3) as usual
      - the port leaves (c, 1) as ahead, its early end drops it from (c, 2), and its real
        (c, 2) frame is discarded at (c, 3). Bit p is clear in (c, 1), (c, 2) and (c, 3),

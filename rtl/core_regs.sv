@@ -33,6 +33,7 @@ module core_regs
   input  logic   [7:0] event_crc_error,
   input  logic   [7:0] event_flush,
   input  logic   [7:0] event_drop,
+  input  logic   [7:0] event_count_error,
   input  logic         event_step,
   input  logic         event_late,
   input  logic         event_parity,
@@ -50,6 +51,7 @@ module core_regs
   localparam logic [11:0] PARITY_STEPS = 12'h012;
   localparam logic [11:0] STALL_CYCLES = 12'h013;
   localparam logic [11:0] PORT_BASE    = 12'h100;
+  localparam logic [11:0] COUNT_BASE   = 12'h180;
 
   // Counters
   // The events are registered first, which takes the sequencer's decision logic off the
@@ -58,6 +60,7 @@ module core_regs
   logic [7:0]       crc_error_seen;
   logic [7:0]       flush_seen;
   logic [7:0]       drop_seen;
+  logic [7:0]       count_error_seen;
   logic             step_seen;
   logic             late_seen;
   logic             parity_seen;
@@ -66,6 +69,7 @@ module core_regs
   logic [7:0][15:0] crc_errors;
   logic [7:0][15:0] flushes;
   logic [7:0][15:0] drops;
+  logic [7:0][15:0] count_errors;
   logic [31:0]      steps;
   logic [31:0]      late_steps;
   logic [31:0]      parity_steps;
@@ -77,6 +81,7 @@ module core_regs
       crc_error_seen <= '0;
       flush_seen <= '0;
       drop_seen <= '0;
+      count_error_seen <= '0;
       step_seen <= 1'b0;
       late_seen <= 1'b0;
       parity_seen <= 1'b0;
@@ -86,6 +91,7 @@ module core_regs
       crc_error_seen <= event_crc_error;
       flush_seen <= event_flush;
       drop_seen <= event_drop;
+      count_error_seen <= event_count_error;
       step_seen <= event_step;
       late_seen <= event_late;
       parity_seen <= event_parity;
@@ -99,6 +105,7 @@ module core_regs
       crc_errors <= '0;
       flushes <= '0;
       drops <= '0;
+      count_errors <= '0;
       steps <= '0;
       late_steps <= '0;
       parity_steps <= '0;
@@ -109,6 +116,7 @@ module core_regs
         if (crc_error_seen[p]) crc_errors[p] <= crc_errors[p] + 16'd1;
         if (flush_seen[p]) flushes[p] <= flushes[p] + 16'd1;
         if (drop_seen[p]) drops[p] <= drops[p] + 16'd1;
+        if (count_error_seen[p]) count_errors[p] <= count_errors[p] + 16'd1;
       end
       if (step_seen) steps <= steps + 32'd1;
       if (late_seen) late_steps <= late_steps + 32'd1;
@@ -140,6 +148,7 @@ module core_regs
   // result in the next one, so the acknowledge comes on the second cycle after the request.
   logic [2:0]  port;
   logic        port_range;
+  logic        count_range;
   logic [15:0] port_word;
   logic [31:0] other_word;
   logic        port_selected;
@@ -150,14 +159,18 @@ module core_regs
 
   assign port = reg_addr[4:2];
   assign port_range = reg_addr[11:5] == PORT_BASE[11:5];
+  assign count_range = reg_addr[11:3] == COUNT_BASE[11:3];
 
   always_ff @(posedge clk_core) begin
-    case (reg_addr[1:0])
-      2'd0: port_word <= frames[port];
-      2'd1: port_word <= crc_errors[port];
-      2'd2: port_word <= flushes[port];
-      default: port_word <= drops[port];
-    endcase
+    if (count_range) port_word <= count_errors[reg_addr[2:0]];
+    else begin
+      case (reg_addr[1:0])
+        2'd0: port_word <= frames[port];
+        2'd1: port_word <= crc_errors[port];
+        2'd2: port_word <= flushes[port];
+        default: port_word <= drops[port];
+      endcase
+    end
 
     other_word <= '0;
     other_mapped <= 1'b1;
@@ -181,7 +194,7 @@ module core_regs
       default: other_mapped <= 1'b0;
     endcase
 
-    port_selected <= port_range;
+    port_selected <= port_range || count_range;
     read_we <= reg_we;
   end
 

@@ -162,6 +162,7 @@ module nx_core
   logic [7:0]       event_crc_error;
   logic [7:0]       event_flush;
   logic [7:0]       event_drop;
+  logic [7:0]       event_count_error;
   logic             event_step;
   logic             event_late;
   logic             event_parity;
@@ -220,6 +221,7 @@ module nx_core
     .event_crc_error,
     .event_flush,
     .event_drop,
+    .event_count_error,
     .event_step,
     .event_late,
     .event_parity
@@ -287,6 +289,7 @@ module nx_core
     .event_crc_error,
     .event_flush,
     .event_drop,
+    .event_count_error,
     .event_step,
     .event_late,
     .event_parity,

@@ -77,6 +77,7 @@ module step_sequencer
   output logic [7:0]            event_crc_error,
   output logic [7:0]            event_flush,
   output logic [7:0]            event_drop,
+  output logic [7:0]            event_count_error,
   output logic                  event_step,
   output logic                  event_late,
   output logic                  event_parity
@@ -157,8 +158,8 @@ module step_sequencer
   logic [7:0]  open_ahead;
 
   // Each port keeps its own copy of the context it attaches to, loaded from a rotating
-  // broadcast of the table, and the phase of the step it last left unmatched. The steps
-  // either side of a context follow from its phase, so their cycles are not kept.
+  // broadcast of the table. The steps either side of a context follow from its phase, so
+  // their cycles are not kept.
   logic [1:0]  broadcast_entry;
   logic        broadcast_valid;
   logic [2:0]  broadcast_step;
@@ -174,8 +175,6 @@ module step_sequencer
   logic [7:0]  copy_length [8];
   logic [23:0] copy_cycle [8];
   logic [3:0]  copy_next_phase [8];
-  logic [7:0]  previous_valid;
-  logic [3:0]  previous_phase [8];
 
   // Running expectation, for the next context to be made
   logic [3:0]  run_phase;
@@ -317,11 +316,12 @@ module step_sequencer
   // Record attachment
   // ---------------------------------------------------------------------------------
 
-  // Records are matched on content as well as order. A record that repeats the step the
-  // port last left unmatched is a late or extra frame and is dropped. A record that
-  // belongs to the following step means the port sent nothing for this one. Its header
-  // can arrive inside this step's window, so without this rule the port would stay one
-  // step out of line for good.
+  // Records are matched on content as well as order. A record of any earlier step is a
+  // late or extra frame and is dropped, and the next record is tried on the same step, so
+  // a port whose records fell behind catches up within one step. A record that belongs
+  // to the following step means the port sent nothing for this one. Its header can
+  // arrive inside this step's window, so without this rule the port would stay one step
+  // out of line for good.
   // The comparisons take one cycle and the pop decision a second, so the pop and its
   // effects run from registers. The record stays at the head of the tracker until the
   // pop, so the comparisons still describe it then. The tracker's copy of the new head
@@ -336,6 +336,7 @@ module step_sequencer
   logic [7:0] copy_loaded;
   logic [7:0] check_match;
   logic [7:0] check_stale;
+  logic [7:0] check_prior;
   logic [7:0] check_ahead;
   logic [7:0] take;
   logic [7:0] pop_next;
@@ -373,8 +374,9 @@ module step_sequencer
           && !popped[p] && !copy_loaded[p] && !take[p];
         check_match[p] <= copy_expect[p] && record_phase[p] == copy_phase[p]
           && record_length[p] == copy_length[p] && same_cycle[p];
-        check_stale[p] <= copy_expect[p] && previous_valid[p] && record_phase[p] == previous_phase[p]
-          && (copy_phase[p] == 4'd0 ? prior_cycle[p] : same_cycle[p]);
+        check_stale[p] <= copy_expect[p]
+          && (prior_cycle[p] || (same_cycle[p] && record_phase[p] < copy_phase[p]));
+        check_prior[p] <= prior_cycle[p];
         check_ahead[p] <= copy_expect[p] && record_phase[p] == copy_next_phase[p]
           && (copy_next_phase[p] == 4'd0 ? next_cycle[p] : same_cycle[p]);
       end
@@ -811,35 +813,124 @@ module step_sequencer
     if (rst_core) begin
       copy_valid <= '0;
       copy_expect <= '0;
-      previous_valid <= '0;
       for (int p = 0; p < 8; p++) begin
         copy_phase[p] <= '0;
         copy_length[p] <= '0;
         copy_cycle[p] <= '0;
         copy_next_phase[p] <= '0;
-        previous_phase[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 8; p++) begin
-        // The load leaves out the drop, which only clears the valid flag. The old copy
-        // becomes the previous expectation as the next one comes in.
+        // The load leaves out the drop, which only clears the valid flag
         if (copy_load[p]) begin
           copy_expect[p] <= broadcast_expect;
           copy_phase[p] <= broadcast_phase;
           copy_length[p] <= broadcast_length;
           copy_cycle[p] <= broadcast_cycle;
           copy_next_phase[p] <= broadcast_next_phase;
-          previous_phase[p] <= copy_phase[p];
         end
         if (copy_drop[p]) copy_valid[p] <= 1'b0;
         else if (copy_load[p]) copy_valid[p] <= 1'b1;
+      end
+    end
+  end
 
-        if (acquire_now || link_lost[p] || (rename_now && attach_entry[p] == newest_entry))
-          previous_valid[p] <= 1'b0;
-        else if ((attach[p] && !attach_match[p]) || missing_now[p] || ahead_now[p])
-          previous_valid[p] <= copy_valid[p] && copy_expect[p];
-        else if (attach[p])
-          previous_valid[p] <= 1'b0;
+  // ---------------------------------------------------------------------------------
+  // Frame count per cycle
+  // ---------------------------------------------------------------------------------
+
+  // Each port counts the frames attached to the steps of a cycle and notes any discarded
+  // record or step left without a frame. Leaving the last step of a cycle compares the
+  // count with P and keeps the outcome, and leaving the next phase-0 step reports it,
+  // because a late record of the old cycle is discarded at that step, ahead of the new
+  // phase-0 record. The events are registered first and the counts follow a cycle later.
+  // The count is only read after a whole cycle, so it needs no saturation.
+  logic [3:0] entry_first;
+  logic [3:0] entry_last;
+  logic [7:0] leave;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      entry_first[r] = context_expect[r] && context_phase[r] == 4'd0;
+      entry_last[r] = context_expect[r] && context_next_phase[r] == 4'd0;
+    end
+    for (int p = 0; p < 8; p++) leave[p] = attach[p] || ahead_now[p] || missing_now[p];
+  end
+
+  logic [7:0] count_leave;
+  logic [7:0] count_attach;
+  logic [7:0] count_gap;
+  logic [7:0] count_extra;
+  logic [7:0] count_extra_old;
+  logic [7:0] count_first;
+  logic [7:0] count_last;
+  logic [4:0] count_phases [8];
+  logic [7:0] count_clear;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      count_leave <= '0;
+      count_attach <= '0;
+      count_gap <= '0;
+      count_extra <= '0;
+      count_extra_old <= '0;
+      count_clear <= '1;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        count_leave[p] <= leave[p];
+        count_attach[p] <= attach[p];
+        count_gap[p] <= (ahead_now[p] || missing_now[p]) && !attach[p];
+        count_extra[p] <= discard[p] && !(check_prior[p] && entry_first[attach_entry[p]]);
+        count_extra_old[p] <= discard[p] && check_prior[p] && entry_first[attach_entry[p]];
+        count_clear[p] <= acquire_now || !link_up[p] || record_overflow[p];
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      count_first[p] <= entry_first[attach_entry[p]];
+      count_last[p] <= entry_last[attach_entry[p]];
+      count_phases[p] <= phase_count[context_half[attach_entry[p]]];
+    end
+  end
+
+  logic [4:0] frames_now [8];
+  logic [4:0] frames_next [8];
+  logic [7:0] bad_now;
+  logic [7:0] armed_now;
+  logic [7:0] good_old;
+  logic [7:0] armed_old;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      frames_next[p] = frames_now[p] + 5'(count_attach[p]);
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 8; p++) begin
+      if (count_clear[p]) begin
+        frames_now[p] <= '0;
+        bad_now[p] <= 1'b0;
+        armed_now[p] <= 1'b0;
+        good_old[p] <= 1'b0;
+        armed_old[p] <= 1'b0;
+        event_count_error[p] <= 1'b0;
+      end else begin
+        event_count_error[p] <= count_leave[p] && count_first[p] && armed_old[p]
+          && !(good_old[p] && !count_extra_old[p]);
+
+        frames_now[p] <= frames_next[p];
+        if (count_gap[p] || count_extra[p]) bad_now[p] <= 1'b1;
+        if (count_extra_old[p]) good_old[p] <= 1'b0;
+        if (count_leave[p] && count_first[p]) armed_old[p] <= 1'b0;
+
+        // A cycle ends. With P = 1 the same step also checked the cycle before.
+        if (count_leave[p] && count_last[p]) begin
+          good_old[p] <= frames_next[p] == count_phases[p] && !bad_now[p] && !count_gap[p]
+                         && !count_extra[p];
+          armed_old[p] <= armed_now[p];
+          frames_now[p] <= '0;
+          bad_now[p] <= 1'b0;
+          armed_now[p] <= 1'b1;
+        end
       end
     end
   end
