@@ -480,9 +480,11 @@ frame then ends in the time of the next step. A frame that ends before the step 
 has closed was sent in the time of that step with a wrong header instead. Such an end
 opens no skew window, and the port is dropped from the next step as well. Without this
 rule the early end would open the next step's window a whole frame early and close it
-before the other ports' frames ended. For L of 5 or more, a frame that follows a
-skipped one always ends after the skipped step has closed, even with a port 85 ns ahead
-of the others.
+before the other ports' frames ended. The closed state reaches this check 15 core cycles
+(160 ns) after the first frame end of the skipped step, and that end comes at most
+85 + 43 ns after the port's own frame would have ended, 288 ns in all. For L of 7 or more
+(D of 320 ns), a frame that follows a skipped one therefore always counts, even from a
+port 85 ns ahead of the others.
 
 Frame count per cycle
 ~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +511,7 @@ the port rejoins at its next good phase-0 frame with the expected cycle, whateve
 count of the cycle before. The egress header of every step carries the expected cycle,
 which the sequencer captures at the cycle boundary, never a port's own cycle number.
 
-The cases below take P = 4, L of 5 or more, a port p that is live in cycle c, and
+The cases below take P = 4, L of 7 or more, a port p that is live in cycle c, and
 frames that all end inside the skew window. A step of the valid mask named "bit p clear" is
 sent with bit p of the mask clear and the slots fed by p zero. Every other port is
 unaffected in every case.
