@@ -182,7 +182,8 @@ slots that the faulty port feeds, which go out as zero.
      - flushed as above, DROPS counts
    * - Extra frame in a cycle, or a frame whose header names an earlier step
      - the frame is discarded, and bit p is clear from the step that was waiting for
-       p's next frame
+       p's next frame. If that step has phase 0 and p's frame for it is good, p rejoins
+       there at once.
      - flushed as above, no retrain, however many records it is behind
    * - Frame with the next step's header in place of its own
      - bit p clear, and clear in the next step too
