@@ -77,6 +77,7 @@ module step_sequencer
   output logic [7:0]            event_crc_error,
   output logic [7:0]            event_flush,
   output logic [7:0]            event_drop,
+  output logic [7:0]            event_count_error,
   output logic                  event_step,
   output logic                  event_late,
   output logic                  event_parity
@@ -153,10 +154,12 @@ module step_sequencer
   logic [7:0]  flush_all_last;
   logic [7:0]  flushed;
   logic [7:0]  was_live;
+  logic [7:0]  ahead_held;
+  logic [7:0]  open_ahead;
 
   // Each port keeps its own copy of the context it attaches to, loaded from a rotating
-  // broadcast of the table, and the phase of the step it last left unmatched. The steps
-  // either side of a context follow from its phase, so their cycles are not kept.
+  // broadcast of the table. The steps either side of a context follow from its phase, so
+  // their cycles are not kept.
   logic [1:0]  broadcast_entry;
   logic        broadcast_valid;
   logic [2:0]  broadcast_step;
@@ -172,8 +175,6 @@ module step_sequencer
   logic [7:0]  copy_length [8];
   logic [23:0] copy_cycle [8];
   logic [3:0]  copy_next_phase [8];
-  logic [7:0]  previous_valid;
-  logic [3:0]  previous_phase [8];
 
   // Running expectation, for the next context to be made
   logic [3:0]  run_phase;
@@ -315,11 +316,12 @@ module step_sequencer
   // Record attachment
   // ---------------------------------------------------------------------------------
 
-  // Records are matched on content as well as order. A record that repeats the step the
-  // port last left unmatched is a late or extra frame and is dropped. A record that
-  // belongs to the following step means the port sent nothing for this one. Its header
-  // can arrive inside this step's window, so without this rule the port would stay one
-  // step out of line for good.
+  // Records are matched on content as well as order. A record of any earlier step is a
+  // late or extra frame and is dropped, and the next record is tried on the same step, so
+  // a port whose records fell behind catches up within one step. A record that belongs
+  // to the following step means the port sent nothing for this one. Its header can
+  // arrive inside this step's window, so without this rule the port would stay one step
+  // out of line for good.
   // The comparisons take one cycle and the pop decision a second, so the pop and its
   // effects run from registers. The record stays at the head of the tracker until the
   // pop, so the comparisons still describe it then. The tracker's copy of the new head
@@ -334,6 +336,7 @@ module step_sequencer
   logic [7:0] copy_loaded;
   logic [7:0] check_match;
   logic [7:0] check_stale;
+  logic [7:0] check_prior;
   logic [7:0] check_ahead;
   logic [7:0] take;
   logic [7:0] pop_next;
@@ -371,8 +374,9 @@ module step_sequencer
           && !popped[p] && !copy_loaded[p] && !take[p];
         check_match[p] <= copy_expect[p] && record_phase[p] == copy_phase[p]
           && record_length[p] == copy_length[p] && same_cycle[p];
-        check_stale[p] <= copy_expect[p] && previous_valid[p] && record_phase[p] == previous_phase[p]
-          && (copy_phase[p] == 4'd0 ? prior_cycle[p] : same_cycle[p]);
+        check_stale[p] <= copy_expect[p]
+          && (prior_cycle[p] || (same_cycle[p] && record_phase[p] < copy_phase[p]));
+        check_prior[p] <= prior_cycle[p];
         check_ahead[p] <= copy_expect[p] && record_phase[p] == copy_next_phase[p]
           && (copy_next_phase[p] == 4'd0 ? next_cycle[p] : same_cycle[p]);
       end
@@ -432,6 +436,10 @@ module step_sequencer
 
   logic [7:0] attach_end [4];
   logic [7:0] later_end [4];
+  logic [7:0] early_seen [4];
+  logic [7:0] early_now [4];
+  logic [7:0] early_port_now;
+  logic [3:0] prior_open;
   logic [7:0] end_seen [4];
   logic [7:0] end_bad_seen [4];
   logic [7:0] end_now [4];
@@ -449,12 +457,24 @@ module step_sequencer
   // Frame ends take effect one cycle after they are seen, the same for every port, which
   // keeps record attachment out of the window logic. An end seen as its step closes is
   // too late and is not taken.
+  // The frame of a port that left a step as ahead must end after that step has closed.
+  // An earlier end belongs to a frame sent in the step it left under a wrong header. It
+  // would open its own step's window a whole frame early and close it before the other
+  // ports' frames end, so it opens nothing and drops the port from its step instead. The
+  // closed state of the step before is taken from a register, a cycle late.
+  always_ff @(posedge clk_core) prior_open <= ~prior_closed;
+
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int p = 0; p < 8; p++) begin
-        attach_end[r][p] = attach[p] && attach_entry[p] == 2'(r) && record_ended[p];
+        early_seen[r][p] = prior_open[r]
+          && ((attach[p] && attach_entry[p] == 2'(r) && record_ended[p] && ahead_held[p])
+              || (frame_end[p] && open_valid[p] && open_step[p][1:0] == 2'(r) && open_ahead[p]
+                  && !dropped[r][p]));
+        attach_end[r][p] = attach[p] && attach_entry[p] == 2'(r) && record_ended[p]
+                           && !(ahead_held[p] && prior_open[r]);
         later_end[r][p] = frame_end[p] && open_valid[p] && open_step[p][1:0] == 2'(r)
-                          && !dropped[r][p];
+                          && !dropped[r][p] && !(open_ahead[p] && prior_open[r]);
         end_seen[r][p] = attach_end[r][p] || later_end[r][p];
         end_bad_seen[r][p] = (attach_end[r][p] && !record_crc_ok[p])
                              || (later_end[r][p] && !frame_crc_ok[p]);
@@ -470,14 +490,17 @@ module step_sequencer
         end_now[r] <= '0;
         end_bad_now[r] <= '0;
         match_end_bits[r] <= '0;
+        early_now[r] <= '0;
       end else if (closed[r] || closing[r]) begin
         end_now[r] <= '0;
         end_bad_now[r] <= '0;
         match_end_bits[r] <= '0;
+        early_now[r] <= '0;
       end else begin
         end_now[r] <= end_seen[r];
         end_bad_now[r] <= end_bad_seen[r];
         match_end_bits[r] <= match_end_seen_bits[r];
+        early_now[r] <= early_seen[r];
       end
     end
   end
@@ -527,9 +550,11 @@ module step_sequencer
       missing_now[p] = closing[attach_entry[p]] && attach_step[p] != tail;
       dropped_port_now[p] = 1'b0;
       crc_error_now[p] = 1'b0;
+      early_port_now[p] = 1'b0;
       for (int r = 0; r < 4; r++) begin
         if (drop_now[r][p]) dropped_port_now[p] = 1'b1;
         if (end_bad_now[r][p]) crc_error_now[p] = 1'b1;
+        if (early_now[r][p]) early_port_now[p] = 1'b1;
       end
     end
   end
@@ -688,7 +713,7 @@ module step_sequencer
 
       link_lost[p] = link_seen[p] && !link_up[p];
       abort_now[p] = busy[p] && expanding[p] && !aborting[p] && !done[p]
-        && (drop_now[busy_step[p][1:0]][p]
+        && (drop_now[busy_step[p][1:0]][p] || early_now[busy_step[p][1:0]][p]
             || ((late_hit || late[head_entry]) && busy_step[p] == head)
             || link_lost[p]);
     end
@@ -751,7 +776,7 @@ module step_sequencer
     for (int p = 0; p < 8; p++) begin
       flush_all[p] = link_lost[p] || record_overflow[p] || acquire_now;
       flush_port[p] = flush_all[p] || crc_error_now[p] || missing_now[p] || dropped_port_now[p]
-        || (attach[p] && context_expect[attach_entry[p]] && !attach_match[p])
+        || early_port_now[p] || (attach[p] && context_expect[attach_entry[p]] && !attach_match[p])
         || discard[p] || ahead_now[p];
     end
   end
@@ -788,35 +813,124 @@ module step_sequencer
     if (rst_core) begin
       copy_valid <= '0;
       copy_expect <= '0;
-      previous_valid <= '0;
       for (int p = 0; p < 8; p++) begin
         copy_phase[p] <= '0;
         copy_length[p] <= '0;
         copy_cycle[p] <= '0;
         copy_next_phase[p] <= '0;
-        previous_phase[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 8; p++) begin
-        // The load leaves out the drop, which only clears the valid flag. The old copy
-        // becomes the previous expectation as the next one comes in.
+        // The load leaves out the drop, which only clears the valid flag
         if (copy_load[p]) begin
           copy_expect[p] <= broadcast_expect;
           copy_phase[p] <= broadcast_phase;
           copy_length[p] <= broadcast_length;
           copy_cycle[p] <= broadcast_cycle;
           copy_next_phase[p] <= broadcast_next_phase;
-          previous_phase[p] <= copy_phase[p];
         end
         if (copy_drop[p]) copy_valid[p] <= 1'b0;
         else if (copy_load[p]) copy_valid[p] <= 1'b1;
+      end
+    end
+  end
 
-        if (acquire_now || link_lost[p] || (rename_now && attach_entry[p] == newest_entry))
-          previous_valid[p] <= 1'b0;
-        else if ((attach[p] && !attach_match[p]) || missing_now[p] || ahead_now[p])
-          previous_valid[p] <= copy_valid[p] && copy_expect[p];
-        else if (attach[p])
-          previous_valid[p] <= 1'b0;
+  // ---------------------------------------------------------------------------------
+  // Frame count per cycle
+  // ---------------------------------------------------------------------------------
+
+  // Each port counts the frames attached to the steps of a cycle and notes any discarded
+  // record or step left without a frame. Leaving the last step of a cycle compares the
+  // count with P and keeps the outcome, and leaving the next phase-0 step reports it,
+  // because a late record of the old cycle is discarded at that step, ahead of the new
+  // phase-0 record. The events are registered first and the counts follow a cycle later.
+  // The count is only read after a whole cycle, so it needs no saturation.
+  logic [3:0] entry_first;
+  logic [3:0] entry_last;
+  logic [7:0] leave;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      entry_first[r] = context_expect[r] && context_phase[r] == 4'd0;
+      entry_last[r] = context_expect[r] && context_next_phase[r] == 4'd0;
+    end
+    for (int p = 0; p < 8; p++) leave[p] = attach[p] || ahead_now[p] || missing_now[p];
+  end
+
+  logic [7:0] count_leave;
+  logic [7:0] count_attach;
+  logic [7:0] count_gap;
+  logic [7:0] count_extra;
+  logic [7:0] count_extra_old;
+  logic [7:0] count_first;
+  logic [7:0] count_last;
+  logic [4:0] count_phases [8];
+  logic [7:0] count_clear;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      count_leave <= '0;
+      count_attach <= '0;
+      count_gap <= '0;
+      count_extra <= '0;
+      count_extra_old <= '0;
+      count_clear <= '1;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        count_leave[p] <= leave[p];
+        count_attach[p] <= attach[p];
+        count_gap[p] <= (ahead_now[p] || missing_now[p]) && !attach[p];
+        count_extra[p] <= discard[p] && !(check_prior[p] && entry_first[attach_entry[p]]);
+        count_extra_old[p] <= discard[p] && check_prior[p] && entry_first[attach_entry[p]];
+        count_clear[p] <= acquire_now || !link_up[p] || record_overflow[p];
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      count_first[p] <= entry_first[attach_entry[p]];
+      count_last[p] <= entry_last[attach_entry[p]];
+      count_phases[p] <= phase_count[context_half[attach_entry[p]]];
+    end
+  end
+
+  logic [4:0] frames_now [8];
+  logic [4:0] frames_next [8];
+  logic [7:0] bad_now;
+  logic [7:0] armed_now;
+  logic [7:0] good_old;
+  logic [7:0] armed_old;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      frames_next[p] = frames_now[p] + 5'(count_attach[p]);
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 8; p++) begin
+      if (count_clear[p]) begin
+        frames_now[p] <= '0;
+        bad_now[p] <= 1'b0;
+        armed_now[p] <= 1'b0;
+        good_old[p] <= 1'b0;
+        armed_old[p] <= 1'b0;
+        event_count_error[p] <= 1'b0;
+      end else begin
+        event_count_error[p] <= count_leave[p] && count_first[p] && armed_old[p]
+          && !(good_old[p] && !count_extra_old[p]);
+
+        frames_now[p] <= frames_next[p];
+        if (count_gap[p] || count_extra[p]) bad_now[p] <= 1'b1;
+        if (count_extra_old[p]) good_old[p] <= 1'b0;
+        if (count_leave[p] && count_first[p]) armed_old[p] <= 1'b0;
+
+        // A cycle ends. With P = 1 the same step also checked the cycle before.
+        if (count_leave[p] && count_last[p]) begin
+          good_old[p] <= frames_next[p] == count_phases[p] && !bad_now[p] && !count_gap[p]
+                         && !count_extra[p];
+          armed_old[p] <= armed_now[p];
+          frames_now[p] <= '0;
+          bad_now[p] <= 1'b0;
+          armed_now[p] <= 1'b1;
+        end
       end
     end
   end
@@ -1123,7 +1237,7 @@ module step_sequencer
 
           // Dropped at the window, attached as it closes, or the link went away under the
           // frame. A port that attaches as its step closes also counts as missing.
-          if (drop_now[r][p] || (attach[p] && attach_entry[p] == 2'(r) && closing[r])
+          if (drop_now[r][p] || early_now[r][p] || (attach[p] && attach_entry[p] == 2'(r) && closing[r])
               || (!link_up[p] && has_record[r][p] && !ended[r][p]))
             dropped[r][p] <= 1'b1;
 
@@ -1206,6 +1320,8 @@ module step_sequencer
       flush_all_last <= '0;
       flushed <= '0;
       was_live <= '0;
+      ahead_held <= '0;
+      open_ahead <= '0;
       vote_index <= '0;
       vote_reacquire <= 1'b0;
       vote_valid_a <= 1'b0;
@@ -1226,10 +1342,15 @@ module step_sequencer
         // Records move on by one step each, attached or missing
         if (attach[p] || ahead_now[p] || missing_now[p]) attach_step[p] <= attach_step[p] + 3'd1;
 
+        // A record taken as ahead, until its step takes it
+        if (ahead_now[p]) ahead_held[p] <= 1'b1;
+        else if (attach[p] || missing_now[p] || link_lost[p] || acquire_now) ahead_held[p] <= 1'b0;
+
         // The newest frame of the port, until it ends
         if (attach[p]) begin
           open_valid[p] <= !record_ended[p];
           open_step[p] <= attach_step[p];
+          open_ahead[p] <= ahead_held[p];
         end else if (frame_end[p] || dropped_port_now[p] || !link_up[p]) begin
           open_valid[p] <= 1'b0;
         end
@@ -1396,7 +1517,7 @@ module step_sequencer
   assign event_frame = attach;
   assign event_crc_error = crc_error_now;
   assign event_flush = was_live & flushed;
-  assign event_drop = dropped_port_now | ahead_now | (missing_now & link_up);
+  assign event_drop = dropped_port_now | early_port_now | ahead_now | (missing_now & link_up);
   assign event_step = publish;
   assign event_late = publish && late[head_entry];
   assign event_parity = publish && parity[head_entry];
