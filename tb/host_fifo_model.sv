@@ -71,7 +71,8 @@ module host_fifo_model (
     logic take;
     logic give;
     logic [7:0] sampled;
-    take = (rxf_n === 1'b0) && (oe_n === 1'b0) && (rd_n === 1'b0);
+    // A purge can empty the queue under a byte already offered; that byte is not taken
+    take = (rxf_n === 1'b0) && (oe_n === 1'b0) && (rd_n === 1'b0) && (to_image_read != to_image_write);
     give = (txe_n === 1'b0) && (wr_n === 1'b0);
     sampled = data;
     if (give && oe_n === 1'b0) begin

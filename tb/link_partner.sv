@@ -353,9 +353,11 @@ module link_partner #(
       r = ring(next_step);
       if (plan_start_word[r] == n) begin
         fault = plan_fault[r][PORT];
-        // A frame due while the image asks for training is dropped, not delayed
-        if (!frames_enabled[PORT] || now() + LEAD_WORDS * WORD_PS < quiet_until_ps ||
-            train_requested || fault == FAULT_MISSING) begin
+        // A frame due while the image asks for training is dropped, not delayed. A
+        // testbench can force frames out regardless for a while, against the rules.
+        if (!frames_enabled[PORT] || fault == FAULT_MISSING ||
+            ((now() + LEAD_WORDS * WORD_PS < quiet_until_ps || train_requested) &&
+             now() >= frames_forced_until_ps[PORT])) begin
           next_step++;
         end else if (fault == FAULT_DROP) begin
           noise_left = NOISE_WORDS - 1;

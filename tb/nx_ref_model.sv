@@ -55,6 +55,7 @@ package nx_ref_model;
   longint drift_amplitude_ps = 0;
   longint drift_period_ps = 200_000_000;
   logic frames_enabled [PORTS];
+  longint frames_forced_until_ps [PORTS];
   int pending_fault [PORTS];
   int pending_fault_phase [PORTS];
 
@@ -149,6 +150,7 @@ package nx_ref_model;
       lane_offset_ps[p][1] = 0;
       port_skew_ps[p] = 0;
       frames_enabled[p] = 1'b0;
+      frames_forced_until_ps[p] = 0;
       pending_fault[p] = FAULT_NONE;
       pending_fault_phase[p] = -1;
       port_state[p] = PORT_LOOSE;

@@ -31,6 +31,10 @@ SCENARIOS = {
     "collisions": ([("collisions", 1)], ["+steps=24"], 1500),
     "faults": ([("traffic_p4", 4)], ["+steps=24", "+first_phase=2"], 3000),
     "resets": ([("traffic_p4", 4)], ["+steps=16"], 4000),
+    # Resets alone with an access right after each, host reset in a load, reference loss
+    "reset_first": ([("traffic_p4", 4)], ["+steps=16"], 5000),
+    "host_load": ([("stale_p4/a", 4), ("stale_p4/b", 4)], ["+steps=48"], 2500),
+    "ref_loss": ([("traffic_p4", 4)], ["+steps=16"], 4000),
 }
 IO_MODELS = "io_models"
 
@@ -172,7 +176,8 @@ def sources(top, dut):
     bench = [str(ROOT / "tb" / name) for name in
              ("nx_ref_model.sv", "link_partner.sv", "host_fifo_model.sv")]
     design = [str(ROOT / "tb" / "nx_top_model.sv")] if dut == "model" else rtl_sources()
-    return models + bench + design + [str(ROOT / "tb" / "tb_top.sv")]
+    checks = [] if dut == "model" else [str(ROOT / "tb" / "reset_checks.sv")]
+    return models + bench + design + checks + [str(ROOT / "tb" / "tb_top.sv")]
 
 
 def build(sim, top, dut, folder, timeout):

@@ -439,6 +439,12 @@ module tb_top;
       reset_domain("right");
       wait_steps(8);
       reset_domain("host");
+    end else if (scenario == "reset_first") begin
+      reset_first();
+    end else if (scenario == "host_load") begin
+      host_reset_in_load();
+    end else if (scenario == "ref_loss") begin
+      reference_loss();
     end else if (scenario == "stale_p1" || scenario == "stale_p4") begin
       wait_steps(6);
       load_program(1);
@@ -493,5 +499,658 @@ module tb_top;
     else $display("FAIL %s: %0d errors", scenario, total);
     $finish;
   endtask
+
+  // Resets alone, host reset in a program load, loss of the reference
+  localparam logic [15:0] REG_PROG_WRITES = 16'h0005;
+  localparam logic [15:0] REG_TIMEOUTS = 16'h0006;
+  localparam logic [15:0] REG_CORE_STATUS = 16'h1001;
+  localparam logic [15:0] REG_SUPERVISOR = 16'h2001;
+  localparam logic [15:0] REG_STICKY = 16'h2002;
+  localparam logic [15:0] REG_RELOCKS = 16'h2003;
+  localparam logic [15:0] REG_LINK_FAULTS = 16'h2006;
+  localparam longint OSC_PS = 40_000;
+  localparam longint HOST_PS = 16_667;
+  localparam longint CORE_PS = 10_667;
+  localparam longint LINK_PS = 8_000;
+
+  int known_active_half = 1;
+
+  // Host commands queued without waiting for their replies
+  task automatic queue_write(input logic [15:0] address, input logic [31:0] value);
+    host.send_byte(8'h01);
+    host.send_address(address);
+    host.send_word(value);
+  endtask
+
+  task automatic queue_read(input logic [15:0] address);
+    host.send_byte(8'h02);
+    host.send_address(address);
+  endtask
+
+  task automatic take_status(output logic [7:0] status);
+    logic timed_out;
+    host.receive_byte(status, timed_out);
+    if (timed_out) status = 8'hFF;
+  endtask
+
+  task automatic take_read(output logic [31:0] value, output logic [7:0] status);
+    logic timed_out;
+    logic [7:0] part;
+    host.receive_byte(status, timed_out);
+    value = '0;
+    for (int i = 0; i < 4 && !timed_out; i++) begin
+      host.receive_byte(part, timed_out);
+      value = {value[23:0], part};
+    end
+    if (timed_out) status = 8'hFF;
+  endtask
+
+  function automatic void expect_reply(input string what, input logic [7:0] status, input logic [7:0] wanted_status,
+                                       input logic [31:0] value, input logic [31:0] mask,
+                                       input logic [31:0] wanted);
+    if (status != wanted_status)
+      local_fail($sformatf("%s: status %02h, expected %02h", what, status, wanted_status));
+    else if ((value & mask) != (wanted & mask))
+      local_fail($sformatf("%s: %08h, expected %08h on %08h", what, value, wanted, mask));
+  endfunction
+
+  task automatic check_write(input string what, input logic [15:0] address, input logic [31:0] value,
+                             input logic [7:0] wanted_status);
+    logic [7:0] status;
+    host.write_reg(address, value, status);
+    expect_reply(what, status, wanted_status, 32'h0, 32'h0, 32'h0);
+  endtask
+
+  task automatic check_read(input string what, input logic [15:0] address, input logic [7:0] wanted_status,
+                            input logic [31:0] mask, input logic [31:0] wanted, output logic [31:0] value);
+    logic [7:0] status;
+    host.read_reg(address, value, status);
+    expect_reply(what, status, wanted_status, value, mask, wanted);
+  endtask
+
+  task automatic wait_supervisor(input string what, input logic [31:0] mask, input logic [31:0] wanted,
+                                 input longint limit_us, output logic [31:0] value);
+    logic [7:0] status;
+    longint deadline;
+    deadline = now() + limit_us * 1_000_000;
+    forever begin
+      host.read_reg(REG_SUPERVISOR, value, status);
+      if (status == 8'h00 && (value & mask) == wanted) return;
+      if (now() > deadline) begin
+        local_fail($sformatf("%s: SUPERVISOR %08h (status %02h) after %0d us", what, value, status, limit_us));
+        return;
+      end
+      #(1_000_000);
+    end
+  endtask
+
+  // First egress step after the call with every port valid, or -1
+  task automatic wait_all_valid_step(input longint limit_us, output int found);
+    longint deadline;
+    int first;
+    deadline = now() + limit_us * 1_000_000;
+    first = last_egress_step + 1;
+    found = -1;
+    while (now() < deadline) begin
+      #(200_000);
+      for (int s = first; s <= last_egress_step; s++) begin
+        if (egress_mask_known[ring(s)] && egress_mask[ring(s)] == 8'hFF) begin
+          found = s;
+          return;
+        end
+      end
+    end
+    local_fail("ports did not all return to the valid mask");
+  endtask
+
+  // Frames of a port sent from the start of a step's frame to its CRC word
+  function automatic logic frame_on_lanes(input int port);
+    longint word;
+    int r;
+    word = partner_word_now[port];
+    for (int s = planned_steps - 1; s >= 0 && s >= planned_steps - 8; s--) begin
+      r = ring(s);
+      if (plan_start_word[r] <= word && word < plan_start_word[r] + plan_length[r] + 3)
+        return ingress_sent[r][port];
+    end
+    return 1'b0;
+  endfunction
+
+`ifndef NX_TOP_MODEL
+  // Checks of the ports in reset, active in every scenario
+  logic [7:0] probe_write_slot;
+  logic [7:0] probe_frame_start;
+  logic [7:0][1:0] probe_start_region;
+  logic [7:0] probe_push;
+  logic [7:0] probe_send_mask;
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_reset_probe
+    assign probe_write_slot[p] = dut.ports[p].receiver.write_slot;
+    assign probe_frame_start[p] = dut.ports[p].transmitter.boundary && dut.ports[p].transmitter.start &&
+                                  dut.ports[p].transmitter.state == 2'd0;
+    assign probe_start_region[p] = dut.ports[p].transmitter.next_region;
+    assign probe_push[p] = dut.core.tracker[p].port.push;
+  end
+
+  assign probe_send_mask = dut.step_header[dut.ready_region].send_mask;
+
+  reset_checks reset_rules (
+    .clk_core(dut.clk_core), .clk_link_l(dut.clk_link_l), .clk_link_r(dut.clk_link_r),
+    .clk_host(host_clk), .clk_osc(osc_clk),
+    .rst_core(dut.rst_core), .rst_link_l(dut.rst_link_l), .rst_link_r(dut.rst_link_r),
+    .rst_host(dut.rst_host), .rst_osc(dut.rst_osc),
+    .rx_link_up(dut.rx_link_up), .rx_write_slot(probe_write_slot),
+    .rx_header_toggle(dut.rx_header_toggle), .rx_end_toggle(dut.rx_end_toggle),
+    .tx_active(dut.tx_active), .tx_frame_start(probe_frame_start), .tx_start_region(probe_start_region),
+    .core_link_up(dut.core.link_up), .step_start(dut.core.start), .step_expand(dut.core.start_expand),
+    .record_push(probe_push), .egress_write(dut.egress_wr_en),
+    .ready_toggle(dut.ready_toggle), .ready_region(dut.ready_region),
+    .published_send_mask(probe_send_mask),
+    .bus_req({dut.link_r_req, dut.link_l_req, dut.osc_req, dut.core_req}),
+    .bus_ack({dut.link_r_ack, dut.link_l_ack, dut.osc_ack, dut.core_ack}),
+    .host_rd_n, .host_wr_n, .host_oe_n, .host_data_oe(dut.host_data_oe), .prog_we(dut.prog_we)
+  );
+
+  // Program RAM words of every expander at one address, for the shadow half check
+  int peek_address = 0;
+  logic [PORTS * 12 * 18 - 1:0] peek_word;
+
+  for (genvar e = 0; e < PORTS; e++) begin : gen_peek_expander
+    for (genvar r = 0; r < 12; r++) begin : gen_peek_ram
+      assign peek_word[(e * 12 + r) * 18 +: 18] = dut.core.engine.expander[e].unit.program_ram[r].memory[peek_address];
+    end
+  end
+
+  // Copy word at the place the specification gives for it
+  task automatic peek_copy_word(input int half, input int expander, input int phase, input int index,
+                                output logic [17:0] word);
+    peek_address = (phase % 8) * 128 + index % 128;
+    #(1);
+    word = peek_word[(expander * 12 + half * 6 + (phase / 8) * 3 + index / 128) * 18 +: 18];
+  endtask
+
+  // Reset edges and the first activity after each release
+  longint core_reset_end_ps = -1;
+  int core_reset_end_step = -1;
+  longint core_request_after_ps = -1;
+  longint core_start_after_ps = -1;
+  longint side_reset_start_ps [2] = '{-1, -1};
+  longint side_reset_end_ps [2] = '{-1, -1};
+  longint side_request_after_ps [2] = '{-1, -1};
+  logic [1:0] frames_through_reset = 2'b00;
+  longint host_reset_start_ps = -1;
+  longint host_reset_end_ps = -1;
+  longint host_read_after_ps = -1;
+  longint core_reset_start_ps = -1;
+  longint lock_fall_ps = -1;
+  longint last_link_edge_ps [2] = '{0, 0};
+
+  always @(posedge dut.rst_core) core_reset_start_ps = now();
+
+  always @(negedge dut.rst_core) begin
+    core_reset_end_ps = now();
+    core_reset_end_step = next_unstarted_step();
+    core_request_after_ps = -1;
+    core_start_after_ps = -1;
+  end
+
+  always @(posedge dut.clk_core) begin
+    if (core_reset_end_ps >= 0 && core_request_after_ps < 0 && dut.core_req) core_request_after_ps = now();
+    if (core_reset_end_ps >= 0 && core_start_after_ps < 0 && dut.core.start != '0) core_start_after_ps = now();
+  end
+
+  task automatic side_released(input int side);
+    side_reset_end_ps[side] = now();
+    side_request_after_ps[side] = -1;
+    if (frames_through_reset[side]) begin
+      for (int p = 4 * side; p < 4 * side + 4; p++) begin
+        if (!frame_on_lanes(p))
+          local_fail($sformatf("no frame on port %0d lanes as its side left reset", p));
+        frames_forced_until_ps[p] = now();
+      end
+      frames_through_reset[side] = 1'b0;
+    end
+  endtask
+
+  always @(posedge dut.rst_link_l) side_reset_start_ps[0] = now();
+  always @(posedge dut.rst_link_r) side_reset_start_ps[1] = now();
+  always @(negedge dut.rst_link_l) side_released(0);
+  always @(negedge dut.rst_link_r) side_released(1);
+
+  always @(posedge dut.clk_link_l) begin
+    last_link_edge_ps[0] = now();
+    if (side_reset_end_ps[0] >= 0 && side_request_after_ps[0] < 0 && dut.link_l_req) side_request_after_ps[0] = now();
+  end
+
+  always @(posedge dut.clk_link_r) begin
+    last_link_edge_ps[1] = now();
+    if (side_reset_end_ps[1] >= 0 && side_request_after_ps[1] < 0 && dut.link_r_req) side_request_after_ps[1] = now();
+  end
+
+  always @(posedge dut.rst_host) host_reset_start_ps = now();
+
+  always @(negedge dut.rst_host) begin
+    host_reset_end_ps = now();
+    host_read_after_ps = -1;
+  end
+
+  always @(posedge host_clk)
+    if (host_reset_end_ps >= 0 && host_read_after_ps < 0 && host_rd_n === 1'b0) host_read_after_ps = now();
+
+  always @(negedge dut.pll_lock) lock_fall_ps = now();
+
+  task automatic wait_reset_level(input string what, input int domain, input logic level, input longint limit_ns);
+    longint deadline;
+    logic value;
+    deadline = now() + limit_ns * 1000;
+    forever begin
+      case (domain)
+        0: value = dut.rst_core;
+        1: value = dut.rst_link_l;
+        2: value = dut.rst_link_r;
+        default: value = dut.rst_host;
+      endcase
+      if (value === level) return;
+      if (now() > deadline) begin
+        local_fail($sformatf("%s reset still %b after %0d ns", what, !level, limit_ns));
+        return;
+      end
+      #(5_000);
+    end
+  endtask
+
+  // Core held by its register bit, released with a core access queued behind the release
+  task automatic core_reset_first(input longint offset_ps);
+    logic [31:0] value;
+    logic [31:0] timeouts;
+    logic [7:0] status;
+    int valid_step;
+    $display("core reset alone at %0t ps, step %0d", $time, last_egress_step);
+    loosen(8'hFF);
+    check_read("TIMEOUTS before a core reset", REG_TIMEOUTS, 8'h00, 32'h0, 32'h0, timeouts);
+    check_write("hold core", REG_RESET, 32'h1, 8'h00);
+    wait_reset_level("core", 0, 1'b1, 2_000);
+
+    // Accesses while held time out and change nothing
+    check_write("swap request while the core is held", REG_SWAP, 32'h1, 8'h02);
+    check_read("core STATUS while the core is held", REG_CORE_STATUS, 8'h02, 32'hFFFF_FFFF, 32'h0, value);
+    check_read("TIMEOUTS after two held accesses", REG_TIMEOUTS, 8'h00, 32'hFFFF_FFFF, timeouts + 2, value);
+
+    #(offset_ps);
+    queue_write(REG_RESET, 32'h0);
+    queue_read(REG_CORE_STATUS);
+    take_status(status);
+    expect_reply("core release", status, 8'h00, 32'h0, 32'h0, 32'h0);
+    take_read(value, status);
+    expect_reply("first core STATUS after its reset", status, 8'h00, value, 32'h0000_FF03, 32'(known_active_half));
+    check_read("host STATUS after a core reset", REG_HOST_STATUS, 8'h00, 32'h7, {29'd0, ~known_active_half[0], 1'b0, known_active_half[0]}, value);
+
+    wait_all_valid_step(200, valid_step);
+    $display("core reset ended at %0t ps after %0d ns; first core request %0d and first step start %0d core cycles later",
+             core_reset_end_ps, (core_reset_end_ps - core_reset_start_ps) / 1000,
+             (core_request_after_ps - core_reset_end_ps) / CORE_PS, (core_start_after_ps - core_reset_end_ps) / CORE_PS);
+    if (core_request_after_ps < core_reset_end_ps || core_start_after_ps < core_reset_end_ps)
+      local_fail("no core request or no step start after the core reset");
+    $display("core reset: frames from step %0d, every port valid at step %0d (P = %0d)", core_reset_end_step,
+             valid_step, program_phases[0]);
+    if (valid_step > core_reset_end_step + program_phases[0])
+      local_fail($sformatf("after the core reset every port was valid only at step %0d, first frame at step %0d, P = %0d",
+                           valid_step, core_reset_end_step, program_phases[0]));
+    tighten(8'hFF);
+  endtask
+
+  // Link side held by its register bit; the partners keep sending frames across the
+  // reset, so a frame is on the lanes in the first link cycle after it
+  task automatic side_reset_first(input int side);
+    logic [31:0] value;
+    logic [7:0] status;
+    logic [15:0] probe;
+    logic [7:0] ports;
+    int valid_step;
+    probe = link_status_address(side ? 6 : 1);
+    ports = side ? 8'hF0 : 8'h0F;
+    $display("%s link reset alone at %0t ps, step %0d", side ? "right" : "left", $time, last_egress_step);
+    loosen(ports);
+    for (int p = 4 * side; p < 4 * side + 4; p++) frames_forced_until_ps[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    frames_through_reset[side] = 1'b1;
+    check_write("hold link side", REG_RESET, side ? 32'h4 : 32'h2, 8'h00);
+    wait_reset_level("link side", 1 + side, 1'b1, 2_000);
+    check_read("link range while its side is held", probe, 8'h02, 32'hFFFF_FFFF, 32'h0, value);
+
+    queue_write(REG_RESET, 32'h0);
+    queue_read(probe);
+    queue_read(probe + 16'h2);
+    queue_read(probe + 16'h3);
+    take_status(status);
+    expect_reply("link side release", status, 8'h00, 32'h0, 32'h0, 32'h0);
+    take_read(value, status);
+    expect_reply("first PORT_STATUS after the link reset", status, 8'h00, value, 32'h1, 32'h0);
+    take_read(value, status);
+    expect_reply("CRC_ERRORS after the link reset", status, 8'h00, value, 32'hFFFF, 32'h0);
+    take_read(value, status);
+    expect_reply("DROPS after the link reset", status, 8'h00, value, 32'hFFFF, 32'h0);
+    if (side_request_after_ps[side] >= 0)
+      $display("%s link reset held %0d ns; first link request %0d link cycles after it ended",
+               side ? "right" : "left", (side_reset_end_ps[side] - side_reset_start_ps[side]) / 1000,
+               (side_request_after_ps[side] - side_reset_end_ps[side]) / LINK_PS);
+    if (frames_through_reset[side]) local_fail("the link side never left reset");
+
+    // A side that never rejoins stays loose, so that its failure is reported once
+    wait_all_valid_step(800, valid_step);
+    if (valid_step >= 0) tighten(ports);
+  endtask
+
+  // Host domain reset by its register bit, with commands waiting in the FIFO device
+  task automatic host_reset_first();
+    logic [31:0] value;
+    logic [7:0] status;
+    $display("host reset alone at %0t ps, step %0d", $time, last_egress_step);
+    check_read("TIMEOUTS before a host reset", REG_TIMEOUTS, 8'h00, 32'h0, 32'h0, value);
+    if (value == 0) local_fail("no access timed out before the host reset, so its clearing shows nothing");
+    check_write("host reset request", REG_RESET, 32'h8, 8'h00);
+    wait_reset_level("host", 3, 1'b1, 4_000);
+    queue_read(REG_HOST_STATUS);
+    queue_read(REG_PROG_WRITES);
+    queue_read(REG_TIMEOUTS);
+    queue_read(REG_PROG_ADDR);
+    queue_read(REG_ID);
+    take_read(value, status);
+    expect_reply("first host STATUS after the host reset", status, 8'h00, value, 32'h7,
+                 {29'd0, ~known_active_half[0], 1'b0, known_active_half[0]});
+    take_read(value, status);
+    expect_reply("PROG_WRITES after the host reset", status, 8'h00, value, 32'hFFFF_FFFF, 32'h0);
+    take_read(value, status);
+    expect_reply("TIMEOUTS after the host reset", status, 8'h00, value, 32'hFFFF_FFFF, 32'h0);
+    take_read(value, status);
+    expect_reply("PROG_ADDR after the host reset", status, 8'h00, value, 32'hFFFF_FFFF, 32'h0);
+    take_read(value, status);
+    expect_reply("ID after the host reset", status, 8'h00, value, 32'hFFFF_FFFF, DEVICE_ID);
+    $display("host reset %0d ns; first RD# %0d host cycles after it ended",
+             (host_reset_end_ps - host_reset_start_ps) / 1000, (host_read_after_ps - host_reset_end_ps) / HOST_PS);
+    if (host_reset_end_ps - host_reset_start_ps < 640_000 || host_reset_end_ps - host_reset_start_ps > 640_000 + 4 * HOST_PS)
+      local_fail($sformatf("host reset lasted %0d ns, expected 640 ns and the release", (host_reset_end_ps - host_reset_start_ps) / 1000));
+  endtask
+
+  // PLL restart by register: both links and the core go down and come back
+  task automatic relock_first();
+    logic [31:0] value;
+    logic [31:0] relocks;
+    $display("relock requested at %0t ps, step %0d", $time, last_egress_step);
+    loosen(8'hFF);
+    check_read("RELOCKS before a relock", REG_RELOCKS, 8'h00, 32'h0, 32'h0, relocks);
+    check_write("relock request", REG_RESET, 32'h10, 8'h00);
+    wait_supervisor("relock starts", 32'h1E, 32'h0, 20, value);
+    wait_supervisor("relock ends", 32'h31F, 32'h21F, 400, value);
+    check_read("RELOCKS after a relock", REG_RELOCKS, 8'h00, 32'hFFFF, relocks + 1, value);
+    check_read("host STATUS after a relock", REG_HOST_STATUS, 8'h00, 32'h1, 32'(known_active_half), value);
+    wait_all_valid(800);
+    tighten(8'hFF);
+  endtask
+
+  // Board reset pin in mid-traffic, with host commands waiting in the FIFO device
+  task automatic board_reset_first();
+    logic [31:0] value;
+    logic [7:0] status;
+    $display("board reset at %0t ps, step %0d", $time, last_egress_step);
+    loosen(8'hFF);
+    board_reset_n = 1'b0;
+    #(1_000_000);
+    host.purge();
+    queue_read(REG_HOST_STATUS);
+    queue_read(REG_SCRATCH);
+    queue_read(REG_STICKY);
+    queue_read(REG_RELOCKS);
+    queue_read(REG_TIMEOUTS);
+    board_reset_n = 1'b1;
+    take_read(value, status);
+    expect_reply("first host STATUS after the board reset", status, 8'h00, value, 32'h7, 32'h4);
+    take_read(value, status);
+    expect_reply("SCRATCH after the board reset", status, 8'h00, value, 32'hFFFF_FFFF, 32'h0);
+    take_read(value, status);
+    expect_reply("STICKY after the board reset", status, 8'h00, value, 32'hFFFF_FFFF, 32'h0);
+    take_read(value, status);
+    expect_reply("RELOCKS after the board reset", status, 8'h00, value, 32'hFFFF_FFFF, 32'h0);
+    take_read(value, status);
+    expect_reply("TIMEOUTS after the board reset", status, 8'h00, value, 32'hFFFF_FFFF, 32'h0);
+    $display("board reset: first RD# %0d host cycles after the host domain left reset",
+             (host_read_after_ps - host_reset_end_ps) / HOST_PS);
+    known_active_half = 0;
+
+    // Half 0 already holds the same program, loaded before the reset. The host loads
+    // half 1 again as after power-up and swaps once the core runs.
+    load_program(0);
+    wait_supervisor("core out of reset after the board reset", 32'h4, 32'h4, 400, value);
+    check_write("swap after the board reset", REG_SWAP, 32'h1, 8'h00);
+    wait_swap_done(1500);
+    known_active_half = 1;
+    check_read("host STATUS after the swap", REG_HOST_STATUS, 8'h00, 32'h7, 32'h1, value);
+    wait_all_valid(800);
+    tighten(8'hFF);
+  endtask
+
+  task automatic reset_first();
+    logic [31:0] value;
+    wait_steps(6);
+
+    // Half 0 gets the same program, so that the board reset's return to half 0 keeps
+    // traffic checkable
+    load_program(0);
+    check_read("host STATUS with both halves loaded", REG_HOST_STATUS, 8'h00, 32'h7, 32'h1, value);
+    for (int i = 0; i < 3; i++) begin
+      core_reset_first(longint'(i) * 200_000);
+      wait_steps(6);
+    end
+    side_reset_first(0);
+    wait_steps(6);
+    side_reset_first(1);
+    wait_steps(6);
+    host_reset_first();
+    wait_steps(6);
+    relock_first();
+    wait_steps(6);
+    board_reset_first();
+    wait_steps(6);
+    for (int i = 0; i < 9; i++)
+      if (reset_rules.row_checked[i] == 0)
+        local_fail($sformatf("reset check %0d (%s) never ran", i + 1, reset_rules.row_name[i]));
+  endtask
+
+  // Host reset requested in front of a program load, which it cuts short
+  logic [17:0] shadow_before [PORTS][PHASES][LIST_WORDS];
+
+  task automatic host_reset_in_load();
+    logic [31:0] value;
+    logic [7:0] status;
+    logic [17:0] word;
+    int count;
+    int written;
+    int total;
+    logic prefix;
+    wait_steps(6);
+    $display("host reset in a program load at %0t ps, step %0d", $time, last_egress_step);
+
+    // Shadow half as it was
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < program_phases[1]; k++)
+        for (int i = 0; i < program_count[1][e][k]; i++) peek_copy_word(0, e, k, i, shadow_before[e][k][i]);
+
+    // The reset starts 64 oscillator cycles after its write; the load follows at once
+    queue_write(REG_RESET, 32'h8);
+    for (int e = 0; e < PORTS; e++) begin
+      for (int k = 0; k < program_phases[1]; k++) begin
+        count = program_count[1][e][k];
+        queue_write(REG_PROG_ADDR, {14'd0, 2'd0, 3'(e), 4'(k), 9'd0});
+        host.send_byte(8'h03);
+        host.send_address(REG_PROG_DATA);
+        host.send_byte(8'(count >> 8));
+        host.send_byte(8'(count));
+        for (int i = 0; i < count; i++) host.send_word({14'd0, program_word[1][e][k][i]});
+        queue_write(REG_PROG_ADDR, {14'd0, 2'd1, 3'(e), 4'(k), 9'd0});
+        queue_write(REG_PROG_DATA, count);
+      end
+    end
+    take_status(status);
+    expect_reply("host reset request", status, 8'h00, 32'h0, 32'h0, 32'h0);
+    wait_reset_level("host", 3, 1'b1, 4_000);
+    repeat (3) @(posedge host_clk);
+    host.purge();
+    wait_reset_level("host", 3, 1'b0, 2_000);
+    #(2_000_000);
+    if (host.to_host_write != host.to_host_read)
+      local_fail($sformatf("%0d reply bytes after the host reset", host.to_host_write - host.to_host_read));
+
+    check_read("PROG_WRITES after the host reset", REG_PROG_WRITES, 8'h00, 32'hFFFF_FFFF, 32'h0, value);
+    check_read("PROG_ADDR after the host reset", REG_PROG_ADDR, 8'h00, 32'hFFFF_FFFF, 32'h0, value);
+    check_read("host STATUS after the host reset", REG_HOST_STATUS, 8'h00, 32'h7, 32'h1, value);
+
+    // Shadow half: the words in load order up to the cut are the new ones, the rest as
+    // they were
+    written = 0;
+    total = 0;
+    prefix = 1'b1;
+    for (int e = 0; e < PORTS; e++) begin
+      for (int k = 0; k < program_phases[1]; k++) begin
+        for (int i = 0; i < program_count[1][e][k]; i++) begin
+          peek_copy_word(0, e, k, i, word);
+          total++;
+          if (word === program_word[1][e][k][i] && word !== shadow_before[e][k][i]) begin
+            if (!prefix) local_fail($sformatf("copy word e%0d p%0d %0d written after an unwritten one", e, k, i));
+            written++;
+          end else if (word === shadow_before[e][k][i]) begin
+            if (word !== program_word[1][e][k][i]) prefix = 1'b0;
+          end else begin
+            local_fail($sformatf("copy word e%0d p%0d %0d holds %05h, neither %05h nor %05h", e, k, i, word,
+                                 shadow_before[e][k][i], program_word[1][e][k][i]));
+          end
+        end
+      end
+    end
+    $display("host reset cut the load after %0d of %0d copy words", written, total);
+    if (written == 0 || written == total) local_fail("the host reset did not fall inside the program load");
+
+    // Reload and swap
+    load_program(1);
+    open_swap_window();
+    check_write("swap request after the reload", REG_SWAP, 32'h1, 8'h00);
+    wait_swap_done(100);
+    close_swap_window();
+    known_active_half = 0;
+    check_read("host STATUS after the swap", REG_HOST_STATUS, 8'h00, 32'h7, 32'h4, value);
+    watch_required = 10;
+  endtask
+
+  // Reference lost long enough for a lock timeout, then back; then the left divider stops
+  task automatic reference_loss();
+    logic [31:0] value;
+    logic [31:0] relocks;
+    longint stop_ps;
+    longint since_ps;
+    wait_steps(8);
+    check_read("SUPERVISOR before the loss", REG_SUPERVISOR, 8'h00, 32'h33F, 32'h23F, value);
+    check_read("STICKY before the loss", REG_STICKY, 8'h00, 32'h1F, 32'h0, value);
+    check_read("RELOCKS before the loss", REG_RELOCKS, 8'h00, 32'h0, 32'h0, relocks);
+
+    $display("reference stopped at %0t ps, step %0d", $time, last_egress_step);
+    loosen(8'hFF);
+    force refclk = 1'b0;
+    stop_ps = now();
+    #(2_000_000);
+    if (lock_fall_ps < stop_ps) local_fail("PLL lock did not fall without the reference");
+    else begin
+      $display("lock fell %0d ns after the reference stopped; link resets %0d and %0d ns, core reset %0d ns after lock fell",
+               (lock_fall_ps - stop_ps) / 1000, (side_reset_start_ps[0] - lock_fall_ps) / 1000,
+               (side_reset_start_ps[1] - lock_fall_ps) / 1000, (core_reset_start_ps - lock_fall_ps) / 1000);
+      for (int side = 0; side < 2; side++)
+        if (side_reset_start_ps[side] < lock_fall_ps || side_reset_start_ps[side] - lock_fall_ps > 8 * OSC_PS)
+          local_fail($sformatf("side %0d reset not asserted within 8 oscillator cycles of lock falling", side));
+      if (core_reset_start_ps < lock_fall_ps || core_reset_start_ps - lock_fall_ps > 9 * OSC_PS)
+        local_fail("core reset not asserted within 9 oscillator cycles of lock falling");
+    end
+    check_read("SUPERVISOR without the reference", REG_SUPERVISOR, 8'h00, 32'h21F, 32'h0, value);
+    check_read("STICKY without the reference", REG_STICKY, 8'h00, 32'h4, 32'h4, value);
+    check_read("RELOCKS without the reference", REG_RELOCKS, 8'h00, 32'hFFFF, relocks + 1, value);
+    check_write("SCRATCH without the reference", REG_SCRATCH, 32'h5A5A_1234, 8'h00);
+    check_read("SCRATCH without the reference", REG_SCRATCH, 8'h00, 32'hFFFF_FFFF, 32'h5A5A_1234, value);
+    check_read("left link range without the reference", link_status_address(1), 8'h02, 32'h0, 32'h0, value);
+    check_read("core range without the reference", REG_CORE_STATUS, 8'h02, 32'h0, 32'h0, value);
+    if (led[0] !== 1'b0) local_fail("clocks-running LED lit without the reference");
+
+    // Past one lock wait, so a retry is counted
+    while (now() - stop_ps < 250_000_000) #(1_000_000);
+    check_read("STICKY after a lock wait", REG_STICKY, 8'h00, 32'h6, 32'h6, value);
+    check_read("RELOCKS after a lock wait", REG_RELOCKS, 8'h00, 32'h0, 32'h0, value);
+    if (value[15:0] < relocks[15:0] + 2) local_fail($sformatf("RELOCKS %0d after a failed relock, %0d before the loss",
+                                                              value[15:0], relocks[15:0]));
+
+    $display("reference back at %0t ps", $time);
+    release refclk;
+    since_ps = now();
+    wait_supervisor("relock after the reference returned", 32'h31F, 32'h21F, 400, value);
+    $display("running again %0d us after the reference returned", (now() - since_ps) / 1_000_000);
+    if (side_reset_end_ps[0] < since_ps || side_reset_end_ps[1] < since_ps || core_reset_end_ps < since_ps)
+      local_fail("a domain was not released after the relock");
+    else if (core_reset_end_ps < side_reset_end_ps[0] || core_reset_end_ps < side_reset_end_ps[1])
+      local_fail("core released before a link side");
+    check_read("host STATUS after the relock", REG_HOST_STATUS, 8'h00, 32'h1, 32'(known_active_half), value);
+    check_write("STICKY clear", REG_STICKY, 32'h1F, 8'h00);
+    check_read("STICKY after the clear", REG_STICKY, 8'h00, 32'h1F, 32'h0, value);
+    if (led[0] !== 1'b1) local_fail("clocks-running LED dark after the relock");
+    wait_all_valid(1000);
+    tighten(8'hFF);
+    wait_steps(8);
+
+    // Left CLKDIVF output frozen, reference and PLL fine
+    $display("left link divider stopped at %0t ps, step %0d", $time, last_egress_step);
+    check_read("RELOCKS before the divider stop", REG_RELOCKS, 8'h00, 32'h0, 32'h0, relocks);
+    loosen(8'h0F);
+    core_reset_start_ps = -1;
+    side_reset_start_ps[1] = -1;
+    side_reset_start_ps[0] = -1;
+    dut.clocks.left_divider.stopped = 1'b1;
+    stop_ps = now();
+    #(3_000_000);
+    if (side_reset_start_ps[0] < 0) local_fail("left link reset not asserted after its link clock stopped");
+    else begin
+      $display("left link reset %0d ns after the last left link clock edge", (side_reset_start_ps[0] - last_link_edge_ps[0]) / 1000);
+      if (side_reset_start_ps[0] - last_link_edge_ps[0] > 480_000 + OSC_PS)
+        local_fail("left link reset later than 480 ns after the last left link clock edge");
+    end
+    check_read("STICKY after the divider stop", REG_STICKY, 8'h00, 32'h1F, 32'h8, value);
+    check_read("LINK_FAULTS after the divider stop", REG_LINK_FAULTS, 8'h00, 32'hFFFF_0000, 32'h0, value);
+    if (value[15:0] == 0) local_fail("LINK_FAULTS did not count the left fault");
+    check_read("left link range while held", link_status_address(1), 8'h02, 32'h0, 32'h0, value);
+    check_read("right link range during the left fault", link_status_address(6), 8'h00, 32'h1, 32'h1, value);
+
+    // Back before the first retry
+    while (now() - stop_ps < 10_000_000) #(1_000_000);
+    dut.clocks.left_divider.stopped = 1'b0;
+    wait_supervisor("left side running again", 32'h8, 32'h8, 100, value);
+    if (side_reset_start_ps[0] >= 0 && side_reset_end_ps[0] > side_reset_start_ps[0]) begin
+      $display("left link reset held %0d ns for the divider fault", (side_reset_end_ps[0] - side_reset_start_ps[0]) / 1000);
+      if (side_reset_end_ps[0] - side_reset_start_ps[0] < 21_440_000 ||
+          side_reset_end_ps[0] - side_reset_start_ps[0] > 21_760_000 + 4 * LINK_PS)
+        local_fail("left link reset not released 21.44 to 21.76 us after the fault");
+    end
+    check_read("PORT_STATUS after the fault", link_status_address(1), 8'h00, 32'h0, 32'h0, value);
+    check_read("DROPS after the fault", link_status_address(1) + 16'h3, 8'h00, 32'hFFFF, 32'h0, value);
+    check_read("RELOCKS after the divider fault", REG_RELOCKS, 8'h00, 32'hFFFF_FFFF, relocks, value);
+    if (core_reset_start_ps >= 0) local_fail("core reset by a link clock fault");
+    if (side_reset_start_ps[1] >= 0) local_fail("right link reset by a left link clock fault");
+    wait_all_valid(800);
+    tighten(8'h0F);
+  endtask
+`else
+  task automatic reset_first();
+    local_fail("reset scenarios need the RTL");
+  endtask
+
+  task automatic host_reset_in_load();
+    local_fail("reset scenarios need the RTL");
+  endtask
+
+  task automatic reference_loss();
+    local_fail("reset scenarios need the RTL");
+  endtask
+`endif
 
 endmodule

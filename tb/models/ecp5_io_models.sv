@@ -229,6 +229,9 @@ module CLKDIVF #(
 
   logic align_previous = 1'b0;
 
+  // Set by a testbench to freeze the output, as a failed divider would
+  logic stopped = 1'b0;
+
   initial begin
     CDIVX = 1'b0;
     if (DIV != "2.0") $fatal(1, "CLKDIVF model supports DIV \"2.0\" only");
@@ -241,7 +244,7 @@ module CLKDIVF #(
       align_previous <= 1'b0;
     end else begin
       align_previous <= ALIGNWD;
-      if (!(ALIGNWD && !align_previous)) CDIVX <= ~CDIVX;
+      if (!(ALIGNWD && !align_previous) && !stopped) CDIVX <= ~CDIVX;
     end
   end
 
