@@ -35,6 +35,7 @@ SCENARIOS = {
     "reset_first": ([("traffic_p4", 4)], ["+steps=16"], 5000),
     "host_load": ([("stale_p4/a", 4), ("stale_p4/b", 4)], ["+steps=48"], 2500),
     "ref_loss": ([("traffic_p4", 4)], ["+steps=16"], 4000),
+    "relink": ([("traffic_p4", 4)], ["+steps=16"], 9000),
 }
 IO_MODELS = "io_models"
 

@@ -445,6 +445,8 @@ module tb_top;
       host_reset_in_load();
     end else if (scenario == "ref_loss") begin
       reference_loss();
+    end else if (scenario == "relink") begin
+      relink_sweep();
     end else if (scenario == "stale_p1" || scenario == "stale_p4") begin
       wait_steps(6);
       load_program(1);
@@ -801,12 +803,14 @@ module tb_top;
 
   // Link side held by its register bit; the partners keep sending frames across the
   // reset, so a frame is on the lanes in the first link cycle after it
-  task automatic side_reset_first(input int side);
+  task automatic side_reset_first(input int side, input int release_eighth);
     logic [31:0] value;
     logic [7:0] status;
     logic [15:0] probe;
     logic [7:0] ports;
     int valid_step;
+    int step;
+    longint release_ps;
     probe = link_status_address(side ? 6 : 1);
     ports = side ? 8'hF0 : 8'h0F;
     $display("%s link reset alone at %0t ps, step %0d", side ? "right" : "left", $time, last_egress_step);
@@ -817,6 +821,14 @@ module tb_top;
     wait_reset_level("link side", 1 + side, 1'b1, 2_000);
     check_read("link range while its side is held", probe, 8'h02, 32'hFFFF_FFFF, 32'h0, value);
 
+    // Release write at a chosen eighth of a step after a frame start
+    if (release_eighth >= 0) begin
+      step = next_unstarted_step() + 1;
+      ensure_planned(step);
+      release_ps = plan_start_word[ring(step)] * WORD_PS +
+                   longint'(release_eighth) * (plan_length[ring(step)] + 3) * WORD_PS / 8;
+      while (now() < release_ps) #(1_000);
+    end
     queue_write(REG_RESET, 32'h0);
     queue_read(probe);
     queue_read(probe + 16'h2);
@@ -940,9 +952,9 @@ module tb_top;
       core_reset_first(longint'(i) * 200_000);
       wait_steps(6);
     end
-    side_reset_first(0);
+    side_reset_first(0, -1);
     wait_steps(6);
-    side_reset_first(1);
+    side_reset_first(1, -1);
     wait_steps(6);
     host_reset_first();
     wait_steps(6);
@@ -953,6 +965,17 @@ module tb_top;
     for (int i = 0; i < 9; i++)
       if (reset_rules.row_checked[i] == 0)
         local_fail($sformatf("reset check %0d (%s) never ran", i + 1, reset_rules.row_name[i]));
+  endtask
+
+  // Right side released at eight phases of the step, each followed by its rejoin
+  task automatic relink_sweep();
+    wait_steps(6);
+    for (int eighth = 0; eighth < 8; eighth++) begin
+      side_reset_first(1, eighth);
+      $display("right side released in eighth %0d of the step: ports %s", eighth,
+               strict_egress[4] ? "rejoined" : "did not rejoin");
+      wait_steps(6);
+    end
   endtask
 
   // Host reset requested in front of a program load, which it cuts short
@@ -1149,6 +1172,10 @@ module tb_top;
   endtask
 
   task automatic reference_loss();
+    local_fail("reset scenarios need the RTL");
+  endtask
+
+  task automatic relink_sweep();
     local_fail("reset scenarios need the RTL");
   endtask
 `endif
