@@ -515,6 +515,9 @@ module tb_top;
   localparam longint CORE_PS = 10_667;
   localparam longint LINK_PS = 8_000;
 
+  // Hold of a side after a link clock fault, in oscillator cycles, as built with FAST_SIM
+  localparam longint FAULT_HOLD_CYCLES = 128;
+
   int known_active_half = 1;
 
   // Host commands queued without waiting for their replies
@@ -1131,34 +1134,50 @@ module tb_top;
     side_reset_start_ps[0] = -1;
     dut.clocks.left_divider.stopped = 1'b1;
     stop_ps = now();
-    #(3_000_000);
-    if (side_reset_start_ps[0] < 0) local_fail("left link reset not asserted after its link clock stopped");
+    while (dut.rst_link_l !== 1'b1 && now() - stop_ps < 2_000_000) #(5_000);
+    if (dut.rst_link_l !== 1'b1) local_fail("left link reset not asserted after its link clock stopped");
     else begin
       $display("left link reset %0d ns after the last left link clock edge", (side_reset_start_ps[0] - last_link_edge_ps[0]) / 1000);
       if (side_reset_start_ps[0] - last_link_edge_ps[0] > 480_000 + OSC_PS)
         local_fail("left link reset later than 480 ns after the last left link clock edge");
     end
-    check_read("STICKY after the divider stop", REG_STICKY, 8'h00, 32'h1F, 32'h8, value);
-    check_read("LINK_FAULTS after the divider stop", REG_LINK_FAULTS, 8'h00, 32'hFFFF_0000, 32'h0, value);
-    if (value[15:0] == 0) local_fail("LINK_FAULTS did not count the left fault");
-    check_read("left link range while held", link_status_address(1), 8'h02, 32'h0, 32'h0, value);
-    check_read("right link range during the left fault", link_status_address(6), 8'h00, 32'h1, 32'h1, value);
 
-    // Back before the first retry
-    while (now() - stop_ps < 10_000_000) #(1_000_000);
+    // Divider running again well before the first restart, which comes 24 to 32 cycles
+    // after the hold; the side stays held until then
     dut.clocks.left_divider.stopped = 1'b0;
+    check_read("left link range while held", link_status_address(1), 8'h02, 32'h0, 32'h0, value);
+    check_read("STICKY after the divider stop", REG_STICKY, 8'h00, 32'h1F, 32'h8, value);
+    check_read("LINK_FAULTS after the divider stop", REG_LINK_FAULTS, 8'h00, 32'hFFFF_FFFF, 32'h1, value);
+    check_read("right link range during the left fault", link_status_address(6), 8'h00, 32'h1, 32'h1, value);
     wait_supervisor("left side running again", 32'h8, 32'h8, 100, value);
     if (side_reset_start_ps[0] >= 0 && side_reset_end_ps[0] > side_reset_start_ps[0]) begin
       $display("left link reset held %0d ns for the divider fault", (side_reset_end_ps[0] - side_reset_start_ps[0]) / 1000);
-      if (side_reset_end_ps[0] - side_reset_start_ps[0] < 21_440_000 ||
-          side_reset_end_ps[0] - side_reset_start_ps[0] > 21_760_000 + 4 * LINK_PS)
-        local_fail("left link reset not released 21.44 to 21.76 us after the fault");
+      if (side_reset_end_ps[0] - side_reset_start_ps[0] < (FAULT_HOLD_CYCLES + 24) * OSC_PS ||
+          side_reset_end_ps[0] - side_reset_start_ps[0] > (FAULT_HOLD_CYCLES + 32) * OSC_PS + 4 * LINK_PS)
+        local_fail($sformatf("left link reset not released %0d to %0d oscillator cycles after the fault",
+                             FAULT_HOLD_CYCLES + 24, FAULT_HOLD_CYCLES + 32));
     end
-    check_read("PORT_STATUS after the fault", link_status_address(1), 8'h00, 32'h0, 32'h0, value);
+    check_read("LINK_FAULTS after the restart", REG_LINK_FAULTS, 8'h00, 32'hFFFF_FFFF, 32'h1, value);
+    check_read("PORT_STATUS after the fault", link_status_address(1), 8'h00, 32'h1, 32'h0, value);
     check_read("DROPS after the fault", link_status_address(1) + 16'h3, 8'h00, 32'hFFFF, 32'h0, value);
     check_read("RELOCKS after the divider fault", REG_RELOCKS, 8'h00, 32'hFFFF_FFFF, relocks, value);
+
+    // A divider that stays dead is retried once per hold and counted each time
+    check_write("STICKY clear", REG_STICKY, 32'h1F, 8'h00);
+    dut.clocks.left_divider.stopped = 1'b1;
+    stop_ps = now();
+    while (now() - stop_ps < 4 * (FAULT_HOLD_CYCLES + 32) * OSC_PS) #(1_000_000);
+    check_read("SUPERVISOR with the left divider dead", REG_SUPERVISOR, 8'h00, 32'h1F, 32'h17, value);
+    check_read("LINK_FAULTS with the left divider dead", REG_LINK_FAULTS, 8'h00, 32'hFFFF_0000, 32'h0, value);
+    $display("LINK_FAULTS %0d after %0d us of a dead left divider", value[15:0], (now() - stop_ps) / 1_000_000);
+    if (value[15:0] < 5) local_fail($sformatf("LINK_FAULTS %0d after one fault and at least three retries of a dead divider", value[15:0]));
+    check_read("STICKY with the left divider dead", REG_STICKY, 8'h00, 32'h1F, 32'h8, value);
+    dut.clocks.left_divider.stopped = 1'b0;
+    wait_supervisor("left side running after the dead divider", 32'h8, 32'h8, 100, value);
+
     if (core_reset_start_ps >= 0) local_fail("core reset by a link clock fault");
     if (side_reset_start_ps[1] >= 0) local_fail("right link reset by a left link clock fault");
+    check_read("RELOCKS after the divider faults", REG_RELOCKS, 8'h00, 32'hFFFF_FFFF, relocks, value);
     wait_all_valid(800);
     tighten(8'h0F);
   endtask
