@@ -119,7 +119,8 @@ Each was made to fail in a scratch copy outside the repository.
 
 ## Not checked
 
-The new scenarios were run under Verilator only. The first access after each reset was
+The new scenarios were run under Verilator only. Under Icarus, smoke_short passes on
+c4e32e0 with the ports-in-reset checks active, as the CI smoke run needs. The first access after each reset was
 made as early as the bridge allows, waiting in the host FIFO device or queued behind the
 release, but it is not forced into exactly the first target cycle: it reached the target 9
 to 13 cycles after the reset ended. The oscillator domain is reset only by the board reset
