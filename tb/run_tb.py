@@ -39,6 +39,11 @@ SCENARIOS = {
     "frames_extra": ([("traffic_p4", 4)], ["+steps=8"], 1500),
     "frames_short": ([("traffic_p4", 4)], ["+steps=8"], 1500),
     "frames_slip2": ([("traffic_p4", 4)], ["+steps=8"], 1500),
+    # Resets alone with an access right after each, host reset in a load, reference loss
+    "reset_first": ([("traffic_p4", 4)], ["+steps=16"], 5000),
+    "host_load": ([("stale_p4/a", 4), ("stale_p4/b", 4)], ["+steps=48"], 2500),
+    "ref_loss": ([("traffic_p4", 4)], ["+steps=16"], 4000),
+    "relink": ([("traffic_p4", 4)], ["+steps=16"], 9000),
 }
 IO_MODELS = "io_models"
 
@@ -177,7 +182,8 @@ def sources(top, dut):
     bench = [str(ROOT / "tb" / name) for name in
              ("nx_ref_model.sv", "link_partner.sv", "host_fifo_model.sv")]
     design = [str(ROOT / "tb" / "nx_top_model.sv")] if dut == "model" else rtl_sources() + TAIL_MONITOR
-    return models + bench + design + [str(ROOT / "tb" / "tb_top.sv")]
+    checks = [] if dut == "model" else [str(ROOT / "tb" / "reset_checks.sv")]
+    return models + bench + design + checks + [str(ROOT / "tb" / "tb_top.sv")]
 
 
 def build(sim, top, dut, folder, timeout):
