@@ -160,10 +160,11 @@ later lane, 39.2 to 39.6 ns in the link unit testbench.
 Retraining is an open point of the link definition. A receiver trains only on IDLE, and a
 partner that sends frames back to back never sends IDLE. The train request in H0 bit 17
 only works if the partner boards answer it by sending IDLE instead of frames for as long
-as the bit is set, so the interface must require that of every emulator board. The link partner model of the top-level testbench does not implement the request
-either and reports such a header as malformed, so retraining under traffic has not been
-shown at the top level. The link unit testbench shows it with a stand-in partner that
-answers the request after three more full frames.
+as the bit is set, so the interface must require that of every emulator board. The link
+partner model of the top-level testbench answers the request that way, and the reference
+model accepts the bit only while that port's receiver is training. The ``resets``
+scenario retrains each side under traffic through it. A partner that has itself lost lock
+cannot read the bit.
 
 The fix we plan keeps the rule inside the link. A transmitter whose own receiver is down
 sends a TRAIN lane word (0xE8AA) on both lanes instead of frames, and a transmitter whose
