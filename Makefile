@@ -12,9 +12,9 @@ LPF := constraints/nx_top.lpf
 STAGE := $(PYTHON) flow/stage.py
 export PYTHONPATH := $(CURDIR)/tools
 
-.PHONY: ci lint pytest constraints unit tb-smoke tb-smoke-icarus xcheck synth pack pnr seeds release planted clean
+.PHONY: ci lint pytest constraints unit tb-smoke tb-smoke-icarus tb-scenarios tb-all xcheck synth pack pnr seeds release planted clean
 
-ci: lint pytest constraints unit tb-smoke tb-smoke-icarus xcheck synth pack planted
+ci: lint pytest constraints unit tb-smoke tb-smoke-icarus tb-scenarios xcheck synth pack planted
 
 # Lint
 lint:
@@ -37,6 +37,17 @@ tb-smoke:
 
 tb-smoke-icarus:
 	$(PYTHON) tb/run_tb.py smoke_short --sim icarus --build $(BUILD)/tb-icarus
+
+# Short fault, program and reset scenarios that fit the CI time
+CI_SCENARIOS := faults frames_extra frames_short frames_slip2 parity late_step swap_skew_80 \
+  mixed_lengths reset_first host_load
+
+tb-scenarios:
+	$(PYTHON) tb/run_tb.py $(CI_SCENARIOS) --sim verilator --jobs 5 --build $(BUILD)/tb-scenarios
+
+# Every top-level scenario, outside CI
+tb-all:
+	$(PYTHON) tb/run_tb.py all --sim verilator --jobs 6 --build $(BUILD)/tb-all
 
 # Four-state run: no unknown output once reset has ended
 xcheck:

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Build and run scenarios of the top-level testbench under Verilator or Icarus."""
 import argparse
+import concurrent.futures
 import glob
 import os
 import re
 import shutil
 import subprocess
 import sys
+import threading
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -260,24 +262,26 @@ def main():
     parser.add_argument("--plant", default="",
                         help="fault planted in the stand-in (slot, mask, latency, skew)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per tool run")
+    parser.add_argument("--jobs", type=int, default=1, help="scenarios run side by side")
     args = parser.parse_args()
     if not args.build:
         parser.error("give --build or set NX_TB_BUILD")
     names = list(SCENARIOS) if args.scenarios == ["all"] else args.scenarios
     build_root = Path(args.build).resolve()
 
-    passed = failed = 0
     binaries = {}
-    for name in names:
+
+    def run_one(name):
         label = f"{name} {args.sim} {args.dut}" + (f" plant={args.plant}" if args.plant else "")
         try:
             if name != IO_MODELS and name not in SCENARIOS:
                 raise Failure("unknown scenario")
             top = "tb_io_models" if name == IO_MODELS else "tb_top"
             key = (top, args.dut)
-            if key not in binaries:
-                binaries[key] = build(args.sim, top, args.dut,
-                                      build_root / f"{args.sim}-{top}-{args.dut}", args.timeout)
+            with build_lock:
+                if key not in binaries:
+                    binaries[key] = build(args.sim, top, args.dut,
+                                          build_root / f"{args.sim}-{top}-{args.dut}", args.timeout)
             folder = build_root / "runs" / f"{name}-{args.sim}-{args.dut}"
             folder.mkdir(parents=True, exist_ok=True)
             plusargs = [] if name == IO_MODELS else prepare(name, folder, args.timeout)
@@ -286,11 +290,18 @@ def main():
             plusargs += tail_plusargs(name, args.dut, folder)
             simulate(binaries[key], plusargs, folder / "sim.log", args.timeout)
             check_tail(name, args.dut, folder, args.timeout)
-            passed += 1
             print(f"ok   {label}", flush=True)
+            return True
         except Failure as error:
-            failed += 1
             print(f"FAIL {label}: {error}", flush=True)
+            return False
+
+    # One build per bench, then the scenarios side by side
+    build_lock = threading.Lock()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        results = list(pool.map(run_one, names))
+    passed = results.count(True)
+    failed = results.count(False)
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
