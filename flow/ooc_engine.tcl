@@ -1,7 +1,5 @@
 # Out-of-context synthesis, placement and routing of the copy engine (yosys -c flow/ooc_engine.tcl)
 set build $::env(BUILD)
-set speed [expr {[info exists ::env(SPEED)] ? $::env(SPEED) : 8}]
-set seed [expr {[info exists ::env(SEED)] ? $::env(SEED) : 1}]
 file mkdir $build
 
 # Wrapper with a register on every input and output. Without it the paths from the engine's
@@ -127,8 +125,26 @@ yosys read_slang rtl/nx_pkg.sv rtl/fanout_expander.sv rtl/copy_xbar.sv rtl/regio
 yosys synth_ecp5 -nowidelut -top ooc_copy_engine -json $build/copy_engine.json
 yosys tee -q -o $build/copy_engine.stat stat
 
-# Place and route at the 125 MHz target
-exec nextpnr-ecp5 --85k --package CABGA554 --speed $speed --out-of-context --freq 125 \
-  --placer static --seed $seed --json $build/copy_engine.json \
-  --report $build/copy_engine_${speed}_${seed}.json --log $build/copy_engine_${speed}_${seed}.log \
-  >@ stdout 2>@ stderr
+# Place and route at the 125 MHz target, two seeds on -8 and one on -7 side by side
+set runs {}
+set names {}
+foreach {speed seed} {8 1 8 2 7 1} {
+  set name copy_engine_${speed}_${seed}
+  lappend names $name
+  lappend runs [open "|nextpnr-ecp5 -q --85k --package CABGA554 --speed $speed --out-of-context \
+    --freq 125 --placer static --router router2 --seed $seed --json $build/copy_engine.json \
+    --report $build/$name.json --log $build/$name.log 2>@1" r]
+}
+
+# A run that misses 125 MHz exits non-zero and its log still holds the figures. A log
+# without a core clock figure means the run itself failed.
+foreach run $runs name $names {
+  read $run
+  catch {close $run}
+  set log [open $build/$name.log]
+  set text [read $log]
+  close $log
+  if {![regexp {Max frequency for clock +'clk_core'} $text]} {
+    error "$name: no clk_core figure in $build/$name.log"
+  }
+}

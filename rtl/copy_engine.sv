@@ -48,10 +48,10 @@ module copy_engine
 );
 
   logic [7:0][31:0]  offer_onehot;
-  logic [7:0][6:0]   offer_address;
-  logic [7:0][31:0]  offer_value;
+  logic [7:0][6:0]   request_address;
+  logic [7:0][31:0]  request_value;
   logic [7:0]        pending;
-  logic              take;
+  logic [7:0]        take;
 
   logic [31:0]       bank_used;
   logic [31:0]       clear_write;
@@ -76,9 +76,9 @@ module copy_engine
       .ingress_rd_addr (ingress_rd_addr[e]),
       .ingress_rd_data (ingress_rd_data[e]),
       .offer_onehot    (offer_onehot[e]),
-      .offer_address   (offer_address[e]),
-      .offer_value     (offer_value[e]),
-      .take,
+      .request_address (request_address[e]),
+      .request_value   (request_value[e]),
+      .take            (take[e]),
       .pending         (pending[e]),
       .clk_host,
       .prog_we,
@@ -95,8 +95,8 @@ module copy_engine
     .clk_core,
     .rst_core,
     .offer_onehot,
-    .offer_address,
-    .offer_value,
+    .request_address,
+    .request_value,
     .cancel       (abort),
     .take,
     .pending,

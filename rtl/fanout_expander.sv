@@ -3,8 +3,8 @@
 // The list of the step's half and phase is read ahead from the program RAMs into a four-entry
 // queue. The head copy issues once its source slot has arrived, which reads the ingress buffer,
 // and one cycle later the copy and its value are offered to the crossbar. Offers that the
-// crossbar cannot take wait in a two-entry skid buffer, and the crossbar stall reaches only the
-// skid pointers and the registered one-hot bank of the next offer.
+// crossbar cannot take wait in a two-entry skid buffer. The request register that the crossbar
+// reads sits here, next to the ingress data, and a take of our own copy loads it.
 module fanout_expander
   import nx_pkg::*;
 #(
@@ -32,8 +32,8 @@ module fanout_expander
 
   // crossbar
   output logic [31:0] offer_onehot,
-  output logic  [6:0] offer_address,
-  output logic [31:0] offer_value,
+  output logic  [6:0] request_address,
+  output logic [31:0] request_value,
   input  logic        take,
   input  logic        pending,
 
@@ -174,7 +174,7 @@ module fanout_expander
   queued_copy_t incoming;
   logic  [1:0] queue_read;
   logic  [1:0] queue_write;
-  logic  [8:0] progress_next;
+  logic  [8:0] progress;
   logic        issue;
   logic        slot_arrived;
 
@@ -189,19 +189,40 @@ module fanout_expander
       queue[queue_write] <= incoming;
   end
 
-  // Head and its arrival check for both outcomes of issue, which only selects. The check uses
-  // next cycle's progress, which makes slot_arrived equal to progress > head source slot.
+  // Arrival progress. The count comes from the frame tracker across the die, so the
+  // subtraction gets a register of its own and a slot is seen one cycle later.
+  always_ff @(posedge clk_core) begin
+    progress <= arrived - step_base;
+  end
+
+  // Head and its arrival check for both outcomes of issue. Every candidate is compared with
+  // the progress register before the muxes, so issue selects only single bits. This makes
+  // slot_arrived equal to progress > head source slot.
+  logic [QUEUE_DEPTH-1:0] queue_here;
+  logic        incoming_here;
+  logic        head_here;
+  logic        stay_here;
+  logic        move_here;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      queue_here[i] = progress > {2'b00, queue[i].source_slot};
+    incoming_here = progress > {2'b00, incoming.source_slot};
+    head_here = progress > {2'b00, head.source_slot};
+  end
+
   assign head_stay = queue_count == 3'd0 ? incoming : head;
   assign head_move = queue_count[2:1] != 2'b00 ? queue[queue_read + 2'd1] : incoming;
-  assign progress_next = arrived - step_base;
+  assign stay_here = queue_count == 3'd0 ? incoming_here : head_here;
+  assign move_here = queue_count[2:1] != 2'b00 ? queue_here[queue_read + 2'd1] : incoming_here;
 
   always_ff @(posedge clk_core) begin
     if (issue) begin
       head         <= head_move;
-      slot_arrived <= progress_next > {2'b00, head_move.source_slot};
+      slot_arrived <= move_here;
     end else begin
       head         <= head_stay;
-      slot_arrived <= progress_next > {2'b00, head_stay.source_slot};
+      slot_arrived <= stay_here;
     end
   end
 
@@ -223,6 +244,8 @@ module fanout_expander
   logic        skid_write;
   logic        skid_push;
   logic        skid_pop;
+  logic  [6:0] offer_address;
+  logic [31:0] offer_value;
 
   always_comb begin
     if (skid_count != 2'd0) begin
@@ -236,6 +259,15 @@ module fanout_expander
 
   assign skid_push = read_valid && (skid_count != 2'd0 || !take);
   assign skid_pop  = take && skid_count != 2'd0;
+
+  // Request data, loaded on every take like the crossbar's request bank vector. The
+  // crossbar copies it toward the egress banks one cycle later.
+  always_ff @(posedge clk_core) begin
+    if (take) begin
+      request_address <= offer_address;
+      request_value   <= offer_value;
+    end
+  end
 
   // Issue leaves at most one skid entry in use while a read is in flight, so the entry at the
   // write pointer is always free and the write needs no stall term
@@ -280,12 +312,14 @@ module fanout_expander
   end
 
   // Step control
-  logic drained;
-  logic cancel_wait;
+  logic       drained;
+  logic [1:0] cancel_wait;
 
-  // The crossbar drops our request a cycle after the abort, so pending is not final until then
+  // The crossbar drops our request a cycle after the abort, and a grant it made in that cycle
+  // is in flight for one more, so pending is not final for two cycles. Waiting out both in
+  // every case keeps done a fixed time after the abort.
   assign drained = fetch_index == step_length && !ram_valid && !word_valid && queue_count == 3'd0
-                && !read_valid && skid_count == 2'd0 && !pending && !cancel_wait;
+                && !read_valid && skid_count == 2'd0 && !pending && cancel_wait == 2'b00;
 
   assign cancel = abort && running;
 
@@ -319,9 +353,9 @@ module fanout_expander
       skid_count      <= '0;
       skid_read       <= 1'b0;
       skid_write      <= 1'b0;
-      cancel_wait     <= 1'b0;
+      cancel_wait     <= '0;
     end else begin
-      cancel_wait <= cancel;
+      cancel_wait <= {cancel_wait[0], cancel};
 
       case (state)
         STEP_IDLE, STEP_DONE: begin
