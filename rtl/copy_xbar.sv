@@ -3,10 +3,10 @@
 // Each expander's request is held as a one-hot bank vector. Per bank the lowest-numbered
 // requester wins. If any bank holds two or more requests the stall is asserted: winners leave,
 // losers keep their request and nobody loads a new one. Only the bank vectors and the stall
-// form the single-cycle loop. The winners are registered per bank, the request data is copied
-// once per destination port, and the write stage next to each port's banks selects and writes
-// them a cycle later. Bank cycles that no copy write uses at the write stage go to the region
-// clear.
+// form the single-cycle loop. The winners are registered per bank and copied once more next to
+// the bank, the request data is held a cycle and copied once per destination port, and the
+// write stage selects and writes them two cycles after the grant. Bank cycles that no copy
+// write uses at the write stage go to the region clear.
 module copy_xbar
   import nx_pkg::*;
 (
@@ -39,55 +39,37 @@ module copy_xbar
   logic [31:0] next_bank [PORTS];
   logic [31:0] next_loser [PORTS];
   logic  [7:0] hold;
-  logic  [7:0] cancel_held;
-  logic  [7:0] cancel_mask;
   logic        offers_collide;
   logic        losers_collide;
   logic        stall_next;
 
-  // The abort comes from the sequencer across the die. We register it here and keep a
-  // separate copy for the loser masks, so that neither register is pulled toward the
-  // sequencer. An aborted expander's request is dropped one cycle late, and the expander
-  // waits that cycle before it reports done.
-  (* keep *) always_ff @(posedge clk_core) begin
-    if (rst_core)
-      cancel_held <= '0;
-    else
-      cancel_held <= cancel;
-  end
-
-  (* keep *) always_ff @(posedge clk_core) begin
-    if (rst_core)
-      cancel_mask <= '0;
-    else
-      cancel_mask <= cancel;
-  end
-
-  // Next request set and its losers, for a stall and for a take. Only losers need the held
-  // abort. The expander clears its offer in the cycle after an abort, and an idle expander
-  // holds no offer, so the offers stay out of the mask and out of a LUT level of the
-  // collision check.
+  // Next request set and its losers, for a stall and for a take. An abort clears the
+  // expander's row as it is loaded, so the abort passes one LUT and stays out of the
+  // collision check. The check of this cycle may still count the aborted request. A stall
+  // it causes holds the other requests for one more cycle and drops nothing.
   always_comb begin
-    logic [31:0] loser_live;
     logic [31:0] offer_lower;
     logic [31:0] loser_lower;
     offer_lower = '0;
     loser_lower = '0;
     for (int e = 0; e < PORTS; e++) begin
-      loser_live = cancel_mask[e] ? '0 : loser_bank[e];
-      next_bank[e]  = hold[e] ? loser_live : offer_onehot[e];
-      next_loser[e] = hold[e] ? loser_live & loser_lower : offer_onehot[e] & offer_lower;
+      next_bank[e]  = cancel[e] ? '0 : hold[e] ? loser_bank[e] : offer_onehot[e];
+      next_loser[e] = cancel[e] ? '0 : hold[e] ? loser_bank[e] & loser_lower
+                                               : offer_onehot[e] & offer_lower;
       offer_lower = offer_lower | offer_onehot[e];
-      loser_lower = loser_lower | loser_live;
+      loser_lower = loser_lower | loser_bank[e];
     end
   end
 
-  // Collision of either candidate set, as two of eight per bank over 32-bit columns
+  // Collision of either candidate set, as two of eight per bank. The per-bank counts of
+  // each half are kept as wires, which stops synthesis from folding the check into the
+  // lower-requester chains above and makes it about five LUT levels deep.
+  (* keep *) logic [31:0] offer_any [2];
+  (* keep *) logic [31:0] offer_two [2];
+  (* keep *) logic [31:0] loser_any [2];
+  (* keep *) logic [31:0] loser_two [2];
+
   always_comb begin
-    logic [31:0] offer_any [2];
-    logic [31:0] offer_two [2];
-    logic [31:0] loser_any [2];
-    logic [31:0] loser_two [2];
     for (int half = 0; half < 2; half++) begin
       offer_any[half] = '0;
       offer_two[half] = '0;
@@ -96,10 +78,8 @@ module copy_xbar
       for (int e = 0; e < 4; e++) begin
         offer_two[half] = offer_two[half] | (offer_any[half] & offer_onehot[half * 4 + e]);
         offer_any[half] = offer_any[half] | offer_onehot[half * 4 + e];
-        if (!cancel_held[half * 4 + e]) begin
-          loser_two[half] = loser_two[half] | (loser_any[half] & loser_bank[half * 4 + e]);
-          loser_any[half] = loser_any[half] | loser_bank[half * 4 + e];
-        end
+        loser_two[half] = loser_two[half] | (loser_any[half] & loser_bank[half * 4 + e]);
+        loser_any[half] = loser_any[half] | loser_bank[half * 4 + e];
       end
     end
     offers_collide = |(offer_two[0] | offer_two[1] | (offer_any[0] & offer_any[1]));
@@ -149,49 +129,66 @@ module copy_xbar
     end
   end
 
-  // Grant stage: winner per bank, bank use and writes in flight, registered out of the loop
+  // Grant stage: winner per bank, bank use and writes in flight, registered out of the loop,
+  // then once more at the bank. The second register carries the grant across the die.
   logic  [7:0] grant [BANKS];
+  logic  [7:0] grant_local [BANKS];
   logic [31:0] used;
-  logic  [7:0] in_flight;
+  logic [31:0] used_local;
+  logic  [7:0] in_flight [2];
 
   always_ff @(posedge clk_core) begin
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < PORTS; e++)
         grant[b][e] <= request_bank[e][b] && !loser_bank[e][b];
+      grant_local[b] <= grant[b];
+    end
   end
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      used      <= '0;
-      in_flight <= '0;
+      used         <= '0;
+      used_local   <= '0;
+      in_flight[0] <= '0;
+      in_flight[1] <= '0;
     end else begin
+      // A bank whose only requester lost to an aborted one has no grant this cycle
       for (int b = 0; b < BANKS; b++) begin
         used[b] <= 1'b0;
         for (int e = 0; e < PORTS; e++)
-          if (request_bank[e][b])
+          if (request_bank[e][b] && !loser_bank[e][b])
             used[b] <= 1'b1;
       end
+      used_local <= used;
       for (int e = 0; e < PORTS; e++)
-        in_flight[e] <= |request_bank[e];
+        in_flight[0][e] <= |request_bank[e];
+      in_flight[1] <= in_flight[0];
     end
   end
 
   // An expander's copies are written once neither a request nor a grant of it is left
   always_comb begin
     for (int e = 0; e < PORTS; e++)
-      pending[e] = |request_bank[e] || in_flight[e];
+      pending[e] = |request_bank[e] || in_flight[0][e] || in_flight[1][e];
   end
 
-  assign bank_used = used;
+  assign bank_used = used_local;
 
-  // Request data, one copy per destination port, taken in the grant cycle. The copies carry
-  // the same value, so each is kept to stop synthesis merging them back into one register.
+  // Request data, held for the grant cycle and then copied once per destination port. The
+  // copies carry the same value, so each is kept to stop synthesis merging them back into
+  // one register.
+  logic [38:0] request_held [PORTS];
   logic [38:0] port_request [PORTS][PORTS];
+
+  always_ff @(posedge clk_core) begin
+    for (int e = 0; e < PORTS; e++)
+      request_held[e] <= {request_address[e], request_value[e]};
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : port_copy
     for (genvar e = 0; e < PORTS; e++) begin : source
       (* keep *) always_ff @(posedge clk_core) begin
-        port_request[p][e] <= {request_address[e], request_value[e]};
+        port_request[p][e] <= request_held[e];
       end
     end
   end
@@ -205,7 +202,7 @@ module copy_xbar
       winner_port = '0;
       winner      = '0;
       for (int e = 0; e < PORTS; e++) begin
-        if (grant[b][e]) begin
+        if (grant_local[b][e]) begin
           winner_port = winner_port | 3'(e);
           winner      = winner | port_request[b / 4][e];
         end
@@ -216,10 +213,10 @@ module copy_xbar
       if (rst_core)
         egress_wr_en[b / 4][b % 4] <= 1'b0;
       else
-        egress_wr_en[b / 4][b % 4] <= used[b] | clear_write[b];
-      egress_wr_addr[b / 4][b % 4] <= used[b] ? {2'b00, winner[38:32]}
-                                              : {2'b00, clear_region, clear_row[b]};
-      egress_wr_data[b / 4][b % 4] <= {used[b], winner_port, winner[31:0]};
+        egress_wr_en[b / 4][b % 4] <= used_local[b] | clear_write[b];
+      egress_wr_addr[b / 4][b % 4] <= used_local[b] ? {2'b00, winner[38:32]}
+                                                    : {2'b00, clear_region, clear_row[b]};
+      egress_wr_data[b / 4][b % 4] <= {used_local[b], winner_port, winner[31:0]};
     end
   end
 

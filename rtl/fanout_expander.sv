@@ -315,9 +315,9 @@ module fanout_expander
   logic       drained;
   logic [1:0] cancel_wait;
 
-  // The crossbar drops our request a cycle after the abort, and a grant it made in that cycle
-  // is in flight for one more, so pending is not final for two cycles. Waiting out both in
-  // every case keeps done a fixed time after the abort.
+  // A grant that the crossbar made in the abort cycle is in flight for two more cycles, so
+  // pending is not final until then. Waiting them out in every case keeps done a fixed time
+  // after the abort.
   assign drained = fetch_index == step_length && !ram_valid && !word_valid && queue_count == 3'd0
                 && !read_valid && skid_count == 2'd0 && !pending && cancel_wait == 2'b00;
 

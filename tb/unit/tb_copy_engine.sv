@@ -10,9 +10,9 @@ module tb_copy_engine;
   localparam int COLLISION_PATTERNS = 4140;
 
   // Request to write at the earliest, counted from the cycle the source slot is visible in `arrived`
-  localparam int COPY_LATENCY = 6;
+  localparam int COPY_LATENCY = 7;
   // First write after `start` when every source slot is already there
-  localparam int START_LATENCY = 8;
+  localparam int START_LATENCY = 9;
   // Done after an abort, counted from the cycle the abort is visible in `abort`
   localparam int ABORT_LATENCY = 4;
 
@@ -909,7 +909,7 @@ module tb_copy_engine;
   task automatic test_latency();
     int e;
     int address;
-    begin_test("latency: copy written 6 cycles after its slot arrives, first write 8 after start");
+    begin_test("latency: copy written 7 cycles after its slot arrives, first write 9 after start");
     step_count = 2;
     new_step(0, 12, 1, 1, 1);
     add_copy(0, 1, 1, 2, 1, 5);
