@@ -48,6 +48,7 @@ module copy_engine
 );
 
   logic [7:0][31:0]  offer_onehot;
+  logic [7:0][31:0]  offer_check;
   logic [7:0][6:0]   request_address;
   logic [7:0][31:0]  request_value;
   logic [7:0]        pending;
@@ -76,6 +77,7 @@ module copy_engine
       .ingress_rd_addr (ingress_rd_addr[e]),
       .ingress_rd_data (ingress_rd_data[e]),
       .offer_onehot    (offer_onehot[e]),
+      .offer_check     (offer_check[e]),
       .request_address (request_address[e]),
       .request_value   (request_value[e]),
       .take            (take[e]),
@@ -95,6 +97,7 @@ module copy_engine
     .clk_core,
     .rst_core,
     .offer_onehot,
+    .offer_check,
     .request_address,
     .request_value,
     .cancel       (abort),

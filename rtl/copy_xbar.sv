@@ -15,6 +15,7 @@ module copy_xbar
 
   // offers and requests of the expanders
   input  logic  [7:0][31:0]      offer_onehot,
+  input  logic  [7:0][31:0]      offer_check,
   input  logic  [7:0][6:0]       request_address,
   input  logic  [7:0][31:0]      request_value,
   input  logic  [7:0]            cancel,
@@ -39,8 +40,6 @@ module copy_xbar
   logic [31:0] next_bank [PORTS];
   logic [31:0] next_loser [PORTS];
   logic  [7:0] hold;
-  logic        offers_collide;
-  logic        losers_collide;
   logic        stall_next;
 
   // Next request set and its losers, for a stall and for a take. An abort clears the
@@ -61,58 +60,83 @@ module copy_xbar
     end
   end
 
-  // Collision of either candidate set, as two of eight per bank. The per-bank counts of
-  // each half are kept as wires, which stops synthesis from folding the check into the
-  // lower-requester chains above and makes it about five LUT levels deep.
+  // Collision of either candidate set, as two of eight per bank. The check reads its own
+  // copies of the offer and loser registers, and every level of the tree is kept as a wire
+  // of at most four inputs. Synthesis otherwise shares the check with the lower-requester
+  // chains above and maps it eight LUT levels deep.
+  logic [31:0] loser_check [PORTS];
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    for (int e = 0; e < PORTS; e++)
+      loser_check[e] <= rst_core ? '0 : next_loser[e];
+  end
+
   (* keep *) logic [31:0] offer_any [2];
   (* keep *) logic [31:0] offer_two [2];
   (* keep *) logic [31:0] loser_any [2];
   (* keep *) logic [31:0] loser_two [2];
+  (* keep *) logic [31:0] offer_bank_collide;
+  (* keep *) logic [31:0] loser_bank_collide;
+  (* keep *) logic  [7:0] offer_group_collide;
+  (* keep *) logic  [7:0] loser_group_collide;
+  (* keep *) logic  [1:0] offer_side_collide;
+  (* keep *) logic  [1:0] loser_side_collide;
+  (* keep *) logic        losers_collide;
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      offer_any[half] = '0;
-      offer_two[half] = '0;
-      loser_any[half] = '0;
-      loser_two[half] = '0;
-      for (int e = 0; e < 4; e++) begin
-        offer_two[half] = offer_two[half] | (offer_any[half] & offer_onehot[half * 4 + e]);
-        offer_any[half] = offer_any[half] | offer_onehot[half * 4 + e];
-        loser_two[half] = loser_two[half] | (loser_any[half] & loser_bank[half * 4 + e]);
-        loser_any[half] = loser_any[half] | loser_bank[half * 4 + e];
+      for (int b = 0; b < BANKS; b++) begin
+        offer_any[half][b] = 1'b0;
+        offer_two[half][b] = 1'b0;
+        loser_any[half][b] = 1'b0;
+        loser_two[half][b] = 1'b0;
+        for (int e = 0; e < 4; e++) begin
+          offer_any[half][b] = offer_any[half][b] | offer_check[half * 4 + e][b];
+          loser_any[half][b] = loser_any[half][b] | loser_check[half * 4 + e][b];
+          for (int f = e + 1; f < 4; f++) begin
+            offer_two[half][b] = offer_two[half][b]
+                                 | (offer_check[half * 4 + e][b] & offer_check[half * 4 + f][b]);
+            loser_two[half][b] = loser_two[half][b]
+                                 | (loser_check[half * 4 + e][b] & loser_check[half * 4 + f][b]);
+          end
+        end
       end
     end
-    offers_collide = |(offer_two[0] | offer_two[1] | (offer_any[0] & offer_any[1]));
-    losers_collide = |(loser_two[0] | loser_two[1] | (loser_any[0] & loser_any[1]));
+    offer_bank_collide = offer_two[0] | offer_two[1] | (offer_any[0] & offer_any[1]);
+    loser_bank_collide = loser_two[0] | loser_two[1] | (loser_any[0] & loser_any[1]);
+    for (int g = 0; g < 8; g++) begin
+      offer_group_collide[g] = |offer_bank_collide[g * 4 +: 4];
+      loser_group_collide[g] = |loser_bank_collide[g * 4 +: 4];
+    end
+    for (int g = 0; g < 2; g++) begin
+      offer_side_collide[g] = |offer_group_collide[g * 4 +: 4];
+      loser_side_collide[g] = |loser_group_collide[g * 4 +: 4];
+    end
+    losers_collide = |loser_side_collide;
   end
 
   // The stall is a register that holds exactly the collision of the current requests. We
   // check the two possible next sets in parallel and let the old stall pick one, which keeps
-  // the stall fan-out out of the collision path without changing any cycle.
-  assign stall_next = stall ? losers_collide : offers_collide;
+  // the stall fan-out out of the collision path without changing any cycle. The offers end
+  // in two wires and the losers in one, so the pick is a single LUT.
+  assign stall_next = stall ? losers_collide : |offer_side_collide;
 
+  // The stall and its copies have no reset, which would cost a LUT level here. The core reset
+  // clears the offers and losers and lasts at least three cycles, and the stall reads no
+  // stall from the second reset cycle on.
   always_ff @(posedge clk_core) begin
-    if (rst_core)
-      stall <= 1'b0;
-    else
-      stall <= stall_next;
+    stall <= stall_next;
   end
 
   // Copies of the stall, one per expander for its skid logic and one per request row here.
   // They are kept apart so that each sits next to its own loads.
   for (genvar e = 0; e < PORTS; e++) begin : stall_copy
     (* keep *) always_ff @(posedge clk_core) begin
-      if (rst_core)
-        take[e] <= 1'b1;
-      else
-        take[e] <= !stall_next;
+      take[e] <= !stall_next;
     end
 
     (* keep *) always_ff @(posedge clk_core) begin
-      if (rst_core)
-        hold[e] <= 1'b0;
-      else
-        hold[e] <= stall_next;
+      hold[e] <= stall_next;
     end
   end
 

@@ -32,6 +32,7 @@ module fanout_expander
 
   // crossbar
   output logic [31:0] offer_onehot,
+  output logic [31:0] offer_check,
   output logic  [6:0] request_address,
   output logic [31:0] request_value,
   input  logic        take,
@@ -304,11 +305,24 @@ module fanout_expander
       take_onehot = issue ? head_onehot : 32'd0;
   end
 
+  logic [31:0] offer_next;
+
+  assign offer_next = take ? take_onehot : hold_onehot;
+
   always_ff @(posedge clk_core) begin
     if (rst_core || cancel)
       offer_onehot <= '0;
     else
-      offer_onehot <= take ? take_onehot : hold_onehot;
+      offer_onehot <= offer_next;
+  end
+
+  // Copy for the crossbar's collision check, which must not share logic with its request
+  // rows
+  (* keep *) always_ff @(posedge clk_core) begin
+    if (rst_core || cancel)
+      offer_check <= '0;
+    else
+      offer_check <= offer_next;
   end
 
   // Step control
