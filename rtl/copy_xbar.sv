@@ -66,9 +66,17 @@ module copy_xbar
   // chains above and maps it eight LUT levels deep.
   logic [31:0] loser_check [PORTS];
 
-  (* keep *) always_ff @(posedge clk_core) begin
-    for (int e = 0; e < PORTS; e++)
-      loser_check[e] <= rst_core ? '0 : next_loser[e];
+  for (genvar e = 0; e < PORTS; e++) begin : loser_copy
+    (* keep *) logic [31:0] copy;
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      if (rst_core)
+        copy <= '0;
+      else
+        copy <= next_loser[e];
+    end
+
+    assign loser_check[e] = copy;
   end
 
   (* keep *) logic [31:0] offer_any [2];
@@ -129,43 +137,68 @@ module copy_xbar
   end
 
   // Copies of the stall, one per expander for its skid logic and one per request row here.
-  // They are kept apart so that each sits next to its own loads.
+  // They are kept apart so that each sits next to its own loads. Each holds the stall itself,
+  // so the inversion to take lands in the expander's own LUTs.
+  logic [7:0] expander_stall;
+
   for (genvar e = 0; e < PORTS; e++) begin : stall_copy
-    (* keep *) always_ff @(posedge clk_core) begin
-      take[e] <= !stall_next;
-    end
+    (* keep *) logic for_expander;
+    (* keep *) logic for_row;
 
     (* keep *) always_ff @(posedge clk_core) begin
-      hold[e] <= stall_next;
+      for_expander <= stall_next;
+      for_row      <= stall_next;
     end
+
+    assign expander_stall[e] = for_expander;
+    assign hold[e]           = for_row;
   end
 
-  // Request registers
-  always_ff @(posedge clk_core) begin
-    for (int e = 0; e < PORTS; e++) begin
+  assign take = ~expander_stall;
+
+  // Request registers, kept apart from the check's copies of the losers
+  for (genvar e = 0; e < PORTS; e++) begin : request_row
+    (* keep *) logic [31:0] bank;
+    (* keep *) logic [31:0] loser;
+
+    (* keep *) always_ff @(posedge clk_core) begin
       if (rst_core) begin
-        request_bank[e] <= '0;
-        loser_bank[e]   <= '0;
+        bank  <= '0;
+        loser <= '0;
       end else begin
-        request_bank[e] <= next_bank[e];
-        loser_bank[e]   <= next_loser[e];
+        bank  <= next_bank[e];
+        loser <= next_loser[e];
       end
     end
+
+    assign request_bank[e] = bank;
+    assign loser_bank[e]   = loser;
   end
 
   // Grant stage: winner per bank, bank use and writes in flight, registered out of the loop,
   // then once more at the bank. The second register carries the grant across the die.
   logic  [7:0] grant [BANKS];
-  logic  [7:0] grant_local [BANKS];
+  logic  [7:0] grant_local [BANKS][2];
   logic [31:0] used;
   logic [31:0] used_local;
   logic  [7:0] in_flight [2];
 
   always_ff @(posedge clk_core) begin
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS; b++)
       for (int e = 0; e < PORTS; e++)
         grant[b][e] <= request_bank[e][b] && !loser_bank[e][b];
-      grant_local[b] <= grant[b];
+  end
+
+  // Two copies at each bank, one per half of the written word, to keep each net short
+  for (genvar b = 0; b < BANKS; b++) begin : grant_copy
+    for (genvar k = 0; k < 2; k++) begin : half
+      (* keep *) logic [7:0] copy;
+
+      (* keep *) always_ff @(posedge clk_core) begin
+        copy <= grant[b];
+      end
+
+      assign grant_local[b][k] = copy;
     end
   end
 
@@ -211,9 +244,13 @@ module copy_xbar
 
   for (genvar p = 0; p < PORTS; p++) begin : port_copy
     for (genvar e = 0; e < PORTS; e++) begin : source
+      (* keep *) logic [38:0] copy;
+
       (* keep *) always_ff @(posedge clk_core) begin
-        port_request[p][e] <= request_held[e];
+        copy <= request_held[e];
       end
+
+      assign port_request[p][e] = copy;
     end
   end
 
@@ -226,10 +263,12 @@ module copy_xbar
       winner_port = '0;
       winner      = '0;
       for (int e = 0; e < PORTS; e++) begin
-        if (grant_local[b][e]) begin
-          winner_port = winner_port | 3'(e);
-          winner      = winner | port_request[b / 4][e];
+        if (grant_local[b][0][e]) begin
+          winner_port  = winner_port | 3'(e);
+          winner[15:0] = winner[15:0] | port_request[b / 4][e][15:0];
         end
+        if (grant_local[b][1][e])
+          winner[38:16] = winner[38:16] | port_request[b / 4][e][38:16];
       end
     end
 

@@ -262,7 +262,7 @@ module fanout_expander
   assign skid_pop  = take && skid_count != 2'd0;
 
   // Request data, loaded on every take like the crossbar's request bank vector. The
-  // crossbar copies it toward the egress banks one cycle later.
+  // crossbar holds it for the grant cycle and then copies it toward the egress banks.
   always_ff @(posedge clk_core) begin
     if (take) begin
       request_address <= offer_address;
@@ -309,15 +309,15 @@ module fanout_expander
 
   assign offer_next = take ? take_onehot : hold_onehot;
 
-  always_ff @(posedge clk_core) begin
+  // The crossbar's request rows and its collision check read separate copies, which must not
+  // share logic. Both are kept, because synthesis merges equal registers.
+  (* keep *) always_ff @(posedge clk_core) begin
     if (rst_core || cancel)
       offer_onehot <= '0;
     else
       offer_onehot <= offer_next;
   end
 
-  // Copy for the crossbar's collision check, which must not share logic with its request
-  // rows
   (* keep *) always_ff @(posedge clk_core) begin
     if (rst_core || cancel)
       offer_check <= '0;
