@@ -277,49 +277,52 @@ module fanout_expander
       skid[skid_write] <= {read_bank, read_row, ingress_rd_data};
   end
 
-  // Bank of the next cycle's offer for a stall and for a take. The stall only selects, and
-  // every source is decoded to one-hot first to let issue arrive late.
+  // Bank of the next cycle's offer for a stall and for a take. Every source is decoded to
+  // one-hot first, and issue, which arrives last, only gates the head's bank in the LUT in
+  // front of the register. An abort clears the offer here rather than through the reset.
   logic [31:0] head_onehot;
   logic [31:0] skid_head_onehot;
   logic [31:0] skid_other_onehot;
-  logic [31:0] hold_onehot;
-  logic [31:0] take_onehot;
+  logic [31:0] other_onehot;
+  logic        head_selected;
+  logic [31:0] offer_next;
 
   assign head_onehot       = 32'd1 << head.bank;
   assign skid_head_onehot  = 32'd1 << skid[skid_read].bank;
   assign skid_other_onehot = 32'd1 << skid[~skid_read].bank;
 
   always_comb begin
-    if (skid_count != 2'd0)
-      hold_onehot = skid_head_onehot;
-    else if (read_valid)
-      hold_onehot = read_onehot;
-    else
-      hold_onehot = issue ? head_onehot : 32'd0;
-
-    if (skid_count == 2'd2)
-      take_onehot = skid_other_onehot;
-    else if (skid_count == 2'd1 && read_valid)
-      take_onehot = read_onehot;
-    else
-      take_onehot = issue ? head_onehot : 32'd0;
+    other_onehot = 32'd0;
+    if (take) begin
+      head_selected = !(skid_count == 2'd2 || (skid_count == 2'd1 && read_valid));
+      if (skid_count == 2'd2)
+        other_onehot = skid_other_onehot;
+      else if (skid_count == 2'd1 && read_valid)
+        other_onehot = read_onehot;
+    end else begin
+      head_selected = skid_count == 2'd0 && !read_valid;
+      if (skid_count != 2'd0)
+        other_onehot = skid_head_onehot;
+      else if (read_valid)
+        other_onehot = read_onehot;
+    end
+    if (cancel)
+      other_onehot = 32'd0;
   end
 
-  logic [31:0] offer_next;
-
-  assign offer_next = take ? take_onehot : hold_onehot;
+  assign offer_next = other_onehot | ({32{issue && head_selected}} & head_onehot);
 
   // The crossbar's request rows and its collision check read separate copies, which must not
   // share logic. Both are kept, because synthesis merges equal registers.
   (* keep *) always_ff @(posedge clk_core) begin
-    if (rst_core || cancel)
+    if (rst_core)
       offer_onehot <= '0;
     else
       offer_onehot <= offer_next;
   end
 
   (* keep *) always_ff @(posedge clk_core) begin
-    if (rst_core || cancel)
+    if (rst_core)
       offer_check <= '0;
     else
       offer_check <= offer_next;
