@@ -35,8 +35,8 @@ module copy_xbar
   output logic  [7:0][3:0][35:0] egress_wr_data
 );
 
-  logic [31:0] request_bank [PORTS];
-  logic [31:0] loser_bank [PORTS];
+  logic [PORTS-1:0][31:0] request_bank;
+  logic [PORTS-1:0][31:0] loser_bank;
   logic [31:0] next_bank [PORTS];
   logic [31:0] next_loser [PORTS];
   logic  [7:0] hold;
@@ -64,7 +64,7 @@ module copy_xbar
   // copies of the offer and loser registers, and every level of the tree is kept as a wire
   // of at most four inputs. Synthesis otherwise shares the check with the lower-requester
   // chains above and maps it eight LUT levels deep.
-  logic [31:0] loser_check [PORTS];
+  logic [PORTS-1:0][31:0] loser_check;
 
   for (genvar e = 0; e < PORTS; e++) begin : loser_copy
     (* keep *) logic [31:0] copy;
@@ -79,10 +79,10 @@ module copy_xbar
     assign loser_check[e] = copy;
   end
 
-  (* keep *) logic [31:0] offer_any [2];
-  (* keep *) logic [31:0] offer_two [2];
-  (* keep *) logic [31:0] loser_any [2];
-  (* keep *) logic [31:0] loser_two [2];
+  (* keep *) logic [1:0][31:0] offer_any;
+  (* keep *) logic [1:0][31:0] offer_two;
+  (* keep *) logic [1:0][31:0] loser_any;
+  (* keep *) logic [1:0][31:0] loser_two;
   (* keep *) logic [31:0] offer_bank_collide;
   (* keep *) logic [31:0] loser_bank_collide;
   (* keep *) logic  [7:0] offer_group_collide;
@@ -93,19 +93,19 @@ module copy_xbar
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        offer_any[half][b] = 1'b0;
-        offer_two[half][b] = 1'b0;
-        loser_any[half][b] = 1'b0;
-        loser_two[half][b] = 1'b0;
-        for (int e = 0; e < 4; e++) begin
-          offer_any[half][b] = offer_any[half][b] | offer_check[half * 4 + e][b];
-          loser_any[half][b] = loser_any[half][b] | loser_check[half * 4 + e][b];
-          for (int f = e + 1; f < 4; f++) begin
-            offer_two[half][b] = offer_two[half][b]
-                                 | (offer_check[half * 4 + e][b] & offer_check[half * 4 + f][b]);
-            loser_two[half][b] = loser_two[half][b]
-                                 | (loser_check[half * 4 + e][b] & loser_check[half * 4 + f][b]);
+      offer_any[half] = '0;
+      offer_two[half] = '0;
+      loser_any[half] = '0;
+      loser_two[half] = '0;
+      for (int e = 0; e < 4; e++) begin
+        offer_any[half] = offer_any[half] | offer_check[half * 4 + e];
+        loser_any[half] = loser_any[half] | loser_check[half * 4 + e];
+        for (int f = 0; f < 4; f++) begin
+          if (f > e) begin
+            offer_two[half] = offer_two[half]
+                              | (offer_check[half * 4 + e] & offer_check[half * 4 + f]);
+            loser_two[half] = loser_two[half]
+                              | (loser_check[half * 4 + e] & loser_check[half * 4 + f]);
           end
         end
       end
@@ -177,16 +177,21 @@ module copy_xbar
 
   // Grant stage: winner per bank, bank use and writes in flight, registered out of the loop,
   // then once more at the bank. The second register carries the grant across the die.
-  logic  [7:0] grant [BANKS];
-  logic  [7:0] grant_local [BANKS][2];
+  logic [BANKS-1:0][7:0]      won;
+  logic [BANKS-1:0][7:0]      grant;
+  logic [BANKS-1:0][1:0][7:0] grant_local;
   logic [31:0] used;
   logic [31:0] used_local;
   logic  [7:0] in_flight [2];
 
+  for (genvar b = 0; b < BANKS; b++) begin : bank_won
+    for (genvar e = 0; e < PORTS; e++) begin : source
+      assign won[b][e] = request_bank[e][b] && !loser_bank[e][b];
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    for (int b = 0; b < BANKS; b++)
-      for (int e = 0; e < PORTS; e++)
-        grant[b][e] <= request_bank[e][b] && !loser_bank[e][b];
+    grant <= won;
   end
 
   // Two copies at each bank, one per half of the written word, to keep each net short
@@ -210,12 +215,8 @@ module copy_xbar
       in_flight[1] <= '0;
     end else begin
       // A bank whose only requester lost to an aborted one has no grant this cycle
-      for (int b = 0; b < BANKS; b++) begin
-        used[b] <= 1'b0;
-        for (int e = 0; e < PORTS; e++)
-          if (request_bank[e][b] && !loser_bank[e][b])
-            used[b] <= 1'b1;
-      end
+      for (int b = 0; b < BANKS; b++)
+        used[b] <= |won[b];
       used_local <= used;
       for (int e = 0; e < PORTS; e++)
         in_flight[0][e] <= |request_bank[e];
@@ -235,7 +236,7 @@ module copy_xbar
   // copies carry the same value, so each is kept to stop synthesis merging them back into
   // one register.
   logic [38:0] request_held [PORTS];
-  logic [38:0] port_request [PORTS][PORTS];
+  logic [PORTS-1:0][PORTS-1:0][38:0] port_request;
 
   always_ff @(posedge clk_core) begin
     for (int e = 0; e < PORTS; e++)
@@ -260,15 +261,17 @@ module copy_xbar
     logic [38:0] winner;
 
     always_comb begin
+      logic [38:0] source;
       winner_port = '0;
       winner      = '0;
       for (int e = 0; e < PORTS; e++) begin
+        source = port_request[b / 4][e];
         if (grant_local[b][0][e]) begin
           winner_port  = winner_port | 3'(e);
-          winner[15:0] = winner[15:0] | port_request[b / 4][e][15:0];
+          winner[15:0] = winner[15:0] | source[15:0];
         end
         if (grant_local[b][1][e])
-          winner[38:16] = winner[38:16] | port_request[b / 4][e][38:16];
+          winner[38:16] = winner[38:16] | source[38:16];
       end
     end
 
