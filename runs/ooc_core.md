@@ -17,6 +17,8 @@ nextpnr's timing error, and the figures come from its log.
 | Engine controls and sequencer decisions registered | 4,137 | 20,351 | 89.22 | 91.79 | 75.76 | crossbar stall into the expander skid logic |
 | Start readiness, retire, vote and releases registered | 4,166 | 20,411 | 96.28 | 88.91 | 85.98 | crossbar, arrival check |
 | Arrival count and register read registered | 4,071 | 20,261 | 95.56 | 86.33 | 82.01 | crossbar winner data into the egress write registers |
+| Crossbar data pipelined, abort on the request rows (4f041e7) | 4,071 | 19,181 | 94.77 | 113.01 | 90.01 | collision check (seed 1), grant copy into the write mux (seed 2) |
+| Copies kept apart, issue gates the head's bank last (c556323) | 4,071 | 19,338 | 107.70 | 104.49 | 96.83 | sequencer flags through expander done (seed 1), region clear start (seed 2) |
 
 Figures are Fmax of `clk_core` in MHz. Each row used the copy engine as committed at the
 time of the run, and the crossbar's own abort register arrived before the third row. The
@@ -34,6 +36,27 @@ request value register to the winner data:
 An estimate over the routed delays of that run finds every core endpoint above the 10.67 ns
 period in the copy engine (the crossbar data select, the stall and the region clear), and
 puts the worst paths of the trackers, sequencer and core registers at 9.0 to 9.4 ns.
+
+The last two rows come from the copy engine pipeline described in the copy engine's
+out-of-context record (section "Crossbar data out of the collision loop"). The crossbar's
+request data, per-bank grants and bank use now leave the collision loop and reach the write
+stage through two more register stages, the abort clears the request rows instead of
+entering the collision check, and the expander registers its arrival progress.
+
+At commit c556323 the crossbar no longer appears among the worst paths of any run. Seed 1
+ends in the sequencer, through an expander's done into the per-step flags, and seed 2 in
+the region clear, where the row count of a new clear passes a carry chain and a 4.4 ns route
+to the per-bank pending flags:
+
+    clk-to-q  0.40  0.40 Source sequencer.clear_length_TRELLIS_FF_Q_3.Q
+    ...
+    routing   4.43  9.57 Net engine.clear.last_row_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_B_Z (43,50) -> (18,57)
+    setup     0.00  9.57 Source engine.clear.bank_pending_TRELLIS_FF_Q.M
+
+On -7 the worst path is the stall copy of an expander through its skid pointers into the
+offer registers, six LUT levels (10.33 ns). nx_core reaches 104 to 108 MHz on -8 against
+its 125 MHz target, which is still not met. The final commit a0b99d6 changes only how the
+crossbar's arrays are declared (for Icarus) and was not run through this flow.
 
 ## Cause and fix
 
@@ -75,6 +98,10 @@ and the core registers select their word in the cycle of the request and answer 
 
 ## Latency
 
+The copy engine pipeline adds one cycle from a slot's completion to its availability to
+the expander, and two from an offer to its egress write and to `done`. The header to
+expander start path is unchanged. The copy engine's record gives the full table.
+
 | Control path | Before | After | Where the cycles are added |
 |---|---|---|---|
 | Header toggle to expander start | 6 | 8 | record pop and start registered |
@@ -106,7 +133,8 @@ copies, content matching of records or a four-step ring of flags.
 
 ## Remaining critical paths
 
-Every run of the last build ends inside the copy engine. The worst is the crossbar's winner
+The paths below are those of commit a64a3d4, before the copy engine pipeline. Every run of
+that build ended inside the copy engine. The worst is the crossbar's winner
 data into the egress write registers, one long route:
 
     clk-to-q  0.40  0.40 Source engine.xbar.request_bank[0]_TRELLIS_FF_Q_65.Q

@@ -1,15 +1,151 @@
 # Copy engine out of context
 
-The copy engine (eight fanout expanders, the copy crossbar and the region clear) was
-synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
-`nextpnr-ecp5 --85k --package CABGA554 --out-of-context --freq 125 --placer static`,
-using `flow/ooc_engine.tcl` (BUILD, SPEED and SEED from the environment). The target is
-125 MHz, the 93.75 MHz core clock with a third of margin. No allow-fail option was used.
-The script now wraps the engine in a register on every input and output, so the paths
-from the engine's own ports are timed as well. The results in the first table were taken
-before the wrapper was added.
+The copy engine (eight fanout expanders, the copy crossbar and the region clear) is
+synthesized alone with `synth_ecp5 -nowidelut`, wrapped in a register on every input and
+output, and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --out-of-context
+--freq 125 --placer static --router router2` on -8 with seeds 1 and 2 and on -7 with seed 1,
+side by side. From the top of a checkout, `BUILD=<dir> yosys -c flow/ooc_engine.tcl` runs
+all of it. The target is 125 MHz, the 93.75 MHz core clock with a third of margin. No
+allow-fail option is used, so a run that misses 125 MHz ends with nextpnr's timing error,
+and the figures come from its log. The builds under "Earlier builds" below used the default
+router and one run per invocation, so their figures are not comparable with the first
+table.
 
-## Result
+## Crossbar data out of the collision loop
+
+In the whole design every worst core path was one crossbar net: a request value or request
+bank register driving the 32 per-bank winner muxes and the egress write registers across
+the die, with 11 to 13 ns of routing (place-and-route record of commit 401ca62). The
+request registers sat inside the collision loop, and their data fanned out to all 32 banks
+in the same cycle.
+
+Only the collision decision is now a single-cycle loop: the 8 x 32 request and loser bits
+and the stall. Everything else travels in its own pipeline toward the banks.
+
+| Stage | Registers | Where they are meant to sit |
+|---|---|---|
+| Request | bank and loser rows (crossbar), request data (each expander, loaded on its own take) | crossbar, expander |
+| Grant | one-hot winner per bank, bank use, requests in flight per expander, request data held | crossbar |
+| Local | two copies of each bank's grant, one per half of the word, bank use, one copy of every expander's request data per destination port (8 x 8 x 39 bits) | next to each port's banks |
+| Write | egress write enable, address and data per bank | at the bank |
+
+The write stage selects with the local grant among the port's eight request copies. The
+region clear takes the bank use of the local stage, so a clear write goes only into a bank
+cycle that no copy write uses at the write stage, and `clear_busy` keeps its meaning
+unchanged: it falls in the cycle after the last zero has been written. The copy registers
+hold equal values, so each is declared in its own generate block with `keep`. Without that,
+synthesis merged the eight port copies, the two grant copies and the check's loser copy
+back into single registers.
+
+The rest of the loop was shortened as follows.
+
+- The abort no longer enters the collision check. It clears the aborted expander's request
+  and loser rows as they are loaded, one LUT after the sequencer's register, so the held
+  abort (`cancel_held`) and its 4.8 ns route are gone. The check of the abort cycle may
+  still count the aborted request, and a stall it causes holds the other requests for one
+  more cycle. A bank left without a grant that way is not written and is free for a clear.
+  A planted fault that counted such a bank as used was caught by the abort test ("second
+  write to region 0 port 2 slot 1").
+- The collision check reads its own copies of the offer and loser registers, and each
+  level of its tree (per half of the expanders, per bank, per group of four banks, per
+  side) is a kept wire. Synthesis had shared the check with the lower-requester chains and
+  mapped it eight LUT levels deep. The offers now pass five LUTs into the stall copies.
+- The stall has one register copy per expander for its skid logic and one per request row,
+  each holding the stall so that the inversion to take lands in the expander's own LUTs.
+  These registers have no reset, which would cost a LUT level in front of them. The core
+  reset clears offers and losers and lasts at least three cycles, and the stall reads no
+  stall from the second reset cycle on.
+- The expander registers its arrival progress (`arrived` minus the frame base) and compares
+  it with every queue entry before the issue mux, so issue selects single bits. Issue
+  gates only the head's bank in the LUT in front of the offer registers.
+
+### Result
+
+| Build | Commit | LUT4 | FF | -8 seed 1 | -8 seed 2 | -7 seed 1 | Worst path (-8) |
+|---|---|---|---|---|---|---|---|
+| Before | e0f65dc | 14,975 | 7,365 | 99.18 | 98.30 | 91.85 | held abort into the collision check |
+| Grant and data stage, arrival progress register | b331217 | 14,357 | 8,076 | 102.16 | 103.87 | 83.43 | offers to stall, eight LUT levels |
+| Abort on the rows, one grant register (not committed) | | 13,896 | 8,052 | 106.11 | 92.53 | 90.46 | grant into the write mux, 6.5 to 8.6 ns route |
+| Second grant register at the banks | e845a19 | 13,873 | 8,668 | 103.02 | 100.10 | 89.27 | grant copy into the write mux, offers to stall |
+| Copies kept apart, check as a kept tree | 1127a30 | 14,243 | 11,588 | 106.38 | 108.39 | 95.65 | skid count through issue into the offer registers |
+| Issue gates the head's bank last, arrays packed | a0b99d6 | 13,762 | 11,588 | 113.49 | 114.47 | 96.68 | stall copy through the skid logic into the offer registers |
+
+Figures are Fmax of `clk_core` in MHz from nextpnr's log. LUT4 and FF include the wrapper's
+registers (about 1,500). Every build uses 96 DP16KD and no multiplier.
+
+The final build misses the 125 MHz target on -8 by about 10 percent (113.49 and
+114.47 MHz), against 99.18 and 98.30 MHz before. Both -8 seeds now end at the stall copy of
+an expander, through its skid pointers and offer selection, into the offer registers:
+
+    clk-to-q  0.40  0.40 Source engine.xbar.stall_copy[7].for_expander_TRELLIS_FF_Q.Q
+    routing   2.21  2.60 Net engine.xbar.expander_stall[7] (63,37) -> (70,28)
+    ...
+    routing   2.51  6.09 Net engine.expander[7].unit.read_valid_LUT4_C_Z_LUT4_C_D_LUT4_Z_D[2] (69,29) -> (71,30)
+    ...
+    setup     0.00  8.81 Source engine.expander[7].unit.offer_check_TRELLIS_FF_Q_13.M
+
+On -7 the worst path is a program RAM's clock-to-output (5.05 ns) into the fetch OR, as in
+the earlier builds. The next step for -8 is to compute the offer for both values of the
+stall copy and let it pick the last 2:1 mux, as the crossbar already does.
+
+At commit 1127a30 the crossbar had left the list of worst paths on all three runs. Each
+ended inside an expander, from the skid count through issue (a 3.3 to 3.6 ns route, issue
+drives about 150 loads) and four LUT levels into the offer registers:
+
+    clk-to-q  0.40  0.40 Source engine.expander[7].unit.skid_count_TRELLIS_FF_Q_1.Q
+    ...
+    logic     0.18  3.06 Source engine.expander[7].unit.issue_LUT4_Z.F
+    routing   3.56  6.62 Net engine.expander[7].unit.issue (85,37) -> (50,33)
+    ...
+    setup     0.00  9.40 Source engine.expander[7].unit.offer_check_TRELLIS_FF_Q_7.M
+
+### Latency
+
+Each added cycle, in core cycles. The unit testbench asserts the first four rows of the
+second table exactly.
+
+| Path | Before | After | Change | Cause |
+|---|---|---|---|---|
+| Slot complete (count toggle in the link domain) to available to the expander's issue | 4 | 5 | +1 | arrival progress register |
+| Header toggle to expander start | 8 | 8 | 0 | |
+| Offer register to egress write register | 2 | 4 | +2 | grant register, local copy register |
+| Last copy's offer to `done` | 3 | 5 | +2 | requests in flight cover both new stages |
+
+| Copy engine timing | Before | After |
+|---|---|---|
+| Source slot visible in `arrived` to the write of its copy | 4 | 7 |
+| `start` to the first write, every source slot already there | 7 | 9 |
+| `abort` to `done`, step still running | 3 | 4 |
+| `abort` to `done`, step already drained | 1 | 1 |
+| Source slot visible in `arrived` to crossbar request | 3 | 4 |
+| Last write to `done` | 1 | 1 |
+
+`done` still means that every copy of the step has been written into the egress RAM: the
+expander's `pending` input now covers the request, grant and local stages, so `done` comes
+in the cycle after the last write, as before. After an abort, a request granted in the abort
+cycle is still written and every later one is dropped. The expander waits two cycles after
+the abort in every case, because such a grant is in flight for two cycles, so `done`
+follows the abort after a fixed four cycles. The region clear is unchanged in cycles.
+
+The unit testbench's latency constants changed: `COPY_LATENCY` from 4 to 7,
+`START_LATENCY` from 7 to 9 and `ABORT_LATENCY` from 3 to 4, with the latency test's title.
+Run with the old constants on an early build of this change (one grant stage), the
+testbench failed on exactly these checks (copies written 6 cycles after their slot, first
+write 8 cycles after start, done 4 cycles after abort) and on nothing else.
+
+### Not checked here
+
+Out of context the wrapper's registers are free to move, so the egress RAM positions that
+anchor the write stage in the whole design are not reproduced, and the write stage is
+placed wherever the placer spreads it. Hold was not analyzed. The whole design was not
+placed and routed with this engine.
+
+## Earlier builds
+
+These runs used the default router and one seed per invocation, and the first table was
+taken before the wrapper was added.
+
+### Result
 
 | Build | LUT4 | FF | DP16KD | -8 seed 1 | -8 seed 2 | -8 seed 3 | -7 seed 1 |
 |---|---|---|---|---|---|---|---|
@@ -24,7 +160,7 @@ Figures are Fmax of `clk_core` in MHz. The committed build also passes on seeds 
 lengths) and no multiplier. The egress buffer synthesized alone gives exactly four DP16KD
 in 36-bit pseudo-dual-port mode and no fabric logic.
 
-## Cause and fix
+### Cause and fix
 
 In the first build the stall was a combinational loop, as the architecture describes it:
 request registers, a two-of-eight detect per bank, a 32-input OR, and the stall back into
@@ -60,7 +196,7 @@ The unit testbench checks the exact write cycle of every copy and the stall coun
 4,140 collision patterns, and it passed unchanged after every step, so the cycle behaviour
 is the same as in the first build.
 
-## Remaining critical path
+### Remaining critical path
 
 Every seed of the committed build ends at the collision check of the registered offers
 (-8, seed 1):
@@ -77,7 +213,7 @@ only 0.17 MHz. On -7 seed 1 the limit is the same check (8.72 ns). On -7 the pro
 output path also comes close: a DP16KD clock-to-output of 5.05 ns plus the 12-way OR into
 the fetch register.
 
-## Abort into the stall
+### Abort into the stall
 
 In the first whole-design place and route (-8, seed 1) the core clock reached 77.1 MHz.
 The worst path started at the abort register of expander 5, placed at (69,26) next to that
@@ -118,7 +254,7 @@ Both end at the same collision check as before, from an expander's registered of
 
 The 0.33 MHz miss on seed 1 is placement noise on a path whose logic did not change.
 
-## Other crossbar inputs
+### Other crossbar inputs
 
 The offer one-hot vectors are the remaining far input of the stall logic. They are
 registered in each expander but go through about seven LUT levels of collision check, not
@@ -128,7 +264,7 @@ copy. The offer address and value only load the request registers, and `clear_wr
 the region clear passes one LUT into the write enables. The stall leaves the crossbar as
 `take` and `pending`, which the expanders use only in their last select.
 
-## Not checked here
+### Not checked here
 
 The abort path was not timed in the whole design after the change. Only seed 1 on -8 was
 run with the wrapper, and -7 was not run. No hold analysis was run, and the wrapper places
