@@ -70,8 +70,8 @@ The rest of the loop was shortened as follows.
 | Copies kept apart, check as a kept tree | 1127a30 | 14,243 | 11,588 | 106.38 | 108.39 | 95.65 | skid count through issue into the offer registers |
 | Issue gates the head's bank last, arrays packed | a0b99d6 | 13,762 | 11,588 | 113.49 | 114.47 | 96.68 | stall copy through the skid logic into the offer registers |
 
-Figures are Fmax of `clk_core` in MHz from nextpnr's log. LUT4 and FF include the wrapper's
-registers (about 1,500). Every build uses 96 DP16KD and no multiplier.
+Figures are Fmax of `clk_core` in MHz from nextpnr's log. FF includes the wrapper's
+registers (about 2,100). Every build uses 96 DP16KD and no multiplier.
 
 The final build misses the 125 MHz target on -8 by about 10 percent (113.49 and
 114.47 MHz), against 99.18 and 98.30 MHz before. Both -8 seeds now end at the stall copy of
@@ -132,6 +132,25 @@ The unit testbench's latency constants changed: `COPY_LATENCY` from 4 to 7,
 Run with the old constants on an early build of this change (one grant stage), the
 testbench failed on exactly these checks (copies written 6 cycles after their slot, first
 write 8 cycles after start, done 4 cycles after abort) and on nothing else.
+
+### Simulation
+
+At commit a0b99d6 every unit testbench passes under Verilator and Icarus
+(`python3 flow/run_unit.py --build <dir>`, 10 of 10), the four-state run passes (40,000
+checks, none unknown), and the top-level scenarios pass under Verilator
+(`python3 tb/run_tb.py NAME --sim verilator --build <dir>`):
+
+| Scenario | Worst latency | Worst skew | Copy rate |
+|---|---|---|---|
+| smoke_short | 390 ns | 0 ns | 186.4 M/s |
+| full_rate | 391 ns | 0 ns | 244.3 M/s |
+| last_slot | 391 ns | 0 ns | 244.3 M/s |
+| collisions | 406 ns | 0 ns | 34.2 M/s |
+| skew_collide | 391 ns | 0 ns | 61.1 M/s |
+
+The latencies are those of commit db4bf82. The added engine cycles do not show, because in
+these scenarios the egress start is set by the ready spacing and the link-side chaining,
+not by the last copy.
 
 ### Not checked here
 
