@@ -148,9 +148,9 @@ checks, none unknown), and the top-level scenarios pass under Verilator
 | collisions | 406 ns | 0 ns | 34.2 M/s |
 | skew_collide | 391 ns | 0 ns | 61.1 M/s |
 
-The latencies are those of commit db4bf82. The added engine cycles do not show, because in
-these scenarios the egress start is set by the ready spacing and the link-side chaining,
-not by the last copy.
+The worst latencies equal those recorded at commit db4bf82. We did not check why the
+added engine cycles do not show. A likely reason is that in these scenarios the egress
+start is set by the chaining of frames on the link side rather than by the last copy.
 
 ### Not checked here
 
