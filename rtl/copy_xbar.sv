@@ -1,25 +1,29 @@
 // Copy crossbar: eight expander requests into the 32 egress write banks
 //
-// Each expander's request is held in a register as a one-hot bank vector. Per bank the
-// lowest-numbered requester wins and is written one cycle later. If any bank holds two or more
-// requests the stall is asserted: winners leave, losers keep their request and nobody loads a
-// new one. Bank cycles that no request uses are given to the region clear.
+// Each expander's request is held as a one-hot bank vector. Per bank the lowest-numbered
+// requester wins. If any bank holds two or more requests the stall is asserted: winners leave,
+// losers keep their request and nobody loads a new one. Only the bank vectors and the stall
+// form the single-cycle loop. The winners are registered per bank and copied once more next to
+// the bank, the request data is held a cycle and copied once per destination port, and the
+// write stage selects and writes them two cycles after the grant. Bank cycles that no copy
+// write uses at the write stage go to the region clear.
 module copy_xbar
   import nx_pkg::*;
 (
   input  logic                   clk_core,
   input  logic                   rst_core,
 
-  // offers from the expanders
+  // offers and requests of the expanders
   input  logic  [7:0][31:0]      offer_onehot,
-  input  logic  [7:0][6:0]       offer_address,
-  input  logic  [7:0][31:0]      offer_value,
+  input  logic  [7:0][31:0]      offer_check,
+  input  logic  [7:0][6:0]       request_address,
+  input  logic  [7:0][31:0]      request_value,
   input  logic  [7:0]            cancel,
-  output logic                   take,
+  output logic  [7:0]            take,
   output logic  [7:0]            pending,
   output logic                   stall,
 
-  // region clear
+  // region clear, aligned with the write stage
   output logic [31:0]            bank_used,
   input  logic [31:0]            clear_write,
   input  logic  [1:0]            clear_region,
@@ -31,142 +35,254 @@ module copy_xbar
   output logic  [7:0][3:0][35:0] egress_wr_data
 );
 
-  logic [31:0] offer_bank [PORTS];
-  logic [31:0] request_bank [PORTS];
-  logic [31:0] loser_bank [PORTS];
-  logic  [6:0] request_address [PORTS];
-  logic [31:0] request_value [PORTS];
+  logic [PORTS-1:0][31:0] request_bank;
+  logic [PORTS-1:0][31:0] loser_bank;
   logic [31:0] next_bank [PORTS];
   logic [31:0] next_loser [PORTS];
-  logic        offers_collide;
-  logic        losers_collide;
-  logic  [7:0] cancel_held;
+  logic  [7:0] hold;
+  logic        stall_next;
 
-  // The abort register sits next to its expander, across the die from here, so we register
-  // it again before the stall logic. An aborted expander's request is dropped one cycle
-  // late, and the expander waits that cycle before it reports done.
-  always_ff @(posedge clk_core) begin
-    if (rst_core)
-      cancel_held <= '0;
-    else
-      cancel_held <= cancel;
-  end
-
-  // Next request set and its losers, for a stall and for a take. The held abort masks both,
-  // because an idle expander holds no offer, request or loser bits.
+  // Next request set and its losers, for a stall and for a take. An abort clears the
+  // expander's row as it is loaded, so the abort passes one LUT and stays out of the
+  // collision check. The check of this cycle may still count the aborted request. A stall
+  // it causes holds the other requests for one more cycle and drops nothing.
   always_comb begin
-    logic [31:0] offer_live;
-    logic [31:0] loser_live;
     logic [31:0] offer_lower;
     logic [31:0] loser_lower;
     offer_lower = '0;
     loser_lower = '0;
     for (int e = 0; e < PORTS; e++) begin
-      offer_bank[e] = offer_onehot[e];
-      offer_live = cancel_held[e] ? '0 : offer_bank[e];
-      loser_live = cancel_held[e] ? '0 : loser_bank[e];
-      next_bank[e]  = stall ? loser_live : offer_live;
-      next_loser[e] = stall ? loser_live & loser_lower : offer_live & offer_lower;
-      offer_lower = offer_lower | offer_live;
-      loser_lower = loser_lower | loser_live;
+      next_bank[e]  = cancel[e] ? '0 : hold[e] ? loser_bank[e] : offer_onehot[e];
+      next_loser[e] = cancel[e] ? '0 : hold[e] ? loser_bank[e] & loser_lower
+                                               : offer_onehot[e] & offer_lower;
+      offer_lower = offer_lower | offer_onehot[e];
+      loser_lower = loser_lower | loser_bank[e];
     end
   end
 
-  // Collision of either candidate set, as two of eight per bank over 32-bit columns
+  // Collision of either candidate set, as two of eight per bank. The check reads its own
+  // copies of the offer and loser registers, and every level of the tree is kept as a wire
+  // of at most four inputs. Synthesis otherwise shares the check with the lower-requester
+  // chains above and maps it eight LUT levels deep.
+  logic [PORTS-1:0][31:0] loser_check;
+
+  for (genvar e = 0; e < PORTS; e++) begin : loser_copy
+    (* keep *) logic [31:0] copy;
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      if (rst_core)
+        copy <= '0;
+      else
+        copy <= next_loser[e];
+    end
+
+    assign loser_check[e] = copy;
+  end
+
+  (* keep *) logic [1:0][31:0] offer_any;
+  (* keep *) logic [1:0][31:0] offer_two;
+  (* keep *) logic [1:0][31:0] loser_any;
+  (* keep *) logic [1:0][31:0] loser_two;
+  (* keep *) logic [31:0] offer_bank_collide;
+  (* keep *) logic [31:0] loser_bank_collide;
+  (* keep *) logic  [7:0] offer_group_collide;
+  (* keep *) logic  [7:0] loser_group_collide;
+  (* keep *) logic  [1:0] offer_side_collide;
+  (* keep *) logic  [1:0] loser_side_collide;
+  (* keep *) logic        losers_collide;
+
   always_comb begin
-    logic [31:0] offer_any [2];
-    logic [31:0] offer_two [2];
-    logic [31:0] loser_any [2];
-    logic [31:0] loser_two [2];
     for (int half = 0; half < 2; half++) begin
       offer_any[half] = '0;
       offer_two[half] = '0;
       loser_any[half] = '0;
       loser_two[half] = '0;
       for (int e = 0; e < 4; e++) begin
-        if (!cancel_held[half * 4 + e]) begin
-          offer_two[half] = offer_two[half] | (offer_any[half] & offer_bank[half * 4 + e]);
-          offer_any[half] = offer_any[half] | offer_bank[half * 4 + e];
-          loser_two[half] = loser_two[half] | (loser_any[half] & loser_bank[half * 4 + e]);
-          loser_any[half] = loser_any[half] | loser_bank[half * 4 + e];
+        offer_any[half] = offer_any[half] | offer_check[half * 4 + e];
+        loser_any[half] = loser_any[half] | loser_check[half * 4 + e];
+        for (int f = 0; f < 4; f++) begin
+          if (f > e) begin
+            offer_two[half] = offer_two[half]
+                              | (offer_check[half * 4 + e] & offer_check[half * 4 + f]);
+            loser_two[half] = loser_two[half]
+                              | (loser_check[half * 4 + e] & loser_check[half * 4 + f]);
+          end
         end
       end
     end
-    offers_collide = |(offer_two[0] | offer_two[1] | (offer_any[0] & offer_any[1]));
-    losers_collide = |(loser_two[0] | loser_two[1] | (loser_any[0] & loser_any[1]));
+    offer_bank_collide = offer_two[0] | offer_two[1] | (offer_any[0] & offer_any[1]);
+    loser_bank_collide = loser_two[0] | loser_two[1] | (loser_any[0] & loser_any[1]);
+    for (int g = 0; g < 8; g++) begin
+      offer_group_collide[g] = |offer_bank_collide[g * 4 +: 4];
+      loser_group_collide[g] = |loser_bank_collide[g * 4 +: 4];
+    end
+    for (int g = 0; g < 2; g++) begin
+      offer_side_collide[g] = |offer_group_collide[g * 4 +: 4];
+      loser_side_collide[g] = |loser_group_collide[g * 4 +: 4];
+    end
+    losers_collide = |loser_side_collide;
   end
 
   // The stall is a register that holds exactly the collision of the current requests. We
   // check the two possible next sets in parallel and let the old stall pick one, which keeps
-  // the stall fan-out out of the collision path without changing any cycle.
+  // the stall fan-out out of the collision path without changing any cycle. The offers end
+  // in two wires and the losers in one, so the pick is a single LUT.
+  assign stall_next = stall ? losers_collide : |offer_side_collide;
+
+  // The stall and its copies have no reset, which would cost a LUT level here. The core reset
+  // clears the offers and losers and lasts at least three cycles, and the stall reads no
+  // stall from the second reset cycle on.
   always_ff @(posedge clk_core) begin
-    if (rst_core)
-      stall <= 1'b0;
-    else
-      stall <= stall ? losers_collide : offers_collide;
+    stall <= stall_next;
   end
 
-  assign take = !stall;
+  // Copies of the stall, one per expander for its skid logic and one per request row here.
+  // They are kept apart so that each sits next to its own loads. Each holds the stall itself,
+  // so the inversion to take lands in the expander's own LUTs.
+  logic [7:0] expander_stall;
 
-  // Request registers
-  always_ff @(posedge clk_core) begin
-    for (int e = 0; e < PORTS; e++) begin
+  for (genvar e = 0; e < PORTS; e++) begin : stall_copy
+    (* keep *) logic for_expander;
+    (* keep *) logic for_row;
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      for_expander <= stall_next;
+      for_row      <= stall_next;
+    end
+
+    assign expander_stall[e] = for_expander;
+    assign hold[e]           = for_row;
+  end
+
+  assign take = ~expander_stall;
+
+  // Request registers, kept apart from the check's copies of the losers
+  for (genvar e = 0; e < PORTS; e++) begin : request_row
+    (* keep *) logic [31:0] bank;
+    (* keep *) logic [31:0] loser;
+
+    (* keep *) always_ff @(posedge clk_core) begin
       if (rst_core) begin
-        request_bank[e] <= '0;
-        loser_bank[e]   <= '0;
+        bank  <= '0;
+        loser <= '0;
       end else begin
-        request_bank[e] <= next_bank[e];
-        loser_bank[e]   <= next_loser[e];
+        bank  <= next_bank[e];
+        loser <= next_loser[e];
       end
+    end
+
+    assign request_bank[e] = bank;
+    assign loser_bank[e]   = loser;
+  end
+
+  // Grant stage: winner per bank, bank use and writes in flight, registered out of the loop,
+  // then once more at the bank. The second register carries the grant across the die.
+  logic [BANKS-1:0][7:0]      won;
+  logic [BANKS-1:0][7:0]      grant;
+  logic [BANKS-1:0][1:0][7:0] grant_local;
+  logic [31:0] used;
+  logic [31:0] used_local;
+  logic  [7:0] in_flight [2];
+
+  for (genvar b = 0; b < BANKS; b++) begin : bank_won
+    for (genvar e = 0; e < PORTS; e++) begin : source
+      assign won[b][e] = request_bank[e][b] && !loser_bank[e][b];
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (!stall) begin
-      for (int e = 0; e < PORTS; e++) begin
-        request_address[e] <= offer_address[e];
-        request_value[e]   <= offer_value[e];
+    grant <= won;
+  end
+
+  // Two copies at each bank, one per half of the written word, to keep each net short
+  for (genvar b = 0; b < BANKS; b++) begin : grant_copy
+    for (genvar k = 0; k < 2; k++) begin : half
+      (* keep *) logic [7:0] copy;
+
+      (* keep *) always_ff @(posedge clk_core) begin
+        copy <= grant[b];
       end
+
+      assign grant_local[b][k] = copy;
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      used         <= '0;
+      used_local   <= '0;
+      in_flight[0] <= '0;
+      in_flight[1] <= '0;
+    end else begin
+      // A bank whose only requester lost to an aborted one has no grant this cycle
+      for (int b = 0; b < BANKS; b++)
+        used[b] <= |won[b];
+      used_local <= used;
+      for (int e = 0; e < PORTS; e++)
+        in_flight[0][e] <= |request_bank[e];
+      in_flight[1] <= in_flight[0];
+    end
+  end
+
+  // An expander's copies are written once neither a request nor a grant of it is left
   always_comb begin
     for (int e = 0; e < PORTS; e++)
-      pending[e] = |request_bank[e];
+      pending[e] = |request_bank[e] || in_flight[0][e] || in_flight[1][e];
   end
 
-  // Winner per bank
-  logic  [2:0] winner_port [BANKS];
-  logic  [6:0] winner_address [BANKS];
-  logic [31:0] winner_value [BANKS];
+  assign bank_used = used_local;
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_used[b]      = 1'b0;
-      winner_port[b]    = '0;
-      winner_address[b] = '0;
-      winner_value[b]   = '0;
-      for (int e = 0; e < PORTS; e++) begin
-        bank_used[b] = bank_used[b] | request_bank[e][b];
-        if (request_bank[e][b] && !loser_bank[e][b]) begin
-          winner_port[b]    = winner_port[b] | 3'(e);
-          winner_address[b] = winner_address[b] | request_address[e];
-          winner_value[b]   = winner_value[b] | request_value[e];
-        end
+  // Request data, held for the grant cycle and then copied once per destination port. The
+  // copies carry the same value, so each is kept to stop synthesis merging them back into
+  // one register.
+  logic [38:0] request_held [PORTS];
+  logic [PORTS-1:0][PORTS-1:0][38:0] port_request;
+
+  always_ff @(posedge clk_core) begin
+    for (int e = 0; e < PORTS; e++)
+      request_held[e] <= {request_address[e], request_value[e]};
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : port_copy
+    for (genvar e = 0; e < PORTS; e++) begin : source
+      (* keep *) logic [38:0] copy;
+
+      (* keep *) always_ff @(posedge clk_core) begin
+        copy <= request_held[e];
       end
+
+      assign port_request[p][e] = copy;
     end
   end
 
-  // Egress write stage
+  // Write stage, next to the port's banks
   for (genvar b = 0; b < BANKS; b++) begin : write_stage
+    logic  [2:0] winner_port;
+    logic [38:0] winner;
+
+    always_comb begin
+      logic [38:0] source;
+      winner_port = '0;
+      winner      = '0;
+      for (int e = 0; e < PORTS; e++) begin
+        source = port_request[b / 4][e];
+        if (grant_local[b][0][e]) begin
+          winner_port  = winner_port | 3'(e);
+          winner[15:0] = winner[15:0] | source[15:0];
+        end
+        if (grant_local[b][1][e])
+          winner[38:16] = winner[38:16] | source[38:16];
+      end
+    end
+
     always_ff @(posedge clk_core) begin
       if (rst_core)
         egress_wr_en[b / 4][b % 4] <= 1'b0;
       else
-        egress_wr_en[b / 4][b % 4] <= bank_used[b] | clear_write[b];
-      egress_wr_addr[b / 4][b % 4] <= bank_used[b] ? {2'b00, winner_address[b]}
-                                                   : {2'b00, clear_region, clear_row[b]};
-      egress_wr_data[b / 4][b % 4] <= {bank_used[b], winner_port[b], winner_value[b]};
+        egress_wr_en[b / 4][b % 4] <= used_local[b] | clear_write[b];
+      egress_wr_addr[b / 4][b % 4] <= used_local[b] ? {2'b00, winner[38:32]}
+                                                    : {2'b00, clear_region, clear_row[b]};
+      egress_wr_data[b / 4][b % 4] <= {used_local[b], winner_port, winner[31:0]};
     end
   end
 

@@ -3,8 +3,8 @@
 // The list of the step's half and phase is read ahead from the program RAMs into a four-entry
 // queue. The head copy issues once its source slot has arrived, which reads the ingress buffer,
 // and one cycle later the copy and its value are offered to the crossbar. Offers that the
-// crossbar cannot take wait in a two-entry skid buffer, and the crossbar stall reaches only the
-// skid pointers and the registered one-hot bank of the next offer.
+// crossbar cannot take wait in a two-entry skid buffer. The request register that the crossbar
+// reads sits here, next to the ingress data, and a take of our own copy loads it.
 module fanout_expander
   import nx_pkg::*;
 #(
@@ -32,8 +32,9 @@ module fanout_expander
 
   // crossbar
   output logic [31:0] offer_onehot,
-  output logic  [6:0] offer_address,
-  output logic [31:0] offer_value,
+  output logic [31:0] offer_check,
+  output logic  [6:0] request_address,
+  output logic [31:0] request_value,
   input  logic        take,
   input  logic        pending,
 
@@ -174,7 +175,7 @@ module fanout_expander
   queued_copy_t incoming;
   logic  [1:0] queue_read;
   logic  [1:0] queue_write;
-  logic  [8:0] progress_next;
+  logic  [8:0] progress;
   logic        issue;
   logic        slot_arrived;
 
@@ -189,19 +190,40 @@ module fanout_expander
       queue[queue_write] <= incoming;
   end
 
-  // Head and its arrival check for both outcomes of issue, which only selects. The check uses
-  // next cycle's progress, which makes slot_arrived equal to progress > head source slot.
+  // Arrival progress. The count comes from the frame tracker across the die, so the
+  // subtraction gets a register of its own and a slot is seen one cycle later.
+  always_ff @(posedge clk_core) begin
+    progress <= arrived - step_base;
+  end
+
+  // Head and its arrival check for both outcomes of issue. Every candidate is compared with
+  // the progress register before the muxes, so issue selects only single bits. This makes
+  // slot_arrived equal to progress > head source slot.
+  logic [QUEUE_DEPTH-1:0] queue_here;
+  logic        incoming_here;
+  logic        head_here;
+  logic        stay_here;
+  logic        move_here;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      queue_here[i] = progress > {2'b00, queue[i].source_slot};
+    incoming_here = progress > {2'b00, incoming.source_slot};
+    head_here = progress > {2'b00, head.source_slot};
+  end
+
   assign head_stay = queue_count == 3'd0 ? incoming : head;
   assign head_move = queue_count[2:1] != 2'b00 ? queue[queue_read + 2'd1] : incoming;
-  assign progress_next = arrived - step_base;
+  assign stay_here = queue_count == 3'd0 ? incoming_here : head_here;
+  assign move_here = queue_count[2:1] != 2'b00 ? queue_here[queue_read + 2'd1] : incoming_here;
 
   always_ff @(posedge clk_core) begin
     if (issue) begin
       head         <= head_move;
-      slot_arrived <= progress_next > {2'b00, head_move.source_slot};
+      slot_arrived <= move_here;
     end else begin
       head         <= head_stay;
-      slot_arrived <= progress_next > {2'b00, head_stay.source_slot};
+      slot_arrived <= stay_here;
     end
   end
 
@@ -223,6 +245,8 @@ module fanout_expander
   logic        skid_write;
   logic        skid_push;
   logic        skid_pop;
+  logic  [6:0] offer_address;
+  logic [31:0] offer_value;
 
   always_comb begin
     if (skid_count != 2'd0) begin
@@ -237,6 +261,15 @@ module fanout_expander
   assign skid_push = read_valid && (skid_count != 2'd0 || !take);
   assign skid_pop  = take && skid_count != 2'd0;
 
+  // Request data, loaded on every take like the crossbar's request bank vector. The
+  // crossbar holds it for the grant cycle and then copies it toward the egress banks.
+  always_ff @(posedge clk_core) begin
+    if (take) begin
+      request_address <= offer_address;
+      request_value   <= offer_value;
+    end
+  end
+
   // Issue leaves at most one skid entry in use while a read is in flight, so the entry at the
   // write pointer is always free and the write needs no stall term
   always_ff @(posedge clk_core) begin
@@ -244,48 +277,66 @@ module fanout_expander
       skid[skid_write] <= {read_bank, read_row, ingress_rd_data};
   end
 
-  // Bank of the next cycle's offer for a stall and for a take. The stall only selects, and
-  // every source is decoded to one-hot first to let issue arrive late.
+  // Bank of the next cycle's offer for a stall and for a take. Every source is decoded to
+  // one-hot first, and issue, which arrives last, only gates the head's bank in the LUT in
+  // front of the register. An abort clears the offer here rather than through the reset.
   logic [31:0] head_onehot;
   logic [31:0] skid_head_onehot;
   logic [31:0] skid_other_onehot;
-  logic [31:0] hold_onehot;
-  logic [31:0] take_onehot;
+  logic [31:0] other_onehot;
+  logic        head_selected;
+  logic [31:0] offer_next;
 
   assign head_onehot       = 32'd1 << head.bank;
   assign skid_head_onehot  = 32'd1 << skid[skid_read].bank;
   assign skid_other_onehot = 32'd1 << skid[~skid_read].bank;
 
   always_comb begin
-    if (skid_count != 2'd0)
-      hold_onehot = skid_head_onehot;
-    else if (read_valid)
-      hold_onehot = read_onehot;
-    else
-      hold_onehot = issue ? head_onehot : 32'd0;
-
-    if (skid_count == 2'd2)
-      take_onehot = skid_other_onehot;
-    else if (skid_count == 2'd1 && read_valid)
-      take_onehot = read_onehot;
-    else
-      take_onehot = issue ? head_onehot : 32'd0;
+    other_onehot = 32'd0;
+    if (take) begin
+      head_selected = !(skid_count == 2'd2 || (skid_count == 2'd1 && read_valid));
+      if (skid_count == 2'd2)
+        other_onehot = skid_other_onehot;
+      else if (skid_count == 2'd1 && read_valid)
+        other_onehot = read_onehot;
+    end else begin
+      head_selected = skid_count == 2'd0 && !read_valid;
+      if (skid_count != 2'd0)
+        other_onehot = skid_head_onehot;
+      else if (read_valid)
+        other_onehot = read_onehot;
+    end
+    if (cancel)
+      other_onehot = 32'd0;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core || cancel)
+  assign offer_next = other_onehot | ({32{issue && head_selected}} & head_onehot);
+
+  // The crossbar's request rows and its collision check read separate copies, which must not
+  // share logic. Both are kept, because synthesis merges equal registers.
+  (* keep *) always_ff @(posedge clk_core) begin
+    if (rst_core)
       offer_onehot <= '0;
     else
-      offer_onehot <= take ? take_onehot : hold_onehot;
+      offer_onehot <= offer_next;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    if (rst_core)
+      offer_check <= '0;
+    else
+      offer_check <= offer_next;
   end
 
   // Step control
-  logic drained;
-  logic cancel_wait;
+  logic       drained;
+  logic [1:0] cancel_wait;
 
-  // The crossbar drops our request a cycle after the abort, so pending is not final until then
+  // A grant that the crossbar made in the abort cycle is in flight for two more cycles, so
+  // pending is not final until then. Waiting them out in every case keeps done a fixed time
+  // after the abort.
   assign drained = fetch_index == step_length && !ram_valid && !word_valid && queue_count == 3'd0
-                && !read_valid && skid_count == 2'd0 && !pending && !cancel_wait;
+                && !read_valid && skid_count == 2'd0 && !pending && cancel_wait == 2'b00;
 
   assign cancel = abort && running;
 
@@ -319,9 +370,9 @@ module fanout_expander
       skid_count      <= '0;
       skid_read       <= 1'b0;
       skid_write      <= 1'b0;
-      cancel_wait     <= 1'b0;
+      cancel_wait     <= '0;
     end else begin
-      cancel_wait <= cancel;
+      cancel_wait <= {cancel_wait[0], cancel};
 
       case (state)
         STEP_IDLE, STEP_DONE: begin
