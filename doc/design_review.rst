@@ -80,8 +80,8 @@ Verification section of the Specification, on Verilator at commit 06a3d86.
        the majority of good headers.
      - ``tb_step_sequencer`` (acquisition at phase 2, one port with a wrong cycle
        flushed alone, rejoin after a core reset), ``smoke_short`` (core reset, every port
-       valid again), ``faults``, fails: after a wrong-phase frame on port 2 the other seven
-       ports are invalid for the rest of the cycle
+       valid again), ``faults`` (a wrong-phase frame on port 2 flushes port 2 alone),
+       ``frames_extra``, ``frames_short``, ``frames_slip2``
    * - DR-7
      - serious
      - A core reset after an odd number of steps dropped the start toggle to 0, which both
@@ -101,8 +101,11 @@ Verification section of the Specification, on Verilator at commit 06a3d86.
        half when it starts that step, and the acknowledge waits until every expander has
        left the old half.
      - ``tb_step_sequencer`` (every expander changes half at one phase-0 step, none on
-       the old half when pending falls, ports 17.5 ns apart), ``stale_p1``, ``stale_p4``.
-       The 200 ns lag of the failing case is not run.
+       the old half when pending falls, ports 17.5 ns apart), ``stale_p1``, ``stale_p4``,
+       ``swap_skew`` (port 7 200 ns behind across a P = 1 swap, so its frames fall outside
+       the skew window and it is flushed, the other seven checked against one program per
+       step), ``swap_skew_80`` (port 7 80 ns behind, its expander walks its list across the
+       swap)
    * - DR-9
      - moderate
      - Board 0 drives 128 nets each read by four other boards, 512 copies, more than one
@@ -126,8 +129,8 @@ Verification section of the Specification, on Verilator at commit 06a3d86.
        N+1 starts 3.07 us later than normal.
      - Spacing rule in the interface, with the gap before each phase in the program file
        and in the compiler's model.
-     - ``test_short_frames`` (gap lines). No top-level program with mixed lengths,
-       so no test yet in hardware.
+     - ``test_short_frames`` (gap lines), ``mixed_lengths`` (phases of 8 to 128 slots with
+       their gaps and a swap to other lengths, 1 us checked on every step)
    * - DR-12
      - serious
      - One frame missing. The step waited for it, reached the deadline and went out late,
@@ -135,7 +138,7 @@ Verification section of the Specification, on Verilator at commit 06a3d86.
      - A dropped port's expander abandons its list at once when the skew window closes.
        The window sits inside the latency budget.
      - ``tb_step_sequencer`` (missing frame, frame past the skew window aborts its
-       expander), ``smoke_short`` (missing frame), ``faults``, fails (see DR-6)
+       expander), ``smoke_short`` (missing frame), ``faults``
    * - DR-13
      - serious
      - Copies still pending when a step went out late were written afterwards and showed
@@ -143,7 +146,9 @@ Verification section of the Specification, on Verilator at commit 06a3d86.
      - The deadline cancels the step's remaining copies and publishes only after the last
        write has drained. The core clears each region before use.
      - ``tb_step_sequencer`` (deadline aborts the expander, exactly one late step),
-       ``tb_copy_engine`` abort. Stale data four steps after a late step: no test yet.
+       ``tb_copy_engine`` abort, ``late_step`` (a forced late step goes out with every slot
+       zero, and four steps later the slot it wrote is zero in a phase that does not name
+       it)
    * - DR-14
      - serious
      - A link reset on one side stopped the other side, because the framers in reset never
@@ -162,7 +167,7 @@ Verification section of the Specification, on Verilator at commit 06a3d86.
      - The sequencer reacquires whenever a strict majority of the good headers agree on
        something other than the expectation.
      - ``tb_step_sequencer`` (one port with a wrong cycle flushed alone, reacquisition
-       from a majority on a new cycle), ``faults``, fails (see DR-6)
+       from a majority on a new cycle), ``faults``
    * - DR-16
      - serious
      - Framers rejoining running traffic. An idle framer starts on the ready itself while
