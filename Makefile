@@ -58,13 +58,17 @@ pack: synth
 	  --lpf $(LPF) --pack-only --log $(BUILD)/pack/nextpnr.log
 	$(PYTHON) flow/check_pack.py $(BUILD)/pack/nextpnr.log
 
-# Place and route, one seed
+# Place and route, one seed. FLOORPLAN= (empty) places without region constraints, into a
+# folder of its own so that both can be compared.
+FLOORPLAN ?= flow/floorplan.py
+PNR_DIR = $(BUILD)/pnr/s$(SPEED)-$(SEED)$(if $(FLOORPLAN),,-free)
+
 pnr: synth
-	mkdir -p $(BUILD)/pnr/s$(SPEED)-$(SEED)
-	$(STAGE) --stamp $(BUILD)/pnr/s$(SPEED)-$(SEED)/stamp \
-	  --inputs $(BUILD)/synth/nx_top.json $(LPF) --outputs $(BUILD)/pnr/s$(SPEED)-$(SEED)/nextpnr.log -- \
-	  flow/pnr.sh $(BUILD)/synth/nx_top.json $(LPF) $(SPEED) $(SEED) $(BUILD)/pnr/s$(SPEED)-$(SEED)
-	$(PYTHON) flow/timing_report.py $(BUILD)/pnr/s$(SPEED)-$(SEED)
+	mkdir -p $(PNR_DIR)
+	$(STAGE) --stamp $(PNR_DIR)/stamp \
+	  --inputs $(BUILD)/synth/nx_top.json $(LPF) flow/pnr.sh $(FLOORPLAN) --outputs $(PNR_DIR)/nextpnr.log -- \
+	  flow/pnr.sh $(BUILD)/synth/nx_top.json $(LPF) $(SPEED) $(SEED) $(PNR_DIR) $(FLOORPLAN)
+	$(PYTHON) flow/timing_report.py $(PNR_DIR)
 
 # Four seeds side by side
 seeds: synth

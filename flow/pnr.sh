@@ -1,12 +1,19 @@
 #!/bin/sh
-# Place and route the whole design for one speed grade and seed
+# Place and route the whole design for one speed grade and seed, with an optional floorplan script
 json=$1
 lpf=$2
 speed=$3
 seed=$4
 out=$5
+floorplan=$6
+
+# The floorplan script prints its region map on standard output, which nextpnr leaves out of its log
+set --
+if [ -n "$floorplan" ]; then
+  set -- --pre-place "$floorplan"
+fi
 
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --json "$json" --lpf "$lpf" \
-  --placer static --router router2 --seed "$seed" \
+  --placer static --router router2 --seed "$seed" "$@" \
   --textcfg "$out/nx_top.config" --report "$out/report.json" \
-  --write "$out/routed.json" --log "$out/nextpnr.log"
+  --write "$out/routed.json" --log "$out/nextpnr.log" > "$out/floorplan.txt"
