@@ -64,28 +64,23 @@ def region(name, x0, y0, x1, y1, reason):
 
 
 # Expander blocks of five RAM columns in the three upper RAM rows, left ports' expanders on
-# the left half, so that every block reaches the crossbar in the middle of the die
+# the left half, so that every block reaches the crossbar in the middle of the die. The
+# static placer's global pass does not see regions, so logic regions are kept to halves and
+# edges that its solution already respects, and the fixed RAM sites do the steering.
 EXPANDER_FIRST_COLUMN = 6
 EXPANDER_COLUMNS = 5
 EXPANDER_ROWS = ram_rows[:3]
-for e in range(8):
-    first = EXPANDER_FIRST_COLUMN + EXPANDER_COLUMNS * e
-    region(f"expander{e}", column(first) - 3, EXPANDER_ROWS[0] - 8,
-           column(first + EXPANDER_COLUMNS - 1) + 3, EXPANDER_ROWS[-1] + 4,
-           f"expander {e} around its program RAMs and ingress RAM")
-
-# Egress RAMs in the bottom row at the outer columns, next to their port's lanes
 EGRESS_ROW = ram_rows[3]
-region("link_left", X_MIN, pin_top - 20, column(11), Y_MAX,
+MIDDLE = (X_MIN + X_MAX) // 2
+
+region("link_left", X_MIN, pin_top - 20, column(15), Y_MAX,
        "left receivers and transmitters between their lane pins and egress RAMs")
-region("link_right", column(40), pin_top - 20, X_MAX, Y_MAX,
+region("link_right", column(36), pin_top - 20, X_MAX, Y_MAX,
        "right receivers and transmitters between their lane pins and egress RAMs")
-region("xbar_left", X_MIN, EXPANDER_ROWS[-1] - 4, column(19), Y_MAX,
-       "crossbar data stages of the left banks above their egress RAMs")
-region("xbar_right", column(32), EXPANDER_ROWS[-1] - 4, X_MAX, Y_MAX,
-       "crossbar data stages of the right banks above their egress RAMs")
-region("xbar_centre", column(16), EXPANDER_ROWS[1] + 2, column(35), EXPANDER_ROWS[-1] + 6,
-       "collision logic and request registers between the expander blocks")
+region("xbar_left", X_MIN, EXPANDER_ROWS[1] - 6, MIDDLE - 1, Y_MAX,
+       "crossbar data stages of the left banks on the left half, next to their egress RAMs")
+region("xbar_right", MIDDLE + 1, EXPANDER_ROWS[1] - 6, X_MAX, Y_MAX,
+       "crossbar data stages of the right banks on the right half, next to their egress RAMs")
 
 # RAM sites per owner: the expander blocks, and the bottom row from each side's edge
 ram_blocks = {}
@@ -120,9 +115,6 @@ def ram_owner(name):
 
 
 def logic_owner(name):
-    m = re.match(r"^core\.engine\.expander\[(\d)\]\.", name)
-    if m:
-        return f"expander{m.group(1)}"
     m = re.match(r"^ports\[(\d)\]\.(receiver|transmitter)\.", name)
     if m:
         return "link_left" if int(m.group(1)) < 4 else "link_right"
@@ -172,7 +164,7 @@ for name, cell in ctx.cells:
     owner = logic_owner(name)
     if owner == "xbar":
         sides = reaches.get(name, set())
-        owner = f"xbar_{next(iter(sides))}" if len(sides) == 1 else "xbar_centre"
+        owner = f"xbar_{next(iter(sides))}" if len(sides) == 1 else None
     if owner is not None:
         regions[owner]["cells"].append(cell)
 

@@ -33,9 +33,20 @@ def png(path, pixels, width, height):
                 + chunk(b"IEND", b""))
 
 
+def region_boxes(path):
+    boxes = []
+    for line in open(path):
+        m = re.match(r"floorplan: (\S+) +x +(\d+)- *(\d+) y +(\d+)- *(\d+) ", line)
+        if m:
+            boxes.append(tuple(int(v) for v in m.groups()[1:]))
+    if not boxes:
+        sys.exit(f"placement_png: no region lines in {path}")
+    return boxes
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py ROUTED_JSON OUTPUT_PNG")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: placement_png.py ROUTED_JSON OUTPUT_PNG [FLOORPLAN_TXT]")
     import json
     try:
         design = json.load(open(sys.argv[1]))
@@ -65,6 +76,17 @@ def main():
                 px, py = x * SCALE + dx, y * SCALE + dy
                 if px < width and py < height:
                     pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes(colour)
+
+    # Region outlines from the floorplan map, in black
+    if len(sys.argv) == 4:
+        for x0, x1, y0, y1 in region_boxes(sys.argv[3]):
+            left, right = x0 * SCALE, (x1 + 1) * SCALE - 1
+            top, bottom = y0 * SCALE, (y1 + 1) * SCALE - 1
+            edge = [(px, top) for px in range(left, right + 1)] + [(px, bottom) for px in range(left, right + 1)]
+            edge += [(left, py) for py in range(top, bottom + 1)] + [(right, py) for py in range(top, bottom + 1)]
+            for px, py in edge:
+                if px < width and py < height:
+                    pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes((0, 0, 0))
     png(sys.argv[2], pixels, width, height)
 
 
