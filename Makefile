@@ -70,9 +70,9 @@ pnr: synth
 	  flow/pnr.sh $(BUILD)/synth/nx_top.json $(LPF) $(SPEED) $(SEED) $(PNR_DIR) $(FLOORPLAN)
 	$(PYTHON) flow/timing_report.py $(PNR_DIR)
 
-# Four seeds side by side
+# Four seeds, three at a time to keep to the shared machine's limit of heavy jobs
 seeds: synth
-	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
+	$(MAKE) -j3 $(addprefix pnr-seed-,$(SEEDS))
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*

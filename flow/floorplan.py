@@ -63,14 +63,14 @@ def region(name, x0, y0, x1, y1, reason):
     regions[name] = {"box": (x0, y0, x1, y1), "reason": reason, "cells": []}
 
 
-# Expander blocks of five RAM columns in the three upper RAM rows, left ports' expanders on
-# the left half, so that every block reaches the crossbar in the middle of the die. The
-# static placer's global pass does not see regions, so logic regions are kept to halves and
-# edges that its solution already respects, and the fixed RAM sites do the steering.
-EXPANDER_FIRST_COLUMN = 6
-EXPANDER_COLUMNS = 5
-EXPANDER_ROWS = ram_rows[:3]
-EGRESS_ROW = ram_rows[3]
+# Expander program and ingress RAMs fill the two upper RAM rows, thirteen sites per
+# expander, left ports' expanders on the left half. The egress RAMs take the third row,
+# level with the lanes, so that the data stages and transmitters sit between the lanes and
+# the middle of the die rather than at its bottom edge. The static placer's global pass does
+# not see regions, so logic regions are kept to halves and edges that its solution already
+# respects, and the fixed RAM sites do the steering.
+EXPANDER_ROWS = ram_rows[:2]
+EGRESS_ROW = ram_rows[2]
 MIDDLE = (X_MIN + X_MAX) // 2
 
 region("link_left", X_MIN, pin_top - 20, column(15), Y_MAX,
@@ -82,22 +82,29 @@ region("xbar_left", X_MIN, EXPANDER_ROWS[1] - 6, MIDDLE - 1, Y_MAX,
 region("xbar_right", MIDDLE + 1, EXPANDER_ROWS[1] - 6, X_MAX, Y_MAX,
        "crossbar data stages of the right banks on the right half, next to their egress RAMs")
 
-# RAM sites per owner: the expander blocks, and the bottom row from each side's edge
+region("xbar_centre", column(12), EXPANDER_ROWS[0] + 12, column(39), EGRESS_ROW - 4,
+       "collision logic and the registers shared by both sides, between the expander blocks and midway to either side's banks")
+
+# RAM sites per owner. Expander blocks are seven and six columns wide, alternating between
+# the two rows, which gives each exactly thirteen sites.
 ram_blocks = {}
+first = [0, 0]
 for e in range(8):
-    first = EXPANDER_FIRST_COLUMN + EXPANDER_COLUMNS * e
-    block = [(column(c), row) for row in EXPANDER_ROWS for c in range(first, first + EXPANDER_COLUMNS)]
-    middle = column(first + EXPANDER_COLUMNS // 2)
-    ram_blocks[f"ingress{e}"] = [(middle, EXPANDER_ROWS[1])]
-    rest = [site for site in block if site != (middle, EXPANDER_ROWS[1])]
-    rest.sort(key=lambda s: (abs(s[1] - EXPANDER_ROWS[1]) / 24 + abs(s[0] - middle) / 8, s[1], s[0]))
-    ram_blocks[f"program{e}"] = rest
+    block = []
+    for index, row in enumerate(EXPANDER_ROWS):
+        width = 7 if (e + index) % 2 == 0 else 6
+        block += [(column(c), row) for c in range(first[index], first[index] + width)]
+        first[index] += width
+    lower = [site for site in block if site[1] == EXPANDER_ROWS[1]]
+    middle = lower[len(lower) // 2]
+    ram_blocks[f"ingress{e}"] = [middle]
+    ram_blocks[f"program{e}"] = [site for site in block if site != middle]
 for side, ports in SIDES.items():
     # the port whose lanes are lowest gets the outermost columns
     order = sorted(ports, key=lambda p: -port_pin_y[p])
     for rank, port in enumerate(order):
-        first = 4 * rank if side == "left" else len(ram_columns) - 4 * (rank + 1)
-        ram_blocks[f"egress{port}"] = [(column(c), EGRESS_ROW) for c in range(first, first + 4)]
+        start = 4 * rank if side == "left" else len(ram_columns) - 4 * (rank + 1)
+        ram_blocks[f"egress{port}"] = [(column(c), EGRESS_ROW) for c in range(start, start + 4)]
 
 
 # Cell ownership by hierarchy name
@@ -164,7 +171,7 @@ for name, cell in ctx.cells:
     owner = logic_owner(name)
     if owner == "xbar":
         sides = reaches.get(name, set())
-        owner = f"xbar_{next(iter(sides))}" if len(sides) == 1 else None
+        owner = f"xbar_{next(iter(sides))}" if len(sides) == 1 else "xbar_centre"
     if owner is not None:
         regions[owner]["cells"].append(cell)
 
