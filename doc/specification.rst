@@ -578,6 +578,20 @@ acquisition step, with every port invalid and no egress frame, and every port is
 again and rejoins at its next good phase-0 frame with the new expected cycle. A single port with a wrong cycle is never
 a strict majority of eight, so it is flushed alone and never locks out the other seven.
 
+The acquisition step is never published. While there is no expectation the table holds
+at most two contexts, the oldest step and the one after it, and the second was made
+before the expectation existed, so it is not published either. After start-up, a core
+reset or a dropped expectation, publication therefore resumes with the second step after
+the acquisition step. When the sequencer reacquires with an expectation in force, every
+step whose context was already made is not published.
+
+The sequencer drops the expectation when a step that has one closes while no port has
+link up (see Skew window and dropped frames). Every step in the table loses its
+expectation with it and is not published, every port is flushed, and the next step that
+receives frames acquires as after a core reset. Without this rule the steps would run on
+with no frame to pace them, and the expectation would no longer name the frames that
+arrive when the links return.
+
 Stale records are discarded before they reach a step, so they never vote. If every port
 falls behind the expectation by less than a cycle, no frame ends in the expected step
 and it waits until the ports' headers reach it. If a majority falls behind by less than
@@ -603,6 +617,52 @@ synchroniser uncertainty. Frame ends that leave the partners within 85 ns of eac
 (128 - 43) are therefore always in time. A frame end more than about 180 ns after the
 first (128 + 43 + one core cycle) is always dropped, and between the two either outcome
 is possible.
+
+A step whose window has not opened closes as soon as no port can still end a frame in
+it. That is the case when every port with link up has left the step, either without a
+frame (its record was ahead, or it had none when the step before closed) or with its
+frame dropped because its link fell, and also when no port has link up at all. The
+step closes a few core cycles after the last port leaves. A step that closes this
+way has no deadline and is never late. If it has an expectation, it is published with
+every bit of the valid mask clear, unless no port has link up, in which case the
+expectation is dropped (see Expectation and acquisition). A step without an expectation
+does not close while no port has link up, so after start-up the sequencer waits for
+traffic with one open step and starts no expander.
+
+Without this rule a step that every port leaves without a frame end would never close.
+The next step's context is made only after an expander has started the step before, so
+every later record would wait and egress would stop until a core reset.
+
+The cases below take P = 4 and L = 8, with every port live before the event and
+frames back to back. Steps are counted from (c, 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Steps of the egress
+   * - every port sends nothing in the time of (c, 1), then carries on with (c, 2)
+     - (c, 1) closes when the last port's record of (c, 2) is taken as ahead, and is
+       published with mask 00. So are (c, 2) and (c, 3). Every bit is set again from
+       (c + 1, 0). No step goes unpublished.
+   * - only port 0 has link up, and it sends nothing in the time of (c, 1)
+     - (c, 1) is published with mask 00, and so are (c, 2) and (c, 3). Bit 0 is set again
+       from (c + 1, 0). No step goes unpublished.
+   * - every link drops in the middle of the frame of (c, 1) and is up again in the
+       middle of (c, 3)
+     - (c, 1) closes a few core cycles after the last link is seen down, and the
+       expectation is dropped. Nothing is published for (c, 1), (c, 2) and (c, 3).
+       (c + 1, 0) is the acquisition step, (c + 1, 1) is not published either, and
+       (c + 1, 2), the fifth step after (c, 1), is published with mask 00. Every bit is
+       set again from (c + 2, 0).
+   * - every link drops between frames and stays down for two steps
+     - the open step closes with no port link up and the expectation is dropped. The
+       first step whose frames end after the links return acquires, and publication
+       resumes two steps after it, as in the case above.
+
+Each port in the first two cases counts one drop, one flush and one count error for
+cycle c, as for a single port that sends one frame too few (see Frame count per cycle).
 
 Deadline
 ~~~~~~~~
@@ -660,7 +720,8 @@ Egress frames
 
 Once the sequencer has an expectation, an egress frame is sent to every active framer for
 every step, even when no port is valid (every slot zero, mask 0). No egress frame is sent
-for an acquisition step.
+for an acquisition step, for a step whose context was made before the acquisition, or
+for a step that closed while no port had link up.
 
 
 Copy engine and egress buffer
