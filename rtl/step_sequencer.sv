@@ -453,6 +453,10 @@ module step_sequencer
   logic [3:0] prior_closed;
   logic [3:0] close_next;
   logic [7:0] drop_now [4];
+  logic [7:0] gone [4];
+  logic [3:0] stranded;
+  logic [3:0] stranded_unlinked;
+  logic       lose_now;
 
   // Frame ends take effect one cycle after they are seen, the same for every port, which
   // keeps record attachment out of the window logic. An end seen as its step closes is
@@ -528,7 +532,8 @@ module step_sequencer
       window_due[r] = hard_open[r] ? hard_count[r] >= 4'(WINDOW - 1)
         : soft_open[r] && soft_count[r] >= 4'(WINDOW - 1) && !outstanding[r] && !pop_into[r];
       prior_closed[r] = 2'(r) == head_entry || closed_before[r];
-      close_next[r] = entry_live[r] && !entry_shut[r] && prior_closed[r] && window_due[r];
+      close_next[r] = entry_live[r] && !entry_shut[r] && prior_closed[r]
+                      && (window_due[r] || stranded[r]);
       drop_now[r] = closing[r] ? has_record[r] & ~ended[r] & ~end_now[r] & ~dropped[r] : 8'h00;
     end
   end
@@ -536,6 +541,41 @@ module step_sequencer
   always_ff @(posedge clk_core) begin
     if (rst_core) closing <= '0;
     else closing <= close_next;
+  end
+
+  // A step whose window has not opened closes once no port can still end a frame in it:
+  // every port is link down, or has left the step with no frame or a dropped one. Ports
+  // are never more than four steps past the oldest step, so the step difference tells
+  // ahead from behind. An expected step with no link up at all drops the expectation,
+  // because nothing paces the steps until the links return. A new context or a change
+  // of expectation masks the flags for a cycle, as they were taken from the old entry.
+  logic [2:0] step_offset [4][8];
+  logic       link_any;
+
+  always_comb begin
+    link_any = |link_up;
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < 8; p++) begin
+        step_offset[r][p] = attach_step[p] - context_step[r];
+        gone[r][p] = !link_up[p] || (step_offset[r][p] != 3'd0 && step_offset[r][p] <= 3'd4
+                                     && (!has_record[r][p] || dropped[r][p]));
+      end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      stranded <= '0;
+      stranded_unlinked <= '0;
+      lose_now <= 1'b0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        stranded[r] <= &gone[r] && !soft_open[r] && !hard_open[r]
+          && (link_any || context_expect[r])
+          && !(create && tail_entry == 2'(r)) && !lose_now && !acquire_now;
+        stranded_unlinked[r] <= !link_any && context_expect[r];
+      end
+      lose_now <= |(close_next & stranded & stranded_unlinked);
+    end
   end
 
   // Ports with no record when a step closes move on to the next step
@@ -583,7 +623,7 @@ module step_sequencer
   // all_finished follows finished exactly, from the next state of the flags
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      deadline_next[r] = !any_end_now[r] && end_count[r] >= 7'(DEADLINE - 1);
+      deadline_next[r] = soft_open[r] && !any_end_now[r] && end_count[r] >= 7'(DEADLINE - 1);
       for (int p = 0; p < 8; p++)
         finished_next[r][p] = finished[r][p] || (busy[p] && done[p] && busy_step[p][1:0] == 2'(r));
     end
@@ -613,8 +653,9 @@ module step_sequencer
     && {popcount(vote_agree_b), 1'b0} > {1'b0, head_records};
   assign vote_done = vote_index == 4'd11;
 
-  // A void step retiring after acquisition carries no vote, so it cannot undo it
-  assign reacquire = vote_found && (acquired ? context_expect[head_entry] && vote_differs : 1'b1);
+  // A void step retiring after acquisition carries no vote, so it cannot undo it. A step
+  // that closed before the expectation was dropped keeps its own.
+  assign reacquire = vote_found && (context_expect[head_entry] ? vote_differs : !acquired);
 
   assign publish_allowed = context_expect[head_entry] && !vote_reacquire;
   assign head_valid_mask = good[head_entry] & ended[head_entry] & crc_good[head_entry]
@@ -774,7 +815,7 @@ module step_sequencer
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      flush_all[p] = link_lost[p] || record_overflow[p] || acquire_now;
+      flush_all[p] = link_lost[p] || record_overflow[p] || acquire_now || lose_now;
       flush_port[p] = flush_all[p] || crc_error_now[p] || missing_now[p] || dropped_port_now[p]
         || early_port_now[p] || (attach[p] && context_expect[attach_entry[p]] && !attach_match[p])
         || discard[p] || ahead_now[p];
@@ -785,7 +826,7 @@ module step_sequencer
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      copy_drop[p] = attach[p] || ahead_now[p] || missing_now[p] || acquire_now
+      copy_drop[p] = attach[p] || ahead_now[p] || missing_now[p] || acquire_now || lose_now
         || (rename_now && attach_entry[p] == newest_entry);
       copy_load[p] = !copy_valid[p] && broadcast_valid && attach_step[p] == broadcast_step;
     end
@@ -799,7 +840,8 @@ module step_sequencer
       broadcast_valid <= 1'b0;
     end else begin
       broadcast_entry <= broadcast_entry + 2'd1;
-      broadcast_valid <= entry_live[broadcast_entry] && !retire && !rename_now && !acquire_now;
+      broadcast_valid <= entry_live[broadcast_entry] && !retire && !rename_now && !acquire_now
+                         && !lose_now;
     end
     broadcast_step <= context_step[broadcast_entry];
     broadcast_expect <= context_expect[broadcast_entry];
@@ -882,7 +924,7 @@ module step_sequencer
         count_gap[p] <= (ahead_now[p] || missing_now[p]) && !attach[p];
         count_extra[p] <= discard[p] && !(check_prior[p] && entry_first[attach_entry[p]]);
         count_extra_old[p] <= discard[p] && check_prior[p] && entry_first[attach_entry[p]];
-        count_clear[p] <= acquire_now || !link_up[p] || record_overflow[p];
+        count_clear[p] <= acquire_now || lose_now || !link_up[p] || record_overflow[p];
       end
     end
     for (int p = 0; p < 8; p++) begin
@@ -948,13 +990,15 @@ module step_sequencer
   logic       passed_all;
   logic       acknowledge;
 
-  // A context is made in the cycle after it is decided, unless an acquisition comes in
-  // between. The running expectation is 0 until the first acquisition, so it also serves
-  // as the phase of a context made without one.
-  assign create_next = depth < 3'd4 && catch_up_left == 0 && !acquire_now && run_fresh
-                       && !rename_hold && !rename_go && !create_pending
+  // A context is made in the cycle after it is decided, unless an acquisition or a loss
+  // of the expectation comes in between. The running expectation is 0 until the first
+  // acquisition, so it also serves as the phase of a context made without one. Without an
+  // expectation the table holds two contexts at most, so that only the step after the
+  // acquisition step is made before the expectation and goes unpublished.
+  assign create_next = depth < (acquired ? 3'd4 : 3'd2) && catch_up_left == 0 && !acquire_now
+                       && !lose_now && run_fresh && !rename_hold && !rename_go && !create_pending
                        && (depth == 0 || |started_newest);
-  assign create = create_pending && !acquire_now;
+  assign create = create_pending && !acquire_now && !lose_now;
   assign swap_candidate = swap_pending && !swap_named && !swap_acknowledged;
   // The swap and the half of a new context are decided with it
   always_ff @(posedge clk_core) begin
@@ -1115,7 +1159,12 @@ module step_sequencer
       // Running expectation. Catch-up moves it every other cycle, so that each step
       // reads a fresh successor.
       run_fresh <= 1'b1;
-      if (acquire_now) begin
+      if (lose_now) begin
+        acquired <= 1'b0;
+        run_phase <= '0;
+        run_cycle <= '0;
+        run_fresh <= 1'b0;
+      end else if (acquire_now) begin
         acquired <= 1'b1;
         run_phase <= vote_phase;
         run_cycle <= vote_cycle;
@@ -1161,7 +1210,7 @@ module step_sequencer
       // Context entries
       for (int r = 0; r < 4; r++) begin
         if (retire && head_entry == 2'(r)) context_valid[r] <= 1'b0;
-        if (acquire_now) context_expect[r] <= 1'b0;
+        if (acquire_now || (lose_now && !closed[r])) context_expect[r] <= 1'b0;
         if (create && tail_entry == 2'(r)) begin
           context_valid[r] <= 1'b1;
           context_expect[r] <= acquired;
