@@ -543,41 +543,6 @@ module step_sequencer
     else closing <= close_next;
   end
 
-  // A step whose window has not opened closes once no port can still end a frame in it:
-  // every port is link down, or has left the step with no frame or a dropped one. Ports
-  // are never more than four steps past the oldest step, so the step difference tells
-  // ahead from behind. An expected step with no link up at all drops the expectation,
-  // because nothing paces the steps until the links return. A new context or a change
-  // of expectation masks the flags for a cycle, as they were taken from the old entry.
-  logic [2:0] step_offset [4][8];
-  logic       link_any;
-
-  always_comb begin
-    link_any = |link_up;
-    for (int r = 0; r < 4; r++)
-      for (int p = 0; p < 8; p++) begin
-        step_offset[r][p] = attach_step[p] - context_step[r];
-        gone[r][p] = !link_up[p] || (step_offset[r][p] != 3'd0 && step_offset[r][p] <= 3'd4
-                                     && (!has_record[r][p] || dropped[r][p]));
-      end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (rst_core) begin
-      stranded <= '0;
-      stranded_unlinked <= '0;
-      lose_now <= 1'b0;
-    end else begin
-      for (int r = 0; r < 4; r++) begin
-        stranded[r] <= &gone[r] && !soft_open[r] && !hard_open[r]
-          && (link_any || context_expect[r])
-          && !(create && tail_entry == 2'(r)) && !lose_now && !acquire_now;
-        stranded_unlinked[r] <= !link_any && context_expect[r];
-      end
-      lose_now <= |(close_next & stranded & stranded_unlinked);
-    end
-  end
-
   // Ports with no record when a step closes move on to the next step
   logic [7:0] missing_now;
   logic [7:0] dropped_port_now;
@@ -1028,6 +993,45 @@ module step_sequencer
     for (int p = 0; p < 8; p++)
       if (!swap_passed[p] && !(expander_step[p] == swap_step && !busy[p] && idle[p]))
         passed_all = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------------
+  // Steps that no port can end
+  // ---------------------------------------------------------------------------------
+
+  // A step whose window has not opened closes once no port can still end a frame in it:
+  // every port is link down, or has left the step with no frame or a dropped one. Ports
+  // are never more than four steps past the oldest step, so the step difference tells
+  // ahead from behind. An expected step with no link up at all drops the expectation,
+  // because nothing paces the steps until the links return. A new context or a change
+  // of expectation masks the flags for a cycle, as they were taken from the old entry.
+  logic [2:0] step_offset [4][8];
+  logic       link_any;
+
+  always_comb begin
+    link_any = |link_up;
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < 8; p++) begin
+        step_offset[r][p] = attach_step[p] - context_step[r];
+        gone[r][p] = !link_up[p] || (step_offset[r][p] != 3'd0 && step_offset[r][p] <= 3'd4
+                                     && (!has_record[r][p] || dropped[r][p]));
+      end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      stranded <= '0;
+      stranded_unlinked <= '0;
+      lose_now <= 1'b0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        stranded[r] <= &gone[r] && !soft_open[r] && !hard_open[r]
+          && (link_any || context_expect[r])
+          && !(create && tail_entry == 2'(r)) && !lose_now && !acquire_now;
+        stranded_unlinked[r] <= !link_any && context_expect[r];
+      end
+      lose_now <= |(close_next & stranded & stranded_unlinked);
+    end
   end
 
   // ---------------------------------------------------------------------------------
