@@ -579,11 +579,11 @@ again and rejoins at its next good phase-0 frame with the new expected cycle. A 
 a strict majority of eight, so it is flushed alone and never locks out the other seven.
 
 The acquisition step is never published. While there is no expectation the table holds
-at most two contexts, the oldest step and the one after it, and the second was made
-before the expectation existed, so it is not published either. After start-up, a core
-reset or a dropped expectation, publication therefore resumes with the second step after
-the acquisition step. When the sequencer reacquires with an expectation in force, every
-step whose context was already made is not published.
+the oldest step only, and the records of the next step wait in the frame trackers. The
+step after the acquisition step is therefore made with the new expectation and
+published, and a port whose frame of that step is a good phase-0 frame joins there.
+When the sequencer reacquires with an expectation in force, every step whose context was
+already made is not published either.
 
 The sequencer drops the expectation when a step that has one closes while no port has
 link up (see Skew window and dropped frames). Every step in the table loses its
@@ -653,13 +653,12 @@ frames back to back. Steps are counted from (c, 1).
        middle of (c, 3)
      - (c, 1) closes a few core cycles after the last link is seen down, and the
        expectation is dropped. Nothing is published for (c, 1), (c, 2) and (c, 3).
-       (c + 1, 0) is the acquisition step, (c + 1, 1) is not published either, and
-       (c + 1, 2), the fifth step after (c, 1), is published with mask 00. Every bit is
-       set again from (c + 2, 0).
+       (c + 1, 0) is the acquisition step, and (c + 1, 1), the fourth step after (c, 1),
+       is published with mask 00. Every bit is set again from (c + 2, 0).
    * - every link drops between frames and stays down for two steps
      - the open step closes with no port link up and the expectation is dropped. The
        first step whose frames end after the links return acquires, and publication
-       resumes two steps after it, as in the case above.
+       resumes with the step after it.
 
 Each port in the first two cases counts one drop, one flush and one count error for
 cycle c, as for a single port that sends one frame too few (see Frame count per cycle).
@@ -720,8 +719,9 @@ Egress frames
 
 Once the sequencer has an expectation, an egress frame is sent to every active framer for
 every step, even when no port is valid (every slot zero, mask 0). No egress frame is sent
-for an acquisition step, for a step whose context was made before the acquisition, or
-for a step that closed while no port had link up.
+for an acquisition step or for a step that closed while no port had link up. When the
+sequencer reacquires with an expectation in force, none is sent either for the steps
+whose contexts were already made.
 
 
 Copy engine and egress buffer
