@@ -958,9 +958,10 @@ module step_sequencer
   // A context is made in the cycle after it is decided, unless an acquisition or a loss
   // of the expectation comes in between. The running expectation is 0 until the first
   // acquisition, so it also serves as the phase of a context made without one. Without an
-  // expectation the table holds two contexts at most, so that only the step after the
-  // acquisition step is made before the expectation and goes unpublished.
-  assign create_next = depth < (acquired ? 3'd4 : 3'd2) && catch_up_left == 0 && !acquire_now
+  // expectation the table holds the oldest step only, so that the step after the
+  // acquisition step is made with the expectation and can be published. Its records wait
+  // in the trackers until then.
+  assign create_next = (acquired ? depth < 3'd4 : depth == 3'd0) && catch_up_left == 0 && !acquire_now
                        && !lose_now && run_fresh && !rename_hold && !rename_go && !create_pending
                        && (depth == 0 || |started_newest);
   assign create = create_pending && !acquire_now && !lose_now;
