@@ -8,7 +8,7 @@ module tb_step_sequencer;
   localparam int WORD = 32000;
   localparam int FRAME = (LENGTH + 3) * WORD;
   localparam int SPACING = 3 * (LENGTH + 3);
-  localparam int MAX_STEPS = 256;
+  localparam int MAX_STEPS = 512;
   localparam int MAX_STARTS = 512;
   localparam int NORMAL_TAIL = 4;
   localparam int LATE_SKEW = 250000;
@@ -83,23 +83,34 @@ module tb_step_sequencer;
     return ($time % CLOCK_PERIOD) != CLOCK_PERIOD / 2;
   endfunction
 
+  // As in the receiver, a frame whose header comes while the link is down is not taken,
+  // and a frame cut by a link drop writes no more slots and never ends
   task automatic send_frame(input int p, input int cycle, input int phase, input bit crc_ok);
+    bit taken;
     #(2 * WORD);
-    rx_header_base[p] = 9'(write_pointer[p]);
-    rx_header_phase[p] = 4'(phase);
-    rx_header_length[p] = 8'(LENGTH);
-    rx_header_cycle[p] = 24'(cycle);
-    rx_header_toggle[p] = !rx_header_toggle[p];
-    header_cycle_at[p][write_pointer[p]] = off_edge() ? core_cycle : -1;
+    taken = rx_link_up[p];
+    if (taken) begin
+      rx_header_base[p] = 9'(write_pointer[p]);
+      rx_header_phase[p] = 4'(phase);
+      rx_header_length[p] = 8'(LENGTH);
+      rx_header_cycle[p] = 24'(cycle);
+      rx_header_toggle[p] = !rx_header_toggle[p];
+      header_cycle_at[p][write_pointer[p]] = off_edge() ? core_cycle : -1;
+    end
     for (int s = 0; s < LENGTH; s++) begin
       #(WORD);
-      write_pointer[p] = (write_pointer[p] + 1) % 512;
-      rx_arrived_gray[p] = 9'(write_pointer[p] ^ (write_pointer[p] >> 1));
+      taken = taken && rx_link_up[p];
+      if (taken) begin
+        write_pointer[p] = (write_pointer[p] + 1) % 512;
+        rx_arrived_gray[p] = 9'(write_pointer[p] ^ (write_pointer[p] >> 1));
+      end
     end
     #(WORD);
-    rx_end_crc_ok[p] = crc_ok;
-    rx_end_toggle[p] = !rx_end_toggle[p];
-    end_cycle_at[p] = off_edge() ? core_cycle : -1;
+    if (taken && rx_link_up[p]) begin
+      rx_end_crc_ok[p] = crc_ok;
+      rx_end_toggle[p] = !rx_end_toggle[p];
+      end_cycle_at[p] = off_edge() ? core_cycle : -1;
+    end
   endtask
 
   // Frame plan of the step being sent
@@ -274,6 +285,7 @@ module tb_step_sequencer;
   logic [7:0]       event_crc_error;
   logic [7:0]       event_flush;
   logic [7:0]       event_drop;
+  logic [7:0]       event_count_error;
   logic             event_step;
   logic             event_late;
   logic             event_parity;
@@ -290,8 +302,8 @@ module tb_step_sequencer;
     .ready_toggle, .ready_region, .step_header,
     .swap_request, .swap_cancelled_clear, .active_half, .swap_pending, .swap_cancelled,
     .acquired, .live, .framer_active, .expect_phase, .expect_cycle,
-    .event_frame, .event_crc_error, .event_flush, .event_drop, .event_step, .event_late,
-    .event_parity
+    .event_frame, .event_crc_error, .event_flush, .event_drop, .event_count_error, .event_step,
+    .event_late, .event_parity
   );
 
   // Core registers
@@ -309,9 +321,20 @@ module tb_step_sequencer;
     .swap_request, .swap_cancelled_clear,
     .active_half, .swap_pending, .swap_cancelled, .acquired, .live, .link_up, .framer_active,
     .expect_phase, .expect_cycle, .last_header(step_header[ready_region]),
-    .event_frame, .event_crc_error, .event_flush, .event_drop, .event_step, .event_late,
-    .event_parity, .event_stall(1'b0)
+    .event_frame, .event_crc_error, .event_flush, .event_drop, .event_count_error, .event_step,
+    .event_late, .event_parity, .event_stall(1'b0)
   );
+
+  // Count error events
+  int count_error_events [8];
+
+  initial for (int p = 0; p < 8; p++) count_error_events[p] = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_board_core && $isunknown(event_count_error))
+      check(1'b0, $sformatf("count error events unknown: %b", event_count_error));
+    for (int p = 0; p < 8; p++) if (event_count_error[p] === 1'b1) count_error_events[p]++;
+  end
 
   task automatic register_access(input bit write, input logic [11:0] address,
                                  input logic [31:0] data, output logic [31:0] result,
@@ -488,6 +511,7 @@ module tb_step_sequencer;
   bit  next_stale [8];
   bit  next_late_end [8];
   bit  next_crc_bad [8];
+  bit  next_cut [8];
   int  next_cycle_offset [8];
   bit  alternate [8];
   int  alternate_cycle;
@@ -499,6 +523,7 @@ module tb_step_sequencer;
       next_stale[p] = 1'b0;
       next_late_end[p] = 1'b0;
       next_crc_bad[p] = 1'b0;
+      next_cut[p] = 1'b0;
       next_cycle_offset[p] = 0;
       alternate[p] = 1'b0;
       plan_skew[p] = 2500 * p;
@@ -518,7 +543,7 @@ module tb_step_sequencer;
       plan_cycle[p] = (alternate[p] ? alternate_cycle : majority_cycle) + next_cycle_offset[p];
       plan_phase[p] = alternate[p] ? alternate_phase : majority_phase;
       port_good[k][p] = plan_send[p] && plan_crc_ok[p] && rx_link_up[p] && !next_late_end[p]
-                        && !next_stale[p] && plan_cycle[p] == majority_cycle
+                        && !next_stale[p] && !next_cut[p] && plan_cycle[p] == majority_cycle
                         && plan_phase[p] == majority_phase;
     end
     ports_done = 0;
@@ -532,6 +557,7 @@ module tb_step_sequencer;
       next_stale[p] = 1'b0;
       next_late_end[p] = 1'b0;
       next_crc_bad[p] = 1'b0;
+      next_cut[p] = 1'b0;
       next_cycle_offset[p] = 0;
     end
     if (majority_phase == PHASES - 1) begin
@@ -566,7 +592,11 @@ module tb_step_sequencer;
   logic [7:0]   expected;
   logic [7:0]   send_bits;
 
+  bit           step_published [MAX_STEPS];
+  logic [7:0]   published_mask [MAX_STEPS];
+
   initial for (int p = 0; p < 8; p++) joined[p] = 1'b0;
+  initial for (int i = 0; i < MAX_STEPS; i++) step_published[i] = 1'b0;
 
   always @(posedge clk_core) begin
     ready_seen <= ready_toggle;
@@ -587,6 +617,10 @@ module tb_step_sequencer;
       for (int i = last_match + 1; i < steps_sent + 1 && i < MAX_STEPS; i++)
         if (matched_step < 0 && sent_cycle[i] == int'(header.cycle) && sent_phase[i] == int'(header.phase))
           matched_step = i;
+      if (matched_step < 0)
+        for (int i = 0; i <= last_match && i < MAX_STEPS; i++)
+          if (step_published[i] && sent_cycle[i] == int'(header.cycle) && sent_phase[i] == int'(header.phase))
+            check(1'b0, $sformatf("step %0d (cycle %0d phase %0d) published twice", i, header.cycle, header.phase));
       check(matched_step >= 0, "published step is one that was sent");
       check(matched_step != acquisition_step, "acquisition step is never published");
       if (matched_step >= 0) begin
@@ -608,6 +642,8 @@ module tb_step_sequencer;
         check(header.send_mask == tx_active, "send mask is the active framers");
         last_match = matched_step;
         last_published_step = matched_step;
+        step_published[matched_step] = 1'b1;
+        published_mask[matched_step] = header.valid_mask;
       end
       if (verbose)
         $display("%0t publish step %0d cycle %0d phase %0d mask %02h late %0d live %02h",
@@ -708,6 +744,25 @@ module tb_step_sequencer;
     wait (side_done);
   endtask
 
+  // Every link down halfway through the next step's frames, up again two frames later
+  event side_link_cut;
+
+  initial forever begin
+    @(side_link_cut);
+    #(FRAME / 2);
+    for (int p = 0; p < 8; p++) rx_link_up[p] = 1'b0;
+    #(2 * FRAME);
+    for (int p = 0; p < 8; p++) rx_link_up[p] = 1'b1;
+    side_done = 1'b1;
+  end
+
+  task automatic run_link_cut_step();
+    side_done = 1'b0;
+    for (int p = 0; p < 8; p++) next_cut[p] = 1'b1;
+    -> side_link_cut;
+    run_step();
+  endtask
+
   task automatic run_steps(input int count);
     for (int i = 0; i < count; i++) run_step();
   endtask
@@ -718,6 +773,211 @@ module tb_step_sequencer;
   endtask
 
   int first_new_half [8];
+
+  // COUNT_ERRORS, DROPS and FLUSHES of every port, before and after a case
+  localparam int COUNT_ERRORS = 0;
+  localparam int DROPS = 1;
+  localparam int FLUSHES = 2;
+
+  int    counter_value [2][3][8];
+  int    event_value [2][8];
+  string counter_name [3] = '{"COUNT_ERRORS", "DROPS", "FLUSHES"};
+
+  task automatic read_port_counters(input int set);
+    logic [31:0] value;
+    bit error;
+    logic [11:0] address [3];
+    for (int p = 0; p < 8; p++) begin
+      address = '{12'h180 + 12'(p), 12'h103 + 12'(4 * p), 12'h102 + 12'(4 * p)};
+      for (int k = 0; k < 3; k++) begin
+        register_access(1'b0, address[k], 32'h0, value, error);
+        check(!error, $sformatf("%s(%0d) readable", counter_name[k], p));
+        counter_value[set][k][p] = int'(value);
+      end
+      event_value[set][p] = count_error_events[p];
+    end
+  endtask
+
+  // Counter change of every port in the ports given, and none elsewhere; -1 leaves a
+  // counter unchecked
+  task automatic check_counters(input string what, input logic [7:0] ports, input int count_errors,
+                                input int drops, input int flushes);
+    int expected [3];
+    int change;
+    expected = '{count_errors, drops, flushes};
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (expected[k] < 0) continue;
+        change = counter_value[1][k][p] - counter_value[0][k][p];
+        check(change == (ports[p] ? expected[k] : 0),
+              $sformatf("%s: %s(%0d) went up by %0d, expected %0d", what, counter_name[k], p, change,
+                        ports[p] ? expected[k] : 0));
+      end
+      if (count_errors >= 0)
+        check(event_value[1][p] - event_value[0][p] == counter_value[1][COUNT_ERRORS][p] - counter_value[0][COUNT_ERRORS][p],
+              $sformatf("%s: %0d count error events of port %0d against COUNT_ERRORS", what,
+                        event_value[1][p] - event_value[0][p], p));
+    end
+  endtask
+
+  // A sequencer that has not published again is core reset, so that the next case
+  // starts from running traffic
+  task automatic recover(input string what);
+    $display("%s: last published step %0d of %0d sent, core reset to go on", what,
+             last_published_step, steps_sent);
+    @(posedge clk_core);
+    #1;
+    rst_core = 1'b1;
+    repeat (20) @(posedge clk_core);
+    #1;
+    rst_core = 1'b0;
+    wait_cycles(4);
+    acquisition_step = steps_sent;
+    run_steps(3 * PHASES);
+  endtask
+
+  // Steps from the one given over two cycles: the first ones not published, the next
+  // ones published with mask 00, the rest with the mask given
+  task automatic check_masks(input string what, input int step, input int unpublished,
+                             input int clear, input logic [7:0] after_mask);
+    logic [7:0] expected;
+    for (int i = 0; i < 2 * PHASES; i++) begin
+      expected = (i < unpublished + clear) ? 8'h00 : after_mask;
+      if (i < unpublished)
+        check(!step_published[step + i], $sformatf("%s: step %0d published with mask %02h, expected none",
+                                                   what, step + i, published_mask[step + i]));
+      else if (!step_published[step + i])
+        check(1'b0, $sformatf("%s: step %0d not published", what, step + i));
+      else
+        check(published_mask[step + i] == expected,
+              $sformatf("%s: step %0d published with mask %02h, expected %02h", what, step + i,
+                        published_mask[step + i], expected));
+    end
+  endtask
+
+  // Publication must have resumed within P + 1 steps of the first step without frames
+  task automatic check_resumed(input string what, input int step, output bit resumed);
+    wait_cycles(120);
+    resumed = last_published_step >= step + PHASES + 1;
+    check(resumed, $sformatf("%s: step %0d published within %0d steps of step %0d, last published %0d",
+                             what, step + PHASES + 1, PHASES + 1, step, last_published_step));
+  endtask
+
+  // Steps that no live port ends
+  task automatic all_ports_skip();
+    string what;
+    int step;
+    bit resumed;
+    what = "every port misses (c, 1)";
+    while (majority_phase != 1) run_step();
+    read_port_counters(0);
+    step = steps_sent;
+    $display("%s: step %0d, cycle %0d", what, step, majority_cycle);
+    for (int p = 0; p < 8; p++) next_skip[p] = 1'b1;
+    run_steps(PHASES + 2);
+    check_resumed(what, step, resumed);
+    if (!resumed) begin
+      recover(what);
+      return;
+    end
+    run_steps(PHASES);
+    wait_cycles(120);
+    check_masks(what, step, 0, 3, 8'hFF);
+    check(live == 8'hFF, $sformatf("%s: every port live again", what));
+    read_port_counters(1);
+    check_counters(what, 8'hFF, 1, 1, 1);
+  endtask
+
+  task automatic single_port_skip();
+    string what;
+    int step;
+    bit resumed;
+    what = "port 0 alone misses (c, 1)";
+    wait_cycles(120);
+    for (int p = 1; p < 8; p++) rx_link_up[p] = 1'b0;
+    run_steps(2 * PHASES);
+    check(live == 8'h01, $sformatf("%s: port 0 alone live, live %02h", what, live));
+    while (majority_phase != 1) run_step();
+    read_port_counters(0);
+    step = steps_sent;
+    $display("%s: step %0d, cycle %0d", what, step, majority_cycle);
+    next_skip[0] = 1'b1;
+    run_steps(PHASES + 2);
+    check_resumed(what, step, resumed);
+    if (resumed) begin
+      run_steps(PHASES);
+      wait_cycles(120);
+      check_masks(what, step, 0, 3, 8'h01);
+      check(live == 8'h01, $sformatf("%s: port 0 live again", what));
+      read_port_counters(1);
+      check_counters(what, 8'h01, 1, 1, 1);
+    end
+    for (int p = 1; p < 8; p++) rx_link_up[p] = 1'b1;
+    wait_cycles(5);
+    if (!resumed) recover(what);
+    run_steps(2 * PHASES);
+    check(live == 8'hFF, $sformatf("%s: every port live once the links are back", what));
+  endtask
+
+  // The expectation is dropped, (c + 1, 0) acquires and publication resumes at (c + 1, 2)
+  task automatic all_links_cut();
+    string what;
+    int step;
+    bit resumed;
+    what = "every link drops in (c, 1) for two frames";
+    while (majority_phase != 1) run_step();
+    read_port_counters(0);
+    step = steps_sent;
+    acquisition_step = step + 3;
+    $display("%s: step %0d, cycle %0d", what, step, majority_cycle);
+    run_link_cut_step();
+    run_steps(PHASES + 1);
+    wait (side_done);
+    check_resumed(what, step, resumed);
+    if (!resumed) begin
+      recover(what);
+      return;
+    end
+    run_steps(PHASES);
+    wait_cycles(120);
+    check_masks(what, step, PHASES + 1, 2, 8'hFF);
+    check(live == 8'hFF, $sformatf("%s: every port live again", what));
+    read_port_counters(1);
+    check_counters(what, 8'hFF, 0, -1, 1);
+  endtask
+
+  // The step after (c, 0) closes with no link up; (c, 3) acquires, publication resumes
+  // at (c + 1, 1)
+  task automatic all_links_gap();
+    string what;
+    int step;
+    bit resumed;
+    what = "every link down between frames for two steps";
+    while (majority_phase != 1) run_step();
+    read_port_counters(0);
+    for (int p = 0; p < 8; p++) rx_link_up[p] = 1'b0;
+    step = steps_sent;
+    acquisition_step = step + 2;
+    $display("%s: step %0d, cycle %0d", what, step, majority_cycle);
+    for (int i = 0; i < 2; i++) begin
+      for (int p = 0; p < 8; p++) next_skip[p] = 1'b1;
+      run_step();
+    end
+    for (int p = 0; p < 8; p++) rx_link_up[p] = 1'b1;
+    wait_cycles(5);
+    run_steps(PHASES);
+    check_resumed(what, step, resumed);
+    if (!resumed) begin
+      recover(what);
+      return;
+    end
+    run_steps(PHASES);
+    wait_cycles(120);
+    check_masks(what, step, PHASES, 3, 8'hFF);
+    check(live == 8'hFF, $sformatf("%s: every port live again", what));
+    read_port_counters(1);
+    check_counters(what, 8'hFF, 0, -1, 1);
+  endtask
 
   // Scenario
   initial begin
@@ -773,6 +1033,7 @@ module tb_step_sequencer;
 
     // A missing frame: port 5 sends nothing in one step
     while (majority_phase != 1) run_step();
+    read_port_counters(0);
     next_skip[5] = 1'b1;
     run_step();
     run_steps(2);
@@ -780,6 +1041,8 @@ module tb_step_sequencer;
     check(live[4:0] == 5'h1F && live[7:6] == 2'h3, "other ports stay live after a missing frame");
     run_steps(PHASES + 1);
     check(live == 8'hFF, "flushed port rejoins at phase 0");
+    read_port_counters(1);
+    check_counters("port 5 misses (c, 1)", 8'h20, 1, 1, 1);
 
     // A CRC error on port 4
     next_crc_bad[4] = 1'b1;
@@ -928,6 +1191,13 @@ module tb_step_sequencer;
     check(!error && value != 0, "step counter counts after the core reset");
     register_access(1'b0, 12'h116, 32'h0, value, error);
     check(!error, "per-port counter readable");
+
+    // No live port ends the step
+    all_ports_skip();
+    single_port_skip();
+    all_links_cut();
+    all_links_gap();
+    $display("%0d steps sent, %0d published", steps_sent, published_steps);
 
     // Control latencies, best case over the run
     check(header_start_min == HEADER_TO_START,
