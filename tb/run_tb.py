@@ -46,6 +46,7 @@ SCENARIOS = {
     "host_load": ([("stale_p4/a", 4), ("stale_p4/b", 4)], ["+steps=48"], 2500),
     "ref_loss": ([("traffic_p4", 4)], ["+steps=16"], 4000),
     "relink": ([("traffic_p4", 4)], ["+steps=16"], 9000),
+    "both_sides_reset": ([("traffic_p4", 4)], ["+steps=16"], 3000),
 }
 IO_MODELS = "io_models"
 

@@ -796,6 +796,8 @@ module tb_top;
       reference_loss();
     end else if (scenario == "relink") begin
       relink_sweep();
+    end else if (scenario == "both_sides_reset") begin
+      both_sides_reset();
     end else if (scenario == "stale_p1" || scenario == "stale_p4") begin
       wait_steps(6);
       load_program(1);
@@ -1532,6 +1534,100 @@ module tb_top;
     wait_all_valid(800);
     tighten(8'h0F);
   endtask
+  // First egress step from the one given with every port valid, or -1. Steps are taken
+  // by their own plan entry, because egress stops for longer than the ring while both
+  // sides retrain.
+  task automatic wait_valid_from(input int first, input longint limit_us, output int found);
+    longint deadline;
+    deadline = now() + limit_us * 1_000_000;
+    found = -1;
+    while (now() < deadline) begin
+      #(200_000);
+      for (int s = first; s <= last_egress_step; s++) begin
+        if (plan_id[ring(s)] == s && egress_mask_known[ring(s)] && egress_mask[ring(s)] == 8'hFF) begin
+          found = s;
+          return;
+        end
+      end
+    end
+    local_fail($sformatf("no step from %0d on with every port valid", first));
+  endtask
+
+  // Both link sides held together in mid-frame. With no port link up the step in
+  // progress closes and the expectation is dropped; the first step whose frames end
+  // after a link returns acquires, egress resumes two steps after it, and every port is
+  // valid at the first phase-0 step from then on that follows the last link's return.
+  task automatic both_sides_reset();
+    logic [31:0] value;
+    int step;
+    int first_step;
+    int last_step;
+    int first_egress;
+    int valid_step;
+    int bound;
+    longint hold_ps;
+    longint deadline;
+    wait_steps(8);
+
+    // Hold written so that it lands near the middle of a frame
+    step = next_unstarted_step() + 1;
+    ensure_planned(step);
+    hold_ps = plan_start_word[ring(step)] * WORD_PS + (plan_length[ring(step)] + 3) * WORD_PS / 2;
+    while (now() < hold_ps) #(1_000);
+    $display("both link sides reset at %0t ps, step %0d", $time, last_egress_step);
+    loosen(8'hFF);
+    check_write("hold both link sides", REG_RESET, 32'h6, 8'h00);
+    wait_reset_level("left link", 1, 1'b1, 2_000);
+    wait_reset_level("right link", 2, 1'b1, 2_000);
+    for (int s = planned_steps - 1; s >= 0 && s >= planned_steps - 8; s--) begin
+      if (plan_start_word[ring(s)] * WORD_PS <= side_reset_start_ps[0] &&
+          side_reset_start_ps[0] < (plan_start_word[ring(s)] + plan_length[ring(s)] + 3) * WORD_PS) begin
+        $display("link resets %0d ns into the frame of step %0d (%0d ns long), %0d ns apart",
+                 (side_reset_start_ps[0] - plan_start_word[ring(s)] * WORD_PS) / 1000, s,
+                 (plan_length[ring(s)] + 3) * WORD_PS / 1000,
+                 (side_reset_start_ps[1] - side_reset_start_ps[0]) / 1000);
+        break;
+      end
+    end
+    check_read("left link range while both sides are held", link_status_address(1), 8'h02, 32'h0, 32'h0, value);
+    check_read("right link range while both sides are held", link_status_address(6), 8'h02, 32'h0, 32'h0, value);
+    #(3_000_000);
+    check_write("release both link sides", REG_RESET, 32'h0, 8'h00);
+
+    // Steps whose frames start after the first and after the last port is link up in the core
+    first_step = -1;
+    deadline = now() + 800_000_000;
+    while (dut.core.link_up !== 8'hFF && now() < deadline) begin
+      if (first_step < 0 && dut.core.link_up !== 8'h00) first_step = next_unstarted_step();
+      #(100_000);
+    end
+    if (dut.core.link_up !== 8'hFF) begin
+      local_fail($sformatf("link up %02h in the core 800 us after both sides were released", dut.core.link_up));
+      return;
+    end
+    last_step = next_unstarted_step();
+    if (first_step < 0) first_step = last_step;
+    $display("links up again at %0t ps: first port before step %0d, every port before step %0d", $time,
+             first_step, last_step);
+
+    wait_valid_from(first_step, 800, valid_step);
+    first_egress = -1;
+    for (int s = first_step; s <= last_egress_step && first_egress < 0; s++)
+      if (plan_id[ring(s)] == s && egress_mask_known[ring(s)]) first_egress = s;
+    bound = last_step + program_phases[0] + 1;
+    $display("both link sides: first egress at step %0d, every port valid at step %0d, bound %0d (P = %0d)",
+             first_egress, valid_step, bound, program_phases[0]);
+    if (first_egress >= 0 && first_egress < first_step + 2)
+      local_fail($sformatf("egress frame for step %0d, within two steps of step %0d, the first one that can acquire",
+                           first_egress, first_step));
+    if (first_egress < 0 || first_egress > last_step + 2)
+      local_fail($sformatf("egress did not resume by step %0d, two steps after every link was up", last_step + 2));
+    if (valid_step < 0 || valid_step > bound)
+      local_fail($sformatf("every port valid only at step %0d, later than step %0d", valid_step, bound));
+    else
+      tighten(8'hFF);
+  endtask
+
 `else
   task automatic reset_first();
     local_fail("reset scenarios need the RTL");
@@ -1546,6 +1642,10 @@ module tb_top;
   endtask
 
   task automatic relink_sweep();
+    local_fail("reset scenarios need the RTL");
+  endtask
+
+  task automatic both_sides_reset();
     local_fail("reset scenarios need the RTL");
   endtask
 `endif
