@@ -1553,10 +1553,29 @@ module tb_top;
     local_fail($sformatf("no step from %0d on with every port valid", first));
   endtask
 
-  // Both link sides held together in mid-frame. With no port link up the step in
-  // progress closes and the expectation is dropped; the first step whose frames end
-  // after a link returns acquires, egress resumes two steps after it, and every port is
-  // valid at the first phase-0 step from then on that follows the last link's return.
+  // Step of the first frame that each receiver takes, seen at its header toggle, as the
+  // frame then on the partner's lanes
+  logic watch_headers = 1'b0;
+  int first_taken [PORTS];
+  logic [7:0] header_seen;
+
+  function automatic int step_on_lanes(input int port);
+    for (int s = planned_steps - 1; s >= 0 && s >= planned_steps - 8; s--)
+      if (plan_start_word[ring(s)] <= partner_word_now[port]) return s;
+    return -1;
+  endfunction
+
+  always @(dut.rx_header_toggle) begin
+    for (int p = 0; p < PORTS; p++)
+      if (watch_headers && first_taken[p] < 0 && dut.rx_link_up[p] && dut.rx_header_toggle[p] != header_seen[p])
+        first_taken[p] = step_on_lanes(p);
+    header_seen = dut.rx_header_toggle;
+  end
+
+  // Both link sides held together in mid-frame. The step in progress closes with no port
+  // link up and drops the expectation. The first frame that a receiver takes after the
+  // release acquires, egress resumes two steps after it, and every port is valid at the
+  // first phase-0 step that follows both that and the last receiver's first frame.
   task automatic both_sides_reset();
     logic [31:0] value;
     int step;
@@ -1594,21 +1613,28 @@ module tb_top;
     #(3_000_000);
     check_write("release both link sides", REG_RESET, 32'h0, 8'h00);
 
-    // Steps whose frames start after the first and after the last port is link up in the core
-    first_step = -1;
+    // First frame taken by any receiver and by every receiver
+    for (int p = 0; p < PORTS; p++) first_taken[p] = -1;
+    header_seen = dut.rx_header_toggle;
+    watch_headers = 1'b1;
     deadline = now() + 800_000_000;
-    while (dut.core.link_up !== 8'hFF && now() < deadline) begin
-      if (first_step < 0 && dut.core.link_up !== 8'h00) first_step = next_unstarted_step();
-      #(100_000);
+    first_step = -1;
+    last_step = -1;
+    while (now() < deadline && last_step < 0) begin
+      #(1_000_000);
+      last_step = first_taken[0];
+      for (int p = 1; p < PORTS && last_step >= 0; p++)
+        last_step = (first_taken[p] < 0) ? -1 : (first_taken[p] > last_step) ? first_taken[p] : last_step;
     end
-    if (dut.core.link_up !== 8'hFF) begin
-      local_fail($sformatf("link up %02h in the core 800 us after both sides were released", dut.core.link_up));
+    watch_headers = 1'b0;
+    if (last_step < 0) begin
+      local_fail($sformatf("receivers link up %02h 800 us after both sides were released", dut.rx_link_up));
       return;
     end
-    last_step = next_unstarted_step();
-    if (first_step < 0) first_step = last_step;
-    $display("links up again at %0t ps: first port before step %0d, every port before step %0d", $time,
-             first_step, last_step);
+    first_step = last_step;
+    for (int p = 0; p < PORTS; p++) if (first_taken[p] < first_step) first_step = first_taken[p];
+    $display("first frames taken after the release: step %0d on the first port, step %0d on the last", first_step,
+             last_step);
 
     wait_valid_from(first_step, 800, valid_step);
     first_egress = -1;
@@ -1618,10 +1644,11 @@ module tb_top;
     $display("both link sides: first egress at step %0d, every port valid at step %0d, bound %0d (P = %0d)",
              first_egress, valid_step, bound, program_phases[0]);
     if (first_egress >= 0 && first_egress < first_step + 2)
-      local_fail($sformatf("egress frame for step %0d, within two steps of step %0d, the first one that can acquire",
+      local_fail($sformatf("egress frame for step %0d, within two steps of step %0d, the first frame taken",
                            first_egress, first_step));
     if (first_egress < 0 || first_egress > last_step + 2)
-      local_fail($sformatf("egress did not resume by step %0d, two steps after every link was up", last_step + 2));
+      local_fail($sformatf("egress did not resume by step %0d, two steps after every receiver took a frame",
+                           last_step + 2));
     if (valid_step < 0 || valid_step > bound)
       local_fail($sformatf("every port valid only at step %0d, later than step %0d", valid_step, bound));
     else
