@@ -798,8 +798,8 @@ module tb_step_sequencer;
     end
   endtask
 
-  // Counter change of every port in the ports given, and none elsewhere; -1 leaves a
-  // counter unchecked
+  // Counter change of every port in the ports given, and none elsewhere. A change of -1
+  // leaves the counter unchecked.
   task automatic check_counters(input string what, input logic [7:0] ports, input int count_errors,
                                 input int drops, input int flushes);
     int expected [3];
@@ -946,8 +946,8 @@ module tb_step_sequencer;
     check_counters(what, 8'hFF, 0, -1, 1);
   endtask
 
-  // The step after (c, 0) closes with no link up; (c, 3) acquires, publication resumes
-  // at (c + 1, 1)
+  // The step after (c, 0) closes with no link up, (c, 3) acquires and publication
+  // resumes at (c + 1, 1)
   task automatic all_links_gap();
     string what;
     int step;
