@@ -476,12 +476,12 @@ module tb_top;
 
 `ifndef NX_TOP_MODEL
   always @(posedge force_collisions) begin
-    force dut.core.engine.xbar.offers_collide = 1'b1;
+    force dut.core.engine.xbar.offer_side_collide = 2'b11;
     force dut.core.engine.xbar.losers_collide = 1'b1;
   end
 
   always @(negedge force_collisions) begin
-    release dut.core.engine.xbar.offers_collide;
+    release dut.core.engine.xbar.offer_side_collide;
     release dut.core.engine.xbar.losers_collide;
   end
 
