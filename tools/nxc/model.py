@@ -23,11 +23,12 @@ class Timing:
 
     # Copy path
     arrival_cycles: int = 4
-    expander_pipe: int = 3
+    expander_pipe: int = 4
     header_start_cycles: int = 5
     start_pipe: int = 6
-    write_cycles: int = 1
-    done_cycles: int = 2
+    write_cycles: int = 3
+    done_cycles: int = 4
+    empty_done_cycles: int = 2
     start_cycles: int = 1
 
     # Publication, region release and clear
@@ -152,10 +153,10 @@ class RegionClear:
         for step in range(count):
             done = max(steps.last_slot[step] + window + timing.tail_budget
                        - timing.write_cycles + timing.done_cycles,
-                       steps.header[step] + latest_start + timing.done_cycles)
+                       steps.header[step] + latest_start + timing.empty_done_cycles)
             publish = steps.end[step] + window + timing.publish_end_cycles
             if step:
-                done = max(done, done_before + timing.start_cycles + timing.done_cycles)
+                done = max(done, done_before + timing.start_cycles + timing.empty_done_cycles)
                 publish = max(publish, publish_before + steps.period[step - 1])
             publish = max(publish, done + timing.publish_done_cycles)
             self.release.append(publish + timing.capacity(steps.length[step])
@@ -225,7 +226,7 @@ class Expander:
                 start = max(start, done + timing.start_cycles)
             if cleared is not None:
                 start = max(start, cleared + timing.clear_start_cycles)
-            done = start + timing.done_cycles
+            done = start + timing.empty_done_cycles
             started = start
         return max(self.ready[index] + lag, start + timing.start_pipe), (started, cleared)
 
