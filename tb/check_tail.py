@@ -120,6 +120,7 @@ def main():
     margin = Counter()
     vectors = Counter()
     handover = Counter()
+    done_after = Counter()
     for step in steps:
         try:
             result, reason = measured(step, exchange.lists)
@@ -138,6 +139,24 @@ def main():
         worst = max(worst, (tail, step["retired"]))
         for entry in step["ports"].values():
             handover[entry["start"] - entry["header"]] += 1
+
+        # Done after the last write, or after the start of an empty list
+        for port, entry in sorted(step["ports"].items()):
+            if entry["done"] < 0:
+                print(f"tail check: error: retire {step['retired']} port {port}: done not seen")
+                return 2
+            if entry["writes"]:
+                after, model_after = (entry["done"] - entry["write_last"],
+                                      timing.done_cycles - timing.write_cycles)
+                event = "last write"
+            else:
+                after, model_after = entry["done"] - entry["start"], timing.empty_done_cycles
+                event = "start"
+            done_after[(event, after)] += 1
+            if after > model_after:
+                late_steps.append((step["retired"], phase, lags,
+                                   f"port {port} done {after} cycles after its {event}, "
+                                   f"model {model_after}"))
         if tail > model_tail:
             late_steps.append((step["retired"], phase, lags, f"tail {tail} cycles, model "
                                                             f"{model_tail}"))
@@ -153,6 +172,9 @@ def main():
           + ", ".join(f"{difference} ({count})" for difference, count in sorted(margin.items())))
     print("tail check: header to start, cycles: "
           + ", ".join(f"{cycles}: {count}" for cycles, count in sorted(handover.items())))
+    print("tail check: done after, cycles (ports): "
+          + ", ".join(f"{event} + {cycles}: {count}"
+                      for (event, cycles), count in sorted(done_after.items())))
     if worst[1] is not None:
         print(f"tail check: largest measured tail {worst[0]} cycles at retire {worst[1]}")
     for retired, phase, lags, text in late_steps:
@@ -161,7 +183,7 @@ def main():
         print(f"tail check: FAIL, {compared} steps compared, at least {MIN_STEPS} needed")
         return 1
     if late_steps:
-        print(f"tail check: FAIL, {len(late_steps)} steps later than the model")
+        print(f"tail check: FAIL, {len(late_steps)} results later than the model")
         return 1
     print("tail check: pass")
     return 0
