@@ -365,16 +365,48 @@ Per-port copy limit
 ~~~~~~~~~~~~~~~~~~~
 
 One expander issues at most one copy per core cycle, and a port word lasts exactly 3 core
-cycles at 93.75 MHz. With frames back to back, a port can therefore feed at most
-3(L + 3) copies per step, 393 for a full frame, less the headroom that collision stalls
-need. The program memory holds 384 words per phase (3 x 128), which leaves 9 cycles of
-headroom at L = 128. A shorter frame has a proportionally lower limit, 105 copies at
-L = 32 for example.
+cycles at 93.75 MHz. With frames back to back a step therefore lasts 3(L + 3) core
+cycles, 393 for a full frame. An expander that is a whole step behind also loses the
+hand-over between steps: ``done`` comes one cycle after the last write, the next
+``start`` one cycle after ``done``, and the first write of the next step 9 cycles after
+``start``. That is 11 cycles from one write to the next, or 10 cycles without a write.
+Collision stalls take the headroom H on top, which the compiler derives from its cycle
+model. The limit per port and step is therefore
 
-This is the specification's per-port limit, and the compiler enforces it with the
-headroom it derives from its cycle model. A board that drives 128 nets each read by four
-other boards needs 512 copies, which is beyond the limit, and the compiler refuses that
-program with a message naming the port and phase.
+    3(L + 3) - 10 - H copies,
+
+and never more than the 384 words that the program memory holds per phase (3 x 128).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - L
+     - 3(L + 3)
+     - Limit with H = 0
+   * - 128
+     - 393
+     - 383
+   * - 32
+     - 105
+     - 95
+   * - 16
+     - 57
+     - 47
+   * - 1
+     - 12
+     - 2
+
+A full list of 384 words thus does not fit at L = 128 even without collisions, and the
+compiler refuses it. We measured the hand-over with a copy engine testbench outside the
+committed tests at commit ecfaeae, with three back-to-back steps of one expander whose
+source slots had all arrived and a start one cycle after each ``done``, as the step
+sequencer gives it: 10 cycles without a write for lists of 1, 20 and 100 copies.
+
+The compiler enforces this limit with the headroom it finds over its sweep of port skews.
+A board that drives 128 nets each read by four other boards needs 512 copies, which is
+beyond the limit, and the compiler refuses that program with a message naming the port
+and phase.
 
 Over the whole board a full step is 1,024 copies in 393 core cycles, 2.6 copies per core
 cycle against a crossbar that can take eight.
@@ -676,21 +708,55 @@ the port's slot write pointer as seen in the core.
 
 Each cycle the crossbar takes up to eight requests, each with a one-hot vector over the
 32 banks. For each bank the lowest-numbered expander wins. If any bank has two or more
-requests, the crossbar stalls. The winners are written and leave, the losers keep their
-requests, and no expander loads a new one. Eight requests on one bank thus drain in eight
-cycles. The winners are written one cycle after the grant as the egress word
-{1, source port, value}.
+requests, the crossbar stalls. The winners leave, the losers keep their requests, and no
+expander loads a new one. Eight requests on one bank thus drain in eight cycles. A winner
+is written three cycles after its grant as the egress word {1, source port, value}.
+
+Only the collision decision is a single-cycle loop. The grants and the request data leave
+it and reach the egress banks through their own pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Stage
+     - Registers
+     - Cycle
+   * - Collision loop
+     - one-hot bank and loser rows per expander, the stall, and the check's own copies of
+       the offers and losers. The request data sits in each expander and loads on its own
+       take.
+     - request, g
+   * - Grant
+     - one-hot winner per bank, bank use, requests in flight per expander, request data
+       held
+     - g + 1
+   * - Local
+     - two copies of each bank's grant, one per half of the word, bank use, and one copy of
+       every expander's request data per destination port
+     - g + 2
+   * - Write
+     - egress write enable, address and data per bank
+     - g + 3
+
+The region clear writes only in bank cycles that the write stage leaves free, as the
+local stage's bank use shows.
 
 The stall is a register. Each expander registers the one-hot bank of its next offer and
 the crossbar registers the losers next to the requests, so the next request set is
 either the losers or the offers. Both sets are checked for a collision in parallel, and
 the current stall only selects which result is loaded. The cycle behaviour is that of a
-combinational stall. What sets the core clock is the collision check from the registered
-offers (256 bits and the held aborts) into the stall register, about seven LUT levels.
+combinational stall. The check reads its own copies of the registered offers and losers
+(256 bits each) and is kept as a tree of five LUT levels into the stall.
 
-An abort is registered in the crossbar (``cancel_held``) before it masks the requests. In
-the cycle after the abort a request of the aborted expander that wins its bank is still
-written and a losing one is dropped, and the expander holds ``done`` back for that cycle.
+An abort does not enter the check. It clears the expander's request and loser rows as they
+are loaded. A request of the aborted expander that wins its bank in the abort cycle is
+still written, and every later one is dropped. The check of the abort cycle may still
+count the aborted request, and a stall it causes holds the other requests for one more
+cycle and drops nothing. A bank whose only requester lost to the aborted one is not
+written in that cycle and is free for the clear. A grant made in the abort cycle is in
+flight for two more cycles, so the expander holds ``done`` back for those two cycles in
+every case.
 
 .. list-table::
    :header-rows: 1
@@ -699,24 +765,38 @@ written and a losing one is dropped, and the expander holds ``done`` back for th
    * - Copy engine timing
      - Core cycles
      - Symbol
-   * - Source slot available to crossbar request, expander not stalled
-     - at most 3
-     - E
-   * - Source slot visible in ``arrived`` to the write of its copy
+   * - Source slot visible in ``arrived`` to crossbar request, expander not stalled
      - 4
-     -
-   * - ``start`` to the first write, every source slot already there
+     - E
+   * - Crossbar grant to the write of the copy
+     - 3
+     - W
+   * - Source slot visible in ``arrived`` to the write of its copy
      - 7
      -
+   * - ``start`` to the first write, every source slot already there
+     - 9
+     -
+   * - Last write of a step to ``done``
+     - 1
+     -
+   * - ``start`` to ``done``, empty list
+     - 2
+     -
    * - ``abort`` to ``done``, step still running
-     - 3
+     - 4
      -
    * - ``abort`` to ``done``, step already drained
      - 1
      -
 
-The compiler's cycle model uses E as its request pipeline. The copy engine unit testbench
-checks every row exactly.
+The expander registers its arrival progress (``arrived`` less the frame base) before the
+arrival check, which accounts for one cycle of E. ``done`` still means that every copy of
+the step is in the egress RAM, because the expander waits until no request or grant of it
+is left in the crossbar. The compiler's cycle model uses E as its request pipeline and W
+as its write pipeline. The copy engine unit testbench checks the slot, start and abort
+rows exactly. The tail check of the top-level testbench compares the writes and ``done``
+with the cycle model.
 
 The compiler orders each list so that at zero skew the eight expanders address different
 banks, and the last source slot of a step, if it fans out to all eight ports, goes to
@@ -780,12 +860,49 @@ frame N ended, where λ is the latency, and it then takes the 53 ns release cros
 up to 32 ns per four slots of clear. Step N+4's first slot is available 3D + 0.15 us
 after frame N ended. For L of 14 or more the clear is therefore always in time while λ is
 within 1 us. For shorter frames an expander can wait for its region after slow steps.
-The wait cannot build up. When it sets the pace, one turn of a region (release, clear,
-walk of at most D plus 43 ns of pipeline, ready, crossing into the link domain and the
-egress frame) takes about 2D + 203 ns + 32 ns per four slots, less than the 4D in which
-the next four frames arrive. At L = 1 that is 491 ns against 512 ns. The margin there is
-thin and the compiler's model leaves this wait out, so a full-rate run with very short
-frames is still needed to confirm it.
+The wait cannot build up as long as one turn of a region, from its release through the
+clear, the walk, the publication and the egress frame back to the next release, is shorter
+than the 4D in which the next four frames arrive. Counted with a walk of a whole frame
+(at most D plus 75 ns of copy pipeline, 7 cycles from a slot to its write) the turn takes
+about 2D + 235 ns + 32 ns per four slots, 523 ns at L = 1 against 512 ns, which does not
+close. At L = 1, however, the per-port limit allows at most 2 copies, so the walk is far
+shorter than D. Counted in core cycles with that limit, the turn at L = 1 is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the turn
+     - Core cycles
+   * - Release to the clear request
+     - 1
+   * - Clear of one row and its end
+     - 3
+   * - End of the clear to the expander's start
+     - 2
+   * - ``start`` to the first write
+     - 9
+   * - Second copy
+     - 1
+   * - Last write to ``done``
+     - 1
+   * - ``done`` to publication
+     - 2
+   * - Publication to release (egress frame of 12 cycles, crossings and the framer's
+       word-boundary wait)
+     - 19
+   * - Total
+     - 38
+
+That is 38 cycles against 4D = 48 cycles (512 ns). At L = 1 every copy writes slot 0 of
+its port, so a bank takes at most one crossbar write per step and a clear loses at most
+2 cycles to the two steps that can write while it runs. The release figure is the one
+measured at L = 128 in ``full_rate``, 6 cycles after publication plus the frame, with one
+more cycle for the word-boundary wait. Allowing the whole 24 ns of that wait adds up to
+2 cycles. With both, the turn is 42 cycles, 6 cycles inside the 48. The clear, start and
+publication figures are those of the compiler's cycle model (Fanout compiler, section
+Region clear). That model counts the wait for a region as an upper bound, and no
+committed top-level scenario runs frames this short.
 
 
 Clocks
@@ -1408,8 +1525,8 @@ among those in time, to the first egress bit. We add the stages in series.
        edge detect)
      - 5 core
      - 53 ns
-   * - Expansion tail (the last slot's copies, backlog and collision stalls, up to the
-       write of the last copy)
+   * - Expansion tail (the last slot's copies, at least 7 cycles from ``arrived`` to the
+       write, then backlog and collision stalls, up to the write of the last copy)
      - 60 core
      - 640 ns
    * - Done, step ready and ready toggle
