@@ -1567,10 +1567,10 @@ Late steps
 ~~~~~~~~~~
 
 A step that misses the deadline still meets the bound. The deadline expires 64 core
-cycles (683 ns) after the latest frame end reaches the core. The abort then takes 3 core
-cycles to ``done`` and publication at most 4 more, 7 core cycles (75 ns) in place of the
+cycles (683 ns) after the latest frame end reaches the core. The abort then takes 4 core
+cycles to ``done`` and publication at most 4 more, 8 core cycles (85 ns) in place of the
 43 ns row. With the deadline in place of the tail row that gives
-40 + 53 + 683 + 75 + 40 + 24 + 40 = 955 ns, 45 ns inside the bound, with late set and
+40 + 53 + 683 + 85 + 40 + 24 + 40 = 965 ns, 35 ns inside the bound, with late set and
 every slot zero.
 
 Skew
