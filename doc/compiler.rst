@@ -67,8 +67,8 @@ The table output for the balanced test step looks like this::
 
     core 93.75 MHz, skew window 12 cycles, tail budget 60 cycles
     phase    L  gap  copies per port                  tail  worst skew                 backlog
-        0  128    0  128 128 128 128 128 128 128 128     4   0  0  0  0  0  0  0  0  steady
-    4409 skew vectors, 2238 with collisions, 2.3 s
+        0  128    0  128 128 128 128 128 128 128 128     7   0  0  0  0  0  0  0  0  steady
+    4409 skew vectors, 1760 with collisions, 1.0 s
     accepted
     wrote build/balanced.nxprog and build/balanced.e0-7.mem, .len.mem
 
@@ -235,11 +235,11 @@ at t0 + (3 + s) w, H1 at t0 + 2w, and both become available in the core A cycles
 
 An expander takes a step at its start, which comes H cycles after its frame's H1 is
 available, or one cycle after its done for the previous step, or two cycles after its
-region has been cleared, whichever is latest. Done comes two cycles after the last grant of
-the step, or two cycles after start for an empty list. A copy can become a crossbar request
-E cycles after its source slot is available, S cycles after start, and one cycle after its
-predecessor was granted, and it is only loaded in a cycle that follows a cycle without a
-stall.
+region has been cleared, whichever is latest. Done comes four cycles after the last grant
+of the step, one cycle after the last write, or two cycles after start for an empty list.
+A copy can become a crossbar request E cycles after its source slot is available, S cycles
+after start, and one cycle after its predecessor was granted, and it is only loaded in a
+cycle that follows a cycle without a stall.
 
 The crossbar sees the held requests. For every bank the lowest-numbered expander wins.
 If any bank has two or more requests, the cycle is a stall. The winners are written and
@@ -250,7 +250,7 @@ Every latency of the model is a field of ``Timing`` in ``tools/nxc/model.py``, a
 else in the compiler holds one. A change of the copy engine's pipeline is therefore one
 line there. The copy path figures were read off the top-level testbench with the tail
 monitor (see Copy tail in the testbench), and they agree with the copy engine timing that
-the copy engine unit testbench checks (E, E + W = 4 from arrival to write, S + W = 7 from
+the copy engine unit testbench checks (E + W = 7 from arrival to write, S + W = 9 from
 start to the first write).
 
 .. list-table::
@@ -266,8 +266,9 @@ start to the first write).
        the time line against the link, because every other figure counts from
        availability.
    * - Request pipeline, available to request (E)
-     - 3
-     - expander arrival check, ingress read, request register
+     - 4
+     - expander progress register, registered arrival check, offer register with the
+       ingress read, request row
    * - Header to start (H)
      - 5
      - from the cycle in which H1 is available in the core, which is also the cycle of the
@@ -278,11 +279,15 @@ start to the first write).
      - 6
      - list fetch through the program RAM, word register and queue
    * - Grant to egress write (W)
-     - 1
-     - write stage register
+     - 3
+     - grant register, grant copy at the bank, write stage register
    * - Last grant to done
+     - 4
+     - request row empty and no grant in flight through the two stages, then done
+       (``done_cycles``)
+   * - Start to done, empty list
      - 2
-     - request register empty, then done
+     - ``empty_done_cycles``
    * - Done to next start
      - 1
      - registered start
@@ -298,12 +303,17 @@ start to the first write).
 
 For a full frame at 93.75 MHz that starts at cycle 0, slot 0 is available at cycle 13 and
 slot 127 at cycle 394. H1 is available at 10, so the earliest start is 15 and the first
-request can be presented at 21. A single copy from slot 127 is requested at 397 and
-written at 398.
+request can be presented at 21. A single copy from slot 127 is requested at 398 and
+written at 401.
 
-A backlogged expander spends 8 cycles between its last grant of one step and its first
-grant of the next (done after 2, start after 1 more, first request 6 after start). This
-is the step hand-over, and it counts against the per-port copy limit below.
+A backlogged expander spends 10 cycles between its last grant of one step and its first
+grant of the next (done after 4, start after 1 more, first request 6 after start). This
+is the step hand-over, and it counts against the per-port copy limit below. The tail
+check sees done 1 cycle after the last write in every compared step, but no committed
+scenario has a backlogged expander, so the whole hand-over was measured with a copy
+engine testbench outside the committed tests. Three back-to-back steps of one expander,
+every source slot arrived and each start one cycle after done, gave 10 cycles without a
+write between steps at commit ecfaeae, and 8 with the copy engine of commit e0f65dc.
 
 Region clear
 ~~~~~~~~~~~~
@@ -399,45 +409,74 @@ sets each port's lag to its last slot availability less the earliest one, runs t
 model of the same program at that lag vector and compares the measured tail with the
 largest tail that the model gives for that phase. It compares the last write itself as
 well, before the clamp to 0, so that a step whose copies all end before its last slot
-arrives still tests the model. A step whose tail or last write is later than the model's
-fails the scenario, as do fewer than 10 compared steps, a copy count that differs from the
-program, or a line that cannot be parsed.
+arrives still tests the model. For every port it also compares ``done`` less the last
+write with the model's last grant to done less W, 1 cycle, or ``done`` less ``start`` with
+the model's 2 cycles for an empty list. A step whose tail, last write or ``done`` is later
+than the model's fails the scenario, as do fewer than 10 compared steps, a copy count that
+differs from the program, or a line that cannot be parsed.
 
-At commit 7b0338c (``python3 tb/run_tb.py NAME --sim verilator --build DIR``) the model's
-last write equals the measured one in every compared step.
+At commit 52e3c15 (``python3 tb/run_tb.py full_rate collisions skew_collide --jobs 3
+--sim verilator --build DIR``) the model's last write equals the measured one in every
+compared step, and ``done`` follows exactly as modelled on every port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 30 16 16
+   :widths: 20 14 26 14 14 12
 
    * - Scenario
      - Steps compared
      - Measured skew (core cycles)
      - Largest tail
      - Model less measured
+     - Done after
    * - ``full_rate``
      - 37
      - ports 1 and 3 one cycle late
-     - 4
+     - 7
      - 0 in every step
+     - last write + 1 (296 port steps)
    * - ``collisions``
      - 27
      - none
      - 0
      - 0 in every step
+     - last write + 1 (216 port steps)
    * - ``skew_collide``
      - 27
      - port 1 one cycle late
      - 0
      - 0 in every step
+     - last write + 1 (54 port steps), start + 2 (162, empty lists)
 
 In each scenario the first three retired steps are skipped, because they were not
 published. Every expander started 5 cycles after its header edge in every compared step.
-The check fails when a copy path latency of the model is one cycle short, which was tried
-on the same logs without committing the change. With E = 2 or W = 0, every step of
-``full_rate`` fails (tail 4 cycles against the model's 3), and every step of
-``collisions`` fails on its last write. With H = 4, every step of ``skew_collide`` fails
-by one cycle, and with the former A = 3 and H = 2 it fails by three.
+The check fails when a latency of the model is one cycle short, which was tried on the
+same logs without committing the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Model one cycle short
+     - Result
+   * - E = 3
+     - every step of ``full_rate`` fails (tail 7 cycles against the model's 6) and every
+       step of ``collisions`` on its last write. ``skew_collide`` passes, because its last
+       writes follow from the start.
+   * - W = 2
+     - every step of all three scenarios fails
+   * - H = 4 or S = 5
+     - every step of ``skew_collide`` fails by one cycle, the other two pass
+   * - last grant to done 3
+     - every port with copies fails in all three scenarios (done 1 cycle after the last
+       write, model 0)
+   * - empty list done 1
+     - the 162 empty-list ports of ``skew_collide`` fail
+
+The model before the crossbar pipeline (E = 3, W = 1, done 2) fails every step of the same
+logs by 3 cycles, by 2 in ``skew_collide``. A = 3 changes nothing here, because every
+figure counts from availability. The hand-over from done to the next start is not seen in
+these scenarios, because no expander falls a step behind.
 
 Checks
 ~~~~~~
@@ -465,7 +504,7 @@ allows one cycle of difference.
 The stall headroom H(k) of phase k is the largest number of stall cycles that fall within
 one frame time, floor((L + 3) w) cycles from the start of the step's earliest frame, over
 every step of the phase and every lag vector. Every list of phase k must hold no more
-than min(384, floor((L + 3) w) - 8 - H(k)) copies, where 8 is the step hand-over.
+than min(384, floor((L + 3) w) - 10 - H(k)) copies, where 10 is the step hand-over.
 
 ``check`` also rejects a program whose gaps do not follow from its lengths, whose copy
 words have bad parity, whose copies fall outside the frame length, or which writes a
@@ -476,20 +515,22 @@ Per-port copy limit
 
 An expander issues at most one copy per core cycle, and with frames back to back a step
 lasts 3(L + 3) core cycles at 93.75 MHz. An expander that is behind by a whole step loses
-8 of them to the hand-over between steps, so it can keep up with at most 3(L + 3) - 8
+10 of them to the hand-over between steps, so it can keep up with at most 3(L + 3) - 10
 copies per step, less the stall headroom H(k) that collisions need. At L = 128 that is
-393 - 8 = 385 copies, so the 384 words of the program memory fit only if the phase has at
-most one stall cycle per frame time. At L = 32 the limit is 105 - 8 = 97, and at L = 16 it
-is 57 - 8 = 49.
+393 - 10 = 383 copies, so a list of the full 384 words of the program memory never fits,
+even without collisions. At L = 32 the limit is 105 - 10 = 95, at L = 16 it is
+57 - 10 = 47, and at L = 1 it is 12 - 10 = 2. At commit ecfaeae ``model.check`` accepts
+one port with 383 copies at L = 128 and refuses 384 on the limit, and its backlog check
+refuses 384 on its own as well.
 
 In steady traffic the region clear does not lower the limit either. A step starts 2 cycles
 after its slot 0 is available. Its region was released once the step four before it had
 been published and sent, and the clear then needs ceil(L / 4) + 7 cycles from the first
 start of the step before, plus the crossbar writes it yields to. Both are done in time
 unless frames are very short. With one copy per slot on every port and frames back to
-back (each slot to the same slot of the next port), ``model.check`` at commit af1db9a shows
-a wait only at L of 3 or less, where the worst tails over the sweep are 9, 7 and 5 cycles
-at L = 1, 2 and 3, against 4 from L = 4 on. After a much shorter
+back (each slot to the same slot of the next port), ``model.check`` at commit ecfaeae shows
+a wait only at L of 2 or less, where the worst tails over the sweep are 11 and 9 cycles
+at L = 1 and 2, against 7 from L = 3 on. After a much shorter
 step the wait can be long, as in the example above. The model counts it in the tails and
 the backlog it checks, so a list that fits the arithmetic can still be refused there.
 
