@@ -791,7 +791,7 @@ every case.
      -
 
 The expander registers its arrival progress (``arrived`` less the frame base) before the
-arrival check, which accounts for one cycle of E. ``done`` still means that every copy of
+arrival check, which accounts for one cycle of E. ``done`` means that every copy of
 the step is in the egress RAM, because the expander waits until no request or grant of it
 is left in the crossbar. The compiler's cycle model uses E as its request pipeline and W
 as its write pipeline. The copy engine unit testbench checks the slot, start and abort
