@@ -707,8 +707,10 @@ package nx_ref_model;
     end
   endfunction
 
+  // The newest step may still be starting on the other side when the run stops (the sides
+  // start up to the egress skew apart), so it is left out.
   function automatic void finalize_all();
-    while (finalized_through < last_egress_step) begin
+    while (finalized_through < last_egress_step - 1) begin
       finalized_through++;
       finalize_step(finalized_through);
     end

@@ -1582,6 +1582,7 @@ module tb_top;
     int first_step;
     int last_step;
     int first_egress;
+    int acquire_step;
     int valid_step;
     int bound;
     longint hold_ps;
@@ -1643,9 +1644,19 @@ module tb_top;
     bound = last_step + program_phases[0] + 1;
     $display("both link sides: first egress at step %0d, every port valid at step %0d, bound %0d (P = %0d)",
              first_egress, valid_step, bound, program_phases[0]);
-    if (first_egress >= 0 && first_egress < first_step + 2)
-      local_fail($sformatf("egress frame for step %0d, within two steps of step %0d, the first frame taken",
-                           first_egress, first_step));
+    // The acquisition step is the first in which a strict majority of the receivers took a
+    // frame. It is never published, and neither is anything before it.
+    acquire_step = -1;
+    for (int s = first_step; s <= last_step && acquire_step < 0; s++) begin
+      int taken;
+      taken = 0;
+      for (int p = 0; p < PORTS; p++) if (first_taken[p] >= 0 && first_taken[p] <= s) taken++;
+      if (2 * taken > PORTS) acquire_step = s;
+    end
+    $display("both link sides: acquisition at step %0d", acquire_step);
+    if (first_egress >= 0 && first_egress <= acquire_step)
+      local_fail($sformatf("egress frame for step %0d, not after the acquisition step %0d",
+                           first_egress, acquire_step));
     if (first_egress < 0 || first_egress > last_step + 2)
       local_fail($sformatf("egress did not resume by step %0d, two steps after every receiver took a frame",
                            last_step + 2));
