@@ -3,12 +3,13 @@ Design review
 
 The architecture plan was checked before design work by working concrete cases through
 it and recomputing its rates, buffer depths, crossings, resources and budgets. Rows DR-1
-to DR-10 were found that way, DR-11 to DR-16 on a further pass over the plan, and DR-17
-while the memory formats were fixed. Each row gives the failing case, the fix taken into
+to DR-10 were found that way, DR-11 to DR-16 on a further pass over the plan, DR-17
+while the memory formats were fixed, and DR-18 to DR-21 when the frame count rules, the
+link clock supervision and the copy crossbar's data pipeline were reviewed the same way. Each row gives the failing case, the fix taken into
 the design and the test or run that covers it. Top-level scenarios (``full_rate`` and the
 like) are checked against the reference model on every step, ``tb_*`` names are unit
 testbenches and ``test_*`` names are compiler tests. Results are those of the
-Verification section of the Specification, on Verilator at commit 06a3d86.
+Verification section of the Specification, on Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +47,8 @@ Verification section of the Specification, on Verilator at commit 06a3d86.
        2 us further behind every step. The compiler modelled full frames only and
        accepted both.
      - One frame length per phase for every port in both directions. The compiler models
-       each phase's real length and the per-port limit 3(L + 3) less stall headroom.
+       each phase's real length and the per-port limit 3(L + 3) less the step hand-over
+       and stall headroom (see DR-19).
      - ``test_short_frames``, ``test_wide_egress_sets_length``,
        ``test_short_frame_overload_refused``, ``smoke_short`` (L = 16)
    * - DR-4
@@ -185,6 +187,43 @@ Verification section of the Specification, on Verilator at commit 06a3d86.
      - The core clears each region before use and the framer only reads.
      - ``tb_copy_engine`` region clear (exactly rows 0 to ceil(L/4) - 1 in all 32
        banks), whole-design synthesis with 136 DP16KD
+   * - DR-18
+     - serious
+     - A step that every live port leaves without a frame end never closed, because its
+       window opens only on a frame end. All eight ports skipping (c, 1), a lone live port
+       skipping one frame, or every link dropping in the middle of a frame (both link
+       clocks failing, or both sides reset together) stopped all egress until a core
+       reset.
+     - A step closes once no port can still end a frame in it. A step that closes with no
+       port link up drops the expectation, and the next step with frames acquires.
+     - ``tb_step_sequencer`` (every port skips, a lone port skips, every link cut in a
+       frame, every link down between frames, each published again within P + 1 steps),
+       ``both_sides_reset``
+   * - DR-19
+     - moderate
+     - The crossbar's data pipeline made the hand-over of a backlogged expander, from one
+       step's last write to the next step's first, 10 core cycles instead of 8. A
+       384-copy list at L = 128 then needs 394 cycles of a 393-cycle step, its tail grows
+       by one cycle per step and the step goes out late after about 60 steps, and the
+       compiler still accepted it.
+     - The per-port limit is 3(L + 3) - 10 less stall headroom, 383 copies at L = 128,
+       and the compiler's model uses the measured latencies. Keeping ``done`` two cycles
+       after the last grant would win the two cycles back, and is not done.
+     - ``full_rate``, ``collisions``, ``skew_collide`` (model and RTL agree on the last
+       write and ``done`` of every step). No committed test runs a backlogged expander.
+   * - DR-20
+     - moderate
+     - The first version of the pipelined crossbar did not elaborate under Icarus, which
+       the unit testbenches, the four-state run and the Icarus smoke run need.
+     - Packed arrays and generate loops in the crossbar.
+     - ``make unit`` (Verilator and Icarus), ``make xcheck``, ``tb-smoke-icarus``
+   * - DR-21
+     - minor
+     - The region turn bound at L = 1 counted 43 ns of copy pipeline. With 7 cycles from a
+       slot to its write it came to 523 ns against the 512 ns of four steps.
+     - Counted in core cycles with the per-port limit of 2 copies at L = 1, the turn
+       takes 38 cycles against 48.
+     - Arithmetic in the Region clear section. No scenario runs L = 1 at full rate.
 
 Two suspicions were raised without a failing case. The first, that a registered stall on
 -7 could let a winning expander request one cycle earlier than the -8 model allows, no
