@@ -46,7 +46,6 @@ for side, ports in SIDES.items():
     if xs != ({0} if side == "left" else {X_MAX + 2}):
         raise RuntimeError(f"floorplan: {side} lanes at x {sorted(xs)}, not on the {side} edge")
 pin_top = min(y for sites in lane_sites.values() for _, y in sites)
-pin_bottom = max(y for sites in lane_sites.values() for _, y in sites)
 
 
 def column(index):
@@ -67,8 +66,8 @@ def region(name, x0, y0, x1, y1, reason):
 # expander, left ports' expanders on the left half. The egress RAMs take the third row,
 # level with the lanes, so that the data stages and transmitters sit between the lanes and
 # the middle of the die rather than at its bottom edge. The static placer's global pass does
-# not see regions, so logic regions are kept to halves and edges that its solution already
-# respects, and the fixed RAM sites do the steering.
+# not see regions, so logic regions are kept to halves, edges and the middle, where its
+# solution already puts most of their cells, and the fixed RAM sites do the steering.
 EXPANDER_ROWS = ram_rows[:2]
 EGRESS_ROW = ram_rows[2]
 MIDDLE = (X_MIN + X_MAX) // 2
@@ -81,9 +80,8 @@ region("xbar_left", X_MIN, EXPANDER_ROWS[1] - 6, MIDDLE - 1, Y_MAX,
        "crossbar data stages of the left banks on the left half, next to their egress RAMs")
 region("xbar_right", MIDDLE + 1, EXPANDER_ROWS[1] - 6, X_MAX, Y_MAX,
        "crossbar data stages of the right banks on the right half, next to their egress RAMs")
-
 region("xbar_centre", column(12), EXPANDER_ROWS[0] + 12, column(39), EGRESS_ROW - 4,
-       "collision logic and the registers shared by both sides, between the expander blocks and midway to either side's banks")
+       "collision logic and registers that feed both sides, midway between the two halves")
 
 # RAM sites per owner. Expander blocks are seven and six columns wide, alternating between
 # the two rows, which gives each exactly thirteen sites.
@@ -208,7 +206,7 @@ for owner in sorted(ram_cells):
 print("floorplan: left unconstrained (already placed or no owner): "
       + ", ".join(f"{kind} {count}" for kind, count in sorted(skipped.items())))
 
-# Region map, one character per two by two tiles; later regions are drawn over earlier ones
+# Region map, one character per two by two tiles, later regions drawn over earlier ones
 letters = {}
 for index, name in enumerate(regions):
     letters[name] = "abcdefghijklmnopqrstuvwxyz"[index]
