@@ -111,7 +111,7 @@ same flow on seed 1, and with the committed floorplan on seed 2 as well:
 | 4f041e7 | none | (78.38) | | | stopped, overuse 1,360 at iteration 30, 1,589 at 36 |
 | 4f041e7 | 7988ba3 without the middle region | 77.43 (80.73) | 122.35 | 131.37 | routed |
 | 4f041e7 | 7988ba3, seed 2 | 56.30 (79.54) | 123.79 | 123.24 | routed |
-| 4f041e7 | 7988ba3, seed 1 | (89.71) | | | stopped, overuse 2 at iteration 150, 21 at 210 |
+| 4f041e7 | 7988ba3, seed 1 | (89.71) | | | stopped, overuse 2 at iteration 150, 86 at 441 |
 
 Synthesis of the whole design keeps a single copy of the per-port request data
 (`port_request`, 312 flops rather than eight times 312), so the write muxes of all 32 banks
