@@ -1945,7 +1945,9 @@ Verification
 
 The top-level testbench runs the whole design against a reference model that checks
 every slot of every egress frame, the valid masks, the headers and CRCs, the 1 us
-latency and the 64 ns skew of every step. Results on Verilator at commit 06a3d86:
+latency and the 64 ns skew of every step. A bench check per row of the table of ports in
+reset runs in every scenario. Results on Verilator at commit 9660083, every scenario
+passing:
 
 .. list-table::
    :header-rows: 1
@@ -1953,35 +1955,55 @@ latency and the 64 ns skew of every step. Results on Verilator at commit 06a3d86
 
    * - Scenario
      - Traffic
-     - Result
+     - Worst latency, skew
    * - ``smoke_short``
-     - P = 2, L = 16, a CRC error, a wrong phase, a missing frame and a core reset
-     - passes, and passes under Icarus (8.5 min)
-   * - ``full_rate``
-     - full frames back to back, 34 steps
-     - passes, 244.3 M copies/s, 383 ns worst latency, 0 ns skew
-   * - ``last_slot``
-     - slot 127 of port 0 to every port
-     - passes, at least 244 M copies/s
+     - P = 2, L = 16, a CRC error, a wrong phase, a missing frame and a core reset (also
+       under Icarus)
+     - 382 ns, 0 ns
+   * - ``full_rate``, ``last_slot``
+     - full frames back to back, 244.3 M copies/s; slot 127 of port 0 to every port
+     - 383 ns, 0 ns
    * - ``stale_p1``, ``stale_p4``
      - program swap that drops one destination slot, P = 1 and P = 4
-     - pass, the dropped slot goes out as zero
-   * - ``skew_collide``
-     - port 1 17 ns behind port 0, collisions required
-     - passes
-   * - ``collisions``
-     - 2 to 8 requests on one bank, every count required
-     - passes
+     - 383 ns, 0 ns
+   * - ``skew_collide``, ``collisions``
+     - port 1 17 ns behind port 0; 2 to 8 requests on one bank
+     - 398 ns, 0 ns
    * - ``faults``
-     - CRC, phase, cycle, missing-frame, frame-count and drop faults on single ports
-     - fails. After port 2 sends a wrong-phase frame at phase 1 of cycle 1098, the mask
-       of phases 2 and 3 of that cycle is 00 against fb, so the other seven ports are
-       not kept valid.
-   * - ``resets``
-     - core, left link, right link and host reset alone under traffic
-     - passes at commit 5c47ecf, where the link partner model answers the train request.
-       Both sides retrain and rejoin. Worst latency 410 ns and worst skew 24 ns over
-       1,084 timed steps.
+     - CRC, phase, cycle, missing-frame and drop faults on single ports
+     - 382 ns, 0 ns
+   * - ``frames_extra``, ``frames_short``, ``frames_slip2``
+     - one frame too many or too few in a cycle, header records slipped by two steps
+     - 383 ns, 0 ns
+   * - ``parity``
+     - a copy word with bad parity swapped in, then a clean program
+     - 383 ns, 0 ns
+   * - ``late_step``
+     - forced collisions make one step late, its region checked four steps later
+     - 895 ns for the late step, 0 ns
+   * - ``mixed_lengths``
+     - phases of 8 to 128 slots with their gaps, swapped to other lengths
+     - 383 ns, 0 ns
+   * - ``swap_skew``, ``swap_skew_80``
+     - port 7 200 ns and 80 ns behind across a P = 1 swap
+     - 398 ns, 0 ns
+   * - ``resets``, ``reset_first``, ``relink``
+     - each domain reset alone under traffic with an access right after, the right link
+       released at eight points of a step
+     - 403 ns, 16 ns
+   * - ``host_load``
+     - host reset in a program load, reload and swap
+     - 383 ns, 0 ns
+   * - ``ref_loss``
+     - reference stopped for 250 us, a link divider stopped briefly and for 27 us
+     - 391 ns, 24 ns
+   * - ``both_sides_reset``
+     - both link sides reset together in the middle of a frame
+     - 402 ns, 0 ns
+
+In ``full_rate``, ``collisions`` and ``skew_collide`` the copy tail of every step is also
+compared with the compiler's cycle model. The run record of commit 9660083 gives the
+steps, rates and tail figures.
 
 Each unit also has its own testbench (``tb_copy_engine``, ``tb_step_sequencer``,
 ``tb_link``, ``tb_host_bridge`` and ``tb_clock_supervisor``), and a four-state run under
