@@ -12,7 +12,7 @@ LPF := constraints/nx_top.lpf
 STAGE := $(PYTHON) flow/stage.py
 export PYTHONPATH := $(CURDIR)/tools
 
-.PHONY: ci lint pytest constraints unit tb-smoke tb-smoke-icarus tb-scenarios tb-all xcheck synth pack pnr seeds release planted clean
+.PHONY: ci lint pytest constraints unit tb-smoke tb-smoke-icarus tb-scenarios tb-all xcheck synth pack pnr seeds ooc release planted clean
 
 ci: lint pytest constraints unit tb-smoke tb-smoke-icarus tb-scenarios xcheck synth pack planted
 
@@ -87,6 +87,15 @@ seeds: synth
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
+
+# Each unit out of context at 125 MHz on -8 and -7, figures in the logs
+ooc:
+	BUILD=$(abspath $(BUILD))/ooc-engine yosys -q -c flow/ooc_engine.tcl
+	BUILD=$(abspath $(BUILD))/ooc-core yosys -q -c flow/ooc_core.tcl
+	BUILD=$(abspath $(BUILD))/ooc-link yosys -q -c flow/ooc_link.tcl
+
+# Every result from the committed files: CI, every scenario, four seeds, out of context
+release: ci tb-all seeds ooc
 
 # Planted faults
 planted:
