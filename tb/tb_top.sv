@@ -326,10 +326,12 @@ module tb_top;
   always @(posedge dut.clk_core) begin
     int count;
     int most;
+    logic [PORTS*32-1:0] rows;
     most = 0;
+    rows = dut.core.engine.xbar.request_bank;
     for (int b = 0; b < 32; b++) begin
       count = 0;
-      for (int e = 0; e < PORTS; e++) if (dut.core.engine.xbar.request_bank[e][b]) count++;
+      for (int e = 0; e < PORTS; e++) if (rows[e * 32 + b]) count++;
       if (count > 1) bank_requests_seen[count]++;
     end
   end
