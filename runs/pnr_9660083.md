@@ -35,16 +35,13 @@ Resources after synthesis (`make synth`) and placement (seed 1):
 | Resource | Used | Device |
 |---|---|---|
 | LUT4 equivalents (31,649 LUT4 and 2,158 CCU2C) | 35,965 | 83,640 |
-| TRELLIS_COMB after packing | 38,978 | 83,640 |
-| FF | 23,305 | 83,640 |
+| TRELLIS_COMB after packing | 39,167 | 83,640 |
+| FF (23,293 after packing) | 23,305 | 83,640 |
 | DP16KD | 136 | 208 |
-| LUT RAM (DPR16X4) | 240 | |
+| LUT RAM (DPR16X4, 240 TRELLIS_RAMW) | 240 | 10,455 |
 | MULT18X18D | 0 | 156 |
 | EHXPLLL | 1 | 4 |
 | I/O pins | 52 | 365 |
-
-The TRELLIS_COMB figure is seed 1 of the earlier commit ff1ba19, which has the same copy
-engine; the sequencer of 9660083 adds about 150 LUT4.
 
 ## Worst paths
 
