@@ -919,7 +919,7 @@ module tb_step_sequencer;
     check(live == 8'hFF, $sformatf("%s: every port live once the links are back", what));
   endtask
 
-  // The expectation is dropped, (c + 1, 0) acquires and publication resumes at (c + 1, 2)
+  // The expectation is dropped, (c + 1, 0) acquires and publication resumes at (c + 1, 1)
   task automatic all_links_cut();
     string what;
     int step;
@@ -940,14 +940,14 @@ module tb_step_sequencer;
     end
     run_steps(PHASES);
     wait_cycles(120);
-    check_masks(what, step, PHASES + 1, 2, 8'hFF);
+    check_masks(what, step, PHASES, 3, 8'hFF);
     check(live == 8'hFF, $sformatf("%s: every port live again", what));
     read_port_counters(1);
     check_counters(what, 8'hFF, 0, -1, 1);
   endtask
 
   // The step after (c, 0) closes with no link up, (c, 3) acquires and publication
-  // resumes at (c + 1, 1)
+  // resumes at (c + 1, 0), where every port joins
   task automatic all_links_gap();
     string what;
     int step;
@@ -973,7 +973,7 @@ module tb_step_sequencer;
     end
     run_steps(PHASES);
     wait_cycles(120);
-    check_masks(what, step, PHASES, 3, 8'hFF);
+    check_masks(what, step, 3, 0, 8'hFF);
     check(live == 8'hFF, $sformatf("%s: every port live again", what));
     read_port_counters(1);
     check_counters(what, 8'hFF, 0, -1, 1);
