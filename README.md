@@ -32,18 +32,27 @@ compiler and the design review table.
     make ci
 
 `.ci/run` installs what the checks use (Debian's make, python3, pytest and docutils) and
-runs `make ci` on a fresh build folder. It runs, in order: Verilator lint of the RTL, the
-compiler and flow-check tests (pytest), the constraint check, every unit testbench under
-Verilator and Icarus, the top-level smoke scenario under Verilator and Icarus,
+runs `make ci` on a fresh build folder. It runs Verilator lint of the RTL, the compiler
+and flow-check tests (pytest), the constraint check, every unit testbench under Verilator
+and Icarus, the top-level smoke scenario under Verilator and Icarus, ten short fault,
+program and reset scenarios under Verilator (`make tb-scenarios`), the four-state run,
 whole-design synthesis with Yosys (`synth_ecp5 -nowidelut`), packing with nextpnr-ecp5
 against the real LPF, and the planted-fault check. It needs the machine image's yosys,
 nextpnr-ecp5, verilator and iverilog on PATH and fails if any is missing.
 
-Other targets: `make pnr SEED=n SPEED=8` places and routes the whole design once
-(`flow/pnr.sh`, about 20 minutes), `make seeds` runs four seeds side by side, and
-`python3 tb/run_tb.py NAME --sim verilator --build DIR` runs one testbench scenario.
-`build/` holds every generated file; stages are redone when the content of their inputs
-changes.
+Other targets:
+
+| Target | What it runs |
+|---|---|
+| `make pnr SEED=n SPEED=8` | whole design placed and routed once with the floorplan (`flow/pnr.sh`, about 15 minutes); `FLOORPLAN=` places without it |
+| `make seeds` | four seeds, three at a time |
+| `make tb-all` | every top-level scenario under Verilator, about 20 minutes |
+| `make ooc` | copy engine, nx_core and the link ports out of context at 125 MHz on -8 and -7 |
+| `make release` | all of the above from the committed files |
+
+`python3 tb/run_tb.py NAME... --sim verilator --jobs N --build DIR` runs chosen scenarios
+after one build. `build/` holds every generated file; stages are redone when the content
+of their inputs changes.
 
 ## Status
 
@@ -52,76 +61,113 @@ whole design are recorded in `runs/`.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| `make ci` checks | pass | pass (lint, 82 pytest tests, constraints, 10 unit runs, smoke under Verilator and Icarus, four-state run, synthesis, packing, planted faults) | e0f65dc, `bash .ci/run` in a clean clone with an empty HOME, 7 min |
-| Compiler tests | pass | 66 passed | e0f65dc, `make pytest` |
-| Unit testbenches (copy engine, step sequencer, link, host bridge, clock supervisor) | pass, Verilator and Icarus | 10 of 10 pass | e0f65dc, `make unit` |
-| Top-level scenarios, Verilator | pass | 8 of 9 pass: smoke_short, full_rate, last_slot, stale_p1, stale_p4, skew_collide, collisions (db4bf82) and resets (5c47ecf). faults fails, see known issues | `runs/scenarios_db4bf82.md` |
-| Copy rate, full frames back to back (36 steps measured) | 244 M copies/s | 244.3 M copies/s | db4bf82, full_rate |
-| Latency, last ingress bit to first egress bit | 1 us | 391 ns worst at full rate and for the last slot to all ports, 406 ns with forced collisions | db4bf82, every scenario |
-| Egress skew | 64 ns | 0 ns in the scenarios without resets (one PLL model feeds both sides), 24 ns worst in resets after a side rejoins | db4bf82 and 5c47ecf, every scenario |
-| Four-state run after reset (Icarus) | no unknown output | 40,000 checks, none unknown | e0f65dc, `make xcheck` |
-| LUTs | about 45,000 | 35,752 LUT4 equivalents (LUT4 plus two per CCU2C), no multipliers | 401ca62, `make synth` |
-| Block RAMs | 140 | 136 DP16KD (host queues in LUT RAM) | 401ca62, `make synth` |
-| Whole-design place and route, -8 | every clock met | not met. Seed 1: clk_core 76.8 MHz against 93.75, clk_link_l 124.1 and clk_link_r 135.6 against 125. Seed 2: 65.4, 130.4 and 143.3. At db4bf82, seed 1: 76.1, 130.2 and 139.8; seed 2: 68.9, 120.9 and 132.9. Host and oscillator clocks met; hold not reported by the tool | 401ca62 and db4bf82, `runs/pnr_401ca62.md` |
+| `make ci` checks | pass | @CI@ | @CIRUN@ |
+| Compiler and flow-check tests | pass | @PYTEST@ | @PYTESTRUN@ |
+| Unit testbenches (copy engine, step sequencer, link, host bridge, clock supervisor) | pass, Verilator and Icarus | 10 of 10 pass | @UNITRUN@ |
+| Top-level scenarios, Verilator | pass | 22 of 22 pass, among them faults, frame counts, parity, late step, mixed lengths, swap under skew, every reset alone, loss of the reference and of a link divider | 9660083, `make tb-all`, `runs/scenarios_9660083.md` |
+| Copy rate, full frames back to back (35 steps timed) | 244 M copies/s | 244.3 M copies/s | 9660083, full_rate |
+| Latency, last ingress bit to first egress bit | 1 us | 383 ns worst at full rate and for the last slot to every port, 403 ns with resets, 895 ns for a step forced late | 9660083, every scenario |
+| Egress skew | 64 ns | 0 ns without resets (one PLL model feeds both sides), 24 ns worst after a side restarts | 9660083, every scenario |
+| Copy tail against the compiler's cycle model | RTL never later | equal in every step of full_rate and collisions, 26 of 27 equal and one earlier in skew_collide | 9660083, full_rate, collisions, skew_collide |
+| Four-state run after reset (Icarus) | no unknown output | @XCHECK@ | @XCHECKRUN@ |
+| LUTs | about 45,000 | 35,965 LUT4 equivalents (31,649 LUT4 and 2,158 CCU2C), 23,305 FF, 240 LUT RAMs, no multipliers | 9660083, `make synth` |
+| Block RAMs | 140 | 136 DP16KD (host queues in LUT RAM) | 9660083, `make synth` |
+| Whole-design place and route, -8 | every clock met on the committed seed and one other | met on all four seeds. clk_core 108.3, 103.1, 95.8 and 99.8 MHz against 93.75; clk_link_l 151.5, 149.0, 166.9 and 154.8 and clk_link_r 162.2, 150.9, 155.2 and 144.2 against 125; host 90.6 to 97.7 against 60; oscillator 146.9 to 159.4 against 25 | 9660083, `make seeds`, `runs/pnr_9660083.md` |
+| Hold, -8 | no violation | no hold violation reported on any seed; nextpnr-ecp5 analyses hold for this family (shown by a planted case in the flow tests) | 9660083, `make seeds` |
+| Units out of context, -8 at 125 MHz | about 125 MHz | copy engine 113.5 and 114.5, nx_core 107.7 and 104.5, tx_port 197.8 and 193.1, rx_port 186.6 and 189.4 MHz | a0b99d6, c556323 and 3618d4d, `runs/ooc_engine.md`, `runs/ooc_core.md`, `runs/ooc_link.md` |
 | -7 part | every clock met, rates unchanged | not attempted | |
-| Coverage, gate-level smoke, bitstream of a timed design | release items | not done | |
-
+| Coverage, gate-level smoke, bitstream of a timed design, routed crossing report | release items | not done | |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and known weakness, with its reason.
 
 Timing and implementation
-- Timing is not closed on -8. See the place-and-route record for the clocks that miss and
-  their worst paths. The remaining core paths are routes across the die between the
-  expanders, whose 96 program RAMs spread over every RAM row, and the crossbar; the offer
-  bank vectors reach the registered stall through about seven LUT levels.
-- At commit a64a3d4 the step control is registered throughout; nx_core out of context
-  reaches 86 to 96 MHz on -8 against its 125 MHz target and the whole chip 70.5 MHz on
-  clk_core (seed 1), every failing core path inside the copy engine (`runs/ooc_core.md`).
-- The copy engine alone reaches 124.7 MHz out of context with registered ports against its
-  125 MHz target (runs/ooc_engine.md). The step sequencer is 4,071 LUT4 against an estimate
-  of 1,800.
-- Hold is not reported by nextpnr-ecp5 for this family and has not been checked.
+- Every clock closes on -8 in the whole device, but with little margin: clk_core reaches 95.8 MHz on the slowest of four seeds, 2 % above 93.75, and at commit ff1ba19 one seed missed by 0.7 MHz on a core register read. The
+  units out of context stay below the 125 MHz that would leave a third of margin (copy
+  engine 113.5 and 114.5 MHz, nx_core 104.5 and 107.7 MHz). The copy engine's worst path
+  is an expander's stall copy through its skid logic into the offer registers, and
+  nx_core's the sequencer flags through an expander's done and the region clear start.
+- The floorplan is coarse (sides, edges and the middle third, with fixed RAM sites per
+  expander and egress port), because the static placer's global pass ignores regions and
+  narrow regions made legalisation stall. Synthesis keeps the crossbar's register copies
+  apart only through `keep` attributes, and its stall registers have no reset, so they
+  rely on a core reset of at least two cycles (the synchroniser gives three).
+- nextpnr-ecp5 analyses hold, but takes a clock delay through fabric logic with the wrong
+  sign, so a late capture clock of that kind passes unseen (a strict expected failure in
+  the flow tests). The design has no clock through fabric logic. The ECLK to SCLK
+  gearing inside the I/O cells is not timed by nextpnr; `runs/clock_routing.rst` gives
+  why it is safe and what it assumes.
 - The clock crossings are listed in the specification, but their routed delays are not
   bounded by any constraint or report yet.
 - The -7 build has not been attempted.
 - Host FIFO pin timing is not checked by any tool, and the FT232H figures it rests on are
-  assumed. The PLL reset length and lock timeout are assumed too.
+  assumed. The PLL reset length and lock timeout are assumed too. The host FIFO control
+  pins are forced high only from the first host clock edge of a reset, and their state at
+  power-up was not checked.
+- The egress DP16KD is instantiated with its output register for synthesis, and
+  simulation uses an equivalent two-cycle memory, because the installed `cells_sim.v`
+  cannot be simulated. A flow test compares the two descriptions pin by pin, but the
+  register's behaviour itself is assumed, including that OCEB enables both halves in
+  36-bit mode.
 - Coverage of the RTL, the gate-level smoke run and a bitstream of a timed design are not
   done.
 
 Function
-- The top-level scenario `faults` fails: after port 2 sends a wrong-phase frame at phase 1,
-  the egress valid mask is 00 for the rest of that cycle instead of leaving the other seven
-  ports valid. The cause in the step sequencer is not yet found.
+- The copy crossbar's data pipeline lengthened the hand-over of a backlogged expander
+  between two steps from 8 to 10 core cycles, so the per-port limit is 3(L + 3) - 10 less
+  stall headroom, 383 copies at L = 128, and a full 384-word list is refused. Raising
+  `done` two cycles after the last grant, with an assertion that no framer reads a region
+  while a write to it is in flight, would win the two cycles back.
+- A port that keeps link up but sends nothing holds a step open if every other port has
+  left it, and egress stops until that port sends or loses link.
+- A majority of ports that falls less than one cycle behind the expectation while a
+  minority stays on it is never reacquired, because its stale records are discarded and
+  never vote.
+- The rule for a frame taken as ahead is exact only for L of 7 or more. With shorter
+  frames a port up to 85 ns ahead that skips a frame can also lose the next step.
+- Every wrong frame count already comes with a flush at the step where it shows, so the
+  count check adds the COUNT_ERRORS counter but no protection of its own.
+- After an acquisition the next step's records wait in the frame trackers, so its
+  expanders start about 60 core cycles after their header instead of 5. Short frames with
+  long phase-0 lists, and tracker overflow before an acquisition at very short frames, are
+  not tested. A reacquisition with an expectation in force leaves every step whose context
+  was already made unpublished.
 - Retraining under traffic relies on the partner boards answering the train request in
-  egress H0 bit 17 with IDLE. The link partner model does so and `resets` passes, but no
-  scenario needs the answer yet, because the partners also wait 300 us of IDLE after any
-  interruption. A partner that has itself lost lock cannot read the request; the
-  specification describes a TRAIN lane word for that case, not built. The reference
-  model still treats H0 bit 17 as malformed, so the partner clears it before the check.
+  egress H0 bit 17 with IDLE. A partner that has itself lost lock cannot read the request;
+  the specification describes a TRAIN lane word for that case, not built. A restarted
+  side's framers send 1.28 us of IDLE before their first frame, far short of the about
+  87 us that a real receiver needs to train.
 - Nothing re-centres a receive tap after training, so slow drift beyond the eye margin
   gives CRC errors and then a retrain of about 125 us.
 - A link lost inside a frame is detected only at the frame end; the frame keeps the data on
   the wire (marked bad) instead of zeros.
-- The frame count per cycle is enforced only through phase matching (one matching frame per
-  step); there is no separate counter. A port whose header records slip by more than one
-  step does not realign until it retrains or the core is reset.
-- The clock supervisor watches only the core clock; a link divider fault or the loss of
-  the oscillator itself is not detected.
-- The shadow half is undefined after a host reset in the middle of a program load; the host
-  must reload it before a swap.
+- The loss of the oscillator itself is not detected, because every reset comes from the
+  oscillator domain; the host sees status 0x02 on every access to the oscillator range.
+- With L = 1 and one side's link divider stopped, the other side's steps may come within
+  one or two cycles of the deadline. The specification covers L of 2 or more, and no run
+  shows the L = 1 case.
 
 Verification
 - The primitive models (DELAYF, IDDRX2F, ODDRX2F, ECLKSYNCB, CLKDIVF, EHXPLLL) are written
   from general knowledge of the parts; the Lattice high-speed I/O note could not be read
-  here. Assumed: DIRECTION 0 adds delay, 25 ps per tap, a 100 ps setup and hold window, PLL
-  lock after 100 input cycles.
-- Not covered at the top level: program parity errors, late steps, loss of the reference,
-  a board reset in mid-traffic, mixed frame lengths, a 200 ns port skew across a swap.
-  Late steps and aborts are covered in the unit testbenches only.
-- Egress skew is 0 ns in simulation because one PLL model feeds both sides.
+  in full here. Assumed: DIRECTION 0 adds delay, 25 ps per tap, a 100 ps setup and hold
+  window, PLL lock after 100 input cycles.
+- Egress skew is 0 ns in simulation without resets because one PLL model feeds both
+  sides.
+- `late_step` makes its step late by forcing the crossbar's collision terms, not through a
+  program, and checks only the mask bits that must be clear. In `parity` the two programs
+  differ only in the flag, so only the phase-1 steps show when the program changed. In
+  `swap_skew` port 7 is 200 ns behind, outside the skew window, so it is flushed every
+  step and the other seven are checked across the swap; `swap_skew_80` keeps port 7's
+  expander walking its list across the swap.
+- The tail check fails only a step where the RTL is later than the model, so a model that
+  is too slow passes, and the arrival latency is not tested by it. It reads step
+  sequencer internals by hierarchical reference. No committed test runs a backlogged
+  expander's hand-over, and no scenario runs L = 1 at full rate.
+- `both_sides_reset` infers the acquisition step from the first frames the receivers take,
+  and DROPS is not checked for a mid-frame loss of every link. The bench's search for the
+  first all-valid step picks a wrong step if egress stops for more than 512 steps.
 - The partners send IDLE for 300 us before their first frame so that the receivers can
   train; this dominates the run time of every scenario.
 
@@ -129,11 +175,8 @@ Compiler
 - The -7 stall rule is not modelled, so -7 and -8 acceptance cannot be compared yet.
 - The skew sweep covers single ports, every pair, the two side splits and 256 random
   vectors, not all 13^8 skew vectors.
-- The cycle model's expander latencies lag the RTL since commit a64a3d4: a slot is
-  available 4 core cycles after it completes (model 3) and a header reaches the expander
-  start in 8 (model 5), so the model's tails are a few cycles optimistic.
-- The wait for a region clear, which matters only for very short frames at full rate, is
-  not modelled. A saturated 384-copy list at L = 128 has about one spare cycle in the
-  model, not the nine of the specification's arithmetic, so such lists are refused unless
-  almost free of stalls.
-
+- The region-clear wait is modelled as a bound that assumes every earlier step used its
+  whole tail budget, so programs with frames of 4 slots or fewer can be refused although
+  the hardware would carry them. The model allows one cycle of the framer's word-boundary
+  wait at release, where the full wait is up to three.
+- The model is slower than before: `multi_p16` takes about 37 s against 19 s.
