@@ -1720,8 +1720,8 @@ and the output register's clock-to-out in the 7.67 ns.
 Resources
 ---------
 
-The whole design was synthesized with ``synth_ecp5 -nowidelut`` from the working tree
-near commit 06a3d86. The device has 83,640 LUT4s and 208 block RAMs (DP16KD).
+The whole design was synthesized with ``synth_ecp5 -nowidelut`` at commit 9660083 (``make
+synth``). The device has 83,640 LUT4s and 208 block RAMs (DP16KD).
 
 .. list-table::
    :header-rows: 1
@@ -1732,19 +1732,19 @@ near commit 06a3d86. The device has 83,640 LUT4s and 208 block RAMs (DP16KD).
      - Device
      - Customer's estimate
    * - LUT4
-     - 31,981
+     - 31,649
      - 83,640
      -
    * - CCU2C (two LUT4 each)
-     - 1,858
+     - 2,158
      -
      -
    * - LUT4 equivalents
-     - about 35,700
+     - 35,965
      - 83,640
      - 44,900
    * - Flip-flops
-     - 17,889
+     - 23,305
      - 83,640
      -
    * - LUT RAM (TRELLIS_DPR16X4)
@@ -1759,6 +1759,9 @@ near commit 06a3d86. The device has 83,640 LUT4s and 208 block RAMs (DP16KD).
      - 0
      - 156
      - 0
+
+The flip-flops grew from 17,889 at commit 06a3d86 mostly through the copy crossbar's data
+pipeline, which keeps a copy of every expander's request data per egress port.
 
 The block RAMs are 8 ingress + 96 program + 32 egress = 136. The plan had 4 more for the
 host bridge, but its queues are small enough to sit in LUT RAM. Each ingress buffer is
