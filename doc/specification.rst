@@ -1760,8 +1760,8 @@ synth``). The device has 83,640 LUT4s and 208 block RAMs (DP16KD).
      - 156
      - 0
 
-The flip-flops grew from 17,889 at commit 06a3d86 mostly through the copy crossbar's data
-pipeline, which keeps a copy of every expander's request data per egress port.
+The copy crossbar holds 5,784 of the flip-flops, because its data pipeline keeps a copy of
+every expander's request data per egress port and two grant copies per bank.
 
 The block RAMs are 8 ingress + 96 program + 32 egress = 136. The plan had 4 more for the
 host bridge, but its queues are small enough to sit in LUT RAM. Each ingress buffer is
