@@ -151,7 +151,12 @@ def plant(row, tree):
     lines = open(path).read().split("\n")
     number = int(row["line"])
     if number > len(lines) or lines[number - 1].strip() != row["original"]:
-        return False
+        # A line that edits above it have moved is followed if it is still there exactly once
+        matches = [index + 1 for index, line in enumerate(lines) if line.strip() == row["original"]]
+        if len(matches) != 1:
+            return False
+        print(f"note {row['id']}: {row['file']}:{row['line']} moved to line {matches[0]}")
+        number = matches[0]
     indent = lines[number - 1][: len(lines[number - 1]) - len(lines[number - 1].lstrip())]
     lines[number - 1] = indent + row["mutated"]
     open(path, "w").write("\n".join(lines))
