@@ -122,8 +122,8 @@ What the image sends
 
 Once the image has acquired phase and cycle, it sends one egress frame to every active
 port for every step, in step order, even when no port is valid. It sends no egress frame
-for a step it uses to acquire or reacquire, nor for a step that closed while no port had
-link up, together with the steps after it that had no frames. Between frames it sends IDLE. While the
+for a step it uses to acquire or reacquire, nor for the steps that lose their expectation
+when a step closes while no port has link up. Between frames it sends IDLE. While the
 receiver of a port trains, every egress frame to that port has H0 bit 17 set (train
 request), and the bit is clear again once both receive lanes are word aligned.
 
