@@ -72,8 +72,8 @@ whole design are recorded in `runs/`.
 | Four-state run after reset (Icarus) | no unknown output | 40,000 checks, none unknown | 11335bb, `make xcheck` |
 | LUTs | about 45,000 | 35,965 LUT4 equivalents (31,649 LUT4 and 2,158 CCU2C), 23,305 FF, 240 LUT RAMs, no multipliers | 9660083, `make synth` |
 | Block RAMs | 140 | 136 DP16KD (host queues in LUT RAM) | 9660083, `make synth` |
-| Whole-design place and route, -8 | every clock met on the committed seed and one other | met on all four seeds. clk_core 108.3, 103.1, 95.8 and 99.8 MHz against 93.75; clk_link_l 151.5, 149.0, 166.9 and 154.8 and clk_link_r 162.2, 150.9, 155.2 and 144.2 against 125; host 90.6 to 97.7 against 60; oscillator 146.9 to 159.4 against 25 | 9660083, `make seeds`, `runs/pnr_9660083.md` |
-| Hold, -8 | no violation | no hold violation reported on any seed; nextpnr-ecp5 analyses hold for this family (shown by a planted case in the flow tests) | 9660083, `make seeds` |
+| Whole-design place and route, -8 | every clock met on the committed seed and one other | met on all four seeds. clk_core 108.3, 103.1, 95.8 and 99.8 MHz against 93.75; clk_link_l 151.5, 149.0, 166.9 and 154.8 and clk_link_r 162.2, 150.9, 155.2 and 144.2 against 125; host 90.6 to 97.7 against 60; oscillator 146.9 to 159.4 against 25 | 9660083, `make pnr SEED=1` to `4` side by side, `runs/pnr_9660083.md` |
+| Hold, -8 | no violation | no hold violation reported on any seed; nextpnr-ecp5 analyses hold for this family (shown by a planted case in the flow tests) | 9660083, the same four runs |
 | Units out of context, -8 at 125 MHz | about 125 MHz | copy engine 113.5 and 114.5, nx_core 107.7 and 104.5, tx_port 197.8 and 193.1, rx_port 186.6 and 189.4 MHz | a0b99d6, c556323 and 3618d4d, `runs/ooc_engine.md`, `runs/ooc_core.md`, `runs/ooc_link.md` |
 | -7 part | every clock met, rates unchanged | not attempted | |
 | Coverage, gate-level smoke, bitstream of a timed design, routed crossing report | release items | not done | |
