@@ -75,7 +75,7 @@ whole design are recorded in `runs/`.
 | Whole-design place and route, -8 | every clock met on the committed seed and one other | met on all four seeds. clk_core 108.3, 103.1, 95.8 and 99.8 MHz against 93.75; clk_link_l 151.5, 149.0, 166.9 and 154.8 and clk_link_r 162.2, 150.9, 155.2 and 144.2 against 125; host 90.6 to 97.7 against 60; oscillator 146.9 to 159.4 against 25 | 9660083, `make pnr SEED=1` to `4` side by side, `runs/pnr_9660083.md` |
 | Hold, -8 | no violation | no hold violation reported on any seed; nextpnr-ecp5 analyses hold for this family (shown by a planted case in the flow tests) | 9660083, the same four runs |
 | Units out of context, -8 at 125 MHz | about 125 MHz | copy engine 113.5 and 114.5, nx_core 107.7 and 104.5, tx_port 197.8 and 193.1, rx_port 186.6 and 189.4 MHz | a0b99d6, c556323 and 3618d4d, `runs/ooc_engine.md`, `runs/ooc_core.md`, `runs/ooc_link.md` |
-| -7 part | every clock met, rates unchanged | not attempted | |
+| -7 part | every clock met, rates unchanged | not built. The -8 netlist routed on -7 gives clk_core 85.0 and 82.9 MHz, and each link clock misses on one seed (123.9, 119.8 MHz) | 9660083, `make pnr SPEED=7 SEED=1` and `2`, `runs/pnr7_9660083.md` |
 | Coverage, gate-level smoke, bitstream of a timed design, routed crossing report | release items | not done | |
 
 ## Known issues
@@ -100,7 +100,9 @@ Timing and implementation
   why it is safe and what it assumes.
 - The clock crossings are listed in the specification, but their routed delays are not
   bounded by any constraint or report yet.
-- The -7 build has not been attempted.
+- The -7 build (registered stall, skid register, its core clock arithmetic and the
+  compiler's -7 stall rule) has not been designed. Routed on -7 as it is, the -8 netlist
+  misses the core clock by about 10 % and each link clock on one of two seeds.
 - Host FIFO pin timing is not checked by any tool, and the FT232H figures it rests on are
   assumed. The PLL reset length and lock timeout are assumed too. The host FIFO control
   pins are forced high only from the first host clock edge of a reset, and their state at
