@@ -58,6 +58,57 @@ offer registers, six LUT levels (10.33 ns). nx_core reaches 104 to 108 MHz on -8
 its 125 MHz target, which is still not met. The final commit a0b99d6 changes only how the
 crossbar's arrays are declared (for Icarus) and was not run through this flow.
 
+## Region clear start per bank group
+
+Two worst paths of the last builds ended in the region clear: the start and length of a new
+clear, straight from the sequencer's registers, loaded the 32 per-bank pending flags and the
+160 row counters in the same cycle, and the non-empty test of the length went through the
+carry chain of the row count. In the whole design (place-and-route record of commit 9660083,
+-8, seed 3) the worst path is a 7.33 ns route from the last row register to a pending flag's
+clock enable across half the die.
+
+The region clear now registers the start and a non-empty flag of the length once per group of
+four banks, next to those banks. In the cycle after the start, the registered start overrides
+each bank's pending flag with the non-empty flag and its row with zero, and the held flags and
+rows take over from then on. The write stage, `clear_busy` and every clear write see the
+same values in the same cycles as before, so no cycle changed. The non-empty flag follows the
+six-bit row count exactly, which reads zero for a length above 252.
+
+| Build | Commit | nx_core LUT4 | -8 seed 1 | -8 seed 2 | -7 seed 1 | Worst path (-8) |
+|---|---|---|---|---|---|---|
+| Before | 0d374d4 | 20,007 | 114.71 | 114.63 | 87.09 | sequencer flags through an expander's done (seed 1), sequencer through `clear_busy` (seed 2) |
+| Clear start per bank group | f3310b3 | 20,285 | 117.10 | 118.02 | 99.03 | crossbar loser check into a stall copy (seed 1), sequencer into the rename (seed 2) |
+| Clear start per group, expander offer for both stall values (not committed) | | 20,602 | 119.27 | 109.91 | 95.68 | sequencer record store into the vote (seed 1), acquisition into the record flags (seed 2) |
+
+Figures are Fmax of `clk_core` in MHz from nextpnr's log, from `BUILD=<dir> yosys -c
+flow/ooc_core.tcl` on the commit named. The before build is commit c556323 of the table above
+with the later sequencer, frame tracker and crossbar declaration changes, and its -8 seeds
+are higher than the 107.70 and 104.49 MHz recorded there.
+
+No run of the committed build ends in the region clear. On -8 seed 1 the worst path is the
+crossbar's loser check, and on -7 it is the sequencer's acquisition into the per-step flags
+(10.10 ns):
+
+    clk-to-q  0.40  0.40 Source engine.xbar.loser_copy[6].copy_TRELLIS_FF_Q_19.Q
+    ...
+    routing   1.10  7.40 Net engine.xbar.losers_collide (39,23) -> (52,23)
+    setup     0.00  8.54 Source engine.xbar.stall_copy[1].for_expander_TRELLIS_FF_Q.M
+
+On -8 seed 2 it stays in the sequencer (`tail` into `rename_go`, 8.47 ns). nx_core still
+misses 125 MHz on -8 by about 6 percent. The whole design was not placed and routed with this
+change. The last row is still one register that every bank compares with, so the route of
+seed 3 there is not removed by this change. Copies of the last row per bank group, loaded
+from the registered length, are the next step.
+
+The equivalence of the old and the new region clear was shown with a Yosys miter of both
+modules, with the pending flags and last row brought out as extra outputs so that the state
+relation is inductive (`sat -tempinduct`, reset in the first cycle). The first attempt
+tested only a non-zero length and failed on a length of 253, where the old row count wraps to
+zero and no bank is marked. At commit f3310b3 the unit testbenches pass under Verilator and
+Icarus (10 of 10), as do the scenarios full_rate, collisions, skew_collide and smoke_short under Verilator and smoke_short
+under Icarus. Each of these Verilator scenarios except collisions prints the compiler-model
+tail check, which passes with no cycle difference.
+
 ## Cause and fix
 
 At the start, the worst path ran from the sequencer's per-step flags through the frame

@@ -11,6 +11,54 @@ and the figures come from its log. The builds under "Earlier builds" below used 
 router and one run per invocation, so their figures are not comparable with the first
 table.
 
+## Region clear start per bank group, offer picked by the stall copy
+
+Commit f3310b3 registers the region clear's start and non-empty length once per group
+of four banks and lets the registered start override the bank flags and rows for one cycle.
+The nx_core out-of-context record (section "Region clear start per bank group") describes it.
+Out of context the engine's inputs come from the wrapper's registers, so the long start route
+of the whole design is not reproduced here and the engine's figures hardly move.
+
+We also tried the change suggested by the last worst path: each expander computes its next
+offer for a take and for a stall as two kept 32-bit wires, and the take picks one in the LUT
+in front of the offer registers. Yosys proved it equivalent to the committed expander
+(`equiv_make`, `equiv_simple -seq 2`, `equiv_induct`, all 1,460 cells proven). The same check
+on a planted fault that ignored the stall did not pass, but it ended on a memory cell error
+and then on a 15-minute time-out rather than on a reported difference. It did not help. Synthesis still maps the
+stall copy through five LUT levels into the kept take candidate, and the build costs about
+800 more LUT4. We did not find out why the take enters that cone. The change is not
+committed.
+
+| Build | Commit | LUT4 | FF | -8 seed 1 | -8 seed 2 | -7 seed 1 | Worst path (-8) |
+|---|---|---|---|---|---|---|---|
+| Before | 0d374d4 | 13,762 | 11,588 | 113.49 | 114.47 | 96.68 | stall copy through the skid logic into the offer registers |
+| Offer for both stall values, clear start per group (not committed) | | 14,559 | 11,604 | 104.71 | 113.29 | 102.07 | stall copy through the take candidate into the offer registers |
+| Clear start per bank group | f3310b3 | 14,002 | 11,604 | 114.01 | 117.03 | 100.20 | loser check into a stall copy (seed 1), program RAM into the fetch register (seed 2) |
+
+Figures are Fmax of `clk_core` in MHz from nextpnr's log, from `BUILD=<dir> yosys -c
+flow/ooc_engine.tcl`. The copy engine is unchanged between commits a0b99d6 and 0d374d4, and
+the before figures repeat those of a0b99d6 below exactly.
+
+The tried build ends as follows on -8 seed 1:
+
+    clk-to-q  0.40  0.40 Source engine.xbar.stall_copy[3].for_expander_TRELLIS_FF_Q.Q
+    routing   2.60  2.99 Net engine.xbar.expander_stall[3] (76,50) -> (81,38)
+    ...
+    routing   1.03  9.06 Net engine.expander[3].unit.offer_on_take[20] (77,43) -> (77,45)
+    ...
+    setup     0.00  9.55 Source engine.expander[3].unit.offer_check_TRELLIS_FF_Q_20.M
+
+With only the region clear change, the stall copy into the offer registers is no longer the
+worst path on -8 but is still the worst on -7 (9.98 ns). The -8 seeds end at the crossbar's
+loser check (8.77 ns) and at a program RAM output into the fetch register (8.55 ns). The
+expander logic is the same as before, so the gain on -8 is placement spread rather than a
+fix of that path.
+
+The copy engine still misses 125 MHz on -8 by about 7 percent. Simulation of the committed
+build is given in the nx_core record. The tried expander also passed the unit testbenches
+(10 of 10, Verilator and Icarus), the four Verilator scenarios and smoke_short under Icarus,
+together with the region clear change.
+
 ## Crossbar data out of the collision loop
 
 In the whole design every worst core path was one crossbar net: a request value or request
