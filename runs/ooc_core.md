@@ -78,6 +78,7 @@ six-bit row count exactly, which reads zero for a length above 252.
 |---|---|---|---|---|---|---|
 | Before | 0d374d4 | 20,007 | 114.71 | 114.63 | 87.09 | sequencer flags through an expander's done (seed 1), sequencer through `clear_busy` (seed 2) |
 | Clear start per bank group | f3310b3 | 20,285 | 117.10 | 118.02 | 99.03 | crossbar loser check into a stall copy (seed 1), sequencer into the rename (seed 2) |
+| Last row per bank group as well | 3bd9be6 | 20,271 | 113.44 | 106.73 | 94.93 | sequencer flags (seed 1), stall copy through the skid logic into the offer registers (seed 2) |
 | Clear start per group, expander offer for both stall values (not committed) | | 20,602 | 119.27 | 109.91 | 95.68 | sequencer record store into the vote (seed 1), acquisition into the record flags (seed 2) |
 
 Figures are Fmax of `clk_core` in MHz from nextpnr's log, from `BUILD=<dir> yosys -c
@@ -96,15 +97,22 @@ crossbar's loser check, and on -7 it is the sequencer's acquisition into the per
 
 On -8 seed 2 it stays in the sequencer (`tail` into `rename_go`, 8.47 ns). nx_core still
 misses 125 MHz on -8 by about 6 percent. The whole design was not placed and routed with this
-change. The last row is still one register that every bank compares with, so the route of
-seed 3 there is not removed by this change. Copies of the last row per bank group, loaded
-from the registered length, are the next step.
+change.
+
+At commit f3310b3 the last row was still one register that every bank compared with, which is
+the route of seed 3 in the whole design. Commit 3bd9be6 keeps the last row per bank group,
+loaded from the registered length after the start, and registers a single-row flag for the
+start cycle, in which every row is zero. No run of it ends in the region clear either, but
+its figures are lower than those of f3310b3, and two of its three worst paths are again the
+stall copy into the offer registers. We read the spread between the two as placement noise
+and did not run more seeds. The same induction proof and all the simulations listed below
+pass at 3bd9be6.
 
 The equivalence of the old and the new region clear was shown with a Yosys miter of both
 modules, with the pending flags and last row brought out as extra outputs so that the state
 relation is inductive (`sat -tempinduct`, reset in the first cycle). The first attempt
 tested only a non-zero length and failed on a length of 253, where the old row count wraps to
-zero and no bank is marked. At commit f3310b3 the unit testbenches pass under Verilator and
+zero and no bank is marked. At commits f3310b3 and 3bd9be6 the unit testbenches pass under Verilator and
 Icarus (10 of 10), as do the scenarios full_rate, collisions, skew_collide and smoke_short under Verilator and smoke_short
 under Icarus. Each of these Verilator scenarios except collisions prints the compiler-model
 tail check, which passes with no cycle difference.

@@ -54,7 +54,8 @@ loser check (8.77 ns) and at a program RAM output into the fetch register (8.55 
 expander logic is the same as before, so the gain on -8 is placement spread rather than a
 fix of that path.
 
-The copy engine still misses 125 MHz on -8 by about 7 percent. Simulation of the committed
+Commit 3bd9be6, which also keeps the clear's last row per bank group, was run only through the
+nx_core flow. The copy engine still misses 125 MHz on -8 by about 7 percent. Simulation of the committed
 build is given in the nx_core record. The tried expander also passed the unit testbenches
 (10 of 10, Verilator and Icarus), the four Verilator scenarios and smoke_short under Icarus,
 together with the region clear change.
