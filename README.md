@@ -74,7 +74,7 @@ whole design are recorded in `runs/`.
 | Block RAMs | 140 | 136 DP16KD (host queues in LUT RAM) | 9660083, `make synth` |
 | Whole-design place and route, -8 | every clock met on the committed seed and one other | met on all four seeds. clk_core 108.3, 103.1, 95.8 and 99.8 MHz against 93.75; clk_link_l 151.5, 149.0, 166.9 and 154.8 and clk_link_r 162.2, 150.9, 155.2 and 144.2 against 125; host 90.6 to 97.7 against 60; oscillator 146.9 to 159.4 against 25 | 9660083, `make pnr SEED=1` to `4` side by side, `runs/pnr_9660083.md` |
 | Hold, -8 | no violation | no hold violation reported on any seed; nextpnr-ecp5 analyses hold for this family (shown by a planted case in the flow tests) | 9660083, the same four runs |
-| Units out of context, -8 at 125 MHz | about 125 MHz | copy engine 113.5 and 114.5, nx_core 107.7 and 104.5, tx_port 197.8 and 193.1, rx_port 186.6 and 189.4 MHz | a0b99d6, c556323 and 3618d4d, `runs/ooc_engine.md`, `runs/ooc_core.md`, `runs/ooc_link.md` |
+| Units out of context, -8 at 125 MHz | about 125 MHz | not met. nx_core 113.4 and 106.7 MHz at 3bd9be6 (the final region clear), 117.1 and 118.0 at f3310b3; copy engine 114.0 and 117.0 at f3310b3; tx_port 197.8 and 193.1, rx_port 186.6 and 189.4 at 3618d4d | `make ooc` flows, `runs/ooc_engine.md`, `runs/ooc_core.md`, `runs/ooc_link.md` |
 | -7 part | every clock met, rates unchanged | not built. The -8 netlist routed on -7 gives clk_core 85.0 and 82.9 MHz, and each link clock misses on one seed (123.9, 119.8 MHz) | 9660083, `make pnr SPEED=7 SEED=1` and `2`, `runs/pnr7_9660083.md` |
 | Coverage, gate-level smoke, bitstream of a timed design, routed crossing report | release items | not done | |
 
@@ -84,10 +84,13 @@ Every missed target, failing test, unbuilt part and known weakness, with its rea
 
 Timing and implementation
 - Every clock closes on -8 in the whole device, but with little margin: clk_core reaches 95.8 MHz on the slowest of four seeds, 2 % above 93.75, and at commit ff1ba19 one seed missed by 0.7 MHz on a core register read. The
-  units out of context stay below the 125 MHz that would leave a third of margin (copy
-  engine 113.5 and 114.5 MHz, nx_core 104.5 and 107.7 MHz). The copy engine's worst path
-  is an expander's stall copy through its skid logic into the offer registers, and
-  nx_core's the sequencer flags through an expander's done and the region clear start.
+  copy engine and nx_core out of context stay below the 125 MHz that would leave a third of
+  margin, at 106.7 to 118.0 MHz on -8 over the last three builds, after three rounds of
+  work on them (crossbar data pipeline, register copies kept apart, region clear per bank
+  group). Their worst paths are the sequencer's per-step flags through an expander's done,
+  and the stall copy through the expander's skid logic into its offer registers. An offer
+  computed for both stall values and picked by the stall copy proved equivalent but was
+  slower and larger after synthesis, so it was left out.
 - The floorplan is coarse (sides, edges and the middle third, with fixed RAM sites per
   expander and egress port), because the static placer's global pass ignores regions and
   narrow regions made legalisation stall. Synthesis keeps the crossbar's register copies

@@ -58,5 +58,10 @@ Against the previous record (commit 94ec53a) `faults` and the three frame count
 scenarios now pass, the worst full-rate latency fell from 391 to 383 ns and the late step
 from 903 to 895 ns.
 
-Not run at this commit: Icarus scenarios other than the CI smoke run, and any scenario
+All 22 scenarios were run again the same way at commit bf22d24, whose only RTL change is
+the region clear's start and last row kept per group of four banks, a change proved
+cycle-equivalent with Yosys. Every scenario passed with the same steps, latency, skew,
+rate and tail figures as in the table.
+
+Not run at either commit: Icarus scenarios other than the CI smoke run, and any scenario
 at L = 1 or with a backlogged expander.
