@@ -77,8 +77,8 @@ six-bit row count exactly, which reads zero for a length above 252.
 | Build | Commit | nx_core LUT4 | -8 seed 1 | -8 seed 2 | -7 seed 1 | Worst path (-8) |
 |---|---|---|---|---|---|---|
 | Before | 0d374d4 | 20,007 | 114.71 | 114.63 | 87.09 | sequencer flags through an expander's done (seed 1), sequencer through `clear_busy` (seed 2) |
-| Clear start per bank group | f3310b3 | 20,285 | 117.10 | 118.02 | 99.03 | crossbar loser check into a stall copy (seed 1), sequencer into the rename (seed 2) |
-| Last row per bank group as well | 3bd9be6 | 20,271 | 113.44 | 106.73 | 94.93 | sequencer flags (seed 1), stall copy through the skid logic into the offer registers (seed 2) |
+| Clear start per bank group (reverted at fe17323) | f3310b3 | 20,285 | 117.10 | 118.02 | 99.03 | crossbar loser check into a stall copy (seed 1), sequencer into the rename (seed 2) |
+| Last row per bank group as well (reverted at fe17323) | 3bd9be6 | 20,271 | 113.44 | 106.73 | 94.93 | sequencer flags (seed 1), stall copy through the skid logic into the offer registers (seed 2) |
 | Clear start per group, expander offer for both stall values (not committed) | | 20,602 | 119.27 | 109.91 | 95.68 | sequencer record store into the vote (seed 1), acquisition into the record flags (seed 2) |
 
 Figures are Fmax of `clk_core` in MHz from nextpnr's log, from `BUILD=<dir> yosys -c
@@ -215,3 +215,8 @@ its own clock. The path estimates above come from a post-route script outside th
 are only for ranking. The tracker's rule that skips one comparison after a stale record is
 popped is not exercised: no case queues a record behind a stale one, and the testbench
 passes without it. The -7 build was not taken further than these runs.
+
+The per-group region clear of f3310b3 and 3bd9be6 was taken out again at fe17323, after
+the whole device at bf22d24 missed clk_core on the committed seed on a core register read
+(`runs/pnr_9660083.md`). The RTL of the copy engine and nx_core at fe17323 is that of
+0d374d4, the "Before" row above.

@@ -33,7 +33,7 @@ committed.
 |---|---|---|---|---|---|---|---|
 | Before | 0d374d4 | 13,762 | 11,588 | 113.49 | 114.47 | 96.68 | stall copy through the skid logic into the offer registers |
 | Offer for both stall values, clear start per group (not committed) | | 14,559 | 11,604 | 104.71 | 113.29 | 102.07 | stall copy through the take candidate into the offer registers |
-| Clear start per bank group | f3310b3 | 14,002 | 11,604 | 114.01 | 117.03 | 100.20 | loser check into a stall copy (seed 1), program RAM into the fetch register (seed 2) |
+| Clear start per bank group (reverted at fe17323) | f3310b3 | 14,002 | 11,604 | 114.01 | 117.03 | 100.20 | loser check into a stall copy (seed 1), program RAM into the fetch register (seed 2) |
 
 Figures are Fmax of `clk_core` in MHz from nextpnr's log, from `BUILD=<dir> yosys -c
 flow/ooc_engine.tcl`. The copy engine is unchanged between commits a0b99d6 and 0d374d4, and

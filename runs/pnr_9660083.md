@@ -93,6 +93,35 @@ only RTL change is in the step sequencer, every seed passed, so that path was le
 is. It is a true single-cycle path in nextpnr's view, although the address is stable for
 several cycles before the request toggle reaches the core.
 
+## A later build that missed on the committed seed
+
+Commit bf22d24 kept the region clear's start and last row per group of four banks, which
+out of context took the region clear off nx_core's worst paths and was proved
+cycle-equivalent with Yosys (`runs/ooc_core.md`). The same four runs gave:
+
+| Clock | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_core | 87.67 (fails) | 106.95 | 104.52 | 99.61 |
+| clk_link_l | 162.63 | 159.59 | 148.30 | 158.43 |
+| clk_link_r | 146.58 | 149.19 | 148.06 | 133.85 |
+
+Seed 1 missed on the core register read, the path that also failed seed 2 at ff1ba19:
+
+    clk-to-q  0.40  0.40 Source bridge.core_cdc.bus_addr_TRELLIS_FF_Q_1.Q
+    routing   2.37  2.76 Net core_addr[2] (58,20) -> (73,9)
+    routing   4.47  7.42 Net core.registers.control_word_..._C[2] (73,9) -> (64,33)
+    routing   2.28  9.87 Net core.registers.control_word_..._D[1] (64,33) -> (61,50)
+    setup     0.00 11.41 Source core.registers.other_word_TRELLIS_FF_Q_26.DI
+    1.29 ns logic, 10.11 ns routing
+
+The register bus crossing loads its address and raises the request in the same core
+cycle, and the core registers decode the address into their read word register in the
+next, so this is a true single-cycle path from the crossing, placed by the host bridge at
+the top of the die, to the registers in the middle. We returned the region clear to its
+form at 9660083 (commit fe17323), so that the final RTL is the one that met every clock on
+all four seeds. The fix for the register read is an address register inside the core
+registers, which costs one core cycle per register access; it has not been made.
+
 ## Not checked
 
 The margin on the slowest seed is 2 MHz (2 %), well short of the third that the units were
