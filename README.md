@@ -64,7 +64,7 @@ whole design are recorded in `runs/`.
 | `make ci` checks | pass | pass (lint, 90 pytest tests and one expected failure, constraints, 10 unit runs, smoke under Verilator and Icarus, 10 short scenarios, four-state run, synthesis, packing, 3 planted faults caught) | 11335bb, `bash .ci/run` in a clean clone with an empty HOME, 8 min |
 | Compiler and flow-check tests | pass | 90 passed, and the planted hold case with a late capture clock as an expected failure (see known issues) | 11335bb, `make pytest` |
 | Unit testbenches (copy engine, step sequencer, link, host bridge, clock supervisor) | pass, Verilator and Icarus | 10 of 10 pass | 11335bb, `make unit` |
-| Top-level scenarios, Verilator | pass | 22 of 22 pass, among them faults, frame counts, parity, late step, mixed lengths, swap under skew, every reset alone, loss of the reference and of a link divider | 9660083, `make tb-all`, `runs/scenarios_9660083.md` |
+| Top-level scenarios, Verilator | pass | 22 of 22 pass, among them faults, frame counts, parity, late step, mixed lengths, swap under skew, every reset alone, loss of the reference and of a link divider | 9660083 (the final RTL), `make tb-all`, `runs/scenarios_9660083.md` |
 | Copy rate, full frames back to back (35 steps timed) | 244 M copies/s | 244.3 M copies/s | 9660083, full_rate |
 | Latency, last ingress bit to first egress bit | 1 us | 383 ns worst at full rate and for the last slot to every port, 403 ns with resets, 895 ns for a step forced late | 9660083, every scenario |
 | Egress skew | 64 ns | 0 ns without resets (one PLL model feeds both sides), 24 ns worst after a side restarts | 9660083, every scenario |
@@ -72,9 +72,9 @@ whole design are recorded in `runs/`.
 | Four-state run after reset (Icarus) | no unknown output | 40,000 checks, none unknown | 11335bb, `make xcheck` |
 | LUTs | about 45,000 | 35,965 LUT4 equivalents (31,649 LUT4 and 2,158 CCU2C), 23,305 FF, 240 LUT RAMs, no multipliers | 9660083, `make synth` |
 | Block RAMs | 140 | 136 DP16KD (host queues in LUT RAM) | 9660083, `make synth` |
-| Whole-design place and route, -8 | every clock met on the committed seed and one other | met on all four seeds. clk_core 108.3, 103.1, 95.8 and 99.8 MHz against 93.75; clk_link_l 151.5, 149.0, 166.9 and 154.8 and clk_link_r 162.2, 150.9, 155.2 and 144.2 against 125; host 90.6 to 97.7 against 60; oscillator 146.9 to 159.4 against 25 | 9660083, `make pnr SEED=1` to `4` side by side, `runs/pnr_9660083.md` |
+| Whole-design place and route, -8 | every clock met on the committed seed and one other | met on all four seeds. clk_core 108.3, 103.1, 95.8 and 99.8 MHz against 93.75; clk_link_l 151.5, 149.0, 166.9 and 154.8 and clk_link_r 162.2, 150.9, 155.2 and 144.2 against 125; host 90.6 to 97.7 against 60; oscillator 146.9 to 159.4 against 25 | 9660083 (RTL equal to the final commit's), `make pnr SEED=1` to `4` side by side, `runs/pnr_9660083.md`, which also records the build bf22d24 that missed on seed 1 and was reverted |
 | Hold, -8 | no violation | no hold violation reported on any seed; nextpnr-ecp5 analyses hold for this family (shown by a planted case in the flow tests) | 9660083, the same four runs |
-| Units out of context, -8 at 125 MHz | about 125 MHz | not met. nx_core 113.4 and 106.7 MHz at 3bd9be6 (the final region clear), 117.1 and 118.0 at f3310b3; copy engine 114.0 and 117.0 at f3310b3; tx_port 197.8 and 193.1, rx_port 186.6 and 189.4 at 3618d4d | `make ooc` flows, `runs/ooc_engine.md`, `runs/ooc_core.md`, `runs/ooc_link.md` |
+| Units out of context, -8 at 125 MHz | about 125 MHz | not met. nx_core 114.7 and 114.6 MHz, copy engine 113.5 and 114.5 (0d374d4, the RTL of the final commit); tx_port 197.8 and 193.1, rx_port 186.6 and 189.4 (3618d4d) | `make ooc` flows, `runs/ooc_engine.md`, `runs/ooc_core.md`, `runs/ooc_link.md` |
 | -7 part | every clock met, rates unchanged | not built. The -8 netlist routed on -7 gives clk_core 85.0 and 82.9 MHz, and each link clock misses on one seed (123.9, 119.8 MHz) | 9660083, `make pnr SPEED=7 SEED=1` and `2`, `runs/pnr7_9660083.md` |
 | Coverage, gate-level smoke, bitstream of a timed design, routed crossing report | release items | not done | |
 
@@ -83,11 +83,17 @@ whole design are recorded in `runs/`.
 Every missed target, failing test, unbuilt part and known weakness, with its reason.
 
 Timing and implementation
-- Every clock closes on -8 in the whole device, but with little margin: clk_core reaches 95.8 MHz on the slowest of four seeds, 2 % above 93.75, and at commit ff1ba19 one seed missed by 0.7 MHz on a core register read. The
-  copy engine and nx_core out of context stay below the 125 MHz that would leave a third of
-  margin, at 106.7 to 118.0 MHz on -8 over the last three builds, after three rounds of
-  work on them (crossbar data pipeline, register copies kept apart, region clear per bank
-  group). Their worst paths are the sequencer's per-step flags through an expander's done,
+- Every clock closes on -8 in the whole device at 9660083, whose RTL is the final one, but
+  with little margin: clk_core reaches 95.8 MHz on the slowest of four seeds, 2 % above
+  93.75. The core register read is a true single-cycle path from the register bus
+  crossing at the top of the die to the core registers in the middle, and it made one
+  seed miss at ff1ba19 (93.0 MHz) and the committed seed miss at bf22d24 (87.7 MHz, a
+  build with a per-group region clear, since taken out). An address register inside the
+  core registers would remove it at one core cycle per access, and is not made.
+- The copy engine and nx_core out of context stay below the 125 MHz that would leave a
+  third of margin, at 113.5 to 114.7 MHz on -8 for the final RTL and at most 118.0 MHz
+  over the builds tried, after three rounds of work on them (crossbar data pipeline,
+  register copies kept apart, region clear per bank group). Their worst paths are the sequencer's per-step flags through an expander's done,
   and the stall copy through the expander's skid logic into its offer registers. An offer
   computed for both stall values and picked by the stall copy proved equivalent but was
   slower and larger after synthesis, so it was left out.
