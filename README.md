@@ -61,15 +61,15 @@ whole design are recorded in `runs/`.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| `make ci` checks | pass | pass (lint, 90 pytest tests and one expected failure, constraints, 10 unit runs, smoke under Verilator and Icarus, 10 short scenarios, four-state run, synthesis, packing, 3 planted faults caught) | 11335bb, `bash .ci/run` in a clean clone with an empty HOME, 8 min |
-| Compiler and flow-check tests | pass | 90 passed, and the planted hold case with a late capture clock as an expected failure (see known issues) | 11335bb, `make pytest` |
-| Unit testbenches (copy engine, step sequencer, link, host bridge, clock supervisor) | pass, Verilator and Icarus | 10 of 10 pass | 11335bb, `make unit` |
+| `make ci` checks | pass | pass (lint, 90 pytest tests and one expected failure, constraints, 10 unit runs, smoke under Verilator and Icarus, 10 short scenarios, four-state run, synthesis, packing, 3 planted faults caught) | 8928e3e, `bash .ci/run` in a clean clone with an empty HOME, 6 min |
+| Compiler and flow-check tests | pass | 90 passed, and the planted hold case with a late capture clock as an expected failure (see known issues) | 8928e3e, `make pytest` |
+| Unit testbenches (copy engine, step sequencer, link, host bridge, clock supervisor) | pass, Verilator and Icarus | 10 of 10 pass | 8928e3e, `make unit` |
 | Top-level scenarios, Verilator | pass | 22 of 22 pass, among them faults, frame counts, parity, late step, mixed lengths, swap under skew, every reset alone, loss of the reference and of a link divider | 9660083 (the final RTL), `make tb-all`, `runs/scenarios_9660083.md` |
 | Copy rate, full frames back to back (35 steps timed) | 244 M copies/s | 244.3 M copies/s | 9660083, full_rate |
 | Latency, last ingress bit to first egress bit | 1 us | 383 ns worst at full rate and for the last slot to every port, 403 ns with resets, 895 ns for a step forced late | 9660083, every scenario |
 | Egress skew | 64 ns | 0 ns without resets (one PLL model feeds both sides), 24 ns worst after a side restarts | 9660083, every scenario |
 | Copy tail against the compiler's cycle model | RTL never later | equal in every step of full_rate and collisions, 26 of 27 equal and one earlier in skew_collide | 9660083, full_rate, collisions, skew_collide |
-| Four-state run after reset (Icarus) | no unknown output | 40,000 checks, none unknown | 11335bb, `make xcheck` |
+| Four-state run after reset (Icarus) | no unknown output | 40,000 checks, none unknown | 8928e3e, `make xcheck` |
 | LUTs | about 45,000 | 35,965 LUT4 equivalents (31,649 LUT4 and 2,158 CCU2C), 23,305 FF, 240 LUT RAMs, no multipliers | 9660083, `make synth` |
 | Block RAMs | 140 | 136 DP16KD (host queues in LUT RAM) | 9660083, `make synth` |
 | Whole-design place and route, -8 | every clock met on the committed seed and one other | met on all four seeds. clk_core 108.3, 103.1, 95.8 and 99.8 MHz against 93.75; clk_link_l 151.5, 149.0, 166.9 and 154.8 and clk_link_r 162.2, 150.9, 155.2 and 144.2 against 125; host 90.6 to 97.7 against 60; oscillator 146.9 to 159.4 against 25 | 9660083 (RTL equal to the final commit's), `make pnr SEED=1` to `4` side by side, `runs/pnr_9660083.md`, which also records the build bf22d24 that missed on seed 1 and was reverted |
