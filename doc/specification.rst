@@ -3287,7 +3287,7 @@ Both parts are placed and routed from one netlist by ``make pnr SPEED=8`` or ``S
 nextpnr's static placer with the committed floorplan, router2 with timing-driven rip-up,
 the real LPF, and no allow-fail or allow-unconstrained option. nextpnr reports a hold
 violation as an error in its log, and ``flow/timing_report.py`` fails on any. ``make
-seeds`` reports four seeds of a part and passes when the committed seed (1 on -8, 2 on -7)
+seeds`` reports four seeds of a part and passes when the committed seed (1 on each part)
 and at least one other meet every clock. When a few endpoints stay over, nextpnr's
 timing-driven rip-up runs on to the router's limit of 1,500 iterations (about 40 minutes on
 -7), so a run is stopped after 50 minutes and then counts as missed. Release 1.0 met every clock on -8 on all four seeds. The runs below decided the -7

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Check the whole-design synthesis statistics against the device and the resource plan."""
+"""Check the whole-design synthesis statistics against the device and the resource limits."""
 import re
 import sys
 
 DEVICE_LUTS = 83640
 DEVICE_RAMS = 208
-PLANNED_RAMS = 140
-PLANNED_LUTS = 44900
+
+# Release limits: the first release's 38,012 LUT4 equivalents plus a tenth, and the block RAM plan
+LIMIT_LUTS = 41813
+LIMIT_RAMS = 140
 
 
 def parse(path):
@@ -37,9 +39,9 @@ def main():
 
     luts = cells["LUT4"] + 2 * cells.get("CCU2C", 0)
     rams = cells.get("DP16KD", 0)
-    print(f"LUT4 equivalents {luts} (plan {PLANNED_LUTS}, device {DEVICE_LUTS})")
+    print(f"LUT4 equivalents {luts} (limit {LIMIT_LUTS}, device {DEVICE_LUTS})")
     print(f"TRELLIS_FF {cells['TRELLIS_FF']}")
-    print(f"DP16KD {rams} (plan {PLANNED_RAMS}, device {DEVICE_RAMS})")
+    print(f"DP16KD {rams} (limit {LIMIT_RAMS}, device {DEVICE_RAMS})")
     print(f"MULT18X18D {cells.get('MULT18X18D', 0)}")
 
     errors = []
@@ -47,10 +49,10 @@ def main():
     generic = [name for name in cells if name.startswith("$") and name != "$_TBUF_"]
     if generic:
         errors.append(f"unmapped cells {', '.join(generic)}")
-    if luts > DEVICE_LUTS:
-        errors.append(f"{luts} LUT4 exceed the device")
-    if rams > DEVICE_RAMS:
-        errors.append(f"{rams} DP16KD exceed the device")
+    if luts > LIMIT_LUTS:
+        errors.append(f"{luts} LUT4 equivalents exceed the limit of {LIMIT_LUTS}")
+    if rams > LIMIT_RAMS:
+        errors.append(f"{rams} DP16KD exceed the limit of {LIMIT_RAMS}")
     if cells.get("MULT18X18D", 0):
         errors.append("multipliers used, the plan has none")
     for error in errors:

@@ -14,7 +14,8 @@ def run(script, *args):
 
 
 @pytest.mark.parametrize("name, expected", [
-    ("stat_good.txt", 0), ("stat_too_many_rams.txt", 1), ("stat_unmapped.txt", 1), ("missing.txt", 1)])
+    ("stat_good.txt", 0), ("stat_too_many_luts.txt", 1), ("stat_too_many_rams.txt", 1), ("stat_unmapped.txt", 1),
+    ("missing.txt", 1)])
 def test_check_synth(name, expected):
     assert run("check_synth.py", os.path.join(CASES, name)) == expected
 
