@@ -79,13 +79,16 @@ Register map
    * - 0x102 + 4p
      - FLUSHES(p)
      - read
-     - times port p went from live to flushed, 16 bits
+     - times port p went from live to flushed, 16 bits. A flushed port is live from its
+       phase-0 expander's start, so one whose phase-0 frame has the expected header but
+       then fails its CRC or ends after the skew window may count one flush.
    * - 0x103 + 4p
      - DROPS(p)
      - read
      - steps that port p left without a frame, or in which its frame had not ended when
        the skew window closed or ended before the step it left as ahead had closed,
-       16 bits
+       16 bits. Steps in which the port's link is down are not counted, and the step
+       that is open when the link drops may count one.
    * - 0x180 + p
      - COUNT_ERRORS(p)
      - read

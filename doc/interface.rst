@@ -175,7 +175,8 @@ The table gives the egress frames that a partner receives from (c, 0) on in the 
 the Specification, with P = 4, phase 1 at L and the other phases at L', and every port
 live before (c, 1). In each case only (c, 1) is missing, and every frame from (c + 1, 0)
 on has every bit of its mask set. With L' equal to L or longer, (c, 1) is sent with
-mask 00 instead.
+mask 00 instead in the first row. In the second row it may still be withheld under the
+second case, because its frame would hold (c, 2) back by D(L).
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +358,9 @@ order, ends with both ends up.
      - The side's lanes are static during the reset, the partners lose lock, and the
        case is then that of both ends.
 
-In every case the port rejoins the exchange at its next good phase-0 frame after link
-up.
+In every case the port rejoins the exchange at the first good phase-0 frame of a step
+whose context is made after link up. Contexts are made up to four steps ahead with the
+ports eligible at that time, so that step comes at most four steps after link up.
 
 H0 bit 17 is reserved. The image sends it as zero in every egress frame and ignores it in
 ingress frames, and no training rule depends on it.
@@ -404,6 +406,10 @@ slots that the faulty port feeds, which go out as zero.
    * - Frame with the next step's header in place of its own
      - bit p clear, and clear in the next step too
      - flushed as above
+   * - Nothing in the time of one step, then a frame with a wrong header in the next
+     - bit p clear in both steps
+     - flushed as above. The record may still meet the step that p left without a frame
+       (DROPS + 2) or meet the next step (DROPS + 1), and either is correct.
    * - Frames whose count stays one step ahead of the image's
      - bit p clear in every step, every frame is dropped as early
      - flushed as above, DROPS counts in every step
@@ -485,8 +491,9 @@ edge n, and it holds for edge n + 2.
        sample, and the write lasts until the reply queue is empty, with no read burst in
        between.
    * - SIWU#
-     - Low for one cycle, once the reply queue is empty and at least one byte has been
-       written since the last SIWU#.
+     - Low for one cycle, launched from Idle when neither a write nor a read burst
+       starts, the reply queue is empty and at least one byte has been written since the
+       last SIWU#. A read burst therefore goes first, and TXE# plays no part.
 
 The pin state machine has these states. A state entered at edge n drives its pins for
 sampling at edge n + 1.
@@ -507,7 +514,9 @@ sampling at edge n + 1.
      - high
      - yes, the head of the reply queue or zero
      - Write if a reply byte is queued and TXE# was seen low, else Read prepare if RXF# was
-       seen low and the receive queue holds at most 29 bytes, else Idle
+       seen low and the receive queue holds at most 29 bytes, else Idle. When Idle follows
+       Idle with the reply queue empty and a byte written since the last SIWU#, SIWU# is
+       launched low for that one cycle.
    * - Read prepare
      - high
      - high
@@ -860,8 +869,14 @@ The host loads a program as follows.
 #. Read the active half, which has changed.
 
 The new program takes effect in all eight expanders at the first phase-0 step whose
-context had not been published when the request arrived. While the swap is pending, every
-program write is refused with 0x01 and has no effect. A program write never reaches the
+context no expander has started yet when the request arrives. Its P and frame lengths apply
+from that step on, and the boards must send frames of the new lengths from it. While steps
+run the host cannot tell which step that is, so a swap that changes P or a frame length is
+requested only while every board pauses after the last phase of a cycle. The swap step is
+then phase 0 of the next cycle, and the boards resume there with the new lengths once swap
+pending has fallen. A swap that keeps P and every frame length can be requested at any
+time. While the swap is pending, every program write is refused with 0x01 and has no
+effect. A program write never reaches the
 active half, so writes made while steps run change nothing that the steps use.
 
 
@@ -951,6 +966,9 @@ or the order is free and both outcomes are correct.
      - The crossbar writes first. The clear uses the cycles it leaves free.
    * - Frame end and skew window expiry in the same core cycle
      - The frame end counts as in time.
+   * - Matched record reaching the tracker in the core cycle of the hold limit's close
+     - The record stops the count, or the port leaves the step as missing. The order is
+       free.
    * - Step ready and deadline expiry in the same core cycle
      - The step is not late.
    * - Shadow write and a swap request

@@ -33,7 +33,8 @@ and written by its own clock.
 
 An address outside these ranges, or a free address inside the host, oscillator or link
 ranges, is answered with status 0x03. So is a write to a read-only register, and a read
-then returns zero data. Reserved bits read as 0 and should be written as 0.
+then returns zero data. A read of the write-only PROG_DATA is answered 0x03 with zero data
+too. Reserved bits read as 0 and should be written as 0.
 
 
 Bus timing
@@ -101,7 +102,8 @@ inputs as they were in the cycle after the bus request. The host cannot tell in 
 request arrives, so from outside the order of a read and a count is free.
 
 A command whose bytes stop arriving for 65,536 host cycles (1.09 ms) is abandoned with
-status 0x03, and the next byte starts a new command.
+status 0x03, and the next byte starts a new command. An image built with ``FAST_SIM``, as
+the testbench builds it, waits 4,096 host cycles (68 µs) instead.
 
 
 Host range
@@ -139,7 +141,7 @@ Host range
    * - 0x0004
      - STATUS
      - R
-     - 0
+     - 0x00000004
      - bit 0 active half, bit 1 swap pending, bit 2 shadow half (the half that program
        writes go to)
    * - 0x0005
@@ -215,7 +217,8 @@ PROG_ADDR = 0x0000_A400 (kind 0, expander 5, phase 2, index 0) and then sends on
 write of 300 words to PROG_DATA. The pointer then reads 0x0000_A52C. The list length goes
 in with PROG_ADDR = 0x0001_A400 and a write of 300 to PROG_DATA.
 
-A host reset clears the pointer and the counters. Words already written to the shadow
+A host reset returns every host-range register to its reset value, the pointer, the
+counters and SCRATCH included. Words already written to the shadow
 half stay there, so after a host reset during a load the host starts the load again
 before it requests a swap.
 
@@ -372,4 +375,5 @@ Bit 3 is also high while bit 2 is low, because the partner counts as training un
 port has seen its fill word.
 
 For example, the CRC error count of port 6 is at 0x4022. The counters are cleared by a
-link reset of their side.
+link reset of their side. A deskew frame with a bad CRC and an unknown word during deskew
+count in neither CRC_ERRORS nor DROPS.

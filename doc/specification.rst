@@ -655,11 +655,14 @@ Program swap
 ~~~~~~~~~~~~
 
 The host writes a new program into the shadow half and requests a swap. The sequencer
-names the first phase-0 step whose context has not yet been published as the swap step
-and puts the new half in that step's context and in every later one. Each expander
+names the first phase-0 step whose context no expander has started yet as the swap step
+and puts the new half in that step's context and in every later one, renaming a context
+that is already published. Each expander
 changes half when it starts the swap step, so all eight expanders change program on the
 same step even when port skew makes them reach it at different times. The new half's P
-and frame lengths apply from the swap step on.
+and frame lengths apply from the swap step on. The boards learn that step only when they
+pause, so a swap that changes P or a frame length is requested while every board pauses
+after the last phase of a cycle (Interface, Program loading and swap).
 
 The active half register changes once every expander has started the swap step or a
 later one. Swap pending falls at least two core cycles after that, which acknowledges the
@@ -741,7 +744,9 @@ four outcomes.
      - flushed
 
 Only a step that is open takes a record, and records of frames that began before the
-port became eligible are discarded.
+port became eligible are discarded. The core sees link up only after the deskew frame has
+ended and crossed, so the frame right behind a deskew frame may be attached or discarded
+(with a DROPS), and the outcome is free.
 
 Discarding stale records is what lets a port realign by itself. A port whose records
 have fallen behind the steps, for example after it sent extra frames, loses its stale
@@ -798,8 +803,9 @@ good when exactly P frames were attached, none was discarded and no step was lef
 without a frame. Otherwise COUNT_ERRORS of the port counts once for the cycle. P is the
 phase count of the program half of the cycle's steps. A cycle is checked only if the
 port's pointer entered its phase-0 step with the expectation in force and the port kept
-its link up, so no error is counted for the cycle of an acquisition, a link drop or a
-core reset.
+its link up until the check, so no error is counted for the cycle of an acquisition, a
+link drop or a core reset. A drop during (c + 1, 0) before the pointer leaves it means
+that cycle c is not checked.
 
 A wrong count always comes with a flush inside the cycle, at the step where the extra or
 missing frame showed, because a discarded record, an ahead record and a step closing
@@ -1196,11 +1202,13 @@ from the step before the change until every port has rejoined.
        step and the step after it, whose record was compared before the vote. Ports b:
        FLUSHES + 1 at the acquisition.
    * - five ports a move one step ahead
-     - ports a: COUNT_ERRORS + 1, DROPS + 3, FLUSHES + 2. The drops are the ahead leave,
-       the early end and one more early end in the step made before the acquisition.
-       The records of ports a run a step ahead, so the count of cycle c is checked, and
-       found wrong, before the vote, and their phase-0 frame makes them live for a few
-       cycles before the acquisition flushes them again. Ports b: FLUSHES + 1. The drops
+     - ports a: COUNT_ERRORS + 1, DROPS + 3, FLUSHES + 1 or + 2. The drops are the
+       ahead leave, the early end and one more early end in the step made before the
+       acquisition. The records of ports a run a step ahead, so the count of cycle c is
+       checked, and found wrong, before the vote. Their phase-0 frame makes them live
+       again if its expander starts before the acquisition, which then flushes them a
+       second time. That order is a race of a few core cycles, and either count is
+       correct. Ports b: FLUSHES + 1. The drops
        count one per step until publication resumes, which the bound above allows to take
        up to 4 steps. ``majority_one_ahead`` at the top level resumed after 4 steps and
        counted DROPS + 4 (commit 5f380d4).
@@ -1953,7 +1961,8 @@ Supervisor timing
 The supervisor counts oscillator cycles of 40 ns. The PLL reset pulse and the lock
 timeout are assumed figures, taken well above the ECP5 data sheet's PLL reset pulse width
 and lock time, and are to be checked. The testbench builds the image with ``FAST_SIM``
-set, which shortens four of the intervals as the last column shows.
+set, which shortens four of the intervals below as the last column shows, and the host
+bridge's idle timeout from 65,536 to 4,096 host cycles (Registers, Bus timing).
 
 .. list-table::
    :header-rows: 1
