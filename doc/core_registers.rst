@@ -126,8 +126,9 @@ board reset.
 Swap and core reset
 -------------------
 
-A swap request names the first phase-0 step whose context no expander has started yet
-(any such step while the sequencer has no expectation). The swap is acknowledged once
+A swap request names the newest context already made if it is a phase-0 step that no
+expander has started, and otherwise the next phase-0 step whose context is made (any
+step while the sequencer has no expectation). The swap is acknowledged once
 every expander has started that step, or is idle with every earlier step finished. With
 no traffic at all, a request made before acquisition therefore completes at once, and one
 made after acquisition waits for traffic to reach a cycle boundary.

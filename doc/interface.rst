@@ -868,14 +868,17 @@ The host loads a program as follows.
    cancelled the swap and the host requests it again.
 #. Read the active half, which has changed.
 
-The new program takes effect in all eight expanders at the first phase-0 step whose
-context no expander has started yet when the request arrives. Its P and frame lengths apply
-from that step on, and the boards must send frames of the new lengths from it. While steps
-run the host cannot tell which step that is, so a swap that changes P or a frame length is
-requested only while every board pauses after the last phase of a cycle. The swap step is
-then phase 0 of the next cycle, and the boards resume there with the new lengths once swap
-pending has fallen. A swap that keeps P and every frame length can be requested at any
-time. While the swap is pending, every program write is refused with 0x01 and has no
+The new program takes effect in all eight expanders at the swap step, which the request
+names as Core registers, Swap and core reset gives. Its P and frame lengths apply from that
+step on, and the boards must send frames of the new lengths from it. While steps run the
+host cannot tell which step that is, so a swap that changes P or a frame length is
+requested only while every board pauses after the last phase of a cycle c, once that
+step's egress frame has been received. The image has then made the contexts of the next
+four steps, so the swap step is phase 0 of cycle c + 1 + ⌈3/P⌉ (c + 4 for P = 1, c + 3
+for P = 2 and c + 2 for P of 3 or more, with the old P). The boards resume with the old
+program and send the new lengths from that cycle on. Swap pending falls once every
+expander has started it. A swap that keeps P and every frame length can be requested at
+any time. While the swap is pending, every program write is refused with 0x01 and has no
 effect. A program write never reaches the
 active half, so writes made while steps run change nothing that the steps use.
 

@@ -655,14 +655,16 @@ Program swap
 ~~~~~~~~~~~~
 
 The host writes a new program into the shadow half and requests a swap. The sequencer
-names the first phase-0 step whose context no expander has started yet as the swap step
-and puts the new half in that step's context and in every later one, renaming a context
-that is already published. Each expander
+names as the swap step the newest context already made, if it is a phase-0 step that no
+expander has started, and otherwise the next phase-0 step whose context it makes. It puts
+the new half in that step's context and in every later one, renaming the newest context
+in the first case. Each expander
 changes half when it starts the swap step, so all eight expanders change program on the
 same step even when port skew makes them reach it at different times. The new half's P
-and frame lengths apply from the swap step on. The boards learn that step only when they
-pause, so a swap that changes P or a frame length is requested while every board pauses
-after the last phase of a cycle (Interface, Program loading and swap).
+and frame lengths apply from the swap step on. The boards cannot tell that step while steps
+run, so a swap that changes P or a frame length is requested while every board pauses
+after the last phase of a cycle, which fixes the swap step (Interface, Program loading and
+swap).
 
 The active half register changes once every expander has started the swap step or a
 later one. Swap pending falls at least two core cycles after that, which acknowledges the
