@@ -158,7 +158,6 @@ module step_sequencer
   logic [7:0]  link_seen;
   logic [7:0]  flush_all_last;
   logic [7:0]  flushed;
-  logic [7:0]  was_live;
   logic [7:0]  ahead_held;
   logic [7:0]  open_ahead;
   logic [7:0]  stale_open;
@@ -1651,7 +1650,6 @@ module step_sequencer
       link_seen <= '0;
       flush_all_last <= '0;
       flushed <= '0;
-      was_live <= '0;
       ahead_held <= '0;
       open_ahead <= '0;
       stale_open <= '0;
@@ -1674,7 +1672,6 @@ module step_sequencer
       link_seen <= link_up;
       flush_all_last <= flush_all;
       flushed <= flush_port;
-      was_live <= live;
 
       for (int p = 0; p < 8; p++) begin
         // Records move on by one step each, attached or missing
@@ -1895,7 +1892,8 @@ module step_sequencer
 
   assign event_frame = attach;
   assign event_crc_error = crc_error_now;
-  assign event_flush = was_live & flushed;
+  // Live falls in the cycle after flushed, so a second cause in that cycle is not counted
+  assign event_flush = live & flushed;
   assign event_drop = dropped_port_now | early_port_now | ahead_now | (missing_now & link_up);
   assign event_step = publish;
   assign event_late = (publish && late[head_entry]) || withheld;
