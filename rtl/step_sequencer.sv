@@ -850,9 +850,12 @@ module step_sequencer
       expand_now[p] = expandable[start_entry[p]][p] && link_up[p]
         && ((live[p] && !flushed[p]) || phase_zero[start_entry[p]]);
 
+      // The dropped flag aborts too, because a drop in the cycle of the start decision is
+      // not seen by expand_now and is over before the expander is busy
       link_lost[p] = link_seen[p] && !link_up[p];
       abort_now[p] = busy[p] && expanding[p] && !aborting[p] && !done[p]
         && (drop_now[busy_step[p][1:0]][p] || early_now[busy_step[p][1:0]][p]
+            || dropped[busy_step[p][1:0]][p]
             || ((late_hit || late[head_entry]) && busy_step[p] == head)
             || link_lost[p]);
     end
