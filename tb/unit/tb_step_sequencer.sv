@@ -8,7 +8,7 @@ module tb_step_sequencer;
   localparam int WORD = 32000;
   localparam int FRAME = (LENGTH + 3) * WORD;
   localparam int SPACING = 3 * (LENGTH + 3);
-  localparam int MAX_STEPS = 2048;
+  localparam int MAX_STEPS = 4096;
   localparam int MAX_STARTS = 512;
   localparam int NORMAL_TAIL = 4;
   localparam int LATE_SKEW = 250000;
@@ -635,6 +635,7 @@ module tb_step_sequencer;
   bit  next_crc_bad [8];
   bit  next_cut [8];
   int  next_cycle_offset [8];
+  int  next_delay [8];
   bit  alternate [8];
   int  alternate_cycle;
   int  alternate_phase;
@@ -647,6 +648,7 @@ module tb_step_sequencer;
       next_crc_bad[p] = 1'b0;
       next_cut[p] = 1'b0;
       next_cycle_offset[p] = 0;
+      next_delay[p] = 0;
       alternate[p] = 1'b0;
       plan_skew[p] = 2500 * p;
     end
@@ -664,7 +666,8 @@ module tb_step_sequencer;
     for (int p = 0; p < 8; p++) begin
       plan_send[p] = !next_skip[p];
       plan_crc_ok[p] = !next_crc_bad[p];
-      plan_skew[p] = 2500 * p + (next_late_end[p] ? LATE_SKEW : 0) + (next_stale[p] ? STALE_SKEW : 0);
+      plan_skew[p] = 2500 * p + (next_late_end[p] ? LATE_SKEW : 0) + (next_stale[p] ? STALE_SKEW : 0)
+                     + next_delay[p];
       plan_cycle[p] = (alternate[p] ? alternate_cycle : majority_cycle) + next_cycle_offset[p];
       plan_phase[p] = alternate[p] ? alternate_phase : majority_phase;
       port_good[k][p] = plan_send[p] && plan_crc_ok[p] && rx_link_up[p] && !next_late_end[p]
@@ -692,6 +695,7 @@ module tb_step_sequencer;
       next_crc_bad[p] = 1'b0;
       next_cut[p] = 1'b0;
       next_cycle_offset[p] = 0;
+      next_delay[p] = 0;
     end
     if (majority_phase == PHASES - 1) begin
       majority_phase = 0;
@@ -1784,6 +1788,172 @@ module tb_step_sequencer;
     check(live == 8'hFF, $sformatf("%s: every port live, live %02h", what, live));
   endtask
 
+  // Drops and flushes around an expander start. An expander that expands a step from which
+  // its port is dropped must be aborted, at the latest in the cycle after the drop or after
+  // its start, unless its list has drained by then.
+  int abandon_wait [8];
+  int start_on_drop = 0;
+  int flush_twice = 0;
+
+  initial for (int e = 0; e < 8; e++) abandon_wait[e] = 0;
+
+  always @(negedge clk_core) begin
+    if (rst_core) begin
+      for (int e = 0; e < 8; e++) abandon_wait[e] = 0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        if (engine_busy[e] && engine_expand[e] && !engine_drain[e] && dut.dropped[engine_region[e]][e])
+          abandon_wait[e]++;
+        else
+          abandon_wait[e] = 0;
+        if (abandon_wait[e] == 3)
+          check(1'b0, $sformatf("expander %0d still on step of region %0d two cycles after its port was dropped",
+                                e, engine_region[e]));
+        if (dut.start_now[e] && dut.expand_now[e] && dut.drop_now[dut.start_entry[e]][e]) start_on_drop++;
+        if (dut.flush_port[e] && dut.flushed[e] && dut.live[e]) flush_twice++;
+      end
+    end
+  end
+
+  // Port 7 sends nothing in the time of (c, 1), then its frame of (c, 1) in the time of
+  // (c, 2), up to 100 ns after its usual place. Its record attaches to (c, 1) in the last
+  // cycles before the window closes, or comes after the close. (c, 1) goes out on time
+  // without port 7, which rejoins at (c + 1, 0) and counts one flush.
+  task automatic window_drop_sweep();
+    string what;
+    int step;
+    int hits_before;
+    hits_before = start_on_drop;
+    for (int delay = 0; delay <= 100_000; delay += 2500) begin
+      what = $sformatf("port 7 sends (c, 1) %0d ps late in the time of (c, 2)", delay);
+      while (majority_phase != 1) run_step();
+      read_port_counters(0);
+      step = steps_sent;
+      next_skip[7] = 1'b1;
+      run_step();
+      alternate[7] = 1'b1;
+      alternate_cycle = sent_cycle[step];
+      alternate_phase = sent_phase[step];
+      next_delay[7] = delay;
+      run_step();
+      alternate[7] = 1'b0;
+      run_steps(PHASES);
+      wait_cycles(120);
+      for (int i = 0; i < PHASES + 2; i++)
+        check(step_published[step + i],
+              $sformatf("%s: step %0d published", what, step + i));
+      check(published_mask[step] == 8'h7F, $sformatf("%s: (c, 1) mask %02h", what, published_mask[step]));
+      check(published_mask[step + 3] == 8'hFF,
+            $sformatf("%s: (c + 1, 0) mask %02h", what, published_mask[step + 3]));
+      check(live == 8'hFF, $sformatf("%s: every port live again, live %02h", what, live));
+      read_port_counters(1);
+      check_counters(what, 8'h80, -1, -1, 1);
+      check_port_counters(what, 8'h7F, 0, 0, 0);
+    end
+    $display("late (c, 1) of port 7: %0d expander starts decided as the port was dropped",
+             start_on_drop - hits_before);
+    check(start_on_drop > hits_before, "late (c, 1) of port 7: a start decided in the cycle of the drop");
+  endtask
+
+  // The other seven skip (c, 1), so it closes on the hold limit. Port 7 sends nothing in its
+  // time either, and then a frame with the header of (c, 1), or of cycle c + 7, 190 to
+  // 240 ns into the time of (c, 2). Its record attaches from the cycle after the limit is
+  // reached, so that the frame is dropped as its expander start is decided, or is flushed
+  // twice in a row. An earlier matched record would stop the count.
+  localparam int HOLD_CLOSE_TO_READY = 16;
+
+  task automatic hold_drop_sweep(input bit mismatch);
+    string what;
+    int step;
+    int hits_before;
+    int ready;
+    hits_before = mismatch ? flush_twice : start_on_drop;
+    for (int delay = 190_000; delay <= 240_000; delay += 2500) begin
+      if (mismatch) what = $sformatf("port 7 sends (c + 7, 1) %0d ps into (c, 2) after a hold close", delay);
+      else what = $sformatf("port 7 sends (c, 1) %0d ps into (c, 2) after a hold close", delay);
+      while (majority_phase != 1) run_step();
+      read_port_counters(0);
+      step = steps_sent;
+      for (int p = 0; p < 8; p++) next_skip[p] = 1'b1;
+      hold_leaves = 0;
+      hold_majority_cycle = -1;
+      hold_close_cycle = -1;
+      hold_armed = 1'b1;
+      run_step();
+      alternate[7] = 1'b1;
+      alternate_cycle = sent_cycle[step] + (mismatch ? 7 : 0);
+      alternate_phase = sent_phase[step];
+      next_delay[7] = delay;
+      run_step();
+      alternate[7] = 1'b0;
+      run_steps(PHASES);
+      wait_cycles(120);
+      hold_armed = 1'b0;
+      check(hold_majority_cycle >= 0 && hold_close_cycle - hold_majority_cycle == HOLD_TO_CLOSE,
+            $sformatf("%s: fifth leave to the close of (c, 1): %0d cycles", what,
+                      hold_close_cycle - hold_majority_cycle));
+      for (int i = 0; i < PHASES + 2; i++)
+        check(step_published[step + i], $sformatf("%s: step %0d published", what, step + i));
+      check(published_mask[step] == 8'h00 && published_mask[step + 3] == 8'hFF,
+            $sformatf("%s: masks %02h in (c, 1) and %02h in (c + 1, 0)", what, published_mask[step],
+                      published_mask[step + 3]));
+      ready = publish_cycle[step] - hold_close_cycle;
+      check(ready <= HOLD_CLOSE_TO_READY, $sformatf("%s: (c, 1) ready %0d cycles after its close", what, ready));
+      check(live == 8'hFF, $sformatf("%s: every port live again, live %02h", what, live));
+      read_port_counters(1);
+      check_port_counters(what, 8'h80, -1, -1, 1);
+      check_port_counters(what, 8'h7F, 1, 1, 1);
+    end
+    if (mismatch)
+      $display("mismatched header of port 7 after a hold close: %0d flush causes in consecutive cycles",
+               flush_twice - hits_before);
+    else
+      $display("matched header of port 7 after a hold close: %0d starts decided as the port was dropped",
+               start_on_drop - hits_before);
+    if (mismatch) check(flush_twice > hits_before, "hold close with a late mismatched record: two causes in a row");
+    else check(start_on_drop > hits_before, "hold close with a late matched record: a start decided in the cycle of the drop");
+  endtask
+
+  // Port 7's frame of (c, 1) ends with a bad CRC and its link drops 0 to 40 ns after the
+  // end, for two steps. The two flush causes come in consecutive cycles in some rounds,
+  // and FLUSHES must still rise by one.
+  int link_drop_delay = 0;
+  event side_link_drop;
+
+  initial forever begin
+    @(side_link_drop);
+    @(rx_end_toggle[7]);
+    #(link_drop_delay);
+    rx_link_up[7] = 1'b0;
+  end
+
+  task automatic crc_link_drop_sweep();
+    string what;
+    int hits_before;
+    hits_before = flush_twice;
+    for (int delay = 0; delay <= 40_000; delay += 2000) begin
+      what = $sformatf("port 7 fails its CRC and drops its link %0d ps later", delay);
+      while (majority_phase != 1) run_step();
+      read_port_counters(0);
+      link_drop_delay = delay;
+      -> side_link_drop;
+      next_crc_bad[7] = 1'b1;
+      run_step();
+      wait (!rx_link_up[7]);
+      run_steps(2);
+      rx_link_up[7] = 1'b1;
+      wait_cycles(5);
+      run_steps(PHASES);
+      wait_cycles(120);
+      check(live == 8'hFF, $sformatf("%s: every port live again, live %02h", what, live));
+      read_port_counters(1);
+      check_counters(what, 8'h80, -1, -1, 1);
+      check_port_counters(what, 8'h7F, 0, 0, 0);
+    end
+    $display("bad CRC then link drop on port 7: %0d flush causes in consecutive cycles", flush_twice - hits_before);
+    check(flush_twice > hits_before, "bad CRC then link drop: two causes in a row");
+  endtask
+
   // Scenario
   initial begin
     logic [31:0] value;
@@ -2075,6 +2245,14 @@ module tb_step_sequencer;
     reset_start_up(128, 0);
     set_lengths(LENGTH, LENGTH);
 
+    // Drops and flushes around an expander start
+    crc_link_drop_sweep();
+    hold_drop_sweep(1'b0);
+    hold_drop_sweep(1'b1);
+    set_lengths(24, 24);
+    window_drop_sweep();
+    $display("end of cases at %0t ps", $time);
+
     // Board reset clears the active half
     rst_core = 1'b1;
     rst_board_core = 1'b1;
@@ -2087,7 +2265,7 @@ module tb_step_sequencer;
   end
 
   initial begin
-    #(2_000_000_000);
+    #(4_000_000_000);
     $display("FAIL: timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "tb_step_sequencer timed out");
