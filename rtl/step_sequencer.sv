@@ -158,7 +158,6 @@ module step_sequencer
   logic [7:0]  link_seen;
   logic [7:0]  flush_all_last;
   logic [7:0]  flushed;
-  logic [7:0]  was_live;
   logic [7:0]  ahead_held;
   logic [7:0]  open_ahead;
   logic [7:0]  stale_open;
@@ -851,9 +850,12 @@ module step_sequencer
       expand_now[p] = expandable[start_entry[p]][p] && link_up[p]
         && ((live[p] && !flushed[p]) || phase_zero[start_entry[p]]);
 
+      // The dropped flag aborts too, because a drop in the cycle of the start decision is
+      // not seen by expand_now and is over before the expander is busy
       link_lost[p] = link_seen[p] && !link_up[p];
       abort_now[p] = busy[p] && expanding[p] && !aborting[p] && !done[p]
         && (drop_now[busy_step[p][1:0]][p] || early_now[busy_step[p][1:0]][p]
+            || dropped[busy_step[p][1:0]][p]
             || ((late_hit || late[head_entry]) && busy_step[p] == head)
             || link_lost[p]);
     end
@@ -1651,7 +1653,6 @@ module step_sequencer
       link_seen <= '0;
       flush_all_last <= '0;
       flushed <= '0;
-      was_live <= '0;
       ahead_held <= '0;
       open_ahead <= '0;
       stale_open <= '0;
@@ -1674,7 +1675,6 @@ module step_sequencer
       link_seen <= link_up;
       flush_all_last <= flush_all;
       flushed <= flush_port;
-      was_live <= live;
 
       for (int p = 0; p < 8; p++) begin
         // Records move on by one step each, attached or missing
@@ -1895,7 +1895,8 @@ module step_sequencer
 
   assign event_frame = attach;
   assign event_crc_error = crc_error_now;
-  assign event_flush = was_live & flushed;
+  // Live falls in the cycle after flushed, so a second cause in that cycle is not counted
+  assign event_flush = live & flushed;
   assign event_drop = dropped_port_now | early_port_now | ahead_now | (missing_now & link_up);
   assign event_step = publish;
   assign event_late = (publish && late[head_entry]) || withheld;
