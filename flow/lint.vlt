@@ -4,6 +4,9 @@ lint_off -file "tb/models/*"
 lint_off -rule ZERODLY -file "tb/models/*"
 // Unused outputs of device primitives are left open on purpose
 lint_off -rule PINCONNECTEMPTY
-// The active half takes the board reset asynchronously, because the core clock may stop
-// during that reset. The reset synchroniser releases it on a core edge.
+// Registers that the host sees while a board reset holds the PLL take their domain's reset
+// asynchronously, because the core and link clocks may stop before their next edge. Each
+// reset synchroniser releases them on an edge of its own clock.
 lint_off -rule SYNCASYNCNET -file "rtl/nx_top.sv" -match "*rst_board_core*"
+lint_off -rule SYNCASYNCNET -file "rtl/nx_top.sv" -match "*rst_core*"
+lint_off -rule SYNCASYNCNET -file "rtl/nx_top.sv" -match "*rst_link_*"

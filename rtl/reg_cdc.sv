@@ -134,31 +134,54 @@ module reg_cdc #(
     .clk(clk_target), .rst(rst_target), .d(request), .q(request_target)
   );
 
-  // Ready is its own register, set exactly when the target is armed and idle, so that the
-  // host samples a single flop that cannot glitch when the target enters reset.
+  // Ready and the acknowledge are their own registers, so that the host samples single
+  // flops that cannot glitch when the target enters reset. They are cleared as the reset
+  // asserts, because a board reset can stop a core or link clock before its next edge and
+  // the host would otherwise go on seeing a target that is ready.
+  always_ff @(posedge clk_target or posedge rst_target) begin
+    if (rst_target) begin
+      ready       <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      case (target_state)
+        T_IDLE: begin
+          if (!request_target) ready <= 1'b1;
+          if (request_target && armed) ready <= 1'b0;
+        end
+
+        T_ACCESS: begin
+          if (bus_ack) acknowledge <= 1'b1;
+        end
+
+        T_DONE: begin
+          if (!request_target) begin
+            acknowledge <= 1'b0;
+            ready       <= 1'b1;
+          end
+        end
+
+        default: ready <= armed;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk_target) begin
     bus_req <= 1'b0;
     if (rst_target) begin
       target_state <= T_IDLE;
       armed        <= 1'b0;
-      ready        <= 1'b0;
-      acknowledge  <= 1'b0;
       bus_we       <= 1'b0;
       bus_addr     <= '0;
       bus_wdata    <= '0;
     end else begin
       case (target_state)
         T_IDLE: begin
-          if (!request_target) begin
-            armed <= 1'b1;
-            ready <= 1'b1;
-          end
+          if (!request_target) armed <= 1'b1;
           if (request_target && armed) begin
             bus_req      <= 1'b1;
             bus_we       <= hold_write;
             bus_addr     <= hold_address;
             bus_wdata    <= hold_data;
-            ready        <= 1'b0;
             target_state <= T_ACCESS;
           end
         end
@@ -167,23 +190,15 @@ module reg_cdc #(
           if (bus_ack) begin
             result_error <= bus_error;
             result_data  <= bus_rdata;
-            acknowledge  <= 1'b1;
             target_state <= T_DONE;
           end
         end
 
         T_DONE: begin
-          if (!request_target) begin
-            acknowledge  <= 1'b0;
-            ready        <= 1'b1;
-            target_state <= T_IDLE;
-          end
+          if (!request_target) target_state <= T_IDLE;
         end
 
-        default: begin
-          ready        <= armed;
-          target_state <= T_IDLE;
-        end
+        default: target_state <= T_IDLE;
       endcase
     end
   end

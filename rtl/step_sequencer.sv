@@ -1790,14 +1790,15 @@ module step_sequencer
   // Active half and swap handshake, board reset only
   // ---------------------------------------------------------------------------------
 
-  // The board reset can stop the core clock before its next edge, so the active half is
-  // cleared asynchronously. Otherwise the host would read the old half until the clock returns.
+  // The board reset can stop the core clock before its next edge, so the half and the
+  // swap state are cleared asynchronously. Otherwise the host would see the old half, or
+  // swap pending with its program writes refused, until the PLL has locked again.
   always_ff @(posedge clk_core or posedge rst_board_core) begin
     if (rst_board_core) active_half <= 1'b0;
     else if (!rst_core && acknowledge) active_half <= !active_half;
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_core or posedge rst_board_core) begin
     if (rst_board_core) begin
       swap_pending <= 1'b0;
       swap_cancelled <= 1'b0;

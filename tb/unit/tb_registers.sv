@@ -141,6 +141,75 @@ module tb_registers;
     if (direct_clear) direct_clears++;
   end
 
+  // Crossing into a domain whose clock stops, as the core and link clocks do when a board
+  // reset puts the PLL into reset. The target answers each bus request on the next edge.
+  logic        clk_stopping = 0;
+  logic        stopping_held = 0;
+  logic        rst_stopping = 1;
+  logic        start_stopping = 0;
+  logic        stopping_done, stopping_timed_out, stopping_failed;
+  logic [31:0] stopping_result;
+  logic        stopping_req, stopping_we, stopping_ack = 0;
+  logic [11:0] stopping_addr;
+  logic [31:0] stopping_wdata;
+
+  // The clock stops only while low, so that no edge is cut short
+  initial begin
+    #2.345;
+    forever #5.333 if (clk_stopping || !stopping_held) clk_stopping = ~clk_stopping;
+  end
+
+  reg_cdc #(.ADDR_WIDTH(12)) stopping_cdc (
+    .clk_host, .rst_host(rst), .start(start_stopping), .write, .address, .write_data,
+    .done(stopping_done), .timed_out(stopping_timed_out), .error(stopping_failed),
+    .read_data(stopping_result),
+    .clk_target(clk_stopping), .rst_target(rst_stopping), .bus_req(stopping_req),
+    .bus_we(stopping_we), .bus_addr(stopping_addr), .bus_wdata(stopping_wdata),
+    .bus_ack(stopping_ack), .bus_rdata(32'h5107_0000 | 32'(stopping_addr)), .bus_error(1'b0)
+  );
+
+  always @(posedge clk_stopping) stopping_ack <= stopping_req;
+
+  // Access through the stopping crossing, with a record of whether it raised its request
+  bit stopping_requested;
+
+  task automatic stopping_access(input logic [11:0] where, output logic [31:0] result,
+                                 output bit timed_out);
+    @(posedge clk_host);
+    #1;
+    write = 0;
+    address = where;
+    start_stopping = 1;
+    @(posedge clk_host);
+    #1;
+    start_stopping = 0;
+    stopping_requested = 0;
+    while (!stopping_done) begin
+      if (stopping_cdc.request) stopping_requested = 1;
+      @(posedge clk_host);
+      #1;
+    end
+    result = stopping_result;
+    timed_out = stopping_timed_out;
+  endtask
+
+  // Target reset asserted without a clock edge, as a reset_sync output does
+  task automatic stop_and_reset_target();
+    stopping_held = 1;
+    wait (!clk_stopping);
+    #20;
+    rst_stopping = 1;
+    #20;
+  endtask
+
+  task automatic restart_target();
+    stopping_held = 0;
+    repeat (4) @(posedge clk_stopping);
+    #0.5;
+    rst_stopping = 0;
+    repeat (4) @(posedge clk_stopping);
+  endtask
+
   // Access through a crossing, counting both sides
   int host_cycles;
   int target_cycles;
@@ -251,6 +320,7 @@ module tb_registers;
   logic [31:0] value;
   logic [31:0] before_value;
   bit          error;
+  bit          stopped_timeout;
   int          core_histogram [16];
   int          link_histogram [16];
 
@@ -346,6 +416,39 @@ module tb_registers;
     check(direct_clears == 1, $sformatf("%0d clears for one held write", direct_clears));
     direct_access(0, 1, 12'h000, 32'h1, 0, value, error);
     check(direct_swaps == 2, "second swap write");
+
+    // Target clock stopped as its reset asserts. Ready and the acknowledge clear without an
+    // edge, so the host waits out its timeout without raising a request.
+    repeat (4) @(posedge clk_stopping);
+    #0.5;
+    rst_stopping = 0;
+    repeat (4) @(posedge clk_stopping);
+    stopping_access(12'h021, value, stopped_timeout);
+    check(!stopped_timeout && value == 32'h5107_0021, $sformatf("stopping target answers %h", value));
+    repeat (6) @(posedge clk_stopping);
+    check(stopping_cdc.ready === 1'b1, "target ready before its clock stops");
+    stop_and_reset_target();
+    check(stopping_cdc.ready === 1'b0, "ready clears with the target reset and no clock edge");
+    stopping_access(12'h022, value, stopped_timeout);
+    check(stopped_timeout && value == 0, "access to a stopped target in reset times out");
+    check(!stopping_requested, "no request raised towards a stopped target in reset");
+    restart_target();
+    stopping_access(12'h023, value, stopped_timeout);
+    check(!stopped_timeout && value == 32'h5107_0023, "restarted target answers");
+
+    // Clock stopped in the edge that raises the acknowledge
+    fork
+      stopping_access(12'h024, value, stopped_timeout);
+      begin
+        @(posedge stopping_cdc.acknowledge);
+        stop_and_reset_target();
+        check(stopping_cdc.acknowledge === 1'b0,
+              "acknowledge clears with the target reset and no clock edge");
+      end
+    join
+    restart_target();
+    stopping_access(12'h025, value, stopped_timeout);
+    check(!stopped_timeout && value == 32'h5107_0025, "target answers after the reset in an acknowledge");
 
     for (int k = 0; k < 16; k++) begin
       if (core_histogram[k] != 0)

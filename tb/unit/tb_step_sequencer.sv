@@ -56,8 +56,10 @@ module tb_step_sequencer;
   endtask
 
   // Clocks and resets
+  // The clock stops only while low, as the PLL output does in a board reset
   logic clk_core = 1'b0;
-  always #5333 clk_core = ~clk_core;
+  logic core_clock_held = 1'b0;
+  always #5333 if (clk_core || !core_clock_held) clk_core = ~clk_core;
 
   int core_cycle = 0;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -2075,11 +2077,33 @@ module tb_step_sequencer;
     reset_start_up(128, 0);
     set_lengths(LENGTH, LENGTH);
 
-    // Board reset clears the active half
+    // Board reset with a swap pending and the swap-cancelled bit set, the core clock
+    // stopped before the reset asserts. Nothing may wait for a clock edge.
+    register_access(1'b1, 12'h000, 32'h1, value, error);
+    wait_cycles(2);
+    rst_core = 1'b1;
+    wait_cycles(20);
+    rst_core = 1'b0;
+    wait_cycles(4);
+    register_access(1'b1, 12'h000, 32'h1, value, error);
+    wait_cycles(2);
+    check(swap_pending && swap_cancelled && active_half == 1'b1,
+          "swap pending, swap cancelled and half 1 before the board reset");
+    core_clock_held = 1'b1;
+    wait (!clk_core);
+    #20_000;
     rst_core = 1'b1;
     rst_board_core = 1'b1;
+    #20_000;
+    check(active_half == 1'b0, "board reset clears the active half without a clock edge");
+    check(!swap_pending, "board reset clears swap pending without a clock edge");
+    check(!swap_cancelled, "board reset clears swap cancelled without a clock edge");
+    check(!dut.swap_acknowledged && dut.swap_release_count == 0,
+          "board reset clears the swap release without a clock edge");
+    core_clock_held = 1'b0;
     wait_cycles(4);
-    check(active_half == 1'b0, "board reset clears the active half");
+    check(active_half == 1'b0 && !swap_pending && !swap_cancelled,
+          "half and swap state stay clear once the clock runs again");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_step_sequencer failed");
