@@ -115,7 +115,8 @@ Resets
 
 Each domain has its own active-high reset, made by a ``reset_sync`` of three flops on that
 domain's clock. It asserts at once and releases on the third clock edge, so a domain
-whose clock is stopped is still held in reset.
+whose clock is stopped is still held in reset. Its synchronously reset registers keep
+their values until the clock runs again, which the asynchronous clears below allow for.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,51 @@ and 6.32 ns against 40 ns.
 
 The PLL reset pulse (1 ms) and the lock wait (20 ms) are assumed figures, chosen well
 above the ECP5 data sheet's PLL reset and lock times, and are to be checked.
+
+Asynchronous clears
+~~~~~~~~~~~~~~~~~~~
+
+Registers take their domain's reset synchronously, with the few exceptions below. A board
+reset puts the PLL into reset at the next oscillator edge, which stops the core and link
+clocks, so those domains may see no clock edge at all while the reset is asserted. A
+register that the host can see while the clock is stopped would then keep its old value
+until the PLL has locked again, 1 ms or more later. We therefore clear these registers as
+their reset asserts, and the reset synchroniser releases them on an edge of their own
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 32
+
+   * - Registers
+     - Domain
+     - Reset
+     - Seen from the host as
+   * - ``active_half`` in the step sequencer
+     - core
+     - ``rst_board_core``
+     - STATUS bits 0 and 2, and the half that program writes go to
+   * - ``swap_pending``, ``swap_cancelled``, ``swap_acknowledged`` and
+       ``swap_release_count`` in the step sequencer
+     - core
+     - ``rst_board_core``
+     - STATUS bit 1, and the refusal of PROG_DATA while a swap is pending
+   * - ``ready`` and ``acknowledge`` on the target side of each register crossing
+     - core, each link, oscillator
+     - the target's own reset
+     - whether the bridge raises a request or waits for the target
+
+For example, a board reset that arrives while a swap is pending clears swap pending at
+once, so the first host read of STATUS returns 0x00000004 and a program write in the
+first command after the reset is carried out. The swap registers are cleared together, so
+the swap state is consistent when the clock returns.
+
+Every other register of the core and link domains is read by the host only through its
+register crossing. The crossing takes no access while the domain is in reset, and the
+reset is released only on the third edge of a running clock, so such a register has been
+cleared by the time the host can read it. The host and oscillator clocks keep running in
+a board reset. The link LED follows link up, which is cleared synchronously, so it can
+stay lit until the link clocks run again.
+
+An ECP5 slice has one LSR and one reset mode for both of its flip-flops, so the
+asynchronously cleared flip-flops are packed apart from the synchronously reset ones.

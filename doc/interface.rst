@@ -904,8 +904,9 @@ Resets seen from outside
    * - Board
      - Every lane stops until the PLL has locked and the links have trained.
      - Every register returns to its reset value, and the active half to 0. The active
-       half is cleared as the reset is asserted, without waiting for a core clock edge,
-       so STATUS shows half 0 from the first host access after the reset.
+       half and swap pending are cleared as the reset is asserted, without waiting for a
+       core clock edge, so from the first host access after the reset STATUS reads
+       0x00000004 and program writes are carried out.
      - After lock, edge clock start-up and training.
    * - Loss of the reference
      - As a reset of both links and the core, held until the PLL relocks.

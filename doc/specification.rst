@@ -1891,9 +1891,12 @@ side, then the link of each side, and the core last. The edge clock start-up of 
 raises ECLKSYNCB STOP, pulses the CLKDIVF reset and lowers STOP again, following the clock
 synchronisation procedure of the ECP5 and ECP5-5G High-Speed I/O Interface technical note
 for the x2 gearing. A link side's reset is asserted at least one oscillator cycle (40 ns,
-five link cycles) before its edge clock stops, so its synchronously reset registers, link
-up and active among them, settle to their reset values first. The host domain comes out
-of reset as soon as its clock runs.
+five link cycles) before the supervisor stops its edge clock, so its synchronously reset
+registers, link up and active among them, settle to their reset values first. A board
+reset stops the PLL at the next oscillator edge, so the core and link domains may see no
+clock edge while it is asserted. The registers that the host can see in that time are
+cleared as the reset asserts (Clock and reset plan, Asynchronous clears). The host domain
+comes out of reset as soon as its clock runs.
 
 .. list-table::
    :header-rows: 1
