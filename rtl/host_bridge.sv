@@ -373,9 +373,51 @@ module host_bridge #(
   logic [31:0]            prog_writes;
   logic [31:0]            timeouts;
 
+  // Bytes of a cut command
+  // A reset can cut a command whose remaining bytes, which may be anything, are still in
+  // the device. The first edge of a reset records whether a command may be open, and after
+  // such a reset every byte is read and dropped until RXF# has been high at IDLE_TIMEOUT
+  // edges in a row. These registers are never reset. The record is taken only after an
+  // earlier reset, because the state it reads is undefined until then.
+  logic                 command_open;
+  logic                 reset_last;
+  logic [IDLE_BITS-1:0] quiet_count;
+  // verilator lint_off PROCASSINIT
+  logic                 reset_before = 1'b0;
+  logic                 discarding = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_comb begin
+    case (state)
+      C_COMMAND, C_READ_DATA: command_open = 1'b0;
+      C_EXECUTE, C_WAIT, C_STATUS: command_open = command == COMMAND_BLOCK && remaining > 16'd1;
+      default: command_open = 1'b1;
+    endcase
+    if (discarding || rx_count != '0 || !rxf_n_sample || pin_state == P_READ_PREPARE ||
+        pin_state == P_READ_OE || pin_state == P_READ || pin_state == P_TURN) begin
+      command_open = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
+    reset_last <= rst_host;
+    if (rst_host) reset_before <= 1'b1;
+
+    // The first sample after a reset is the reset value, not the pin
+    if (rst_host || reset_last || !discarding || !rxf_n_sample) quiet_count <= '0;
+    else quiet_count <= quiet_count + 1'b1;
+
+    if (rst_host) begin
+      if (!reset_last && reset_before) discarding <= command_open;
+    end else if (rxf_n_sample && quiet_count == IDLE_BITS'(IDLE_TIMEOUT - 1)) begin
+      discarding <= 1'b0;
+    end
+  end
+
   assign rx_pop = rx_count != '0 &&
-                  (state == C_COMMAND || state == C_ADDRESS_HIGH || state == C_ADDRESS_LOW ||
-                   state == C_COUNT_HIGH || state == C_COUNT_LOW || state == C_DATA);
+                  (discarding || state == C_COMMAND || state == C_ADDRESS_HIGH ||
+                   state == C_ADDRESS_LOW || state == C_COUNT_HIGH || state == C_COUNT_LOW ||
+                   state == C_DATA);
   logic final_status;
 
   assign final_status = state == C_STATUS && !(command == COMMAND_BLOCK && remaining > 16'd1);
@@ -457,7 +499,7 @@ module host_bridge #(
         C_COMMAND: begin
           byte_index   <= '0;
           block_failed <= 1'b0;
-          if (rx_pop) begin
+          if (rx_pop && !discarding) begin
             command <= rx_head;
             if (rx_head == COMMAND_WRITE || rx_head == COMMAND_READ || rx_head == COMMAND_BLOCK) begin
               access_write <= rx_head != COMMAND_READ;

@@ -242,6 +242,22 @@ module tb_host_bridge;
     model_data <= to_board.size() != 0 ? to_board[0] : 8'hEE;
   end
 
+  // Edges in a row with RXF# high since the last host reset or the last byte on offer,
+  // and the run that ended at the most recent RXF# low
+  int rxf_high_run = 0;
+  int rxf_run_before_low = -1;
+
+  always @(posedge clk_host) begin
+    if (rst_host) begin
+      rxf_high_run = 0;
+    end else if (rxf_n) begin
+      rxf_high_run++;
+    end else begin
+      if (rxf_high_run != 0) rxf_run_before_low = rxf_high_run;
+      rxf_high_run = 0;
+    end
+  end
+
   always @(negedge clk_host) begin
     if (!rst_host && bridge_data_oe != 8'h00 && !oe_n) begin
       bus_errors++;
@@ -629,7 +645,8 @@ module tb_host_bridge;
     expect_read(16'h1009, 8'h00, 32'h0000_0009);
     quiet_check("reset races");
 
-    // Host reset in the middle of a command, then a command in the first cycle after it
+    // Host reset in the middle of a command. A read sent during the reset is dropped with
+    // the rest of the cut command, and a read after the quiet time is answered.
     writes_before = core_target.writes;
     send_address(8'h01, 16'h1006);
     send(8'hAA);
@@ -639,9 +656,10 @@ module tb_host_bridge;
     host_cycles(3);
     send_address(8'h02, 16'h0001);
     @(posedge clk_host) rst_host <= 0;
-    receive(5, "read in the first cycle after host reset");
-    check(reply[0] === 8'h00 && {reply[1], reply[2], reply[3], reply[4]} === 32'h0,
-          "scratch reads 0 right after host reset");
+    wait_sent();
+    host_cycles(IDLE_TIMEOUT + 20);
+    check(from_board.size() == 0, "no reply to a read sent during the reset that cut a command");
+    expect_read(16'h0001, 8'h00, 32'h0);
     check(core_target.writes == writes_before, "half-received write was dropped");
     quiet_check("host reset between bytes");
 
@@ -650,7 +668,7 @@ module tb_host_bridge;
       writes_before = core_target.writes;
       send_address(8'h01, 16'h1007);
       send_word(32'h7700_0000 + offset);
-      wait_sent();
+      while (!dut.core_start) @(posedge clk_host);
       host_cycles(offset);
       @(posedge clk_host) rst_host <= 1;
       host_cycles(2);
@@ -767,8 +785,9 @@ module tb_host_bridge;
     $display("long TXE# spell: %0d refused offers", write_edges_refused - refused_before);
     quiet_check("long TXE# spell");
 
-    // Host reset swept over a stream of six reads. The host discards a partial reply and
-    // purges both device buffers, and the next read is answered whole.
+    // Host reset swept over a stream of six reads. The host discards a partial reply,
+    // purges both device buffers and waits for the quiet time, and the next read is
+    // answered whole.
     for (int offset = 0; offset < 40; offset++) begin
       send_id_reads(6);
       host_cycles(offset);
@@ -779,13 +798,95 @@ module tb_host_bridge;
       to_board = {};
       from_board = {};
       @(posedge clk_host) rst_host <= 0;
-      host_cycles(2);
+      host_cycles(IDLE_TIMEOUT + 4);
       send_id_reads(1);
       expect_id_replies(1, $sformatf("read after a host reset at offset %0d", offset));
       quiet_check("host reset over a stream");
     end
     $display("host reset over a stream: partial reply at %0d of 40 offsets", partial_replies);
     check(partial_replies > 0, "host reset over a stream cuts a reply at some offset");
+
+    // Host reset inside a block write whose data bytes read as commands: a write of
+    // 0xDEADBEEF to SCRATCH, and a write of 8 to oscillator register 9 as to RESET_CONTROL.
+    // The bytes left in the device are read and dropped, and nothing of the block is
+    // carried out after the reset.
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      logic [7:0] pattern_bytes [7];
+      int         osc_writes_before;
+      if (pattern == 0) pattern_bytes = '{8'h01, 8'h00, 8'h01, 8'hDE, 8'hAD, 8'hBE, 8'hEF};
+      else pattern_bytes = '{8'h01, 8'h20, 8'h09, 8'h00, 8'h00, 8'h00, 8'h08};
+      osc_writes_before = osc_target.writes;
+      send_address(8'h03, 16'h0001);
+      send(8'h00);
+      send(8'd60);
+      for (int i = 0; i < 240; i++) send(pattern_bytes[i % 7]);
+      while (to_board.size() > 200) @(posedge clk_host);
+      @(posedge clk_host) rst_host <= 1;
+      host_cycles(3);
+      from_board = {};
+      @(posedge clk_host) rst_host <= 0;
+      wait_sent();
+      host_cycles(IDLE_TIMEOUT + 20);
+      check(from_board.size() == 0,
+            $sformatf("cut block, pattern %0d: %0d reply bytes to its remaining bytes", pattern, from_board.size()));
+      check(osc_target.writes == osc_writes_before,
+            $sformatf("cut block, pattern %0d: %0d oscillator writes from its remaining bytes",
+                      pattern, osc_target.writes - osc_writes_before));
+      from_board = {};
+      expect_read(16'h0001, 8'h00, 32'h0);
+      quiet_check("cut block write");
+    end
+
+    // The quiet time after a reset that cut a command: a read whose RXF# low follows
+    // fewer than IDLE_TIMEOUT high edges is dropped, one that follows IDLE_TIMEOUT or
+    // more is answered
+    send_address(8'h01, 16'h0001);
+    send(8'h11);
+    wait_sent();
+    host_cycles(2);
+    @(posedge clk_host) rst_host <= 1;
+    host_cycles(3);
+    @(posedge clk_host) rst_host <= 0;
+    while (rxf_high_run < IDLE_TIMEOUT - 3) @(posedge clk_host);
+    send_id_reads(1);
+    wait_sent();
+    $display("quiet time of %0d edges: a read sent after %0d", IDLE_TIMEOUT, rxf_run_before_low);
+    check(rxf_run_before_low >= IDLE_TIMEOUT - 3 && rxf_run_before_low < IDLE_TIMEOUT,
+          $sformatf("read sent after %0d quiet edges, aimed at %0d to %0d", rxf_run_before_low,
+                    IDLE_TIMEOUT - 3, IDLE_TIMEOUT - 1));
+    while (rxf_high_run < IDLE_TIMEOUT - 1) @(posedge clk_host);
+    check(from_board.size() == 0,
+          $sformatf("read after %0d quiet edges of %0d is dropped", rxf_run_before_low, IDLE_TIMEOUT));
+    from_board = {};
+    send_id_reads(1);
+    expect_id_replies(1, "read after the quiet time");
+    $display("quiet time of %0d edges: a read after %0d was answered", IDLE_TIMEOUT, rxf_run_before_low);
+    check(rxf_run_before_low >= IDLE_TIMEOUT && rxf_run_before_low <= IDLE_TIMEOUT + 2,
+          $sformatf("read sent after %0d quiet edges, aimed at %0d to %0d", rxf_run_before_low,
+                    IDLE_TIMEOUT, IDLE_TIMEOUT + 2));
+    quiet_check("quiet time");
+
+    // Host reset with the parser idle but a read waiting in the device behind a reply held
+    // by TXE#. The waiting read may follow a cut command, so it is dropped.
+    txe_spell_after_write = 2;
+    txe_spell_length = 100;
+    send_id_reads(1);
+    while (txe_spell_after_write >= 0) @(posedge clk_host);
+    send_id_reads(1);
+    host_cycles(10);
+    check(to_board.size() == 3, $sformatf("%0d bytes of the second read still in the device, expected 3",
+                                          to_board.size()));
+    @(posedge clk_host) rst_host <= 1;
+    host_cycles(3);
+    from_board = {};
+    @(posedge clk_host) rst_host <= 0;
+    wait_sent();
+    host_cycles(IDLE_TIMEOUT + 120);
+    check(from_board.size() == 0, "read waiting in the device at the reset is dropped");
+    from_board = {};
+    send_id_reads(1);
+    expect_id_replies(1, "read after a reset with a read waiting in the device");
+    quiet_check("read waiting at the reset");
 
     // Flow control: gaps on RXF#, stalls on TXE#, a block longer than the queues
     rx_gaps = 1;
