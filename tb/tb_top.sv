@@ -2560,7 +2560,10 @@ module tb_top;
     repeat (3) @(posedge host_clk);
     host.purge();
     wait_reset_level("host", 3, 1'b0, 2_000);
-    #(2_000_000);
+
+    // The reset cut the load, so the bridge takes commands only once the device has been
+    // empty for its idle timeout
+    repeat (HOST_IDLE_CYCLES + 16) @(posedge host_clk);
     if (host.to_host_write != host.to_host_read)
       local_fail($sformatf("%0d reply bytes after the host reset", host.to_host_write - host.to_host_read));
 
