@@ -825,8 +825,9 @@ order and never interleave.
      - the command is abandoned and the next byte is taken as a new command
    * - Host reset during a command
      - none, or part of a reply
-     - the command is dropped, a register access that had already completed keeps its
-       effect. A reply under way is cut short, so the host can receive its first bytes.
+     - the command is dropped, and its bytes still in the device are read and dropped as
+       described below. A register access that had already completed keeps its effect. A
+       reply under way is cut short, so the host can receive its first bytes.
 
 A register read always replies with five bytes, the status and four data bytes, which
 are zero when the status is not 0x00. The bus timeout is given in Registers. An access to
@@ -836,13 +837,29 @@ derives these figures from the synchroniser stages and gives the target cycles.
 
 A host reset empties both queues of the bridge at its first edge. A byte whose WR# was
 already low at that edge still reaches the device, and up to two bytes that the device
-hands over at and just before it are lost. Bytes of a cut command may still be in the
-device and would be read as new commands, and part of a reply may be in the device or
-already with the host. After a host reset the host therefore discards any reply bytes it
-has received for commands under way, and purges both device buffers once the reset has
-ended. For a reset requested through RESET_CONTROL, the host waits at least 80 oscillator
+hands over at and just before it are lost. Part of a reply may be in the device or already
+with the host. The rest of a cut command may still be in the device, and it can hold any
+bytes, such as program words or a write to RESET_CONTROL.
+
+So at the first edge of the reset the bridge records whether a command may have been cut.
+That is the case when it had taken part of a command but not its last byte, held bytes in
+its receive queue, was in a read burst, or saw RXF# low at the edge before. After such a
+reset the bridge reads every byte that the device offers and drops it without a reply,
+until it has seen RXF# high at consecutive edges for as long as its idle timeout. The next
+byte starts a command. The rule looks at RXF# only, so it holds whatever the dropped bytes
+are. A reset that finds the bridge idle, with its receive queue empty and RXF# high, drops
+nothing, and a command sent during or after it is answered at once. A board reset is
+treated in the same way.
+
+After a host reset the host discards any reply bytes it has received for commands under
+way. For a reset requested through RESET_CONTROL, the host waits at least 80 oscillator
 cycles (3.2 us) after the status byte of the request, which covers the delay and length
-given in Registers. The next command is then answered in full.
+given in Registers. If the host sent nothing after the request, the next command is then
+answered in full. Otherwise the host purges both device buffers and sends nothing for
+longer than the idle timeout, and the next command is answered in full. A byte sent
+earlier is dropped and starts the wait again. For example, a host that sends a block write
+right behind the request and purges 3.3 us after the status byte sends its next command at
+least 1.1 ms after the purge.
 
 
 Program loading and swap
@@ -900,12 +917,14 @@ Resets seen from outside
      - The write that requests it gets its status, because the reset starts after a short
        delay. Any other command under way gets no reply or part of one. The FIFO pins are
        idle while the reset lasts.
-     - At once.
+     - At once, or once RXF# has been high for the idle timeout if the reset may have cut
+       a command (Commands and status).
    * - Board
      - Every lane stops until the PLL has locked and the links have trained.
      - Every register returns to its reset value, and the active half to 0. The active
        half is cleared as the reset is asserted, without waiting for a core clock edge,
-       so STATUS shows half 0 from the first host access after the reset.
+       so STATUS shows half 0 from the first host access after the reset. The rest of a
+       command that the reset cut is dropped as after a host reset.
      - After lock, edge clock start-up and training.
    * - Loss of the reference
      - As a reset of both links and the core, held until the PLL relocks.
@@ -926,7 +945,8 @@ Resets seen from outside
      - STICKY bit 4, and the right link range.
      - As above.
 
-In every case an access made in the first cycle after the reset ends completes normally.
+In every case an access made in the first cycle after the reset ends completes normally,
+unless the host port drops it as part of a cut command (Commands and status).
 
 
 Requests that meet
