@@ -2035,6 +2035,9 @@ module tb_top;
   localparam longint CORE_PS = 10_667;
   localparam longint LINK_PS = 8_000;
 
+  // Bridge idle timeout in host cycles, as built with FAST_SIM
+  localparam longint HOST_IDLE_CYCLES = 4096;
+
   // Hold of a side after a link clock fault, in oscillator cycles, as built with FAST_SIM
   localparam longint FAULT_HOLD_CYCLES = 128;
 
@@ -3469,9 +3472,8 @@ module tb_top;
   localparam logic [15:0] REG_CORE_EDGES = 16'h2004;
   localparam logic [15:0] REG_LINK_EDGES = 16'h2005;
 
-  // Bridge idle timeout in host cycles and the edges of one supervisor window of 128
-  // oscillator cycles (15/128 core and 5/16 link edges per cycle), as built with FAST_SIM
-  localparam longint HOST_IDLE_CYCLES = 4096;
+  // Edges of one supervisor window of 128 oscillator cycles (15/128 core and 5/16 link
+  // edges per cycle), as built with FAST_SIM
   localparam int WINDOW_CORE_EDGES = 15;
   localparam int WINDOW_LINK_EDGES = 40;
 
