@@ -845,11 +845,10 @@ So at the first edge of the reset the bridge records whether a command may have 
 That is the case when it had taken part of a command but not its last byte, held bytes in
 its receive queue, was in a read burst, or saw RXF# low at the edge before. After such a
 reset the bridge reads every byte that the device offers and drops it without a reply,
-until it has seen RXF# high at consecutive edges for as long as its idle timeout. The next
-byte starts a command. The rule looks at RXF# only, so it holds whatever the dropped bytes
-are. A reset that finds the bridge idle, with its receive queue empty and RXF# high, drops
-nothing, and a command sent during or after it is answered at once. A board reset is
-treated in the same way.
+until it has seen RXF# high at every edge for the whole of its idle timeout (Registers).
+The next byte starts a command. The rule looks at RXF# only, so it holds whatever the dropped bytes
+are. A reset that finds none of these drops nothing, and a command sent during or after it
+is answered at once. A board reset is treated in the same way.
 
 After a host reset the host discards any reply bytes it has received for commands under
 way. For a reset requested through RESET_CONTROL, the host waits at least 80 oscillator

@@ -377,8 +377,9 @@ module host_bridge #(
   // A reset can cut a command whose remaining bytes, which may be anything, are still in
   // the device. The first edge of a reset records whether a command may be open, and after
   // such a reset every byte is read and dropped until RXF# has been high at IDLE_TIMEOUT
-  // edges in a row. These registers are never reset. The record is taken only after an
-  // earlier reset, because the state it reads is undefined until then.
+  // edges in a row. The record must outlive the reset, so it is never reset and starts from
+  // its configuration value. It is taken only after an earlier reset, because the state it
+  // reads is undefined until then.
   logic                 command_open;
   logic                 reset_last;
   logic [IDLE_BITS-1:0] quiet_count;
