@@ -889,11 +889,11 @@ names as Core registers, Swap and core reset gives. Its P and frame lengths appl
 step on, and the boards must send frames of the new lengths from it. While steps run the
 host cannot tell which step that is, so a swap that changes P or a frame length is
 requested only while every board pauses after the last phase of a cycle c, once that
-step's egress frame has been received. The image has then made the contexts of the next
-four steps, so the swap step is phase 0 of cycle c + 1 + ⌈3/P⌉ (c + 4 for P = 1, c + 3
-for P = 2 and c + 2 for P of 3 or more, with the old P). The boards resume with the old
-program and send the new lengths from that cycle on. Swap pending falls once every
-expander has started it. A swap that keeps P and every frame length can be requested at
+step's egress frame has been received. The newest context is then that of (c + 1, 0),
+which no expander has started, so the swap step is phase 0 of cycle c + 1. Every
+expander is idle with every earlier step finished, so swap pending falls while the boards
+still pause. The host waits for it to read 0, and the boards then resume with the new
+program from cycle c + 1. A swap that keeps P and every frame length can be requested at
 any time. While the swap is pending, every program write is refused with 0x01 and has no
 effect. A program write never reaches the
 active half, so writes made while steps run change nothing that the steps use.
