@@ -420,12 +420,16 @@ module step_sequencer
     end
   end
 
+  logic [7:0] pop_matched;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       record_pop <= '0;
+      pop_matched <= '0;
       ahead <= '0;
     end else begin
       record_pop <= pop_next;
+      pop_matched <= pop_next & check_match;
       ahead <= ahead_next;
     end
   end
@@ -435,6 +439,7 @@ module step_sequencer
   logic [7:0] ahead_now;
   logic [7:0] attach_match;
   logic [3:0] pop_into;
+  logic [3:0] pop_matched_into;
 
   // A pop decided with the record present still finds it, because only a link drop
   // empties the tracker and the pop then waits for link up
@@ -447,8 +452,11 @@ module step_sequencer
     end
     for (int r = 0; r < 4; r++) begin
       pop_into[r] = 1'b0;
-      for (int p = 0; p < 8; p++)
+      pop_matched_into[r] = 1'b0;
+      for (int p = 0; p < 8; p++) begin
         if (record_pop[p] && attach_entry[p] == 2'(r)) pop_into[r] = 1'b1;
+        if (pop_matched[p] && attach_entry[p] == 2'(r)) pop_matched_into[r] = 1'b1;
+      end
     end
   end
 
@@ -488,12 +496,18 @@ module step_sequencer
   // Frame ends take effect one cycle after they are seen, the same for every port, which
   // keeps record attachment out of the window logic. An end seen as its step closes is
   // too late and is not taken.
-  // The frame of a port that left a step as ahead must end after that step has closed.
-  // An earlier end belongs to a frame sent in the step it left under a wrong header. It
-  // would open its own step's window a whole frame early and close it before the other
-  // ports' frames end, so it opens nothing and drops the port from its step instead. The
-  // closed state of the step before is taken from a register, a cycle late.
-  always_ff @(posedge clk_core) prior_open <= ~prior_closed;
+  // The frame of a port that left a step as ahead must end after that step has closed,
+  // and when its own step is the longer one, also after three cycles per slot of the
+  // difference (early_hold). An earlier end belongs to a frame sent in the step it left
+  // under a wrong header. It would open its own step's window a whole frame early and
+  // close it before the other ports' frames end, so it opens nothing and drops the port
+  // from its step instead. The closed state of the step before is taken from a register,
+  // a cycle late.
+  logic [8:0] early_hold [4];
+
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < 4; r++) prior_open[r] <= !prior_closed[r] || early_hold[r] != 9'd0;
+  end
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -511,8 +525,9 @@ module step_sequencer
         end_seen[r][p] = attach_end[r][p] || later_end[r][p];
         end_bad_seen[r][p] = (attach_end[r][p] && !record_crc_ok[p])
                              || (later_end[r][p] && !frame_crc_ok[p]);
-        match_end_seen_bits[r][p] = (attach_end[r][p] && attach_match[p])
-          || (later_end[r][p] && matched[r][p]) || (end_seen[r][p] && !context_expect[r]);
+        match_end_seen_bits[r][p] = (((attach_end[r][p] && attach_match[p])
+                                      || (later_end[r][p] && matched[r][p])) && !end_bad_seen[r][p])
+                                    || (end_seen[r][p] && !context_expect[r]);
       end
     end
   end
@@ -550,9 +565,13 @@ module step_sequencer
   end
 
   // The close is decided a cycle ahead, at a count of WINDOW - 1, so that it still lands
-  // on the cycle in which the count reaches WINDOW. Without a matching end the window
-  // also waits for the outstanding frames, and a record being popped now counts as one.
+  // on the cycle in which the count reaches WINDOW. Only a matched end with a good CRC
+  // opens the hard window. Without one the window also waits for the outstanding frames
+  // (a record being popped now counts as one) and for more than half of the counted ports
+  // to have ended a frame in the step or left it, so that a stray frame while the boards
+  // pause does not close the step on them.
   logic [3:0] closed_before;
+  logic [3:0] settled_majority;
 
   assign closed_before = {closed[2:0], closed[3]};
 
@@ -562,7 +581,8 @@ module step_sequencer
                          & ~ended[r] & ~end_now[r] & ~dropped[r]);
 
       window_due[r] = hard_open[r] ? hard_count[r] >= 4'(WINDOW - 1)
-        : soft_open[r] && soft_count[r] >= 4'(WINDOW - 1) && !outstanding[r] && !pop_into[r];
+        : soft_open[r] && soft_count[r] >= 4'(WINDOW - 1) && !outstanding[r] && !pop_into[r]
+          && settled_majority[r];
       prior_closed[r] = 2'(r) == head_entry || closed_before[r];
       close_next[r] = entry_live[r] && !entry_shut[r] && prior_closed[r]
                       && (window_due[r] || stranded[r]);
@@ -1135,6 +1155,33 @@ module step_sequencer
   end
 
   assign create_into = create_entry & {4{!acquire_now && !lose_now}};
+
+  // Early-end hold after the step before closes. The margin is registered from the
+  // lengths, so for two cycles after a create or a rename it would still be the old one.
+  // The hold is then kept at zero, which is the rule without the margin.
+  logic [8:0] early_margin [4];
+  logic [7:0] length_gain [4];
+  logic [3:0] length_change;
+  logic [3:0] margin_stale;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      length_gain[r] = context_length[r] - context_length[(r + 3) % 4];
+      length_change[r] = create_into[r] || (rename_now && newest_entry == 2'(r));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < 4; r++) begin
+      early_margin[r] <= context_length[r] > context_length[(r + 3) % 4]
+                         ? {length_gain[r], 1'b0} + {1'b0, length_gain[r]} : 9'd0;
+      margin_stale[r] <= length_change[r];
+      if (rst_core || length_change[r] || margin_stale[r]) early_hold[r] <= 9'd0;
+      else if (!prior_closed[r]) early_hold[r] <= early_margin[r];
+      else if (early_hold[r] != 9'd0) early_hold[r] <= early_hold[r] - 9'd1;
+    end
+  end
+
   assign swap_candidate = swap_pending && !swap_named && !swap_acknowledged;
   // The swap and the half of a new context are decided with it
   always_ff @(posedge clk_core) begin
@@ -1196,6 +1243,7 @@ module step_sequencer
   // masks both for two cycles.
   logic [7:0] left_step [4];
   logic [7:0] left_seen [4];
+  logic [7:0] settled_seen [4];
   logic [7:0] counted_seen;
   logic [7:0] in_frame [4];
   logic [3:0] left_majority;
@@ -1216,7 +1264,7 @@ module step_sequencer
       end
       held[r] = context_expect[r] && entry_live[r] && !entry_shut[r] && !soft_open[r]
                 && !hard_open[r] && !any_end_now[r] && left_majority[r] && none_in_frame[r]
-                && !pop_into[r] && !created[r] && !created_late[r] && !create_into[r];
+                && !pop_matched_into[r] && !created[r] && !created_late[r] && !create_into[r];
       hold_expired[r] = hold_count[r] == 5'(HOLD);
     end
   end
@@ -1226,6 +1274,8 @@ module step_sequencer
     for (int r = 0; r < 4; r++) begin
       left_seen[r] <= left_step[r];
       left_majority[r] <= {popcount(left_seen[r]), 1'b0} > {1'b0, popcount(counted_seen)};
+      settled_seen[r] <= left_step[r] | (counted & has_record[r] & ended[r]);
+      settled_majority[r] <= {popcount(settled_seen[r]), 1'b0} > {1'b0, popcount(counted_seen)};
       none_in_frame[r] <= !(|in_frame[r]);
     end
     if (rst_core) begin

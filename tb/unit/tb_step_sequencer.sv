@@ -635,6 +635,7 @@ module tb_step_sequencer;
   bit  next_crc_bad [8];
   bit  next_cut [8];
   int  next_cycle_offset [8];
+  int  next_delay [8];
   bit  alternate [8];
   int  alternate_cycle;
   int  alternate_phase;
@@ -647,6 +648,7 @@ module tb_step_sequencer;
       next_crc_bad[p] = 1'b0;
       next_cut[p] = 1'b0;
       next_cycle_offset[p] = 0;
+      next_delay[p] = 0;
       alternate[p] = 1'b0;
       plan_skew[p] = 2500 * p;
     end
@@ -664,7 +666,8 @@ module tb_step_sequencer;
     for (int p = 0; p < 8; p++) begin
       plan_send[p] = !next_skip[p];
       plan_crc_ok[p] = !next_crc_bad[p];
-      plan_skew[p] = 2500 * p + (next_late_end[p] ? LATE_SKEW : 0) + (next_stale[p] ? STALE_SKEW : 0);
+      plan_skew[p] = 2500 * p + (next_late_end[p] ? LATE_SKEW : 0) + (next_stale[p] ? STALE_SKEW : 0)
+                     + next_delay[p];
       plan_cycle[p] = (alternate[p] ? alternate_cycle : majority_cycle) + next_cycle_offset[p];
       plan_phase[p] = alternate[p] ? alternate_phase : majority_phase;
       port_good[k][p] = plan_send[p] && plan_crc_ok[p] && rx_link_up[p] && !next_late_end[p]
@@ -692,6 +695,7 @@ module tb_step_sequencer;
       next_crc_bad[p] = 1'b0;
       next_cut[p] = 1'b0;
       next_cycle_offset[p] = 0;
+      next_delay[p] = 0;
     end
     if (majority_phase == PHASES - 1) begin
       majority_phase = 0;
@@ -1501,6 +1505,133 @@ module tb_step_sequencer;
   endtask
 
 
+  // While every board pauses after (c, 0), one port sends an extra frame 15 words after
+  // its frame of (c, 0): the header of (c, 1) with a bad CRC, or a good frame of cycle
+  // c + 7. Neither may close (c, 1) before the others have sent it. Only that port is
+  // flushed, until (c + 1, 0).
+  event side_stray;
+  int   stray_port = 0;
+  int   stray_cycle = 0;
+  int   stray_phase = 0;
+  bit   stray_crc_ok = 1'b0;
+
+  initial forever begin
+    @(side_stray);
+    #(15 * WORD);
+    send_frame(stray_port, stray_cycle, stray_phase, stray_crc_ok);
+    side_done = 1'b1;
+  end
+
+  task automatic stray_frame_in_pause(input int port, input bit crc_bad);
+    string what;
+    int step;
+    int gaps_before;
+    logic [7:0] others;
+    what = crc_bad ? $sformatf("port %0d sends (c, 1) with a bad CRC while every board pauses", port)
+                   : $sformatf("port %0d sends a frame of cycle c + 7 while every board pauses", port);
+    others = ~(8'h01 << port);
+    while (majority_phase != 0) run_step();
+    read_port_counters(0);
+    gaps_before = gaps;
+    step = steps_sent;
+    $display("%s: step %0d, cycle %0d", what, step, majority_cycle);
+    run_step();
+    stray_port = port;
+    stray_cycle = crc_bad ? majority_cycle : majority_cycle + 7;
+    stray_phase = majority_phase;
+    stray_crc_ok = !crc_bad;
+    side_done = 1'b0;
+    -> side_stray;
+    for (int i = 1; i < PHASES; i++) mask_clear[step + i][port] = 1'b1;
+    next_idle_words = 60;
+    run_step();
+    wait (side_done);
+    run_steps(PHASES + 1);
+    wait_cycles(120);
+    check(gaps == gaps_before, $sformatf("%s: %0d reacquisitions", what, gaps - gaps_before));
+    for (int i = 0; i < PHASES + 2; i++)
+      check(step_published[step + i], $sformatf("%s: step %0d published", what, step + i));
+    check(published_mask[step + 1] == others, $sformatf("%s: (c, 1) published with mask %02h, expected %02h",
+                                                        what, published_mask[step + 1], others));
+    check(published_mask[step + PHASES] == 8'hFF,
+          $sformatf("%s: (c + 1, 0) published with mask %02h", what, published_mask[step + PHASES]));
+    check(live == 8'hFF, $sformatf("%s: every port live again, live %02h", what, live));
+    read_port_counters(1);
+    check_port_counters(what, others, 0, 0, 0);
+    check_port_counters(what, ~others, -1, -1, 1);
+  endtask
+
+  // The other seven send nothing in the time of (c, 1) and go on with (c, 2). Port p sends a
+  // frame of cycle c + 7 in place of its own, beginning a little after the others' frames
+  // of (c, 2). Its record attaches to (c, 1) as a mismatch while the hold limit runs, which
+  // must not restart the count, so (c, 1) closes 20 cycles after the fifth leave with the
+  // port dropped.
+  task automatic mismatch_in_hold(input int port, input int delay);
+    string what;
+    int step;
+    int gaps_before;
+    what = $sformatf("port %0d sends cycle c + 7 %0d ns after the others' (c, 2), which skipped (c, 1)",
+                     port, delay / 1000);
+    while (majority_phase != 1) run_step();
+    read_port_counters(0);
+    gaps_before = gaps;
+    step = steps_sent;
+    $display("%s: step %0d, cycle %0d", what, step, majority_cycle);
+    for (int p = 0; p < 8; p++) next_skip[p] = 1'b1;
+    run_step();
+    hold_leaves = 0;
+    hold_majority = 5;
+    hold_majority_cycle = -1;
+    hold_close_cycle = -1;
+    hold_armed = 1'b1;
+    next_cycle_offset[port] = 7;
+    next_delay[port] = delay;
+    run_step();
+    run_steps(PHASES + 1);
+    wait_cycles(120);
+    hold_armed = 1'b0;
+    check(gaps == gaps_before, $sformatf("%s: %0d reacquisitions", what, gaps - gaps_before));
+    for (int i = 0; i < PHASES + 2; i++)
+      check(step_published[step + i], $sformatf("%s: step %0d published", what, step + i));
+    check(hold_majority_cycle >= 0 && hold_close_cycle - hold_majority_cycle == HOLD_TO_CLOSE,
+          $sformatf("%s: fifth leave to the close of the held step: %0d cycles", what,
+                    hold_close_cycle - hold_majority_cycle));
+    check(live == 8'hFF, $sformatf("%s: every port live again, live %02h", what, live));
+    read_port_counters(1);
+    check_port_counters(what, ~(8'h01 << port), 1, 1, 1);
+  endtask
+
+  // Port p sends a frame of (c, 1), at the longer length of phase 1, in the time of (c, 0),
+  // and its own (c, 1) frame right behind it. That frame ends after (c, 0) has closed but
+  // still counts as early, so it drops port p from (c, 1) and opens no window there.
+  task automatic long_frame_ahead(input int port, input int long_length, input int short_length);
+    string what;
+    int step;
+    logic [7:0] others;
+    what = $sformatf("port %0d sends (c, 1) at L = %0d in the time of (c, 0) at L = %0d", port,
+                     long_length, short_length);
+    others = ~(8'h01 << port);
+    set_lengths(long_length, short_length);
+    while (majority_phase != 0) run_step();
+    read_port_counters(0);
+    step = steps_sent;
+    $display("%s: step %0d, cycle %0d", what, step, majority_cycle);
+    alternate[port] = 1'b1;
+    alternate_cycle = majority_cycle;
+    alternate_phase = 1;
+    run_step();
+    alternate[port] = 1'b0;
+    run_steps(PHASES + 1);
+    wait_cycles(120);
+    for (int i = 0; i < PHASES + 1; i++)
+      check(step_published[step + i], $sformatf("%s: step %0d published", what, step + i));
+    check(published_mask[step + 1] == others, $sformatf("%s: (c, 1) published with mask %02h, expected %02h",
+                                                        what, published_mask[step + 1], others));
+    check(live == 8'hFF, $sformatf("%s: every port live again, live %02h", what, live));
+    read_port_counters(1);
+    check_port_counters(what, others, 0, 0, 0);
+  endtask
+
   // Phase 1 runs at a longer frame than the other phases. Every port misses (c, 1), or
   // every port sends (c, 2) in the time of (c, 1) and carries on one step ahead, or port 3
   // misses (c, 0) and (c, 1), so that it is silent, and the other seven miss (c, 1), which
@@ -2024,6 +2155,11 @@ module tb_step_sequencer;
     silent_half(8'h03, 1'b0);
     silent_half(8'h00, 1'b1);
     ahead_one_by_one();
+
+    // Extra and mismatched frames while the other boards pause or skip a step
+    stray_frame_in_pause(2, 1'b1);
+    stray_frame_in_pause(5, 1'b0);
+    for (int delay = 60_000; delay <= 180_000; delay += 40_000) mismatch_in_hold(6, delay);
     $display("%0d steps sent, %0d published", steps_sent, published_steps);
 
     // Control latencies, best case over the run
@@ -2051,6 +2187,11 @@ module tb_step_sequencer;
     latency_recovery(128, 32, AHEAD, 1);
     latency_recovery(40, 8, HELD, 1);
     latency_recovery(128, 32, HELD, 1);
+
+    // A frame of the next, longer step sent in place of one
+    long_frame_ahead(1, 44, 9);
+    long_frame_ahead(4, 17, 9);
+    long_frame_ahead(7, 69, 9);
 
     // Egress wait at 74 cycles after a frame end and 73 after a close
     set_lengths(40, 8);
