@@ -770,18 +770,32 @@ would give no header at all. Off-step headers only vote
 expander.
 
 An ahead record usually means that the port sent nothing for the step, and its next
-frame then ends in the time of the next step. A frame that ends before the step it left
-has closed was sent in the time of that step with a wrong header instead. Such an end
-opens no skew window, and the port is dropped from the next step as well. Without this
-rule the early end would open the next step's window a whole frame early and close it
-before the other ports' frames ended. A port whose frame ended early stays under this
-rule for its next frame too, until one of its frames ends after the step before has
-closed. A port whose count runs one step ahead of the others therefore has every frame
-taken as early and dropped, and never closes a step on the others. The closed state reaches this check 15 core cycles
-(160 ns) after the first frame end of the skipped step, and that end comes at most
-85 + 43 ns after the port's own frame would have ended, 288 ns in all. For L of 7 or more
-(D of 320 ns), a frame that follows a skipped one therefore always counts, even from a
-port 85 ns ahead of the others.
+frame then ends in the time of the next step. A frame that ends earlier was sent in the
+time of the step it left, with a wrong header instead. The sequencer takes an end as
+early when it comes before the step left has closed or, when the port's own step has
+the longer frame (L' against L), within 3(L' - L) core cycles after that close. The
+margin is the difference of the two frame times, so a frame that began with the others'
+frames of the step left is early whatever its length. For example, with L = 9 in phase 0
+and L' = 44 in phase 1, a frame of (c, 1) sent in the time of (c, 0) ends 35 words after
+the others' frames of (c, 0), long after (c, 0) has closed, and the margin of 105 core
+cycles still takes it as early.
+
+An early end opens no skew window, and the port is dropped from the next step as well.
+Without this rule the early end would open the next step's window up to a whole frame
+early and close it before the other ports' frames ended. A port whose frame ended early
+stays under this rule for its next frame too, until one of its frames ends after the
+early period of the step before. A port whose count runs one step ahead of the others
+therefore has every frame taken as early and dropped, and never closes a step on the
+others.
+
+The closed state reaches this check 15 core cycles (160 ns) after the first frame end of
+the step left, and that end comes at most 85 + 43 ns after the port's own frame would
+have ended. The early period therefore ends at most 288 ns plus the margin after that
+time. A frame that follows a skipped one ends D(L') after it, which is later whenever
+both steps have L of 7 or more (D of 320 ns). Such a frame therefore always counts, even
+from a port 85 ns ahead of the others. An early frame that began within 85 ns of the
+others' frames of the step left reaches the core at most 128 ns after the first of
+them, so it ends inside the early period with 32 ns to spare.
 
 Frame count per cycle
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1215,7 +1229,9 @@ Skew window and dropped frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The skew window is 12 core cycles, 128 ns. It opens in the core cycle c in which the core
-sees the first frame end of the step from a port that takes part in it. A frame end seen
+sees the first end of a frame whose record matched the step and whose CRC is good. In a
+step without an expectation every attached record takes part, and any frame end opens
+the window. A frame end seen
 in cycle c + 12 or earlier is in time, including one seen in the very cycle the window
 closes. A port whose frame has not ended by then is dropped for the step. Its expander
 abandons its list at once and the port is flushed until its next good cycle boundary.
@@ -1230,6 +1246,19 @@ synchroniser uncertainty. Frame ends that leave the partners within 85 ns of eac
 (128 - 43) are therefore always in time. A frame end more than about 180 ns after the
 first (128 + 43 + one core cycle) is always dropped, and between the two either outcome
 is possible.
+
+The end of a mismatched frame, or of a frame that failed its CRC, opens no skew window.
+When only such ends have come, the step closes 12 cycles after the first of them at the
+earliest, and only once no matched frame of the step is still arriving and more than
+half of the counted ports (see Expectation and acquisition) have ended a frame in the
+step or left it. For example, while every board pauses after step s, port 3 sends one
+extra frame with the header of s + 1 and a bad CRC, or a good frame whose cycle names no
+step. One port of eight has ended a frame in s + 1, so the step waits, and the other
+ports' frames open its window as usual when they come. Port 3 alone is flushed, and its
+own frame of s + 1 is discarded as stale at s + 2. The hold limit below does not act on
+a step with such an end. It closes by this rule instead, a few cycles after the majority
+is reached, also when that majority is made of ports that left. As with the hold limit,
+a minority that sends such frames while the others pause keeps the step open.
 
 A step whose window has not opened closes as soon as no port can still end a frame in
 it. That is the case when every port with link up has left the step, either without a
@@ -1254,9 +1283,9 @@ left an expected step whose window has not opened,
 and no port is inside a frame whose record matched the step, the step closes 20 core
 cycles (213 ns) after the leave that made the majority. That is the hold limit. A port
 that still has no record for the step leaves it as missing, and a port whose mismatched
-frame has not ended is dropped, as at a window close. A matched record that arrives in the meantime stops the count, and the
-step then waits for that frame to end as usual. A frame end opens the window, which then
-decides as usual.
+frame has not ended is dropped, as at a window close. A record that arrives in the
+meantime stops the count only if it matches the step, and the step then waits for that
+frame to end as usual. A frame end opens a window, which then decides as usual.
 
 The limit is set by a port that starts late but within the skew rules. Every frame of a
 step has the same length, so headers leave the partners with the same spread as frame
