@@ -1251,7 +1251,8 @@ The end of a mismatched frame, or of a frame that failed its CRC, opens no skew 
 When only such ends have come, the step closes 12 cycles after the first of them at the
 earliest, and only once no matched frame of the step is still arriving and more than
 half of the counted ports (see Expectation and acquisition) have ended a frame in the
-step or left it. For example, while every board pauses after step s, port 3 sends one
+step or left it. With no counted port left, as when every link is lost inside a frame,
+it closes on the 12 cycles alone. For example, while every board pauses after step s, port 3 sends one
 extra frame with the header of s + 1 and a bad CRC, or a good frame whose cycle names no
 step. One port of eight has ended a frame in s + 1, so the step waits, and the other
 ports' frames open its window as usual when they come. Port 3 alone is flushed, and its

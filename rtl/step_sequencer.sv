@@ -569,7 +569,8 @@ module step_sequencer
   // opens the hard window. Without one the window also waits for the outstanding frames
   // (a record being popped now counts as one) and for more than half of the counted ports
   // to have ended a frame in the step or left it, so that a stray frame while the boards
-  // pause does not close the step on them.
+  // pause does not close the step on them. With no counted port left, as when every link
+  // is lost inside a frame, the window closes on its count.
   logic [3:0] closed_before;
   logic [3:0] settled_majority;
 
@@ -1182,6 +1183,32 @@ module step_sequencer
     end
   end
 
+`ifndef SYNTHESIS
+  // Registered terms: the matched pop is the pop with its comparison, and a hold loads the
+  // margin of the lengths in force
+  logic margin_armed;
+  int   margin_expected [4];
+
+  always_comb begin
+    for (int r = 0; r < 4; r++)
+      margin_expected[r] = context_length[r] > context_length[(r + 3) % 4]
+        ? 3 * (int'(context_length[r]) - int'(context_length[(r + 3) % 4])) : 0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    margin_armed <= !rst_core;
+    if (!rst_core && margin_armed) begin
+      assert (pop_matched == (record_pop & check_match))
+        else $error("matched pops %02h, pops %02h with matches %02h", pop_matched, record_pop, check_match);
+      for (int r = 0; r < 4; r++)
+        if (entry_live[r] && !prior_closed[r] && !length_change[r] && !margin_stale[r])
+          assert (int'(early_margin[r]) == margin_expected[r])
+            else $error("early margin %0d of entry %0d, lengths give %0d", early_margin[r], r,
+                        margin_expected[r]);
+    end
+  end
+`endif
+
   assign swap_candidate = swap_pending && !swap_named && !swap_acknowledged;
   // The swap and the half of a new context are decided with it
   always_ff @(posedge clk_core) begin
@@ -1275,7 +1302,8 @@ module step_sequencer
       left_seen[r] <= left_step[r];
       left_majority[r] <= {popcount(left_seen[r]), 1'b0} > {1'b0, popcount(counted_seen)};
       settled_seen[r] <= left_step[r] | (counted & has_record[r] & ended[r]);
-      settled_majority[r] <= {popcount(settled_seen[r]), 1'b0} > {1'b0, popcount(counted_seen)};
+      settled_majority[r] <= {popcount(settled_seen[r]), 1'b0} > {1'b0, popcount(counted_seen)}
+                             || counted_seen == 8'h00;
       none_in_frame[r] <= !(|in_frame[r]);
     end
     if (rst_core) begin

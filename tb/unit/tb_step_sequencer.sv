@@ -1561,6 +1561,48 @@ module tb_step_sequencer;
     check_port_counters(what, ~others, -1, -1, 1);
   endtask
 
+  // Every port's frame of (c, 1) fails its CRC and every link drops about 60 ns after the
+  // frames end, for two frames. The failed ends are in by then and no port is counted
+  // before the window count runs out, so (c, 1) must still close on the count and go out
+  // with mask 00, and publication resumes after the acquisition.
+  event side_links_after_end;
+
+  initial forever begin
+    @(side_links_after_end);
+    #(frame_time(phase_length[majority_phase % PHASES]) + 80000);
+    for (int p = 0; p < 8; p++) rx_link_up[p] = 1'b0;
+    #(2 * FRAME);
+    for (int p = 0; p < 8; p++) rx_link_up[p] = 1'b1;
+    side_done = 1'b1;
+  end
+
+  task automatic failed_frames_links_lost();
+    string what;
+    int step;
+    bit resumed;
+    what = "every frame of (c, 1) fails its CRC and every link drops as it ends";
+    while (majority_phase != 1) run_step();
+    step = steps_sent;
+    $display("%s: step %0d, cycle %0d", what, step, majority_cycle);
+    for (int p = 0; p < 8; p++) next_crc_bad[p] = 1'b1;
+    side_done = 1'b0;
+    -> side_links_after_end;
+    run_step();
+    wait (side_done);
+    wait_cycles(5);
+    run_steps(PHASES + 1);
+    check_resumed(what, step, resumed);
+    if (!resumed) begin
+      recover(what);
+      return;
+    end
+    check(step_published[step] && published_mask[step] == 8'h00,
+          $sformatf("%s: (c, 1) published with mask 00", what));
+    run_steps(PHASES);
+    wait_cycles(120);
+    check(live == 8'hFF, $sformatf("%s: every port live again, live %02h", what, live));
+  endtask
+
   // The other seven send nothing in the time of (c, 1) and go on with (c, 2). Port p sends a
   // frame of cycle c + 7 in place of its own, beginning a little after the others' frames
   // of (c, 2). Its record attaches to (c, 1) as a mismatch while the hold limit runs, which
@@ -2160,6 +2202,7 @@ module tb_step_sequencer;
     stray_frame_in_pause(2, 1'b1);
     stray_frame_in_pause(5, 1'b0);
     for (int delay = 60_000; delay <= 180_000; delay += 40_000) mismatch_in_hold(6, delay);
+    failed_frames_links_lost();
     $display("%0d steps sent, %0d published", steps_sent, published_steps);
 
     // Control latencies, best case over the run
