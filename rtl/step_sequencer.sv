@@ -1159,7 +1159,9 @@ module step_sequencer
 
   // Early-end hold after the step before closes. The margin is registered from the
   // lengths, so for two cycles after a create or a rename it would still be the old one.
-  // The hold is then kept at zero, which is the rule without the margin.
+  // The hold is then kept at zero, which is the rule without the margin. The create and
+  // rename are taken before their cancel by an acquisition or a loss, which keeps those
+  // decisions off the hold, and a cancelled one only clears it needlessly.
   logic [8:0] early_margin [4];
   logic [7:0] length_gain [4];
   logic [3:0] length_change;
@@ -1168,7 +1170,7 @@ module step_sequencer
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       length_gain[r] = context_length[r] - context_length[(r + 3) % 4];
-      length_change[r] = create_into[r] || (rename_now && newest_entry == 2'(r));
+      length_change[r] = create_entry[r] || (rename_go && newest_entry == 2'(r));
     end
   end
 
