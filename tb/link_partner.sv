@@ -475,6 +475,38 @@ module link_partner #(
     repeats_left = (fault == FAULT_EXTRA) ? 1 : (fault == FAULT_EXTRA2) ? 2 : 0;
   endfunction
 
+  function automatic void build_script_frame(input int i);
+    int step;
+    int length;
+    int r;
+    logic [27:0] label;
+    logic [31:0] crc_value;
+    step = script_step[PORT][i];
+    length = script_length[PORT][i];
+    label = script_label[PORT][i];
+    frame_buffer[0] = {SYNC, label[27:24], 4'b0000, SYNC, 1'b0, 7'(length - 1)};
+    frame_buffer[1] = {8'h00, label[23:0]};
+    for (int s = 0; s < length; s++) frame_buffer[2 + s] = payload(PORT, (step >= 0) ? step : RING + i, s);
+    crc_value = 32'hFFFF_FFFF;
+    for (int k = 0; k < length + 2; k++) crc_value = crc_word(crc_value, frame_buffer[k]);
+    if (script_bad_crc[PORT][i]) crc_value = crc_value ^ 32'h0000_0100;
+    frame_buffer[length + 2] = crc_value;
+    frame_words = length + 3;
+    frame_position = 0;
+    frame_step = (step >= 0) ? step : 0;
+    in_frame = 1'b1;
+    frame_repeat = 1'b0;
+    repeats_left = 0;
+    end_unrecorded = step < 0;
+    if (step >= 0) begin
+      r = ring(step);
+      ingress_sent[r][PORT] = 1'b1;
+      ingress_good[r][PORT] = !script_bad_crc[PORT][i];
+      ingress_label[r][PORT] = label;
+      for (int s = 0; s < length; s++) ingress_value[r][PORT][s] = frame_buffer[2 + s];
+    end
+  endfunction
+
   // Word between frames, with bit 32 set where a frame may start. A testbench can
   // force frames out regardless of the link state for a while, against the rules.
   function automatic logic [32:0] gap_word();
@@ -511,6 +543,12 @@ module link_partner #(
       ensure_planned(next_step);
       if (plan_start_word[ring(next_step)] < n + frame_words)
         fail($sformatf("port %0d: repeated frame of step %0d runs into step %0d", PORT, frame_step, next_step));
+    end
+
+    if (!in_frame && script_next[PORT] < script_count[PORT] &&
+        n >= script_word[PORT][script_next[PORT] % SCRIPT_FRAMES]) begin
+      build_script_frame(script_next[PORT] % SCRIPT_FRAMES);
+      script_next[PORT]++;
     end
 
     if (!in_frame && delayed_step >= 0 && n >= delayed_word) begin

@@ -173,6 +173,19 @@ package nx_ref_model;
   int range_last [PORTS];
   int numbering_offset [PORTS];
 
+  // Frames that a scenario places word by word on one port, sent in place of its plan. A
+  // plan frame due while one is on the lanes is skipped. A frame given a step carries that
+  // step's payload and is recorded as the port's ingress of it.
+  localparam int SCRIPT_FRAMES = 32;
+  localparam int SCRIPT_LEAD_WORDS = 8;
+  int script_count [PORTS];
+  int script_next [PORTS];
+  longint script_word [PORTS][SCRIPT_FRAMES];
+  logic [27:0] script_label [PORTS][SCRIPT_FRAMES];
+  int script_length [PORTS][SCRIPT_FRAMES];
+  int script_step [PORTS][SCRIPT_FRAMES];
+  logic script_bad_crc [PORTS][SCRIPT_FRAMES];
+
   // Plan numbering restarted at one step, from the step restart_lag before it (after it
   // when negative)
   int restart_step = -1;
@@ -233,6 +246,8 @@ package nx_ref_model;
       partner_trained_ps[p] = -1;
       partner_up_ps[p] = -1;
       skipped_frames[p] = 0;
+      script_count[p] = 0;
+      script_next[p] = 0;
     end
     for (int s = 0; s < RING; s++) begin
       plan_id[s] = -1;
@@ -944,6 +959,27 @@ package nx_ref_model;
     if (rate_last_step > rate_first_step)
       $display("copy rate %0.1f M copies/s over steps %0d to %0d", copy_rate() / 1.0e6,
                rate_first_step, rate_last_step);
+  endfunction
+
+  function automatic void script_frame(input int port, input longint word, input logic [27:0] label,
+                                       input int length, input int step, input logic bad_crc);
+    int i;
+    i = script_count[port] % SCRIPT_FRAMES;
+    if (word < partner_word_now[port] + SCRIPT_LEAD_WORDS)
+      fail($sformatf("port %0d: frame scripted at word %0d, the partner is already at %0d", port, word,
+                     partner_word_now[port]));
+    if (script_count[port] - script_next[port] >= SCRIPT_FRAMES)
+      fail($sformatf("port %0d: more than %0d scripted frames queued", port, SCRIPT_FRAMES));
+    if (script_count[port] > 0 && word <= script_word[port][(script_count[port] - 1) % SCRIPT_FRAMES])
+      fail($sformatf("port %0d: scripted frames out of order at word %0d", port, word));
+    if (length < 1 || length > SLOTS) fail($sformatf("port %0d: no frame of %0d slots", port, length));
+    if (step >= 0) ensure_planned(step);
+    script_word[port][i] = word;
+    script_label[port][i] = label;
+    script_length[port][i] = length;
+    script_step[port][i] = step;
+    script_bad_crc[port][i] = bad_crc;
+    script_count[port]++;
   endfunction
 
 endpackage
