@@ -50,7 +50,9 @@ CI_SCENARIOS := faults frames_extra frames_short frames_slip2 parity late_step s
   mixed_lengths reset_first host_load collide_program partner_lock_loss port_drop_both side_restart registers \
   silent_port_alone majority_behind host_flags majority_one_behind majority_one_ahead hold_limit length_extremes \
   vote_minority wait_missed_40_8 wait_held_40_8 wait_ahead_40_8 wait_missed_128_32 wait_held_128_32 \
-  wait_ahead_128_32 late_mask_edge deskew_lost deskew_crc dead_tap align_timeout
+  wait_ahead_128_32 late_mask_edge deskew_lost deskew_crc dead_tap align_timeout \
+  early_end_long early_end_long_p4 pause_extra_crc pause_extra_cycle hold_mismatch_8 hold_mismatch_16 \
+  drop_at_close_16 drop_at_close_48 drop_at_hold link_lost_frame
 
 tb-scenarios:
 	$(PYTHON) tb/run_tb.py $(CI_SCENARIOS) --sim verilator --jobs 5 --build $(BUILD)/tb-scenarios

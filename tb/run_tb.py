@@ -101,6 +101,19 @@ SCENARIOS = {
     "wait_ahead_128_32": ([("egress_wait/l128_32", 4)], ["+steps=8"], 1500),
     # Late mask at the deadline: lists that end on consecutive cycles around it
     "late_mask_edge": ([("late_edge/light.nxprog", 1), ("late_edge/edge.nxprog", 1)], ["+steps=12"], 1500),
+    # Step rules: a frame of the next, longer step ending after the step it left, a stray frame
+    # while every board pauses, a mismatch in the hold count, a drop as an expander starts at a
+    # window close and at the hold limit, a link lost inside a frame
+    "early_end_long": ([("step_rules/l9_44", 2)], ["+steps=8"], 1500),
+    "early_end_long_p4": ([("egress_wait/l40_8", 4)], ["+steps=8"], 1500),
+    "pause_extra_crc": ([("egress_wait/l40_8", 4)], ["+steps=8"], 1500),
+    "pause_extra_cycle": ([("egress_wait/l40_8", 4)], ["+steps=8"], 1500),
+    "hold_mismatch_8": ([("step_rules/l8", 4)], ["+steps=8"], 1500),
+    "hold_mismatch_16": ([("traffic_p4", 4)], ["+steps=8"], 1500),
+    "drop_at_close_16": ([("traffic_p4", 4)], ["+steps=8"], 2500),
+    "drop_at_close_48": ([("step_rules/l48", 4)], ["+steps=8"], 2500),
+    "drop_at_hold": ([("step_rules/l48", 4)], ["+steps=8"], 2500),
+    "link_lost_frame": ([("step_rules/l8_128", 2)], ["+steps=8"], 4000),
 }
 IO_MODELS = "io_models"
 
@@ -331,7 +344,7 @@ def build(sim, top, dut, folder, timeout, coverage=False, build_jobs=None, netli
         obj = folder / "obj"
         command = [tool, "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-MULTIDRIVEN", "-j", str(build_jobs or min(os.cpu_count() or 1, 8)), "--Mdir", str(obj),
-                   "--top-module", top, "-o", top] + [f"+define+{name}" for name in defines]
+                   "--top-module", top, "-o", top, f"-I{ROOT / 'tb'}"] + [f"+define+{name}" for name in defines]
         if coverage:
             if not COVERAGE_CONFIG.is_file():
                 raise Failure(f"missing {COVERAGE_CONFIG}")
@@ -348,7 +361,7 @@ def build(sim, top, dut, folder, timeout, coverage=False, build_jobs=None, netli
     if not tool or not shutil.which("vvp"):
         raise Failure("iverilog or vvp not found")
     image = folder / f"{top}.vvp"
-    command = [tool, "-g2012", "-s", top, "-o", str(image)] + [f"-D{name}" for name in defines] + files
+    command = [tool, "-g2012", "-s", top, "-o", str(image), "-I", str(ROOT / "tb")] + [f"-D{name}" for name in defines] + files
     if run(command, log, timeout) != 0:
         raise Failure(f"Icarus build failed, see {log}")
     return ["vvp", "-n", str(image)]

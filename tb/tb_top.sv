@@ -1869,6 +1869,7 @@ module tb_top;
     if (rule_scenario(scenario)) setup_rule_scenario();
     if (recovery_scenario(scenario)) setup_recovery_scenario();
     if (wait_scenario(scenario)) setup_wait_scenario();
+    if (step_case_scenario(scenario)) setup_step_case_scenario();
 
     // Board reset, then the host port. The reset needs an edge after time zero, or Icarus
     // never applies it to registers whose clocks have not started yet.
@@ -1974,6 +1975,8 @@ module tb_top;
       run_late_edge();
     end else if (wait_scenario(scenario)) begin
       run_wait_scenario();
+    end else if (step_case_scenario(scenario)) begin
+      run_step_case_scenario();
     end
 
     wait_steps(steps_after_settle);
@@ -3884,5 +3887,7 @@ module tb_top;
     local_fail("reset scenarios need the RTL");
   endtask
 `endif
+
+  `include "step_rule_cases.sv"
 
 endmodule

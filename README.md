@@ -35,7 +35,7 @@ compiler and the design review table.
 `.ci/run` installs what the checks use (Debian's make, python3, pytest and docutils) and
 runs `make ci` on a fresh build folder. It runs Verilator lint of the RTL, the compiler
 and flow-check tests (pytest), the constraint check, every unit testbench under Verilator
-and Icarus, the top-level smoke scenario under Verilator and Icarus, 34 short fault,
+and Icarus, the top-level smoke scenario under Verilator and Icarus, 44 short fault,
 program, link recovery, step rule, egress wait, host FIFO, register and reset scenarios under
 Verilator (`make tb-scenarios`),
 the four-state run, whole-design synthesis with Yosys (`synth_ecp5 -nowidelut`), the clock
