@@ -101,6 +101,11 @@ SCENARIOS = {
     "wait_ahead_128_32": ([("egress_wait/l128_32", 4)], ["+steps=8"], 1500),
     # Late mask at the deadline: lists that end on consecutive cycles around it
     "late_mask_edge": ([("late_edge/light.nxprog", 1), ("late_edge/edge.nxprog", 1)], ["+steps=12"], 1500),
+    # Swap that changes P and L while every board pauses after a cycle, from each P to another
+    "paused_swap_p1": ([("paused_swap/p1/a", 1), ("paused_swap/p1/b", 2)], ["+steps=4"], 1500),
+    "paused_swap_p2": ([("paused_swap/p2/a", 2), ("paused_swap/p2/b", 3)], ["+steps=4"], 1500),
+    "paused_swap_p3": ([("paused_swap/p3/a", 3), ("paused_swap/p3/b", 1)], ["+steps=4"], 1500),
+    "paused_swap_p4": ([("paused_swap/p4/a", 4), ("paused_swap/p4/b", 2)], ["+steps=4"], 1500),
 }
 IO_MODELS = "io_models"
 
@@ -331,7 +336,7 @@ def build(sim, top, dut, folder, timeout, coverage=False, build_jobs=None, netli
         obj = folder / "obj"
         command = [tool, "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-MULTIDRIVEN", "-j", str(build_jobs or min(os.cpu_count() or 1, 8)), "--Mdir", str(obj),
-                   "--top-module", top, "-o", top] + [f"+define+{name}" for name in defines]
+                   "--top-module", top, "-o", top, f"-I{ROOT / 'tb'}"] + [f"+define+{name}" for name in defines]
         if coverage:
             if not COVERAGE_CONFIG.is_file():
                 raise Failure(f"missing {COVERAGE_CONFIG}")
@@ -348,7 +353,8 @@ def build(sim, top, dut, folder, timeout, coverage=False, build_jobs=None, netli
     if not tool or not shutil.which("vvp"):
         raise Failure("iverilog or vvp not found")
     image = folder / f"{top}.vvp"
-    command = [tool, "-g2012", "-s", top, "-o", str(image)] + [f"-D{name}" for name in defines] + files
+    command = [tool, "-g2012", "-s", top, "-o", str(image), "-I", str(ROOT / "tb")] + \
+        [f"-D{name}" for name in defines] + files
     if run(command, log, timeout) != 0:
         raise Failure(f"Icarus build failed, see {log}")
     return ["vvp", "-n", str(image)]
