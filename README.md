@@ -35,8 +35,8 @@ compiler and the design review table.
 `.ci/run` installs what the checks use (Debian's make, python3, pytest and docutils) and
 runs `make ci` on a fresh build folder. It runs Verilator lint of the RTL, the compiler
 and flow-check tests (pytest), the constraint check, every unit testbench under Verilator
-and Icarus, the top-level smoke scenario under Verilator and Icarus, 34 short fault,
-program, link recovery, step rule, egress wait, host FIFO, register and reset scenarios under
+and Icarus, the top-level smoke scenario under Verilator and Icarus, 38 short fault,
+program, paused swap, link recovery, step rule, egress wait, host FIFO, register and reset scenarios under
 Verilator (`make tb-scenarios`),
 the four-state run, whole-design synthesis with Yosys (`synth_ecp5 -nowidelut`), the clock
 crossing check of the netlist against the specification's list, packing with nextpnr-ecp5
@@ -166,6 +166,13 @@ Function
 - A port whose last copy is granted in the cycle of a late step's abort is written, but its
   bit in the late mask is clear, because its `done` cannot be told from an aborted one.
   Every slot of a late frame is zero anyway, so no value is lost (Specification, Deadline).
+- A swap requested while every board pauses after the last phase of cycle c takes effect
+  at phase 0 of cycle c + 1 for every P, and swap pending falls before the boards resume.
+  Interface, Program loading and swap names phase 0 of cycle c + 1 + ⌈3/P⌉ instead, so
+  boards that follow it send the old lengths into steps that already run the new program.
+  With P = 1 and 2 those steps go out with mask 00 (three and four steps), and with P = 3
+  and 4 the first one or two steps of cycle c + 1 go out with mask 00 and the rest of that
+  cycle is never sent. `paused_swap_p1` to `paused_swap_p4` fail on it.
 - An empty step is withheld when the next step is shorter, and the partner then receives
   no frame for it (Interface). A program swap that renames the next context in the few
   cycles around the empty step's retire might let it go out on the old length instead; the
