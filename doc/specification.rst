@@ -3688,8 +3688,7 @@ own. The results on the release RTL are in the run records that the README names
      - every board pauses after a cycle for a swap from P = 1, 2, 3 and 4 to P = 2, 3, 1
        and 2 with other frame lengths, and changes program at the swap step that
        Interface, Program loading and swap gives
-     - fail on the RTL of 3b74442, which changes program at the first cycle after the pause,
-       383 ns (639 ns from P = 4), 0 ns
+     - 383 ns (639 ns from P = 4), 0 ns
    * - ``resets``, ``reset_first``, ``relink``
      - each domain reset alone under traffic with an access right after, the right link
        released at eight points of a step

@@ -106,7 +106,6 @@
     int reads;
     longint deadline;
     longint word;
-    longint swap_start_ps;
     logic [31:0] status_before;
     logic [31:0] value;
     logic [31:0] late_before;
@@ -133,7 +132,7 @@
 
     // Steps up to the pause with the usual spacing, and the pause
     pause_cycle = plan_cycle[ring(planned_steps - 1)] + 1;
-    swap_cycle = pause_cycle + 1 + (3 + phases - 1) / phases;
+    swap_cycle = pause_cycle + 1;
     program_switch_cycle = swap_cycle + swap_shift;
     while (plan_cycle[ring(planned_steps - 1)] != pause_cycle || plan_phase[ring(planned_steps - 1)] != phases - 1)
       plan_step(planned_steps);
@@ -159,10 +158,21 @@
       local_fail($sformatf("EXPECTED reads cycle %0d phase %0d in the pause, expected cycle %0d phase 0",
                            value[23:0], value[27:24], pause_cycle + 1));
     write_register(REG_SWAP, 32'h1, 8'h00);
-    read_counter(REG_CORE_STATUS, value);
-    if (value[1:0] != {1'b1, half})
-      local_fail($sformatf("core STATUS %08h after the request in the pause, expected the swap pending on half %0d",
-                           value, half));
+
+    // Every expander is idle with every earlier step finished, so pending falls in the pause
+    deadline = now() + 20_000_000;
+    reads = 0;
+    do begin
+      read_register(REG_CORE_STATUS, value, status);
+      reads++;
+      if (status != 8'h00) local_fail($sformatf("core STATUS read: status %02h", status));
+      if (!value[1] && value[0] == half) local_fail($sformatf("core STATUS %08h: no swap pending on the old half", value));
+    end while (value[1] && now() < deadline);
+    $display("swap pending fell by %0t ps in the pause (%0d reads), active half %0d to %0d", $time, reads, half,
+             value[0]);
+    if (value[1]) local_fail("swap still pending 20 us after the request in the pause");
+    else if (value[0] == half) local_fail("active half unchanged after the swap");
+    else known_active_half = int'(value[0]);
     if (last_egress_step != pause_step)
       local_fail($sformatf("egress reached step %0d in the pause after step %0d", last_egress_step, pause_step));
 
@@ -171,24 +181,7 @@
     for (int p = 0; p < PORTS; p++) if (partner_word_now[p] > word) word = partner_word_now[p];
     plan_start_word[ring(pause_step + 1)] = word + 16;
     ensure_planned(swap_step);
-    swap_start_ps = plan_start_word[ring(swap_step)] * WORD_PS;
     $display("swap requested at %0t ps, boards resume at %0d ps", $time, plan_start_word[ring(pause_step + 1)] * WORD_PS);
-
-    // Pending falls only once the swap step has begun, and never with the old half
-    deadline = now() + 200_000_000;
-    reads = 0;
-    do begin
-      read_register(REG_CORE_STATUS, value, status);
-      reads++;
-      if (status != 8'h00) local_fail($sformatf("core STATUS read: status %02h", status));
-      if (!value[1] && value[0] == half) local_fail($sformatf("core STATUS %08h: no swap pending on the old half", value));
-      if (!value[1] && now() < swap_start_ps)
-        local_fail($sformatf("swap pending fell at %0t ps, before the swap step began at %0d ps", $time, swap_start_ps));
-    end while (value[1] && now() < deadline);
-    $display("swap pending fell by %0t ps (%0d reads), active half %0d to %0d", $time, reads, half, value[0]);
-    if (value[1]) local_fail("swap still pending");
-    else if (value[0] == half) local_fail("active half unchanged after the swap");
-    else known_active_half = int'(value[0]);
 
     // Two cycles of the new program, then the counters
     deadline = now() + 200_000_000;

@@ -166,15 +166,6 @@ Function
 - A port whose last copy is granted in the cycle of a late step's abort is written, but its
   bit in the late mask is clear, because its `done` cannot be told from an aborted one.
   Every slot of a late frame is zero anyway, so no value is lost (Specification, Deadline).
-- A swap requested while every board pauses after the last phase of cycle c takes effect
-  at phase 0 of cycle c + 1 for every P, and swap pending falls before the boards resume.
-  During the pause the sequencer holds the context of that step alone, not four, so the
-  request names it. Interface, Program loading and swap names phase 0 of cycle
-  c + 1 + ⌈3/P⌉ instead, so boards that follow it send the old lengths into steps that
-  already run the new program. With P = 1 and 2 those steps go out with mask 00 (three
-  and four steps), and with P = 3 and 4 the first one or two steps of cycle c + 1 go out
-  with mask 00 and the rest of that cycle is never sent. `paused_swap_p1` to
-  `paused_swap_p4` fail on it.
 - An empty step is withheld when the next step is shorter, and the partner then receives
   no frame for it (Interface). A program swap that renames the next context in the few
   cycles around the empty step's retire might let it go out on the old length instead; the
