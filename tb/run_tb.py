@@ -114,6 +114,11 @@ SCENARIOS = {
     "drop_at_close_48": ([("step_rules/l48", 4)], ["+steps=8"], 2500),
     "drop_at_hold": ([("step_rules/l48", 4)], ["+steps=8"], 2500),
     "link_lost_frame": ([("step_rules/l8_128", 2)], ["+steps=8"], 4000),
+    # Swap that changes P and L while every board pauses after a cycle, from each P to another
+    "paused_swap_p1": ([("paused_swap/p1/a", 1), ("paused_swap/p1/b", 2)], ["+steps=4"], 1500),
+    "paused_swap_p2": ([("paused_swap/p2/a", 2), ("paused_swap/p2/b", 3)], ["+steps=4"], 1500),
+    "paused_swap_p3": ([("paused_swap/p3/a", 3), ("paused_swap/p3/b", 1)], ["+steps=4"], 1500),
+    "paused_swap_p4": ([("paused_swap/p4/a", 4), ("paused_swap/p4/b", 2)], ["+steps=4"], 1500),
 }
 IO_MODELS = "io_models"
 
@@ -361,7 +366,8 @@ def build(sim, top, dut, folder, timeout, coverage=False, build_jobs=None, netli
     if not tool or not shutil.which("vvp"):
         raise Failure("iverilog or vvp not found")
     image = folder / f"{top}.vvp"
-    command = [tool, "-g2012", "-s", top, "-o", str(image), "-I", str(ROOT / "tb")] + [f"-D{name}" for name in defines] + files
+    command = [tool, "-g2012", "-s", top, "-o", str(image), "-I", str(ROOT / "tb")] + \
+        [f"-D{name}" for name in defines] + files
     if run(command, log, timeout) != 0:
         raise Failure(f"Icarus build failed, see {log}")
     return ["vvp", "-n", str(image)]

@@ -1977,6 +1977,8 @@ module tb_top;
       run_wait_scenario();
     end else if (step_case_scenario(scenario)) begin
       run_step_case_scenario();
+    end else if (paused_swap_scenario(scenario)) begin
+      run_paused_swap();
     end
 
     wait_steps(steps_after_settle);
@@ -3893,6 +3895,7 @@ module tb_top;
   endtask
 `endif
 
-  `include "step_rule_cases.sv"
+  `include "step_rule_cases.svh"
+  `include "paused_swap.svh"
 
 endmodule
