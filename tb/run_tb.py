@@ -101,6 +101,10 @@ SCENARIOS = {
     "wait_ahead_128_32": ([("egress_wait/l128_32", 4)], ["+steps=8"], 1500),
     # Late mask at the deadline: lists that end on consecutive cycles around it
     "late_mask_edge": ([("late_edge/light.nxprog", 1), ("late_edge/edge.nxprog", 1)], ["+steps=12"], 1500),
+    # Host reset across a block write, purged 3.2 to 3.5 us after the request's status; board
+    # reset with a swap pending, with and without a core clock edge before the PLL stops
+    "host_reset_cut": ([("traffic_p4", 4)], ["+steps=8"], 2500),
+    "board_reset_swap": ([("traffic_p4", 4)], ["+steps=8"], 3000),
 }
 IO_MODELS = "io_models"
 
@@ -331,7 +335,7 @@ def build(sim, top, dut, folder, timeout, coverage=False, build_jobs=None, netli
         obj = folder / "obj"
         command = [tool, "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-MULTIDRIVEN", "-j", str(build_jobs or min(os.cpu_count() or 1, 8)), "--Mdir", str(obj),
-                   "--top-module", top, "-o", top] + [f"+define+{name}" for name in defines]
+                   "--top-module", top, "-o", top, f"-I{ROOT / 'tb'}"] + [f"+define+{name}" for name in defines]
         if coverage:
             if not COVERAGE_CONFIG.is_file():
                 raise Failure(f"missing {COVERAGE_CONFIG}")
@@ -348,7 +352,7 @@ def build(sim, top, dut, folder, timeout, coverage=False, build_jobs=None, netli
     if not tool or not shutil.which("vvp"):
         raise Failure("iverilog or vvp not found")
     image = folder / f"{top}.vvp"
-    command = [tool, "-g2012", "-s", top, "-o", str(image)] + [f"-D{name}" for name in defines] + files
+    command = [tool, "-g2012", "-s", top, "-o", str(image), "-I", str(ROOT / "tb")] + [f"-D{name}" for name in defines] + files
     if run(command, log, timeout) != 0:
         raise Failure(f"Icarus build failed, see {log}")
     return ["vvp", "-n", str(image)]

@@ -1974,6 +1974,8 @@ module tb_top;
       run_late_edge();
     end else if (wait_scenario(scenario)) begin
       run_wait_scenario();
+    end else if (reset_meet_scenario(scenario)) begin
+      run_reset_meet_scenario();
     end
 
     wait_steps(steps_after_settle);
@@ -3884,5 +3886,7 @@ module tb_top;
     local_fail("reset scenarios need the RTL");
   endtask
 `endif
+
+`include "host_board_resets.svh"
 
 endmodule
