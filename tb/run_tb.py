@@ -352,7 +352,8 @@ def build(sim, top, dut, folder, timeout, coverage=False, build_jobs=None, netli
     if not tool or not shutil.which("vvp"):
         raise Failure("iverilog or vvp not found")
     image = folder / f"{top}.vvp"
-    command = [tool, "-g2012", "-s", top, "-o", str(image), "-I", str(ROOT / "tb")] + [f"-D{name}" for name in defines] + files
+    command = ([tool, "-g2012", "-s", top, "-o", str(image), "-I", str(ROOT / "tb")] +
+               [f"-D{name}" for name in defines] + files)
     if run(command, log, timeout) != 0:
         raise Failure(f"Icarus build failed, see {log}")
     return ["vvp", "-n", str(image)]
