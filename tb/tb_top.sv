@@ -1979,6 +1979,8 @@ module tb_top;
       run_step_case_scenario();
     end else if (paused_swap_scenario(scenario)) begin
       run_paused_swap();
+    end else if (reset_meet_scenario(scenario)) begin
+      run_reset_meet_scenario();
     end
 
     wait_steps(steps_after_settle);
@@ -3897,5 +3899,6 @@ module tb_top;
 
   `include "step_rule_cases.svh"
   `include "paused_swap.svh"
+  `include "host_board_resets.svh"
 
 endmodule
