@@ -14,7 +14,8 @@ from a review of the step rules for the start-up bound, the egress wait and the 
 at a46f485. DR-49 and DR-51 came from the start-up scenarios and their tail check, and
 DR-52 from the link recovery scenarios. DR-53 and DR-54 come from a review of the step
 rules as changed at b952735 and f329fed and of the start-up spread model at 0f96dd8 to
-1a88514, made at b0f144c. Each row gives the failing case, the fix taken into
+1a88514, made at b0f144c. DR-55 to DR-62 come from a run of release 2.0 at its pins with
+eight link partners and a host FIFO device. Each row gives the failing case, the fix taken into
 the design and the test or run that covers it. Where a row says that a unit testbench was
 changed for the case, the case was added to a copy of that testbench and run outside the
 committed tests, at the commit named in the row. Top-level scenarios (``full_rate`` and the
@@ -633,6 +634,63 @@ Verification section of the Specification, on Verilator.
        ``test_step_after_withheld_fails_one_cycle_late``, each in phase 0 and 1 (the check
        before the fix fails three of the four); nine tail-checked scenarios pass with
        their figures unchanged
+   * - DR-55
+     - serious
+     - A port's frame with the next step's header in place of its own, longer than the
+       step it left, ended after that step had closed. Its end then opened the next
+       step's window a whole frame early, and every other port was dropped from it.
+     - Fixed at 1daf1f0. Such an end stays early for 3(L' - L) core cycles after the
+       step before closes (Specification, Frame association).
+     - ``early_end_long``, ``early_end_long_p4``; ``tb_step_sequencer``
+   * - DR-56
+     - serious
+     - An extra frame from one port while every board paused, with a bad CRC or a header
+       that names no step, opened the next step's window and closed it before any other
+       frame of the step. Every port was flushed, or the image reacquired.
+     - Fixed at 1daf1f0 and 1ad0d68. Only a matched end with a good CRC opens the hard
+       window. A window opened by other ends also waits for more than half of the
+       counted ports to have ended a frame in the step or left it.
+     - ``pause_extra_crc``, ``pause_extra_cycle``; ``tb_step_sequencer``
+   * - DR-57
+     - serious
+     - A mismatched record popped during the hold count restarted it, so the hold
+       limit's close moved with that port's frame.
+     - Fixed at 1daf1f0. Only a matched record stops the count.
+     - ``hold_mismatch_8``, ``hold_mismatch_16``; ``tb_step_sequencer``
+   * - DR-58
+     - serious
+     - An expander whose start was decided in or just before the cycle of its port's drop
+       was never aborted, so the step waited for that port's slots until the deadline
+       and went out late with every slot zero.
+     - Fixed at 2efaf15. The dropped flag of the expander's step aborts it too.
+     - ``drop_at_close_16``, ``drop_at_close_48``, ``drop_at_hold``; ``tb_step_sequencer``
+   * - DR-59
+     - serious
+     - After a host reset that cut a command, the rest of that command was parsed as
+       commands and carried out.
+     - Fixed at f00533a. After a reset that may have cut a command, the bridge drops
+       every byte until RXF# has been high for its idle timeout, and the host procedure
+       in the Interface waits that long after its purge.
+     - ``host_reset_cut``, ``host_load``; ``tb_host_bridge``
+   * - DR-60
+     - serious
+     - A board reset stops the core clock, possibly before its next edge, so the
+       synchronously cleared swap state survived it and the host saw swap pending, with
+       program writes refused, until the PLL had locked again.
+     - Fixed at 5df4625. The swap state and the register crossings' ready and acknowledge
+       are cleared as the board reset asserts (Clock and reset plan).
+     - ``board_reset_swap``; ``tb_step_sequencer``, ``tb_registers``
+   * - DR-61
+     - minor
+     - Two flush causes in consecutive core cycles counted FLUSHES twice.
+     - Fixed at 23ef009. A flush counts only while the port is still live.
+     - ``link_lost_frame``; ``tb_step_sequencer``
+   * - DR-62
+     - minor
+     - The synthesis check failed only above the device, not above the release limits of
+       41,813 LUT4 equivalents and 140 DP16KD.
+     - Fixed at 662f9b6.
+     - ``test_check_synth`` with statistics one over each limit
 
 Four suspicions were raised without a failing case. The first, that a registered stall on
 -7 could let a winning expander request one cycle earlier than the -8 model allows, no
@@ -643,7 +701,8 @@ planted-fault rebuilds, CI may run past its twenty minutes. A third came with th
 limit. A port whose frame leaves its partner more than 85 ns after the others, and which
 first has to discard a stale record, may have its record attached in the very cycle in
 which the hold limit closes the step, so it can be flushed where a skew window would have
-taken it. No run shows it. The fourth came with the empty step. ``drop_empty`` compares
+taken it. No run shows it. The Interface, Requests that meet, gives either outcome as
+correct, and since DR-58 the expander of a port dropped there is aborted. The fourth came with the empty step. ``drop_empty`` compares
 the length of the next context two registers back, so a program swap that renames the next
 context in the few cycles around an empty step's retire could let the empty step go out on
 the old length while the next step runs on a shorter one, and the egress wait would then
