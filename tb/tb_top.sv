@@ -1819,6 +1819,15 @@ module tb_top;
     end
   endtask
 
+  // Handover to a scenario task's own initial block
+  int   group_start = 0;
+  logic group_done = 1'b0;
+
+  task automatic run_group(input int group);
+    group_start = group;
+    wait (group_done);
+  endtask
+
   initial begin
     logic [31:0] value;
     logic [7:0] status;
@@ -1936,21 +1945,21 @@ module tb_top;
       wait_steps(8);
       reset_domain("host");
     end else if (scenario == "reset_first") begin
-      reset_first();
+      run_group(1);
     end else if (scenario == "host_load") begin
-      host_reset_in_load();
+      run_group(2);
     end else if (scenario == "ref_loss") begin
-      reference_loss();
+      run_group(3);
     end else if (scenario == "relink") begin
-      relink_sweep();
+      run_group(4);
     end else if (scenario == "both_sides_reset") begin
-      both_sides_reset();
+      run_group(5);
     end else if (scenario == "registers") begin
-      register_answers();
+      run_group(6);
     end else if (scenario == "host_flags") begin
-      host_flags();
+      run_group(7);
     end else if (scenario == "right_divider") begin
-      right_divider_stop();
+      run_group(8);
     end else if (scenario == "stale_p1" || scenario == "stale_p4") begin
       wait_steps(6);
       load_program(1);
@@ -1960,32 +1969,149 @@ module tb_top;
       close_swap_window();
       watch_required = 10;
     end else if (step_scenario(scenario)) begin
-      run_step_scenario();
+      run_group(9);
     end else if (load_scenario(scenario)) begin
-      run_load_scenario();
+      run_group(10);
     end else if (link_scenario(scenario)) begin
-      run_link_scenario();
+      run_group(11);
     end else if (sequence_scenario(scenario)) begin
-      run_sequence_scenario();
+      run_group(12);
     end else if (rule_scenario(scenario)) begin
-      run_rule_scenario();
+      run_group(13);
     end else if (recovery_scenario(scenario)) begin
-      run_recovery_scenario();
+      run_group(14);
     end else if (scenario == "late_mask_edge") begin
-      run_late_edge();
+      run_group(15);
     end else if (wait_scenario(scenario)) begin
-      run_wait_scenario();
+      run_group(16);
     end else if (step_case_scenario(scenario)) begin
-      run_step_case_scenario();
+      run_group(17);
     end else if (paused_swap_scenario(scenario)) begin
-      run_paused_swap();
+      run_group(18);
     end else if (reset_meet_scenario(scenario)) begin
-      run_reset_meet_scenario();
+      run_group(19);
     end
 
     wait_steps(steps_after_settle);
     #(5_000_000);
     finish_run();
+  end
+
+  // Scenario tasks run from initial blocks of their own. Verilator inlines every task into
+  // the initial block that calls it, and a single block calling them all becomes one
+  // coroutine that takes over half an hour to compile.
+  initial begin
+    wait (group_start == 1);
+    reset_first();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 2);
+    host_reset_in_load();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 3);
+    reference_loss();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 4);
+    relink_sweep();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 5);
+    both_sides_reset();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 6);
+    register_answers();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 7);
+    host_flags();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 8);
+    right_divider_stop();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 9);
+    run_step_scenario();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 10);
+    run_load_scenario();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 11);
+    run_link_scenario();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 12);
+    run_sequence_scenario();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 13);
+    run_rule_scenario();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 14);
+    run_recovery_scenario();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 15);
+    run_late_edge();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 16);
+    run_wait_scenario();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 17);
+    run_step_case_scenario();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 18);
+    run_paused_swap();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 19);
+    run_reset_meet_scenario();
+    group_done = 1'b1;
   end
 
   // Watchdog
