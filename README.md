@@ -170,6 +170,39 @@ Function
   no frame for it (Interface). A program swap that renames the next context in the few
   cycles around the empty step's retire might let it go out on the old length instead; the
   case was not built (Design review, suspicions).
+- A single port whose matched frame of a step starts in the time of the next step, but
+  inside the hold count, stops the count, and the step then waits for that frame's end. At
+  L = 48 the other ports' next frames end in that wait, their off-step headers move the
+  expectation and the image reacquires, so every port is flushed and a few steps are not
+  sent (`drop_at_hold`, in the rounds whose close that record puts off). This follows the
+  Specification's rule that a matched record stops the count, and it breaks the
+  requirement that the other ports continue unaffected.
+- A window opened only by mismatched or failed frame ends waits for more than half of the
+  counted ports to end a frame in the step or leave it. A minority sending such frames
+  while the other boards pause therefore keeps the step open, and an exact half split
+  (four ports restarting at another cycle while four stop) waits until the others send
+  again or lose link. When ports leaving make that majority, the step closes a few cycles
+  later rather than 20, so a port within skew whose matched record comes in that gap is
+  marked missing, and a step closing long after its stray end could be marked late. These
+  need several faults at once and were not run.
+- A frame that follows a skipped step needs both steps at L of 7 or more to be sure of
+  counting (before the early-end margin only the next step's length mattered).
+- An expander whose start is decided in the cycle of its port's drop is busy for one cycle
+  before the abort. The unit testbench sees nothing written in that cycle, and no
+  top-level check looks at that cycle alone.
+- A loss of the reference stops the core clock before the core reset, which clears the
+  swap state synchronously. Through the PLL reset and relock (over 1 ms) the host still
+  sees swap pending and PROG_DATA is refused with 0x01, although the Interface gives a
+  program write during a core reset as carried out. A board reset clears that state as it
+  asserts, a reference loss does not.
+- After a host reset that may have cut a command, the host purges the device and sends
+  nothing for longer than the bridge's idle timeout (1.09 ms) before its next command
+  (Interface, Commands and status). A pause of that length inside the cut command would
+  let its remaining bytes be parsed, a host that keeps sending is never served, and
+  commands already in the device when such a reset comes are dropped. The two bridge
+  registers that record the cut are never reset and rely on their configuration value.
+- `led[1]` follows link up in the link clock domain and can stay lit through a board reset
+  until the link clocks run again.
 - The start-up bound and spread do not cover a port that first has to discard a stale
   record, which can start up to 4 cycles after the others. The compiler does not model
   it; on the two programs tried it adds 3 and 4 cycles to the first step's tail, which
@@ -190,6 +223,17 @@ Verification
 - The gate-level run is zero-delay and runs only `smoke_short`. The reset, region, tail and
   step-rule checks of the scenarios probe the RTL hierarchy, so they do not run on the
   netlist. It is outside CI.
+- `drop_at_hold` sets every port loose in the reference model, because the Specification
+  allows the reacquisitions above, and counts egress CRC errors there without failing on
+  them. Masks, publication and counters are checked explicitly. The guards of the scripted
+  frames in the link partner and the check that the `drop_at_hold` sweep crossed the hold
+  limit's close were never seen to fail.
+- In `board_reset_swap` the simulated PLL restarts the core clock about 0.45 us after the
+  board reset ends, against over 1 ms on the board, so the scenario sends a PROG_DATA write
+  first to meet the stale window. The four-state run never offers the host bridge a byte.
+- With P = 1 and 2, when the boards sent the old lengths into steps of a new program
+  (a planted fault of the paused swap scenarios), LATE_STEPS rose for steps that went out
+  with mask 00 and the late bit clear. Core registers does not describe that count.
 - Coverage is line coverage only; the eight instances of a module are merged, and
   continuous assignments carry no coverage point.
 - `late_step` forces the crossbar's collision terms; `collide_program` runs at zero skew
