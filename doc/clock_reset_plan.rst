@@ -48,7 +48,7 @@ Clocks
      - pin D13 (PCLKT1_0)
      - global net 0
 
-The routed designs of commit 0ad3e4a on -8 seed 1 and -7 seed 2 use the same clock
+The routed designs of the RTL of commit eab4e89 on -8 seed 1 and -7 seed 1 use the same clock
 resources: one EHXPLLL of four, at X2/Y94 next to the reference pin, 5 DCCA of 56, 2
 ECLKSYNCB of 10, 2 edge clock buffers of 8, 1 ECLKBRIDGECS of 2 and 2 CLKDIVF of 4. The
 nextpnr logs of both runs name the edge clock banks and the global nets above. The clocks
@@ -61,27 +61,27 @@ that nextpnr times reach these frequencies:
    * - Clock
      - Target (MHz)
      - -8, seed 1 (MHz)
-     - -7, seed 2 (MHz)
+     - -7, seed 1 (MHz)
    * - ``clk_core``
      - 93.75
-     - 101.29
-     - 95.78
+     - 101.15
+     - 94.36
    * - ``clk_link_l``
      - 125
-     - 158.65
-     - 134.61
+     - 151.40
+     - 129.17
    * - ``clk_link_r``
      - 125
-     - 156.69
-     - 128.53
+     - 161.42
+     - 140.41
    * - ``host_clk``
      - 60
-     - 109.19
-     - 81.72
+     - 110.31
+     - 77.23
    * - ``osc_clk``
      - 25
-     - 148.43
-     - 115.81
+     - 132.61
+     - 128.11
 
 nextpnr gives no figure for the two 250 MHz edge clocks, which drive only the lane I/O cells
 and the clock dividers.
@@ -156,9 +156,9 @@ section.
 
 The reset and clock control paths leave the oscillator domain as registers and are checked
 in the routed delays like every other crossing (specification, Clock crossings). On -8 seed 1
-and -7 seed 2 of 0ad3e4a the reset release reaches the domains' synchronisers in at most
-2.63 and 2.99 ns against 8 ns, and STOP and the divider resets reach the clock cells in 5.41
-and 6.32 ns against 40 ns.
+and -7 seed 1 of eab4e89 the reset release reaches the domains' synchronisers in at most
+2.34 and 3.00 ns against 8 ns, and STOP and the divider resets reach the clock cells in 5.04
+and 6.45 ns against 40 ns.
 
 The PLL reset pulse (1 ms) and the lock wait (20 ms) are assumed figures, chosen well
 above the ECP5 data sheet's PLL reset and lock times, and are to be checked.

@@ -9,8 +9,8 @@ with its fill and its reason, and a map of the die. ``make pnr`` uses it, and
 ``FLOORPLAN=`` places the design without it.
 
 The -8 and -7 parts use the same floorplan. The script reads nothing that depends on the
-speed grade, and the region listings of -8 seed 1 and -7 seed 2 at commit 0ad3e4a are
-identical, with every region, fill and RAM site below. The link registers joined the link
+speed grade, and the region listings of -8 seed 1 and -7 seed 1 for the RTL of commit
+eab4e89 are identical, with every region, fill and RAM site below. The link registers joined the link
 regions for the -7 build and stay there on -8 as well. The -7 build also tried the program
 RAMs in one row and went back to two (RAM sites, below).
 
@@ -23,28 +23,28 @@ Regions
 
    * - Region
      - Tiles (x, y)
-     - Own LUTs at 0ad3e4a
+     - Own LUTs at eab4e89
      - Reason
    * - ``link_left``
      - 2 to 37, 27 to 93
-     - 6,782 of 17,856 (38 %)
+     - 6,802 of 17,856 (38 %)
      - receivers, transmitters and link registers of ports 0 to 3, between their lane pins
        and their egress RAMs
    * - ``link_right``
      - 87 to 124, 27 to 93
-     - 6,786 of 18,848 (36 %)
+     - 6,777 of 18,848 (36 %)
      - the same for ports 4 to 7
    * - ``xbar_left``
      - 2 to 62, 40 to 93
-     - 3,935 of 24,400 (16 %)
+     - 3,930 of 24,400 (16 %)
      - crossbar data stages of the left banks, next to their egress RAMs
    * - ``xbar_right``
      - 64 to 124, 40 to 93
-     - 3,921 of 24,400 (16 %)
+     - 3,930 of 24,400 (16 %)
      - the same for the right banks
    * - ``xbar_centre``
      - 31 to 93, 34 to 66
-     - 508 of 15,120 (3 %)
+     - 514 of 15,120 (3 %)
      - collision logic and registers that feed both sides, midway between them
 
 The regions are wide because nextpnr's static placer ignores regions in its global pass,
@@ -54,8 +54,8 @@ host bridge, the supervisor, the sequencer and the expanders are left free. The 
 registers select each port's word next to that port, so they are held in their side's link
 region. Left free, the placer put their copies of the bus address next to the host bridge at
 the top of the die, which left the route across the die in front of the word select (8.08 ns
-against 8 ns on -7, seed 1 at 0d60bce). Held in the region, the right side's word select is
-6.17 ns on -8 seed 1 and 7.31 ns on -7 seed 2 at 0ad3e4a.
+against 8 ns on -7, seed 1 at 0d60bce). Held in the region, the right side's word select
+meets the link clock on both parts (Placement on the committed seeds, below).
 
 RAM sites
 ---------
@@ -87,8 +87,8 @@ The crossbar writes into all 32 egress banks, so the egress row sits where both 
 the crossbar reach it, and each expander's program sits over the half of the die where its
 port's framer is. An expander reads one of its 12 program RAMs at a time through a 12-way
 OR in front of its fetch register, and that OR spans the 24 tiles between the two rows.
-At 0ad3e4a the path from a program RAM to the fetch register is 8.99 ns on -8 seed 1 and
-10.23 ns on -7 seed 2, 0.44 ns inside the core period. Blocks of thirteen columns in one
+At eab4e89 the path from a program RAM to the fetch register is 8.57 ns on -8 seed 1 and
+9.91 ns on -7 seed 1, 0.75 ns inside the core period. Blocks of thirteen columns in one
 row were tried on -7. They shortened the OR, but the four expanders in row 22 then kept their
 issue and offer logic away from the crossbar's collision check, and that loop missed
 instead (the -7 run record of 9ca374c).
@@ -96,7 +96,7 @@ instead (the -7 run record of 9ca374c).
 Placement on the committed seeds
 --------------------------------
 
-Both parts meet every clock on their committed seed at 0ad3e4a. The figures below come from
+Both parts meet every clock on their committed seed at eab4e89. The figures below come from
 the nextpnr log and ``make path-report`` of each run. The units that the
 floorplan leaves free land in the same places on both: the host bridge and the supervisor
 along the top edge, the sequencer and the rest of the core in the middle of the upper half,
@@ -108,24 +108,24 @@ and the expanders in port order from left to right around the lower program row.
 
    * - Figure
      - -8, seed 1
-     - -7, seed 2
+     - -7, seed 1
    * - Core clock
-     - 101.29 MHz
-     - 95.78 MHz
+     - 101.15 MHz
+     - 94.36 MHz
    * - Worst core path
-     - 9.87 ns, the crossbar's grant side register into its grant copies, one route of
-       9.48 ns
-     - 10.44 ns, an expander's queue count into its slot arrival flag, 5 LUTs and
-       8.94 ns of routing
+     - 9.89 ns, the sequencer's hard window flag into the reset of its hold counts,
+       8 LUTs and 7.76 ns of routing
+     - 10.60 ns, a tracker's link up synchroniser into the sequencer's vote counts,
+       7 LUTs and 8.68 ns of routing
    * - Program RAM to fetch register
-     - 8.99 ns
-     - 10.23 ns
+     - 8.57 ns
+     - 9.91 ns
    * - Right link registers, word select
-     - 6.17 ns
-     - 7.31 ns
+     - 5.64 ns
+     - 6.88 ns
 
-``runs/pnr_0ad3e4a_placement.png`` (-8 seed 1) and ``runs/pnr7_0ad3e4a_placement.png`` (-7
-seed 2) show the placement of the whole design, one colour per unit with the region
+``runs/pnr_38ab7c2_placement.png`` (-8 seed 1) and ``runs/pnr7_38ab7c2_placement.png`` (-7
+seed 1) show the placement of the whole design, one colour per unit with the region
 outlines. ``flow/placement_png.py ROUTED_JSON OUTPUT_PNG [FLOORPLAN_TXT]`` draws the same
 picture from any routed run, where ``FLOORPLAN_TXT`` is the region listing that ``make pnr``
 leaves as ``floorplan.txt`` in the run folder.
@@ -139,6 +139,6 @@ takes the tile corners and a reason, and a cell joins a region by its instance p
 script refuses a device whose RAM grid or lane pins differ from the plan, and a region
 whose own cells would fill it over the limit. After a change, run all four seeds of both
 parts (``make seeds SPEED=8`` and ``SPEED=7``) rather than one, because the core clock
-spreads from 95.29 to 103.06 MHz over the four -8 seeds at 0ad3e4a, and from 93.62 to
-95.78 MHz over the three -7 seeds that finished. Then compare the region fill lines and the
+spreads from 95.29 to 103.06 MHz over the four -8 seeds at 0ad3e4a, and from 93.48 to
+94.96 MHz over the four -7 seeds at eab4e89. Then compare the region fill lines and the
 map in ``floorplan.txt``.

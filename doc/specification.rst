@@ -2571,12 +2571,13 @@ values for the early one. The SDF gives the global clock network no delay, so th
 arrives at every flop at the same time. Crossings through a RAM and crossings from pins
 have no routed bound and are listed without a figure. The report goes to
 ``build/crossings/s8-1/crossings.md`` for seed 1 on -8 and
-``build/crossings/s7-2/crossings.md`` for seed 2 on -7 (``SPEED=7``).
+``build/crossings/s7-1/crossings.md`` for seed 1 on -7 (``SPEED=7``).
 
-On the netlist of 0ad3e4a, routed on -8 seed 1 and on -7 seed 2, every crossing is within
-its bounds on both parts. The closest are the ready fields, whose latest field arrives
-4.11 ns (-8) and 5.43 ns (-7) after the ready toggle against 7 ns. Their worst delay is
-7.32 and 7.88 ns, from ``ready_region`` through the framer's header mux. The table gives
+On the netlist of the RTL of eab4e89, routed on -8 seed 1 and on -7 seed 1, every crossing
+is within its bounds on both parts. The closest are the ready fields, whose latest field
+arrives 4.96 ns (-8) and 6.79 ns (-7) after the ready toggle against 7 ns, so -7 keeps only
+0.21 ns. Their worst delay is 6.69 and 8.28 ns, from ``ready_region`` through the framer's
+header mux. The table gives
 the seven crossings whose figure on -7 comes nearest its bound, nearest first, and ``make
 crossing-report`` gives every row.
 
@@ -2588,42 +2589,42 @@ crossing-report`` gives every row.
      - Figure
      - Bound (ns)
      - -8, seed 1 (ns)
-     - -7, seed 2 (ns)
+     - -7, seed 1 (ns)
    * - ``ready_fields``
      - skew
      - 7
-     - 4.11
-     - 5.43
+     - 4.96
+     - 6.79
    * - ``ready_toggle``
      - delay
      - 8
-     - 3.80
-     - 4.33
+     - 3.74
+     - 4.65
    * - ``side_joined``
      - delay
      - 10.7
-     - 5.22
-     - 5.68
+     - 4.63
+     - 5.62
    * - ``domain_reset``
      - delay
      - 8
-     - 2.63
-     - 2.99
-   * - ``link_up``
-     - delay
-     - 10.7
-     - 2.46
-     - 3.32
+     - 2.34
+     - 3.00
    * - ``tx_active``
      - delay
      - 10.7
-     - 3.15
-     - 3.26
+     - 3.12
+     - 2.98
+   * - ``link_up``
+     - delay
+     - 10.7
+     - 2.92
+     - 2.80
    * - ``end_crc_ok``
      - skew
      - 30
-     - 5.48
-     - 6.31
+     - 6.43
+     - 6.97
 
 
 Pins and banks
@@ -2764,7 +2765,7 @@ its own edge clock with a CLKDIVF. We add the contributions as bounds.
      - 22.8 ns
      -
 
-The routed figures come from the netlist of 0ad3e4a on -8 seed 1 and -7 seed 2, read by
+The routed figures come from the netlist of eab4e89 on -8 seed 1 and -7 seed 1, read by
 ``make io-budget`` (``flow/io_budget.py``), and are the same on both parts. nextpnr's delay
 model gives fixed delays to the edge clock cells (0.25 ns from CLKOP to every left lane and
 0.40 ns to every right lane) and no delay inside ECLKSYNCB, the bridge or the output
@@ -2886,9 +2887,9 @@ always passes one (0 by default), so the RTL gives the 59 taps as well. With the
 the cells would be built with no delay at all. ``make io-budget`` reads the taps from the
 routed netlist and fails on any other value.
 
-What the routed designs show (the netlist of commit 0ad3e4a with the floorplan, on -8 seed 1
-and on -7 seed 2, the committed seed of each part, read by ``make io-budget``). The budget
-reports name 4bf06c8, the checkout that they ran in, which has the RTL of 0ad3e4a.
+What the routed designs show (the netlist of the RTL of commit eab4e89 with the floorplan,
+on -8 seed 1 and on -7 seed 1, the committed seed of each part, read by ``make io-budget``).
+The budget reports name f17ab8a, the checkout that they ran in, which has the RTL of eab4e89.
 
 * All twelve outputs sit in SIOLOGIC output registers on the host clock, 0.10 ns from the
   pad, at the same sites on both parts. RD#, WR#, OE# and SIWU# start high and have
@@ -2896,18 +2897,18 @@ reports name 4bf06c8, the checkout that they ran in, which has the RTL of 0ad3e4
 * All ten inputs sit in SIOLOGIC input registers on the host clock with a delay of 59
   taps, and the pads feed nothing else (0.05 ns from pad to I/O cell in the model). The
   pin path into the host clock that nextpnr reports is the board reset into its
-  synchroniser (2.98 ns on -8, 3.62 ns on -7).
+  synchroniser (2.59 ns on -8, 3.44 ns on -7).
 * From the input registers into the fabric the paths belong to the host clock, which
-  meets 109.19 MHz on -8 and 81.72 MHz on -7 against 60. Its worst path is a program
-  write, into a program RAM on -8 (9.16 ns) and into a list length table on -7
-  (12.24 ns), not a FIFO path.
+  meets 110.31 MHz on -8 and 77.23 MHz on -7 against 60. Its worst path is a program
+  write into a program RAM on both parts (9.06 ns on -8, 12.95 ns on -7), not a FIFO
+  path.
 * The host clock goes from its pad through a DCCA onto a global net. The model gives
   0.25 ns from the pad to the DCCA on both parts and nothing for the global tree, and it
   has no clock-to-out for an I/O cell register and no input or output buffer delays, which
   is why the checks use the data sheet figures.
 * The data enable is a fabric register (``bridge.drive``) on the host clock. It reaches
-  the enable input of each data pad through one LUT in 1.37 to 2.44 ns from its clock on
-  -8 and 1.40 to 2.19 ns on -7, clock-to-out included. ``make io-budget`` reads these from
+  the enable input of each data pad through one LUT in 1.29 to 2.23 ns from its clock on
+  -8 and 1.47 to 2.66 ns on -7, clock-to-out included. ``make io-budget`` reads these from
   the SDF that it writes for the run.
 
 The FPGA figures depend on the speed grade. The -8 figures are the data sheet's for an I/O
@@ -2986,7 +2987,7 @@ and refuses a ``SPEED`` or an SDF of any other grade.
 The clock reaches the FPGA over a board trace, as do the device's outputs, so the two
 traces cancel in the input checks. For the outputs the clock trace and the output trace
 add. The table gives the sum and the slack of each check on the committed seed of each part
-at 0ad3e4a, where the routed terms are those of that run.
+at eab4e89, where the routed terms are those of that run.
 
 .. list-table::
    :header-rows: 1
@@ -2994,7 +2995,7 @@ at 0ad3e4a, where the routed terms are those of that run.
 
    * - Check
      - -8, seed 1 (ns)
-     - -7, seed 2 (ns)
+     - -7, seed 1 (ns)
    * - Inputs, setup
      - 16.67 - 7.15 - 2.70 = 6.82
      - 16.67 - 7.15 - 3.22 = 6.30
@@ -3002,8 +3003,8 @@ at 0ad3e4a, where the routed terms are those of that run.
      - 1.00 - 0.00 = 1.00
      - 1.00 - 0.00 = 1.00
    * - Inputs, I/O register to fabric
-     - 1000 / 60 - 1000 / 109.19 (routed host clock) = 7.51
-     - 1000 / 60 - 1000 / 81.72 (routed host clock) = 4.43
+     - 1000 / 60 - 1000 / 110.31 (routed host clock) = 7.60
+     - 1000 / 60 - 1000 / 77.23 (routed host clock) = 3.72
    * - Outputs, setup
      - 16.67 - 5.40 - 2 x 0.50 - 8.00 = 2.27
      - 16.67 - 6.44 - 2 x 0.50 - 8.00 = 1.23
@@ -3014,11 +3015,11 @@ at 0ad3e4a, where the routed terms are those of that run.
      - 2 x 16.67 - 5.40 - 2 x 0.50 - 7.15 - 2.70 = 17.08
      - 2 x 16.67 - 6.44 - 2 x 0.50 - 7.15 - 3.22 = 15.52
    * - Turnaround, read to write
-     - 16.67 + 1.37 (routed) - 5.40 - 2 x 0.50 - 7.15 = 4.48
-     - 16.67 + 1.40 (routed) - 6.44 - 2 x 0.50 - 7.15 = 3.47
+     - 16.67 + 1.29 (routed) - 5.40 - 2 x 0.50 - 7.15 = 4.41
+     - 16.67 + 1.47 (routed) - 6.44 - 2 x 0.50 - 7.15 = 3.54
    * - Turnaround, write to read
-     - 16.67 + 0 + 2 x 0.50 + 0 - 2.70 - 2.44 (routed) - 2.70 = 9.83
-     - 16.67 + 0 + 2 x 0.50 + 0 - 3.22 - 2.19 (routed) - 3.22 = 9.04
+     - 16.67 + 0 + 2 x 0.50 + 0 - 2.70 - 2.23 (routed) - 2.70 = 10.04
+     - 16.67 + 0 + 2 x 0.50 + 0 - 3.22 - 2.66 (routed) - 3.22 = 8.57
 
 The first byte of a burst is sampled two edges after OE# is launched low, because OE#
 leads RD# by one edge (Interface, FIFO signalling). OE# must reach the device and the
@@ -3037,7 +3038,7 @@ later, which we take as the shortest routed enable path with no clock insertion 
 instant buffer. For write to read, the latest FPGA turn-off (clock insertion, the longest
 routed enable path and the buffer) must come before the earliest device drive one period
 later, with OE# taken to leave at once and the device to drive at once. The read-to-write
-margin is the smaller, 4.48 ns on -8 and 3.47 ns on -7, and it rests on the assumed release
+margin is the smaller, 4.41 ns on -8 and 3.54 ns on -7, and it rests on the assumed release
 time.
 
 Before the inputs were registered in the I/O cells, D[7:0] went from the pads straight
@@ -3051,8 +3052,8 @@ figures on the left.
 
    * - Check
      - 72df03d, -8 seed 1
-     - 0ad3e4a, -8 seed 1
-     - 0ad3e4a, -7 seed 2
+     - eab4e89, -8 seed 1
+     - eab4e89, -7 seed 1
    * - Inputs, setup
      - 3.84 ns (TXE# to the D[7] output register, 5.93 ns routed)
      - 6.82 ns
@@ -3063,15 +3064,16 @@ figures on the left.
      - 1.00 ns
    * - Host clock
      - 93.8 MHz
-     - 109.19 MHz
-     - 81.72 MHz
+     - 110.31 MHz
+     - 77.23 MHz
 
 The setup margin is wide enough for any plausible setup figure of the delayed register,
 so the figure assumed for it matters little. The hold rests on the zero-hold figure of the
 register and on the device's 1.0 ns shortest clock-to-out, and both must be confirmed
-before the board goes into service. The routed netlist of 0ad3e4a contains every change to
+before the board goes into service. The routed netlist of eab4e89 contains every change to
 the bridge up to then, including the zero on the data pins after the last reply byte
-(cbdfe2e) and the return from Write hold to Write after a refused byte (ecf0ac5).
+(cbdfe2e), the return from Write hold to Write after a refused byte (ecf0ac5) and the bytes
+dropped after a reset that may have cut a command (f00533a).
 
 Besides these figures the bridge relies on one rule of the device. RD# or WR# low at an
 edge with RXF# or TXE# high must move nothing, as in the FT245 synchronous mode a byte
@@ -3146,10 +3148,9 @@ not been measured, and the configuration default is taken from the documents nam
 Resources
 ---------
 
-The whole design was synthesized with ``synth_ecp5 -nowidelut`` at commit 0ad3e4a (``make
-synth``), the netlist that both parts are placed and routed from. The device has 83,640
-LUT4s and 208 block RAMs (DP16KD). The multiplier count is that of commit 9660083, because
-the run record of 0ad3e4a does not give it.
+The whole design was synthesized with ``synth_ecp5 -nowidelut`` from the RTL of commit
+eab4e89 (``make synth``), the netlist that both parts are placed and routed from. The
+device has 83,640 LUT4s and 208 block RAMs (DP16KD).
 
 .. list-table::
    :header-rows: 1
@@ -3160,19 +3161,19 @@ the run record of 0ad3e4a does not give it.
      - Device
      - Customer's estimate
    * - LUT4
-     - 34,034
+     - 34,338
      - 83,640
      -
    * - CCU2C (two LUT4 each)
-     - 2,237
+     - 2,306
      -
      -
    * - LUT4 equivalents
-     - 38,508
+     - 38,950
      - 83,640
      - 44,900
    * - Flip-flops
-     - 25,655
+     - 25,787
      - 83,640
      -
    * - LUT RAM (TRELLIS_DPR16X4)
@@ -3247,10 +3248,11 @@ LUT counts are LUT4s without the CCU2C carry cells unless the row says otherwise
      -
 
 The step sequencer is almost three times its estimate. The link ports and the copy engine
-are well inside theirs, so the whole design is still about 6,400 LUT4 equivalents below
-the 44,900 of the estimate. From 9660083 to 0ad3e4a, which added the stages of the -7
-build, the host FIFO input registers and the egress wait, the design grew by 2,543 LUT4
-equivalents, 7 %.
+are well inside theirs, so the whole design is still 5,950 LUT4 equivalents below the
+44,900 of the estimate. From 9660083 to 0ad3e4a, which added the stages of the -7 build,
+the host FIFO input registers and the egress wait, the design grew by 2,543 LUT4
+equivalents, 7 %. The step window rules, the expander abort, the flush count, the board
+reset clears and the bridge's drop after a cut reset added 442 more up to eab4e89.
 
 
 Host interface
@@ -3401,13 +3403,27 @@ build, and their run records give the worst paths and the fixes that followed.
      - 93.6, 95.8, 90.8, 93.8
      - 138.5, 134.6, 142.1, 138.2
      - 125.9, 128.5, 130.3, 127.4
+   * - eab4e89, seed 1
+     - -8
+     - 101.2
+     - 151.4
+     - 161.4
+   * - eab4e89, seeds 1 to 4
+     - -7
+     - 94.4, 93.9, 95.0, 93.5
+     - 129.2, 134.4, 139.3, 134.3
+     - 140.4, 137.6, 138.8, 131.1
 
-Figures are routed Fmax in MHz. The host and oscillator clocks pass with wide margins on
-every run (70.0 to 109.2 MHz against 60, 102.8 to 165.5 MHz against 25). At b0f144c every
+Figures are routed Fmax in MHz. The oscillator clock passes with a wide margin on every
+run (102.8 to 165.5 MHz against 25). The host clock passes on every run too (63.0 to
+110.3 MHz against 60), but -7 seeds 2 and 3 at eab4e89 reach only 63.0 and 63.3 MHz
+on it. On the committed -7 seed its worst path is a program write from the bridge at the
+top of the die into a program RAM (Host FIFO timing). At b0f144c every
 finished -7 seed missed on the egress wait's sum of the wait and the spacing in front of
 its compare (11.1 to 11.3 ns, 23 to 26 levels), which 0ad3e4a replaces by two counters
 (``runs/pnr_0ad3e4a.md``). At 0ad3e4a -7 seed 1 misses the core clock by 0.02 ns, and seed
-3 reaches only 90.8 MHz after its rip-up has run to the router's iteration limit. The -7 core paths that remain
+3 reaches only 90.8 MHz after its rip-up has run to the router's iteration limit. At eab4e89
+-7 seed 4 misses the core clock at 93.48 MHz, and seeds 1 to 3 meet every clock. The -7 core paths that remain
 near the period are an expander's issue loop into its offer registers (4 to 7 LUTs over
 about 9 ns of routing), the framers' active bits into the region clear, and single routes
 next to the egress RAM row, where the crossbar's write stages, the framers and the link
@@ -3625,10 +3641,10 @@ sweep reads it.
 
 The aim was every core path below 10.2 ns on -7 (0.45 ns, about 4 %, of margin) and every
 link path below 7.6 ns, on the committed seed and at least one other, with -8 still met on
-the same netlist. At 0ad3e4a every clock is met on -7 seeds 2 and 4, with less margin than
-that: the core has 0.22 and 0.00 ns of slack, and the right link 0.22 and 0.15 ns (see
-Timing). The worst paths of the committed seed, seed 2 (``make path-report SPEED=7
-SEED=2``), are these:
+the same netlist. At eab4e89 every clock is met on -7 seeds 1, 2 and 3, with less margin
+than that. On the committed seed the core keeps 0.07 ns of slack and the left link
+0.26 ns (see Timing). The worst paths of the committed seed, seed 1 (``make path-report
+SPEED=7 SEED=1``), are these:
 
 .. list-table::
    :header-rows: 1
@@ -3638,34 +3654,45 @@ SEED=2``), are these:
      - Logic
      - Routing
      - LUTs
-     - From, to (-7 seed 2, 0ad3e4a)
-   * - 10.44
-     - 1.50
-     - 8.94
-     - 5
-     - an expander's queue count to its ``slot_arrived`` flag
-   * - 10.43
-     - 1.50
-     - 8.93
-     - 5
-     - an expander's skid count to its ``offer_check`` register
-   * - 10.41
+     - From, to (-7 seed 1, eab4e89)
+   * - 10.60
      - 1.92
-     - 8.50
+     - 8.68
      - 7
      - a tracker's synchronised link state to the sequencer's ``vote_count``
-   * - 10.23
+   * - 10.54
+     - 2.06
+     - 8.48
+     - 6
+     - the sequencer's registered frame ends (``end_now``) to the reset of its
+       ``egress_room`` counts
+   * - 10.52
+     - 2.27
+     - 8.25
+     - 7
+     - the same frame ends to the reset of the sequencer's ``hold_count``
+   * - 10.50
+     - 1.92
+     - 8.59
+     - 7
+     - the crossbar's stall copy for an expander to the expander's ``offer_check``
+   * - 10.44
+     - 0.88
+     - 9.56
+     - 2
+     - a crossbar grant copy to the egress write data, one route of 8.91 ns
+   * - 9.91
      - 5.46
-     - 4.76
+     - 4.45
      - 2
      - a program RAM read through the 12-way OR to the fetched word
-   * - 7.78 (link)
-     - 1.71
-     - 6.07
-     - 6
-     - a lane's tap to its alignment word count, right link
+   * - 7.74 (link)
+     - 1.92
+     - 5.83
+     - 7
+     - a lane's rotor match to its ``seen_in_window`` flag, left link
 
-Every one is mostly routing, so the margin moves with placement. Each unit out of context
+Every one but the program RAM read is mostly routing, so the margin moves with placement. Each unit out of context
 is run on -7 and -8 against its clock plus a third (125 MHz for the core units, 166 MHz
 for the link ports).
 
