@@ -115,11 +115,15 @@ module reset_checks (
   longint active_rise_ps [8];
   longint publish_ps [4];
   int legal_headers [8];
+  // A header made at a link clock edge is counted at the next edge. When the link clock stops
+  // in between, the core can take the record first; it counts then, and that edge skips it.
+  bit early_headers [8];
 
   initial begin
     for (int p = 0; p < 8; p++) begin
       active_rise_ps[p] = 0;
       legal_headers[p] = 0;
+      early_headers[p] = 0;
     end
     for (int r = 0; r < 4; r++) publish_ps[r] = -1;
   end
@@ -144,7 +148,10 @@ module reset_checks (
       if (rx_write_slot[p] && !rx_link_up[p]) violation(0, $sformatf("port %0d wrote a slot before link up", p));
 
       // A header record the core may take: made with link up on both sides of the edge
-      if (rx_header_toggle[p] != header_last[p] && rx_link_up[p] && link_last[p]) legal_headers[p]++;
+      if (rx_header_toggle[p] != header_last[p] && rx_link_up[p] && link_last[p]) begin
+        if (early_headers[p]) early_headers[p] = 0;
+        else legal_headers[p]++;
+      end
 
       // A frame only for a step published after the framer went active
       if (tx_active[p] && !active_last[p]) active_rise_ps[p] = now();
@@ -184,8 +191,10 @@ module reset_checks (
       if (!core_link_up[p]) legal_headers[p] = 0;
       if (record_push[p]) begin
         row_checked[5]++;
-        if (legal_headers[p] <= 0) violation(5, $sformatf("port %0d record taken without a header from a live link", p));
-        else legal_headers[p]--;
+        if (legal_headers[p] > 0) legal_headers[p]--;
+        else if (!early_headers[p] && rx_header_toggle[p] != header_last[p] && rx_link_up[p] && link_last[p])
+          early_headers[p] = 1;
+        else violation(5, $sformatf("port %0d record taken without a header from a live link", p));
       end
     end
 
