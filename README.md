@@ -35,7 +35,7 @@ compiler and the design review table.
 `.ci/run` installs what the checks use (Debian's make, python3, pytest and docutils) and
 runs `make ci` on a fresh build folder. It runs Verilator lint of the RTL, the compiler
 and flow-check tests (pytest), the constraint check, every unit testbench under Verilator
-and Icarus, the top-level smoke scenario under Verilator and Icarus, 48 short fault,
+and Icarus, the top-level smoke scenario under Verilator and Icarus, 50 short fault,
 program, paused swap, link recovery, step rule, egress wait, host FIFO, register and reset scenarios under
 Verilator (`make tb-scenarios`),
 the four-state run, whole-design synthesis with Yosys (`synth_ecp5 -nowidelut`), the clock
@@ -47,7 +47,7 @@ Other targets:
 
 | Target | What it runs |
 |---|---|
-| `make pnr SPEED=8` or `SPEED=7` | whole design placed and routed once with the floorplan on the committed seed of the part (1 on -8, 2 on -7; `SEED=n` for another), about 20 to 30 minutes, stopped after 50; `FLOORPLAN=` places without the floorplan |
+| `make pnr SPEED=8` or `SPEED=7` | whole design placed and routed once with the floorplan on the committed seed of the part (seed 1 on each part, fixed before the results; `SEED=n` for another), about 20 to 30 minutes, stopped after 50; `FLOORPLAN=` places without the floorplan |
 | `make seeds SPEED=8` or `SPEED=7` | four seeds side by side, every one reported; passes when the committed seed and at least one other meet every clock |
 | `make path-report` | worst register paths of every clock of a routed run with logic and routing delay |
 | `make tb-all` | every top-level scenario under Verilator with a table of latency, skew and rate (`flow/scenario_summary.py`), about 15 minutes |
@@ -66,56 +66,61 @@ of their inputs changes.
 
 ## Status
 
-Release 2.0 is the design at 524c511 for both parts. Its release run (`make release` in a
-clean clone, 2 h 5 min, both halves exit zero, record in `runs/release_524c511.md`) gives the figures below unless
-a row names another run. The RTL is that of 0ad3e4a. Commits between it and 524c511
-change the flow's seed rule and run limit, testbenches, tests, documents and run records,
-and those after 524c511 only documents, run records and a flow comment.
+The design at b7f7253 is the release for both parts. Its release run (`make release` in a
+clean clone with an empty HOME, 1 h 0 min, both halves exit zero, record in
+`runs/release_b7f7253.md`) gives the figures below unless a row names another run. The RTL
+is that of eab4e89: one new synthesis and place and route of both parts, with no ECO, so no
+ECO script or patch exists. Commits after eab4e89 change testbenches, the crossing list,
+documents and run records, and those after b7f7253 only documents and run records. The
+release run of 463c95b before it had the same netlist and the same implementation figures,
+and failed one scenario on a testbench check that b7f7253 corrects (`runs/release_b7f7253.md`).
 
 | Item | Target | -8 | -7 | Commit, run |
 |---|---|---|---|---|
-| `make ci` checks | pass | pass (lint, 247 pytest tests and one expected failure, constraints, 14 unit runs, smoke under Verilator and Icarus, 34 short scenarios, four-state run, synthesis, netlist crossing check, packing, 3 planted faults caught) | same checks, not part dependent | 823bef6, `bash .ci/run` in a clean clone with an empty HOME, 20 min 18 s alone on the machine (21 min 47 s at eb1ced6 beside the release run); again in the release run |
-| Top-level scenarios, Verilator | pass | 61 of 61 pass under `make tb-all`, the link recovery, step rule, egress wait, start-up and host FIFO flag scenarios among them | same RTL | 524c511, `make tb-all` in the release run |
+| `make ci` checks | pass | pass (lint, 248 pytest tests and one expected failure, constraints, 14 unit runs, smoke under Verilator and Icarus, 50 short scenarios, four-state run, synthesis, netlist crossing check, packing, 3 planted faults caught) | same checks, not part dependent | 463c95b, `bash .ci/run` in a clean clone with an empty HOME, 14 min 24 s; again in the release run |
+| Top-level scenarios, Verilator | pass | 77 of 77 pass under `make tb-all`, the step rule, reset, paused swap, link recovery, egress wait, start-up and host FIFO flag scenarios among them | same RTL | b7f7253, `make tb-all` in the release run |
 | Copy rate, full frames back to back | 244 M copies/s | 244.3 M copies/s (`full_rate`, `last_slot`, `collide_dense`, `staggered_start`) | same RTL | as above |
 | Latency, last ingress bit to first egress bit | 1 us | 383 ns at full rate and for the last slot to every port, 415 ns in `collide_dense`, 403 ns worst with resets, 895 ns for a step forced late, 878 ns in a hand-ordered program that goes late by design, 575 ns at L = 1 | same RTL | as above |
 | Egress skew | 64 ns | 0 ns without resets in simulation, 20 ns worst after a side restarts; hardware budget 41.20 ns | hardware budget 41.41 ns | as above; `make io-budget` on each committed seed |
 | Link recovery without a core reset | every slot checked again | 99 us after a partner's lock loss, 101 us after a side restart, 175 us with one port dead both ways, 94 us after a deskew frame with a bad CRC | same RTL | as above |
-| Line coverage of `rtl/` from the top-level testbench | 90 % | 2,321 of 2,346 lines, 98.9 % (99.0 % with the unit testbenches beside it), exit zero; lowest reg_cdc 95.2 % and rx_port 95.8 % (88.5 % in release 1.0) | same RTL | 524c511, `make coverage` in the release run |
-| Smoke scenario on the synthesized netlist | pass | pass: `smoke_short`, 688 frames and 11,008 slots checked, 391 ns worst latency; outside CI | same netlist | 524c511, `make gate` in the release run |
+| Line coverage of `rtl/` from the top-level testbench | 90 % | 2,365 of 2,396 lines, 98.7 % (99.0 % with the unit testbenches beside it), exit zero; lowest reg_cdc 88.6 % and rx_port 95.8 % | same RTL | b7f7253, `make coverage` in the release run |
+| Smoke scenario on the synthesized netlist | pass | pass: `smoke_short`, 688 frames and 11,008 slots checked, 391 ns worst latency; outside CI | same netlist | b7f7253, `make gate` in the release run |
 | Four-state run after reset (Icarus) | no unknown output | 40,000 checks, none unknown | same RTL | `make xcheck` in CI |
-| LUTs | at most 41,813 LUT4 equivalents | 38,508 LUT4 equivalents (34,034 LUT4 and 2,237 CCU2C), 25,655 FF, 240 LUT RAMs, no multipliers | same netlist | 0ad3e4a, `make synth` (`runs/pnr_0ad3e4a.md`) |
-| Block RAMs | at most 140 DP16KD | 136 DP16KD | same netlist | as above |
-| Place and route, every clock | met on the committed seed and one other, all four reported | met on all four seeds, no hold line. clk_core 101.29 (seed 1, committed), 103.06, 95.29 and 95.72 MHz against 93.75; links 141.90 to 161.71 against 125; host 96.24 to 109.19 against 60; oscillator 121.94 to 148.43 against 25 | met on seeds 2 (committed) and 4, no hold line on any seed. clk_core 95.78 and 93.79 MHz (0.22 and 0.00 ns of slack); seed 1 93.62 and seed 3 90.84 miss. Links 125.94 to 142.07 against 125 on every seed; host 81.72 to 90.09; oscillator 102.76 to 127.28 | 524c511, `make seeds` of each part in the release run; `runs/pnr_0ad3e4a.md` |
+| LUTs | at most 41,813 LUT4 equivalents, checked by `make synth` | 38,950 LUT4 equivalents (34,338 LUT4 and 2,306 CCU2C), 25,787 FF, 240 LUT RAMs, no multipliers | same netlist | b7f7253, `make synth` in the release run |
+| Block RAMs | at most 140 DP16KD, checked by `make synth` | 136 DP16KD | same netlist | as above |
+| Place and route, every clock | met on the committed seed and one other, all four reported | met on all four seeds, no hold line. clk_core 101.15 (seed 1, committed), 105.95, 94.99 and 106.79 MHz against 93.75; links 137.12 to 167.70 against 125; host 82.62 to 110.31 against 60; oscillator 132.61 to 154.94 against 25 | met on seed 1 (committed) and seeds 2 and 3, no hold line on any seed. clk_core 94.36 (0.07 ns of slack), 93.91, 94.96 MHz; seed 4 misses at 93.48. Links 129.17 to 140.41 against 125 on every seed; host 63.01 to 82.33; oscillator 108.26 to 128.11 | b7f7253, `make seeds` of each part in the release run |
 | Hold | no violation | no hold line on any seed | no hold line on any seed | as above |
-| Clock crossings | listed, synchronised, bounded in the routed delays | netlist check: 4,301 paths in 30 crossings, each listed and ending in its synchroniser; routed: seed 1 within every bound, nearest the ready fields (4.11 ns skew against 7) and the ready toggle (3.80 ns against 8). RAM, pin and reset crossings have no routed bound | routed: seed 2 within every bound, nearest the ready fields (5.43 ns skew against 7) and the ready toggle (4.33 ns against 8) | 524c511, `make crossings` and `make crossing-report` of each part in the release run |
-| Interface budgets | each interface budgeted, assumed figures marked | every budget met on seed 1: host input setup 6.82 ns and hold 1.00 ns of slack, output setup 2.27 and hold 0.50, OE# to first byte 17.08, turnarounds 4.48 and 9.83; egress skew 41.20 ns against 64 | every budget met on seed 2 with the -7 FPGA figures derived from the -8 ones: input setup 6.30 and hold 1.00, output setup 1.23 and hold 0.50, OE# to first byte 15.52, turnarounds 3.47 and 9.04; egress skew 41.41 ns | 524c511, `make io-budget` of each part in the release run |
-| Bitstream | packs | packs: 2,242,973 bytes from seed 1 | packs: 2,242,973 bytes from seed 2 | 524c511, `make bit` of each part in the release run (not committed, not loaded into a device) |
-| Units out of context | clock plus a third (125 MHz core units, 166 MHz link ports) | link ports met (rx_port 197.55 and 207.60, tx_port 200.44 and 192.34 MHz against 166.67). Not met: nx_core 107.45 and 108.50, copy engine 115.30 and 117.65 MHz against 125 | link ports met (rx_port 171.70, tx_port 184.57 MHz). Not met: nx_core 93.55 (0.2 % below its own clock), copy engine 97.43 MHz against 125 | 524c511, `make ooc` in the release run |
+| Clock crossings | listed, synchronised, bounded in the routed delays | netlist check: 4,333 paths in 30 crossings, each listed and ending in its synchroniser; routed: seed 1 within every bound, nearest the ready fields (4.96 ns skew against 7) and the ready toggle (3.74 ns against 8) | routed: seed 1 within every bound, nearest the ready fields (6.79 ns skew against 7) and the ready toggle (4.65 ns against 8) | b7f7253, `make crossings` and `make crossing-report` of each part in the release run |
+| Interface budgets | each interface budgeted, assumed figures marked | every budget met on seed 1: host input setup 6.82 ns and hold 1.00 ns of slack, I/O register to fabric 7.60, output setup 2.27 and hold 0.50, OE# to first byte 17.08, turnarounds 4.41 and 10.04; egress skew 41.20 ns against 64 | every budget met on seed 1 with the -7 FPGA figures derived from the -8 ones: input setup 6.30 and hold 1.00, I/O register to fabric 3.72, output setup 1.23 and hold 0.50, OE# to first byte 15.52, turnarounds 3.54 and 8.57; egress skew 41.41 ns | b7f7253, `make io-budget` of each part in the release run |
+| Bitstream | packs | packs: 2,242,973 bytes from seed 1 | packs: 2,242,973 bytes from seed 1 | b7f7253, `make bit` of each part in the release run (not committed, not loaded into a device) |
+| Units out of context | clock plus a third (125 MHz core units, 166 MHz link ports) | link ports met (rx_port 197.55 and 207.60, tx_port 200.44 and 192.34 MHz against 166.67). Not met: nx_core 103.37 and 107.77, copy engine 115.30 and 117.65 MHz against 125 | link ports met (rx_port 171.70, tx_port 184.57 MHz). Not met: nx_core 89.95 (4.1 % below its own clock), copy engine 97.43 MHz against 125 | b7f7253, `make ooc` in the release run |
 
 ## Known issues
 
 Every missed target, failing test, unchecked part and known weakness, with its reason.
 
 Timing and implementation
-- The -7 core clock closes with little margin. At 0ad3e4a seed 2 (committed) has 0.22 ns
-  of slack and seed 4 0.00 ns, seed 1 misses by 0.02 ns on the expanders' collision loop,
-  and seed 3 reaches 90.84 MHz. The remaining paths are 80 to 90 % routing (an expander's issue loop into its offer
-  registers, the framers' active bits into the region clear, single routes at the egress
-  RAM row), so a small change of the netlist can move them. The aim of 0.45 ns on -7 is
-  not reached, and the right link has 0.22 ns on the committed seed against an aim of
-  0.4 ns. On -8 the core has 1.6 to 9.9 % of margin over the four seeds.
+- The -7 core clock closes with little margin. In the release run of b7f7253 the committed
+  seed 1 has 0.07 ns of slack (94.36 MHz against 93.75), seeds 2 and 3 reach 93.91 and
+  94.96 MHz, and seed 4 misses at 93.48 MHz. The worst path of seed 1 is 10.60 ns, from a
+  tracker's link up synchroniser to the sequencer's vote count, and like the other near
+  paths it is mostly routing, so a small change of the netlist can move it. The aim of
+  0.45 ns on -7 is not reached. On -8 the core has 1.3 to 13.9 % of margin over the four
+  seeds.
+- The -7 host clock reaches only 63.01 and 63.28 MHz on seeds 2 and 3 against 60 (77.23 on
+  the committed seed). On seed 2 the bridge's program write data reaches an expander's
+  program RAM through one route of 15.21 ns (`make path-report SPEED=7 SEED=2` on the
+  same netlist in the release run of 463c95b). The host input budget's I/O register to
+  fabric term keeps 3.72 ns on seed 1 and would keep 0.80 ns on seed 2.
 - When a few endpoints cannot be met, nextpnr's timing-driven rip-up runs on to the
   router's limit of 1,500 iterations (about 40 minutes on -7), so `flow/pnr.sh` stops a run
   after 50 minutes as a guard, and such a seed counts as missed.
 - nx_core and the copy engine out of context stay below the 125 MHz that would leave a
-  third of margin on both parts (524c511 release run): nx_core 107.45 and 108.50 MHz on -8
-  and 93.55 on -7, the copy engine 115.30 and 117.65 on -8 and 97.43 on -7. The worst paths
-  are the crossbar's stall copy into an expander's offer register on -8 (9.31 ns, 7.83 of it
-  routing), the sequencer's head through the retire into a held vote header on -7 nx_core
-  (10.69 ns, 9.40 routing), and a program RAM read into the fetched word on the -7 copy
-  engine (10.26 ns, 5.05 of it the RAM's clock to out). Alone on the device with a register
-  on every port, the units have longer routes than the whole-device floorplan gives them.
-  The link ports meet their aim on both parts.
+  third of margin on both parts (release run of b7f7253): nx_core 103.37 and 107.77 MHz on
+  -8 and 89.95 on -7, 4.1 % below its own clock, the copy engine 115.30 and 117.65 on -8
+  and 97.43 on -7. Alone on the device with a register on every port, the units have longer
+  routes than the whole-device floorplan gives them, and the whole device meets the core
+  clock on the committed seed of both parts. The link ports meet their aim on both parts.
 - The floorplan is coarse (sides, edges and the middle third, with fixed RAM sites and the
   link registers in their link regions), because the static placer's global pass ignores
   regions. Synthesis keeps the crossbar's register copies apart only through `keep`
@@ -124,6 +129,8 @@ Timing and implementation
   analysis (a strict expected failure in the flow tests). The design has no such clock.
   The ECLK to SCLK gearing inside the I/O cells is not timed by nextpnr;
   `runs/clock_routing.rst` gives why it is safe and what it assumes.
+- The ready fields' routed skew on -7 seed 1 is 6.79 ns against the bound of 7 (4.96 ns on
+  -8 seed 1), so a new layout can miss it; `make crossing-report` fails then.
 - The crossing report reads an SDF in which the global clock network has no delay, so
   clock skew is not in its figures. The netlist crossing check is structural: it does not
   check Gray coding, whether fields are held while sampled, or RAM read order. The PLL
@@ -209,9 +216,8 @@ Function
   stays inside the budget (DR-53).
 
 Verification
-- CI takes 20 min 18 s alone at 823bef6 (21 min 47 s at eb1ced6 with the release run
-  beside it), just over the twenty minutes aimed at. Its longest parts are the 34 short
-  scenarios, pytest and the planted-fault rebuilds.
+- CI took 14 min 24 s at 463c95b in a clean clone with an empty HOME. Its longest parts are
+  the 50 short scenarios, pytest and the planted-fault rebuilds.
 - The primitive models (DELAYF, IDDRX2F, ODDRX2F, ECLKSYNCB, CLKDIVF, EHXPLLL) are written
   from general knowledge of the parts. Assumed: 25 ps per tap, a 100 ps setup and hold
   window, PLL lock after 100 input cycles.
