@@ -410,6 +410,12 @@ module clock_supervisor #(
   logic       started;
   logic [7:0] core_timer;
   logic       core_running;
+  logic       core_stop_write;
+
+  // A write that holds the core or requests a relock puts the core into reset in the edge
+  // that answers it, so that a host that has its answer finds the core in reset
+  assign core_stop_write = reg_req && reg_we && reg_addr == REG_RESET_CONTROL &&
+                           (reg_wdata[0] || reg_wdata[4]);
 
   always_ff @(posedge clk_osc) begin
     if (rst_osc) begin
@@ -420,7 +426,7 @@ module clock_supervisor #(
       if (global_state != G_RUN) started <= 1'b0;
       else if ((side_tried[0] || hold[1]) && (side_tried[1] || hold[2])) started <= 1'b1;
 
-      if (!started || hold[0]) begin
+      if (!started || hold[0] || core_stop_write) begin
         core_timer   <= '0;
         core_running <= 1'b0;
       end else if (core_timer >= 8'(STEP_CYCLES - 1)) begin

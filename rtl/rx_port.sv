@@ -277,13 +277,16 @@ module rx_port
   // The partner counts as training from a reset or loss until it shows IDLE
   // or a frame, so that no frame starts towards it in the cycles before the
   // first fill word has been classified. Link up is registered from both
-  // because the core takes it through a synchroniser.
+  // because the core takes it through a synchroniser. The link LED sees it
+  // too, and a board reset or a link clock fault can stop the link clock
+  // before its reset reaches the port, so it clears as the link reset asserts.
   logic        receiver_up;
   logic [10:0] quiet_count;
 
-  always_ff @(posedge clk_link) begin
-    if (rst_port) link_up <= 1'b0;
-    else          link_up <= receiver_up && !partner_training;
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link)      link_up <= 1'b0;
+    else if (rst_port) link_up <= 1'b0;
+    else               link_up <= receiver_up && !partner_training;
   end
 
   always_ff @(posedge clk_link) begin

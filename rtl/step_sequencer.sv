@@ -1867,31 +1867,29 @@ module step_sequencer
   assign expect_cycle = context_cycle[head_entry];
 
   // ---------------------------------------------------------------------------------
-  // Active half and swap handshake, board reset only
+  // Active half and swap handshake
   // ---------------------------------------------------------------------------------
 
-  // The board reset can stop the core clock before its next edge, so the half and the
-  // swap state are cleared asynchronously. Otherwise the host would see the old half, or
-  // swap pending with its program writes refused, until the PLL has locked again.
+  // The host bridge sees the half and swap pending. A board reset, a loss of the reference
+  // and a relock can all stop the core clock before its next edge, so the half is cleared
+  // as the board reset asserts and swap pending as the core reset asserts. Otherwise the
+  // host would see the old half, or swap pending with its program writes refused, until
+  // the PLL has locked again. Whether a swap was cut is kept in swap_open, which only the
+  // board reset clears at once, and becomes swap cancelled at the first core edge of the
+  // core reset, which comes before its release.
+  logic swap_open;
+
   always_ff @(posedge clk_core or posedge rst_board_core) begin
     if (rst_board_core) active_half <= 1'b0;
     else if (!rst_core && acknowledge) active_half <= !active_half;
   end
 
-  always_ff @(posedge clk_core or posedge rst_board_core) begin
-    if (rst_board_core) begin
-      swap_pending <= 1'b0;
-      swap_cancelled <= 1'b0;
-      swap_acknowledged <= 1'b0;
-      swap_release_count <= '0;
-    end else if (rst_core) begin
-      // A core reset cancels a swap that has not yet taken effect
-      if (swap_pending && !swap_acknowledged) swap_cancelled <= 1'b1;
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
       swap_pending <= 1'b0;
       swap_acknowledged <= 1'b0;
       swap_release_count <= '0;
     end else begin
-      if (swap_cancelled_clear) swap_cancelled <= 1'b0;
       if (swap_request && !swap_pending) swap_pending <= 1'b1;
 
       // The half flips first and pending falls later, so the host never sees both old
@@ -1906,6 +1904,22 @@ module step_sequencer
           swap_release_count <= swap_release_count - 4'd1;
         end
       end
+    end
+  end
+
+  // A swap is open from its request until it takes effect
+  always_ff @(posedge clk_core or posedge rst_board_core) begin
+    if (rst_board_core) begin
+      swap_open <= 1'b0;
+      swap_cancelled <= 1'b0;
+    end else if (rst_core) begin
+      // A core reset cancels a swap that has not yet taken effect
+      if (swap_open) swap_cancelled <= 1'b1;
+      swap_open <= 1'b0;
+    end else begin
+      if (swap_cancelled_clear) swap_cancelled <= 1'b0;
+      if (swap_request && !swap_pending) swap_open <= 1'b1;
+      if (acknowledge) swap_open <= 1'b0;
     end
   end
 
