@@ -167,12 +167,13 @@ Asynchronous clears
 ~~~~~~~~~~~~~~~~~~~
 
 Registers take their domain's reset synchronously, with the few exceptions below. A board
-reset puts the PLL into reset at the next oscillator edge, which stops the core and link
-clocks, so those domains may see no clock edge at all while the reset is asserted. A
-register that the host can see while the clock is stopped would then keep its old value
-until the PLL has locked again, 1 ms or more later. We therefore clear these registers as
-their reset asserts, and the reset synchroniser releases them on an edge of their own
-clock.
+reset puts the PLL into reset at the next oscillator edge, and a loss of the reference or
+a relock request stops the PLL output before the core reset is asserted. Either way the
+core and link clocks stop, so those domains may see no clock edge at all while the reset
+is asserted. A register that the host or a pin can see while the clock is stopped would
+then keep its old value until the PLL has locked again, 1 ms or more later. We therefore
+clear these registers as their reset asserts, and the reset synchroniser releases them on
+an edge of their own clock.
 
 .. list-table::
    :header-rows: 1
@@ -181,32 +182,45 @@ clock.
    * - Registers
      - Domain
      - Reset
-     - Seen from the host as
+     - Seen from outside as
    * - ``active_half`` in the step sequencer
      - core
      - ``rst_board_core``
      - STATUS bits 0 and 2, and the half that program writes go to
-   * - ``swap_pending``, ``swap_cancelled``, ``swap_acknowledged`` and
-       ``swap_release_count`` in the step sequencer
+   * - ``swap_pending``, ``swap_acknowledged`` and ``swap_release_count`` in the step
+       sequencer
+     - core
+     - ``rst_core``
+     - STATUS bit 1, and the refusal of PROG_DATA while a swap is pending
+   * - ``swap_open`` and ``swap_cancelled`` in the step sequencer
      - core
      - ``rst_board_core``
-     - STATUS bit 1, and the refusal of PROG_DATA while a swap is pending
+     - core STATUS bit 2
    * - ``ready`` and ``acknowledge`` on the target side of each register crossing
      - core, each link, oscillator
      - the target's own reset
      - whether the bridge raises a request or waits for the target
+   * - ``link_up`` in each receive port
+     - link
+     - ``rst_link_l``, ``rst_link_r``
+     - ``led[1]``
 
-For example, a board reset that arrives while a swap is pending clears swap pending at
-once, so the first host read of STATUS returns 0x00000004 and a program write in the
-first command after the reset is carried out. The swap registers are cleared together, so
-the swap state is consistent when the clock returns.
+For example, when the reference is lost while a swap is pending, swap pending clears as
+the core reset asserts, so a host read of STATUS during the relock returns no swap pending
+and a program write is carried out. The swap that was cut is kept in ``swap_open``, which
+only the board reset clears at once, and the first core edge of the core reset turns it
+into swap cancelled, before the core is released. A board reset clears ``swap_open`` and
+``swap_cancelled`` too, so the first host read of STATUS after it returns 0x00000004.
+
+A RESET_CONTROL write that sets the hold core or relock bit takes the core reset in the
+oscillator edge that answers the write, so a host that has its status byte finds the core
+already in reset.
 
 Every other register of the core and link domains is read by the host only through its
 register crossing. The crossing takes no access while the domain is in reset, and the
 reset is released only on the third edge of a running clock, so such a register has been
 cleared by the time the host can read it. The host and oscillator clocks keep running in
-a board reset. The link LED follows link up, which is cleared synchronously, so it can
-stay lit until the link clocks run again.
+a board reset.
 
 An ECP5 slice has one LSR and one reset mode for both of its flip-flops, so the
 asynchronously cleared flip-flops are packed apart from the synchronously reset ones.
