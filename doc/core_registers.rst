@@ -86,7 +86,7 @@ Register map
      - DROPS(p)
      - read
      - steps that port p left without a frame, or in which its frame had not ended when
-       the skew window closed or ended before the step it left as ahead had closed,
+       the skew window closed or ended early (Specification, Frame association),
        16 bits. Steps in which the port's link is down are not counted, and the step
        that is open when the link drops may count one.
    * - 0x180 + p

@@ -393,7 +393,9 @@ slots that the faulty port feeds, which go out as zero.
      - flushed as above
    * - Missing frame, or a frame ending after the skew window
      - as for a CRC error, the step is neither late nor delayed
-     - flushed as above, DROPS counts
+     - flushed as above, and DROPS counts. After a skipped step of L below 7, p's next
+       frame can be taken as early, so p may rejoin only at the phase-0 frame after its
+       next one, with one more DROPS.
    * - No frame while link is up, after more than half of the ports with link up have
        left the step without a frame
      - the step closes on the hold limit (Specification, Skew window and dropped frames)
