@@ -200,7 +200,7 @@ an edge of their own clock.
      - core, each link, oscillator
      - the target's own reset
      - whether the bridge raises a request or waits for the target
-   * - ``link_up`` in each receive port
+   * - ``link_lit`` in each receive port, a copy of link up
      - link
      - ``rst_link_l``, ``rst_link_r``
      - ``led[1]``
@@ -209,8 +209,13 @@ For example, when the reference is lost while a swap is pending, swap pending cl
 the core reset asserts, so a host read of STATUS during the relock returns no swap pending
 and a program write is carried out. The swap that was cut is kept in ``swap_open``, which
 only the board reset clears at once, and the first core edge of the core reset turns it
-into swap cancelled, before the core is released. A board reset clears ``swap_open`` and
-``swap_cancelled`` too, so the first host read of STATUS after it returns 0x00000004.
+into swap cancelled, before the core is released. A board reset clears the active half as
+well, so the first host read of STATUS after it returns 0x00000004, and it clears
+``swap_open`` and ``swap_cancelled``, so no cancelled swap is left for the core STATUS.
+
+The link up that the core sees keeps its synchronous reset, so that it falls on the edge
+at which the receiver stops writing slots. Only its copy for ``led[1]`` is cleared as the
+link reset asserts, so the LED stays dark after a board reset until a link is up again.
 
 A RESET_CONTROL write that sets the hold core or relock bit takes the core reset in the
 oscillator edge that answers the write, so a host that has its status byte finds the core

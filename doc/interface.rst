@@ -943,9 +943,9 @@ Resets seen from outside
      - Every register returns to its reset value, and the active half to 0. The active
        half and swap pending are cleared as the reset is asserted, without waiting for a
        core clock edge, so from the first host access after the reset STATUS reads
-       0x00000004 and program writes are carried out. ``led[1]`` goes dark as the reset
-       asserts. The rest of a command that the
-       reset cut is dropped as after a host reset.
+       0x00000004 and program writes are carried out. ``led[1]`` is dark from the reset
+       until a link is up again. The rest of a command that the reset cut is dropped as
+       after a host reset.
      - After lock, edge clock start-up and training.
    * - Loss of the reference
      - As a reset of both links and the core, held until the PLL relocks.

@@ -299,9 +299,10 @@ These registers are reset by the board reset only.
      - writing 1 restarts the PLL as after a loss of the reference, reads 0
 
 The delay before a host reset lets the status byte of the write that requested it leave
-first. A write that sets bit 0 or bit 4 puts the core into reset by the time it is
-answered, so a STATUS read that follows the status byte already shows no swap pending. A domain reset is applied by writing its hold bit to 1 and then to 0, and the
-domain restarts as described in the Specification, Resets.
+first. A domain reset is applied by writing its hold bit to 1 and then to 0, and the
+domain restarts as described in the Specification, Resets. A write that sets bit 0 or
+bit 4 puts the core into reset by the time it is answered, so a STATUS read that follows
+its status byte already shows no swap pending.
 
 .. list-table::
    :header-rows: 1

@@ -83,6 +83,7 @@ module nx_top
 
   // Ports
   logic [7:0]            rx_link_up;
+  logic [7:0]            rx_link_lit;
   logic [7:0][8:0]       rx_arrived_gray;
   logic [7:0]            rx_header_toggle;
   logic [7:0][8:0]       rx_header_base;
@@ -134,6 +135,7 @@ module nx_top
       .ingress_rd_addr(ingress_rd_addr[port]),
       .ingress_rd_data(ingress_rd_data[port]),
       .link_up(rx_link_up[port]),
+      .link_lit(rx_link_lit[port]),
       .arrived_gray(rx_arrived_gray[port]),
       .header_toggle(rx_header_toggle[port]),
       .header_base(rx_header_base[port]),
@@ -275,7 +277,7 @@ module nx_top
   logic [7:0] link_up_osc;
 
   cdc_sync #(.WIDTH(8)) link_led_sync (
-    .clk(osc_clk), .rst(rst_osc), .d(rx_link_up), .q(link_up_osc)
+    .clk(osc_clk), .rst(rst_osc), .d(rx_link_lit), .q(link_up_osc)
   );
 
   assign led = {|link_up_osc, clocks_running};

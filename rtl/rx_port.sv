@@ -26,6 +26,7 @@ module rx_port
   output logic [31:0]     ingress_rd_data,
 
   output logic            link_up,
+  output logic            link_lit,
   output logic [8:0]      arrived_gray,
   output logic            header_toggle,
   output logic [8:0]      header_base,
@@ -277,16 +278,22 @@ module rx_port
   // The partner counts as training from a reset or loss until it shows IDLE
   // or a frame, so that no frame starts towards it in the cycles before the
   // first fill word has been classified. Link up is registered from both
-  // because the core takes it through a synchroniser. The link LED sees it
-  // too, and a board reset or a link clock fault can stop the link clock
-  // before its reset reaches the port, so it clears as the link reset asserts.
+  // because the core takes it through a synchroniser.
   logic        receiver_up;
   logic [10:0] quiet_count;
 
+  always_ff @(posedge clk_link) begin
+    if (rst_port) link_up <= 1'b0;
+    else          link_up <= receiver_up && !partner_training;
+  end
+
+  // Link up for the LED. A board reset or a link clock fault can stop the link
+  // clock before its reset reaches the port, so this copy clears as the link
+  // reset asserts. The core's copy falls on the edge at which the receiver
+  // stops writing slots.
   always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link)      link_up <= 1'b0;
-    else if (rst_port) link_up <= 1'b0;
-    else               link_up <= receiver_up && !partner_training;
+    if (rst_link) link_lit <= 1'b0;
+    else          link_lit <= receiver_up && !partner_training && !rst_port;
   end
 
   always_ff @(posedge clk_link) begin
