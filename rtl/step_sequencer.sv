@@ -274,17 +274,24 @@ module step_sequencer
   // Framer crossings and region release
   // ---------------------------------------------------------------------------------
 
+  // Board reset for the registers below that take it synchronously. Its synchroniser sits
+  // by the oscillator logic, so we register it here to keep that route out of the
+  // sequencer's logic paths. It releases one core edge later, long before the core reset.
+  logic rst_board_sequencer;
+
+  always_ff @(posedge clk_core) rst_board_sequencer <= rst_board_core;
+
   cdc_sync #(.WIDTH(8)) active_crossing (
-    .clk(clk_core), .rst(rst_board_core), .d(tx_active), .q(active_sync)
+    .clk(clk_core), .rst(rst_board_sequencer), .d(tx_active), .q(active_sync)
   );
 
   cdc_sync #(.WIDTH(24)) sent_crossing (
-    .clk(clk_core), .rst(rst_board_core), .d(tx_sent_gray), .q(sent_gray_sync)
+    .clk(clk_core), .rst(rst_board_sequencer), .d(tx_sent_gray), .q(sent_gray_sync)
   );
 
   // The count takes one more flop, so that a framer reset shows active low first
   always_ff @(posedge clk_core) begin
-    if (rst_board_core) begin
+    if (rst_board_sequencer) begin
       sent_gray_late <= '0;
       active_seen <= '0;
     end else begin
@@ -701,7 +708,7 @@ module step_sequencer
   logic spacing_done;
 
   always_ff @(posedge clk_core) begin
-    if (rst_board_core) spacing_done <= 1'b1;
+    if (rst_board_sequencer) spacing_done <= 1'b1;
     else spacing_done <= {1'b0, spacing_count} + 10'd2 >= {1'b0, spacing_target};
   end
 
@@ -760,7 +767,7 @@ module step_sequencer
         assert (32'(egress_room[r]) == 32'(EGRESS_CYCLES - 4) - 32'(egress_wait[r]))
           else $error("egress room %0d of entry %0d, wait %0d", egress_room[r], r, egress_wait[r]);
     end
-    if (!rst_board_core)
+    if (!rst_board_sequencer)
       assert ({2'b00, spacing_rest} == (spacing_left[10] ? 11'd0 : spacing_left))
         else $error("spacing rest %0d, spacing left %0d", spacing_rest, $signed(spacing_left));
   end
@@ -1938,7 +1945,7 @@ module step_sequencer
   // These keep their values over a core reset, so that no framer sees a ready edge and no
   // region is cleared under a framer that still has to send it.
   always_ff @(posedge clk_core) begin
-    if (rst_board_core) begin
+    if (rst_board_sequencer) begin
       ready_toggle <= 1'b0;
       ready_region <= '0;
       step_header <= '0;
