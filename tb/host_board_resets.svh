@@ -1,4 +1,4 @@
-  // Host reset across a block write, board reset with a swap pending
+  // Host reset across a block write, board reset with a swap pending and the link LED
   function automatic logic reset_meet_scenario(input string name);
     return name == "host_reset_cut" || name == "board_reset_swap";
   endfunction
@@ -201,6 +201,31 @@
     else if (board_release_ps >= 0 && core_back_ps < 0) core_back_ps = now();
   end
 
+  // Link LED from a board reset until a port has link up again, dark from three oscillator
+  // cycles after the assertion. The watch ends at the first rising link up, because a link
+  // up left high from before the reset would otherwise end it at once.
+  int link_edges_in_reset [2] = '{0, 0};
+  logic led_watch = 1'b0;
+  longint led_reset_ps = -1;
+  logic [7:0] link_up_before = 8'h00;
+
+  always @(posedge dut.clk_link_l) if (board_reset_n === 1'b0) link_edges_in_reset[0]++;
+  always @(posedge dut.clk_link_r) if (board_reset_n === 1'b0) link_edges_in_reset[1]++;
+
+  always @(dut.rx_link_up) begin
+    if (led_watch && (dut.rx_link_up & ~link_up_before) != 8'h00) led_watch = 1'b0;
+    link_up_before = dut.rx_link_up;
+  end
+
+  // Sampled on the falling oscillator edge, clear of the LED synchroniser's changes
+  always @(negedge osc_clk) begin
+    if (led_watch && now() - led_reset_ps > 3 * OSC_PS && led[1] !== 1'b0) begin
+      local_fail($sformatf("link LED lit %0d ns after the board reset asserted, and no link up since",
+                           (now() - led_reset_ps) / 1000));
+      led_watch = 1'b0;
+    end
+  end
+
   // Steps pause after the frames of a phase-1 step, so the cycle stays open
   task automatic pause_mid_cycle();
     int step;
@@ -218,10 +243,10 @@
     $display("steps paused after step %0d (cycle %0d phase 1) at %0t ps", step, plan_cycle[ring(step)], $time);
   endtask
 
-  // Board reset asserted so that the next oscillator edge, which restarts the PLL, comes
-  // osc_gap_ps later and the next core clock edge core_gap_ps later. The core clock steps
-  // through the oscillator period 2.67 ns at a time, so a match within 1.4 ns comes soon.
-  task automatic assert_board_reset(input longint osc_gap_ps, input longint core_gap_ps);
+  // Waits for a moment at which the next oscillator edge comes osc_gap_ps later and the
+  // next core clock edge core_gap_ps later. The core clock steps through the oscillator
+  // period 2.67 ns at a time, so a match within 1.4 ns comes soon.
+  task automatic wait_edge_gaps(input longint osc_gap_ps, input longint core_gap_ps);
     longint core_rise_ps;
     longint core_period_ps;
     longint assert_ps;
@@ -241,7 +266,16 @@
       if (miss_ps <= 1_400) break;
     end
     #(assert_ps - now());
+  endtask
+
+  // Board reset asserted with the next oscillator edge, which restarts the PLL, osc_gap_ps
+  // away
+  task automatic assert_board_reset(input longint osc_gap_ps, input longint core_gap_ps);
+    wait_edge_gaps(osc_gap_ps, core_gap_ps);
     core_edges_in_reset = 0;
+    link_edges_in_reset = '{0, 0};
+    led_reset_ps = now();
+    led_watch = 1'b1;
     board_reset_n = 1'b0;
   endtask
 
@@ -267,6 +301,7 @@
     check_read("CONTROL with the steps paused", REG_SWAP, 8'h00, 32'h1, 32'h1, value);
     check_read("host STATUS before the board reset", REG_HOST_STATUS, 8'h00, 32'h2, 32'h2, value);
     if (value[1] !== 1'b1) return;
+    if (led[1] !== 1'b1) local_fail($sformatf("link LED dark before board reset %0d with the links up", round));
 
     // Reset, with the first accesses waiting in the device. With FAST_SIM the core clock
     // runs again about 0.45 us after the release, so one program word goes first, at the
@@ -299,6 +334,8 @@
     expect_reply("PROG_WRITES after the two program writes", status, 8'h00, value, 32'hFFFF_FFFF, 32'h2);
     $display("board reset %0d ns with a swap pending, oscillator edge %0d ps and core edge %0d ps after it: %0d core edges in the reset, core clock back %0d ns after the release",
              length_ps / 1000, osc_gap_ps, core_gap_ps, edges, (core_back_ps - board_release_ps) / 1000);
+    $display("board reset %0d: %0d left and %0d right link clock edges in the reset", round, link_edges_in_reset[0],
+             link_edges_in_reset[1]);
 
     // Once the core runs again the swap is gone, neither pending nor cancelled
     wait_supervisor("core out of reset after the board reset", 32'h4, 32'h4, 400, value);
@@ -313,6 +350,7 @@
     int edges;
     int no_edge_rounds;
     int edge_rounds;
+    int quiet_link_rounds;
     longint length_ps;
     longint osc_gap_ps;
     longint core_gap_ps;
@@ -325,6 +363,7 @@
 
     no_edge_rounds = 0;
     edge_rounds = 0;
+    quiet_link_rounds = 0;
     for (int round = 0; round < 6; round++) begin
       // Oscillator edge first in the even rounds
       case (round)
@@ -339,11 +378,14 @@
       board_reset_swap_round(round, length_ps, osc_gap_ps, core_gap_ps, edges);
       if (edges == 0) no_edge_rounds++;
       else if (edges > 0) edge_rounds++;
+      if (edges >= 0 && link_edges_in_reset[0] == 0 && link_edges_in_reset[1] == 0) quiet_link_rounds++;
     end
     $display("board reset with a swap pending: %0d rounds without a core edge in the reset, %0d with", no_edge_rounds,
              edge_rounds);
     if (no_edge_rounds == 0) local_fail("no board reset fell without a core clock edge");
     if (edge_rounds == 0) local_fail("no board reset had a core clock edge");
+    $display("board reset with a swap pending: %0d rounds without a link clock edge in the reset", quiet_link_rounds);
+    if (quiet_link_rounds == 0) local_fail("no board reset fell without a link clock edge");
 
     known_active_half = 0;
     for (int p = 0; p < PORTS; p++) frames_enabled[p] = 1'b1;

@@ -120,9 +120,13 @@ SCENARIOS = {
     "paused_swap_p3": ([("paused_swap/p3/a", 3), ("paused_swap/p3/b", 1)], ["+steps=4"], 1500),
     "paused_swap_p4": ([("paused_swap/p4/a", 4), ("paused_swap/p4/b", 2)], ["+steps=4"], 1500),
     # Host reset across a block write, purged 3.2 to 3.5 us after the request's status; board
-    # reset with a swap pending, with and without a core clock edge before the PLL stops
+    # reset with a swap pending, with and without a core clock edge before the PLL stops, and
+    # the link LED dark through it
     "host_reset_cut": ([("traffic_p4", 4)], ["+steps=8"], 2500),
     "board_reset_swap": ([("traffic_p4", 4)], ["+steps=8"], 3000),
+    # Swap pending in a paused cycle while the reference is lost, and behind a relock request
+    "ref_loss_swap": ([("paused_swap/p3/a", 3)], ["+steps=8"], 2000),
+    "relock_swap": ([("paused_swap/p3/a", 3)], ["+steps=8"], 2500),
 }
 IO_MODELS = "io_models"
 

@@ -1990,6 +1990,8 @@ module tb_top;
       run_group(18);
     end else if (reset_meet_scenario(scenario)) begin
       run_group(19);
+    end else if (relock_swap_scenario(scenario)) begin
+      run_group(20);
     end
 
     wait_steps(steps_after_settle);
@@ -2111,6 +2113,12 @@ module tb_top;
   initial begin
     wait (group_start == 19);
     run_reset_meet_scenario();
+    group_done = 1'b1;
+  end
+
+  initial begin
+    wait (group_start == 20);
+    run_relock_swap_scenario();
     group_done = 1'b1;
   end
 
@@ -4026,5 +4034,6 @@ module tb_top;
   `include "step_rule_cases.svh"
   `include "paused_swap.svh"
   `include "host_board_resets.svh"
+  `include "swap_relock.svh"
 
 endmodule
