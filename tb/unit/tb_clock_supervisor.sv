@@ -131,7 +131,9 @@ module tb_clock_supervisor;
   endtask
 
   logic [31:0] value;
+  logic [31:0] relocks_before;
   logic        error;
+  int          waited;
 
   task automatic wait_running(input string what);
     int waited = 0;
@@ -151,6 +153,37 @@ module tb_clock_supervisor;
             $sformatf("%s: side %0d edge clock before its link", what, side));
       check(link_release[side] < core_release, $sformatf("%s: side %0d link before the core", what, side));
     end
+  endtask
+
+  // Hold core and relock writes: the core must be in reset by the edge that answers them.
+  // Any release of the core reset while stop_watch is set counts as a glitch.
+  bit stop_watch = 0;
+  int stop_releases = 0;
+
+  always @(negedge rst_core) if (stop_watch) stop_releases++;
+
+  task automatic core_stop_write(input logic [31:0] data, input string what);
+    int waited = 0;
+    check(!rst_core, {what, ": core out of reset before the write"});
+
+    // Request raised between edges, so that both simulators take it at the same edge
+    @(posedge clk_osc);
+    #1;
+    check(!reg_ack, {what, ": no acknowledge before the write"});
+    reg_req   = 1;
+    reg_we    = 1;
+    reg_addr  = 8'h00;
+    reg_wdata = data;
+    do begin
+      @(posedge clk_osc);
+      #1;
+      waited++;
+    end while (!reg_ack && waited < 10);
+    reg_req = 0;
+    check(reg_ack === 1'b1, {what, ": write acknowledged"});
+    check(rst_core === 1'b1, {what, ": core in reset by the edge that answers the write"});
+    stop_watch = 1;
+    stop_releases = 0;
   endtask
 
   // The board reset rises after time 0 so that every reset synchroniser sees an edge
@@ -201,6 +234,40 @@ module tb_clock_supervisor;
     access(1'b1, 8'h00, 32'h0, value, error);
     repeat (30) @(posedge clk_osc);
     check(!rst_core, "core back");
+
+    // Hold core answered with the core already in reset
+    core_stop_write(32'h1, "hold core");
+    repeat (30) @(posedge clk_osc);
+    check(rst_core && !rst_board_core && !rst_link_l && !rst_link_r, "hold core: core alone in reset");
+    stop_watch = 0;
+    check(stop_releases == 0, $sformatf("hold core: core reset released %0d times during the hold",
+                                        stop_releases));
+    access(1'b1, 8'h00, 32'h0, value, error);
+    repeat (30) @(posedge clk_osc);
+    check(!rst_core, "hold core: core back after the hold");
+
+    // Relock answered with the core already in reset
+    access(1'b0, 8'h03, 0, relocks_before, error);
+    core_stop_write(32'h10, "relock");
+    waited = 0;
+    while (clocks_running && waited < 20) begin
+      @(posedge clk_osc);
+      waited++;
+    end
+    check(!clocks_running, "relock: PLL restarted");
+    while (!clocks_running && waited < 200000) begin
+      @(posedge clk_osc);
+      waited++;
+    end
+    stop_watch = 0;
+    check(stop_releases == 0, $sformatf("relock: core reset released %0d times before the PLL ran again",
+                                        stop_releases));
+    wait_running("relock request");
+    check_order("relock request");
+    access(1'b0, 8'h03, 0, value, error);
+    check(value == relocks_before + 1, $sformatf("relock request counted, %0d relocks", value));
+    access(1'b0, 8'h00, 0, value, error);
+    check(!error && value == 0, $sformatf("RESET_CONTROL %h after the relock", value));
 
     // Host reset, delayed so the requesting write can be answered
     access(1'b1, 8'h00, 32'h8, value, error);

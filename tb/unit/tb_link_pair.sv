@@ -202,7 +202,10 @@ module tb_link_pair;
   logic [1:0] clk_link = '0;
   logic       clk_core = 1'b0;
 
-  initial forever #2000 clk_eclk[0] = ~clk_eclk[0];
+  // The image end's clocks can be stopped low, as the PLL output stops in a board reset
+  logic image_clock_held = 1'b0;
+
+  initial forever #2000 if (clk_eclk[0] || !image_clock_held) clk_eclk[0] = ~clk_eclk[0];
   initial begin
     #1300;
     forever #2000 clk_eclk[1] = ~clk_eclk[1];
@@ -583,6 +586,36 @@ module tb_link_pair;
     rst_link[e] <= 1'b0;
   endtask
 
+  // Image end reset while its clocks are stopped. Link up must clear with no link clock edge,
+  // because the link LED shows it.
+  int image_link_edges = 0;
+
+  always @(posedge clk_link[0]) image_link_edges++;
+
+  task automatic reset_stopped_end();
+    int edges;
+    events++;
+    sender_reset[1] = 1'b1;
+    check(link_up[0], "image end up before its clocks stop");
+    @(posedge clk_link[0]);
+    image_clock_held = 1'b1;
+    wait (!clk_eclk[0]);
+    edges = image_link_edges;
+    #20_000;
+    rst_link[0] = 1'b1;
+    #1;
+    check(!link_up[0], "link up clears as the link reset asserts with the link clock stopped");
+    #900_000;
+    check(image_link_edges == edges, "no image link clock edge while its clocks are stopped");
+    check(!link_up[0], "link up stays clear while the link clock is stopped");
+
+    // Clocks back with the reset still held for a few edges
+    image_clock_held = 1'b0;
+    repeat (8) @(posedge clk_link[0]);
+    check(!link_up[0], "link up clear while the reset is held with the clock running");
+    rst_link[0] <= 1'b0;
+  endtask
+
   initial begin : run
     longint since;
     logic [1:0][6:0] centre;
@@ -625,6 +658,12 @@ module tb_link_pair;
     reset_end(1);
     both_up("partner end reset", since);
     traffic("after the partner end reset");
+
+    // Image end reset with its clocks stopped, as in a board reset
+    since = $time;
+    reset_stopped_end();
+    both_up("image end reset with its clocks stopped", since);
+    traffic("after the reset with the clocks stopped");
 
     // The partner loses lock while the image trains
     cut(1);

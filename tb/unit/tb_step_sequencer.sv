@@ -2125,6 +2125,168 @@ module tb_step_sequencer;
     check(flush_twice > hits_before, "bad CRC then link drop: two causes in a row");
   endtask
 
+  // Core reset and the swap state
+  // A loss of the reference or a relock stops the core clock before the core reset
+  // asserts, so these cases stop it first and check with no core edge at all.
+  int edges_at_stop;
+
+  task automatic stop_core_clock();
+    core_clock_held = 1'b1;
+    wait (!clk_core);
+    edges_at_stop = core_cycle;
+  endtask
+
+  task automatic clear_swap_cancelled(input string what);
+    logic [31:0] value;
+    bit error;
+    register_access(1'b1, 12'h001, 32'h4, value, error);
+    register_access(1'b0, 12'h001, 32'h0, value, error);
+    check(!error && !value[2], $sformatf("%s: swap cancelled clears on write", what));
+  endtask
+
+  // Pending swap held by an expectation with no traffic to reach a cycle boundary
+  task automatic open_swap(input string what);
+    logic [31:0] value;
+    bit error;
+    while (majority_phase != 1) run_step();
+    check(acquired, $sformatf("%s: acquired before the swap request", what));
+    register_access(1'b1, 12'h000, 32'h1, value, error);
+    check(!error, $sformatf("%s: swap request accepted", what));
+    wait_cycles(20);
+    check(swap_pending && !dut.swap_acknowledged,
+          $sformatf("%s: swap pending and not acknowledged before the core reset", what));
+  endtask
+
+  task automatic check_swap_status(input string what, input bit half, input bit cancelled);
+    logic [31:0] value;
+    bit error;
+    register_access(1'b0, 12'h001, 32'h0, value, error);
+    check(!error && value[0] == half && !value[1] && value[2] == cancelled,
+          $sformatf("%s: STATUS %08h, expected half %0d, no swap pending and cancelled %0d", what,
+                    value, half, cancelled));
+  endtask
+
+  task automatic swap_cut_clock_stopped();
+    string what;
+    bit half;
+    what = "core reset with the core clock stopped";
+    clear_swap_cancelled(what);
+    run_steps(PHASES);
+    open_swap(what);
+    half = active_half;
+
+    stop_core_clock();
+    #20_000;
+    rst_core = 1'b1;
+    #1;
+    check(!swap_pending, $sformatf("%s: swap pending clears as the core reset asserts", what));
+    check(active_half == half, $sformatf("%s: active half kept", what));
+    #50_000;
+    check(core_cycle == edges_at_stop, $sformatf("%s: no core edge while stopped", what));
+    check(!swap_pending && active_half == half,
+          $sformatf("%s: swap pending stays clear while the clock is stopped", what));
+
+    // Clock back with the reset still held
+    core_clock_held = 1'b0;
+    wait_cycles(4);
+    check(swap_cancelled && !swap_pending && active_half == half,
+          $sformatf("%s: swap cancelled before the release", what));
+    rst_core = 1'b0;
+    wait_cycles(4);
+    check(swap_cancelled && !swap_pending && active_half == half,
+          $sformatf("%s: swap cancelled, no swap pending and the half kept after the release", what));
+    check_swap_status(what, half, 1'b1);
+    clear_swap_cancelled(what);
+  endtask
+
+  // Hold core: the clock runs through the reset
+  task automatic swap_cut_clock_running();
+    string what;
+    bit half;
+    what = "core reset with the core clock running";
+    acquisition_step = steps_sent;
+    run_steps(3 * PHASES);
+    open_swap(what);
+    half = active_half;
+
+    rst_core = 1'b1;
+    #1;
+    check(!swap_pending, $sformatf("%s: swap pending clears as the core reset asserts", what));
+    wait_cycles(20);
+    check(swap_cancelled && !swap_pending && active_half == half,
+          $sformatf("%s: swap cancelled before the release", what));
+    rst_core = 1'b0;
+    wait_cycles(4);
+    check(swap_cancelled && !swap_pending && active_half == half,
+          $sformatf("%s: swap cancelled, no swap pending and the half kept after the release", what));
+    check_swap_status(what, half, 1'b1);
+    clear_swap_cancelled(what);
+  endtask
+
+  // The half has flipped but pending has not yet fallen. With no expectation the swap
+  // completes at once, so the request is raised here and the half watched every cycle.
+  task automatic swap_done_clock_stopped();
+    string what;
+    bit half;
+    bit flipped;
+    int waited;
+    what = "core reset between the half change and the fall of swap pending";
+    check(!acquired && !swap_pending && !swap_cancelled,
+          $sformatf("%s: no expectation, no swap pending and none cancelled", what));
+    half = active_half;
+    wait_cycles(1);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = 12'h000;
+    reg_wdata = 32'h1;
+    flipped = 1'b0;
+    waited = 0;
+    while (!flipped && waited < 100) begin
+      @(posedge clk_core);
+      #1;
+      waited++;
+      if (reg_ack) reg_req = 1'b0;
+      flipped = active_half != half;
+    end
+    reg_req = 1'b0;
+    $display("%s: half changed %0d cycles after the request", what, waited);
+    check(flipped && swap_pending && dut.swap_acknowledged,
+          $sformatf("%s: half changed with swap pending still set", what));
+
+    stop_core_clock();
+    #20_000;
+    rst_core = 1'b1;
+    #1;
+    check(!swap_pending, $sformatf("%s: swap pending clears as the core reset asserts", what));
+    check(active_half == !half, $sformatf("%s: new half kept", what));
+    #50_000;
+    check(core_cycle == edges_at_stop, $sformatf("%s: no core edge while stopped", what));
+
+    core_clock_held = 1'b0;
+    wait_cycles(4);
+    check(!swap_cancelled && !swap_pending && active_half == !half,
+          $sformatf("%s: acknowledged swap not cancelled", what));
+    rst_core = 1'b0;
+    wait_cycles(4);
+    check(!swap_cancelled && !swap_pending && active_half == !half,
+          $sformatf("%s: new half kept and nothing cancelled after the release", what));
+    check_swap_status(what, !half, 1'b0);
+  endtask
+
+  // Back to the half and the expectation that the board reset case starts from
+  task automatic swap_back(input bit half);
+    logic [31:0] value;
+    bit error;
+    if (active_half != half) begin
+      register_access(1'b1, 12'h000, 32'h1, value, error);
+      wait_cycles(30);
+    end
+    check(active_half == half && !swap_pending, "half restored after the core reset cases");
+    acquisition_step = steps_sent;
+    run_steps(3 * PHASES);
+    check(acquired, "reacquired after the core reset cases");
+  endtask
+
   // Scenario
   initial begin
     logic [31:0] value;
@@ -2136,6 +2298,7 @@ module tb_step_sequencer;
     int late_before;
     int swap_index;
     bit swap_consistent;
+    bit half_before_resets;
 
     phase_count = {2{5'(PHASES)}};
     for (int h = 0; h < 2; h++) for (int k = 0; k < 16; k++) length_memory[h][k] = 8'(LENGTH);
@@ -2433,6 +2596,13 @@ module tb_step_sequencer;
     hold_drop_sweep(1'b1);
     set_lengths(24, 24);
     window_drop_sweep();
+
+    // Core reset alone with a swap pending or just acknowledged
+    half_before_resets = active_half;
+    swap_cut_clock_stopped();
+    swap_cut_clock_running();
+    swap_done_clock_stopped();
+    swap_back(half_before_resets);
     $display("end of cases at %0t ps", $time);
 
     // Board reset with a swap pending and the swap-cancelled bit set, the core clock
