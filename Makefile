@@ -52,7 +52,7 @@ CI_SCENARIOS := faults frames_extra frames_short frames_slip2 parity late_step s
   wait_ahead_128_32 late_mask_edge deskew_lost deskew_crc dead_tap align_timeout host_reset_cut board_reset_swap \
   early_end_long early_end_long_p4 pause_extra_crc pause_extra_cycle hold_mismatch_8 hold_mismatch_16 \
   drop_at_close_16 drop_at_close_48 drop_at_hold link_lost_frame
-CI_SCENARIOS += paused_swap_p1 paused_swap_p2 paused_swap_p3 paused_swap_p4
+CI_SCENARIOS += paused_swap_p1 paused_swap_p2 paused_swap_p3 paused_swap_p4 ref_loss_swap relock_swap
 
 tb-scenarios:
 	$(PYTHON) tb/run_tb.py $(CI_SCENARIOS) --sim verilator --jobs 5 --build $(BUILD)/tb-scenarios

@@ -18,6 +18,7 @@ module pair_end
   output logic [1:0]  tx_pad,
 
   output logic        link_up,
+  output logic        link_lit,
   output logic        aligned,
   output logic        partner_training,
   output logic        training,
@@ -47,6 +48,7 @@ module pair_end
     .ingress_rd_addr(9'd0),
     .ingress_rd_data,
     .link_up,
+    .link_lit,
     .arrived_gray,
     .header_toggle,
     .header_base,
@@ -220,6 +222,7 @@ module tb_link_pair;
   logic [1:0][1:0]  rx_pad;
   logic [1:0]       kill = '0;
   logic [1:0]       link_up;
+  logic [1:0]       link_lit;
   logic [1:0]       aligned;
   logic [1:0]       partner_training;
   logic [1:0]       training;
@@ -241,6 +244,7 @@ module tb_link_pair;
       .rx_pad(rx_pad[e]),
       .tx_pad(tx_pad[e]),
       .link_up(link_up[e]),
+      .link_lit(link_lit[e]),
       .aligned(aligned[e]),
       .partner_training(partner_training[e]),
       .training(training[e]),
@@ -586,8 +590,8 @@ module tb_link_pair;
     rst_link[e] <= 1'b0;
   endtask
 
-  // Image end reset while its clocks are stopped. Link up must clear with no link clock edge,
-  // because the link LED shows it.
+  // Image end reset while its clocks are stopped. The LED's copy of link up must clear with
+  // no link clock edge.
   int image_link_edges = 0;
 
   always @(posedge clk_link[0]) image_link_edges++;
@@ -596,7 +600,7 @@ module tb_link_pair;
     int edges;
     events++;
     sender_reset[1] = 1'b1;
-    check(link_up[0], "image end up before its clocks stop");
+    check(link_up[0] && link_lit[0], "image end up before its clocks stop");
     @(posedge clk_link[0]);
     image_clock_held = 1'b1;
     wait (!clk_eclk[0]);
@@ -604,15 +608,15 @@ module tb_link_pair;
     #20_000;
     rst_link[0] = 1'b1;
     #1;
-    check(!link_up[0], "link up clears as the link reset asserts with the link clock stopped");
+    check(!link_lit[0], "LED link up clears as the link reset asserts with the link clock stopped");
     #900_000;
     check(image_link_edges == edges, "no image link clock edge while its clocks are stopped");
-    check(!link_up[0], "link up stays clear while the link clock is stopped");
+    check(!link_lit[0], "LED link up stays clear while the link clock is stopped");
 
     // Clocks back with the reset still held for a few edges
     image_clock_held = 1'b0;
     repeat (8) @(posedge clk_link[0]);
-    check(!link_up[0], "link up clear while the reset is held with the clock running");
+    check(!link_up[0] && !link_lit[0], "link up clear while the reset is held with the clock running");
     rst_link[0] <= 1'b0;
   endtask
 
