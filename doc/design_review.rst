@@ -15,7 +15,8 @@ at a46f485. DR-49 and DR-51 came from the start-up scenarios and their tail chec
 DR-52 from the link recovery scenarios. DR-53 and DR-54 come from a review of the step
 rules as changed at b952735 and f329fed and of the start-up spread model at 0f96dd8 to
 1a88514, made at b0f144c. DR-55 to DR-62 come from a run of release 2.0 at its pins with
-eight link partners and a host FIFO device. Each row gives the failing case, the fix taken into
+eight link partners and a host FIFO device, and DR-63 from a run of the release of b7f7253
+the same way. DR-64 was found by looking for the same cause in the other domains. Each row gives the failing case, the fix taken into
 the design and the test or run that covers it. Where a row says that a unit testbench was
 changed for the case, the case was added to a copy of that testbench and run outside the
 committed tests, at the commit named in the row. Top-level scenarios (``full_rate`` and the
@@ -691,6 +692,24 @@ Verification section of the Specification, on Verilator.
        41,813 LUT4 equivalents and 140 DP16KD.
      - Fixed at 662f9b6.
      - ``test_check_synth`` with statistics one over each limit
+   * - DR-63
+     - serious
+     - A loss of the reference or a relock request stops the core clock before the core
+       reset reaches the step sequencer, so the synchronously cleared swap pending
+       survived it. Through the relock the host saw swap pending and program writes were
+       refused with 0x01.
+     - Fixed at b7cd6dc. Swap pending clears as the core reset asserts, the cut swap is
+       kept in ``swap_open`` and becomes swap cancelled at the first core edge of the
+       reset, and a hold core or relock write is answered with the core already in reset.
+     - ``ref_loss_swap``, ``relock_swap``; ``tb_step_sequencer``, ``tb_clock_supervisor``
+   * - DR-64
+     - minor
+     - For the same cause, link up stayed high through a board reset until the link
+       clocks ran again, and ``led[1]`` lit again as soon as the oscillator domain left
+       its reset.
+     - Fixed at 022e3ac. The LED takes a copy of link up that clears as the link reset
+       asserts.
+     - ``board_reset_swap``; ``tb_link_pair``
 
 Four suspicions were raised without a failing case. The first, that a registered stall on
 -7 could let a winning expander request one cycle earlier than the -8 model allows, no
