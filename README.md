@@ -35,7 +35,7 @@ compiler and the design review table.
 `.ci/run` installs what the checks use (Debian's make, python3, pytest and docutils) and
 runs `make ci` on a fresh build folder. It runs Verilator lint of the RTL, the compiler
 and flow-check tests (pytest), the constraint check, every unit testbench under Verilator
-and Icarus, the top-level smoke scenario under Verilator and Icarus, 50 short fault,
+and Icarus, the top-level smoke scenario under Verilator and Icarus, 52 short fault,
 program, paused swap, link recovery, step rule, egress wait, host FIFO, register and reset scenarios under
 Verilator (`make tb-scenarios`),
 the four-state run, whole-design synthesis with Yosys (`synth_ecp5 -nowidelut`), the clock
@@ -66,61 +66,69 @@ of their inputs changes.
 
 ## Status
 
-The design at b7f7253 is the release for both parts. Its release run (`make release` in a
-clean clone with an empty HOME, 1 h 0 min, both halves exit zero, record in
-`runs/release_b7f7253.md`) gives the figures below unless a row names another run. The RTL
-is that of eab4e89: one new synthesis and place and route of both parts, with no ECO, so no
-ECO script or patch exists. Commits after eab4e89 change testbenches, the crossing list,
-documents and run records, and those after b7f7253 only documents and run records. The
-release run of 463c95b before it had the same netlist and the same implementation figures,
-and failed one scenario on a testbench check that b7f7253 corrects (`runs/release_b7f7253.md`).
+The design at 2ff470e meets every whole-device target on -8 and misses the -7 core clock
+on the committed seed. Its release run (`make release` in a clean clone with an empty HOME,
+1 h 51 min, record in `runs/release_2ff470e.md`) gives the figures below unless a row names
+another run. The RTL is that of f210f86, with one new synthesis and place and route of both
+parts and no ECO, so no ECO script or patch exists. Commits after f210f86 change
+testbenches, the CI scenario list, documents and run records. The simulation half of the
+run exited zero. The implementation half exited 2, on the -7 seeds and on the -7 receive
+port out of context.
 
 | Item | Target | -8 | -7 | Commit, run |
 |---|---|---|---|---|
 | `make ci` checks | pass | pass (lint, 248 pytest tests and one expected failure, constraints, 14 unit runs, smoke under Verilator and Icarus, 50 short scenarios, four-state run, synthesis, netlist crossing check, packing, 3 planted faults caught) | same checks, not part dependent | 463c95b, `bash .ci/run` in a clean clone with an empty HOME, 14 min 24 s; again in the release run |
-| Top-level scenarios, Verilator | pass | 77 of 77 pass under `make tb-all`, the step rule, reset, paused swap, link recovery, egress wait, start-up and host FIFO flag scenarios among them | same RTL | b7f7253, `make tb-all` in the release run |
+| Top-level scenarios, Verilator | pass | 79 of 79 pass under `make tb-all`, the step rule, reset, relock, paused swap, link recovery, egress wait, start-up and host FIFO flag scenarios among them | same RTL | 2ff470e, `make tb-all` in the release run |
 | Copy rate, full frames back to back | 244 M copies/s | 244.3 M copies/s (`full_rate`, `last_slot`, `collide_dense`, `staggered_start`) | same RTL | as above |
-| Latency, last ingress bit to first egress bit | 1 us | 383 ns at full rate and for the last slot to every port, 415 ns in `collide_dense`, 403 ns worst with resets, 895 ns for a step forced late, 878 ns in a hand-ordered program that goes late by design, 575 ns at L = 1 | same RTL | as above |
+| Latency, last ingress bit to first egress bit | 1 us | 383 ns at full rate and for the last slot to every port, 415 ns in `collide_dense`, 419 ns worst with resets (`ref_loss_swap`), 895 ns for a step forced late, 878 ns in a hand-ordered program that goes late by design, 575 ns at L = 1 | same RTL | as above |
 | Egress skew | 64 ns | 0 ns without resets in simulation, 20 ns worst after a side restarts; hardware budget 41.20 ns | hardware budget 41.41 ns | as above; `make io-budget` on each committed seed |
 | Link recovery without a core reset | every slot checked again | 99 us after a partner's lock loss, 101 us after a side restart, 175 us with one port dead both ways, 94 us after a deskew frame with a bad CRC | same RTL | as above |
-| Line coverage of `rtl/` from the top-level testbench | 90 % | 2,365 of 2,396 lines, 98.7 % (99.0 % with the unit testbenches beside it), exit zero; lowest reg_cdc 88.6 % and rx_port 95.8 % | same RTL | b7f7253, `make coverage` in the release run |
-| Smoke scenario on the synthesized netlist | pass | pass: `smoke_short`, 688 frames and 11,008 slots checked, 391 ns worst latency; outside CI | same netlist | b7f7253, `make gate` in the release run |
+| Line coverage of `rtl/` from the top-level testbench | 90 % | 2,373 of 2,404 lines, 98.7 % (99.0 % with the unit testbenches beside it), exit zero; lowest reg_cdc 88.6 % and rx_port 95.8 % | same RTL | 2ff470e, `make coverage` in the release run |
+| Smoke scenario on the synthesized netlist | pass | pass: `smoke_short`, 688 frames and 11,008 slots checked, 391 ns worst latency; outside CI | same netlist | 2ff470e, `make gate` in the release run |
 | Four-state run after reset (Icarus) | no unknown output | 40,000 checks, none unknown | same RTL | `make xcheck` in CI |
-| LUTs | at most 41,813 LUT4 equivalents, checked by `make synth` | 38,950 LUT4 equivalents (34,338 LUT4 and 2,306 CCU2C), 25,787 FF, 240 LUT RAMs, no multipliers | same netlist | b7f7253, `make synth` in the release run |
+| LUTs | at most 41,813 LUT4 equivalents, checked by `make synth` | 38,967 LUT4 equivalents (34,347 LUT4 and 2,310 CCU2C), 25,797 FF, 240 LUT RAMs, no multipliers | same netlist | 2ff470e, `make synth` in the release run |
 | Block RAMs | at most 140 DP16KD, checked by `make synth` | 136 DP16KD | same netlist | as above |
-| Place and route, every clock | met on the committed seed and one other, all four reported | met on all four seeds, no hold line. clk_core 101.15 (seed 1, committed), 105.95, 94.99 and 106.79 MHz against 93.75; links 137.12 to 167.70 against 125; host 82.62 to 110.31 against 60; oscillator 132.61 to 154.94 against 25 | met on seed 1 (committed) and seeds 2 and 3, no hold line on any seed. clk_core 94.36 (0.07 ns of slack), 93.91, 94.96 MHz; seed 4 misses at 93.48. Links 129.17 to 140.41 against 125 on every seed; host 63.01 to 82.33; oscillator 108.26 to 128.11 | b7f7253, `make seeds` of each part in the release run |
+| Place and route, every clock | met on the committed seed and one other, all four reported | met on all four seeds, no hold line. clk_core 101.35 (seed 1, committed), 100.05, 102.33 and 104.25 MHz against 93.75; links 147.28 to 167.59 against 125; host 83.00 to 100.03 against 60; oscillator 137.99 to 151.03 against 25 | **not met**: the committed seed 1 misses the core clock at 86.99 MHz, seed 2 at 92.79; seeds 3 and 4 meet at 94.63 and 94.61 MHz. Links 125.57 to 141.70 against 125 on every seed; host 70.17 to 82.28; oscillator 119.88 to 132.75; no hold line on any seed | 2ff470e, `make seeds` of each part in the release run |
 | Hold | no violation | no hold line on any seed | no hold line on any seed | as above |
-| Clock crossings | listed, synchronised, bounded in the routed delays | netlist check: 4,333 paths in 30 crossings, each listed and ending in its synchroniser; routed: seed 1 within every bound, nearest the ready fields (4.96 ns skew against 7) and the ready toggle (3.74 ns against 8) | routed: seed 1 within every bound, nearest the ready fields (6.79 ns skew against 7) and the ready toggle (4.65 ns against 8) | b7f7253, `make crossings` and `make crossing-report` of each part in the release run |
-| Interface budgets | each interface budgeted, assumed figures marked | every budget met on seed 1: host input setup 6.82 ns and hold 1.00 ns of slack, I/O register to fabric 7.60, output setup 2.27 and hold 0.50, OE# to first byte 17.08, turnarounds 4.41 and 10.04; egress skew 41.20 ns against 64 | every budget met on seed 1 with the -7 FPGA figures derived from the -8 ones: input setup 6.30 and hold 1.00, I/O register to fabric 3.72, output setup 1.23 and hold 0.50, OE# to first byte 15.52, turnarounds 3.54 and 8.57; egress skew 41.41 ns | b7f7253, `make io-budget` of each part in the release run |
-| Bitstream | packs | packs: 2,242,973 bytes from seed 1 | packs: 2,242,973 bytes from seed 1 | b7f7253, `make bit` of each part in the release run (not committed, not loaded into a device) |
-| Units out of context | clock plus a third (125 MHz core units, 166 MHz link ports) | link ports met (rx_port 197.55 and 207.60, tx_port 200.44 and 192.34 MHz against 166.67). Not met: nx_core 103.37 and 107.77, copy engine 115.30 and 117.65 MHz against 125 | link ports met (rx_port 171.70, tx_port 184.57 MHz). Not met: nx_core 89.95 (4.1 % below its own clock), copy engine 97.43 MHz against 125 | b7f7253, `make ooc` in the release run |
+| Clock crossings | listed, synchronised, bounded in the routed delays | netlist check: 4,333 paths in 30 crossings, each listed and ending in its synchroniser; routed: seed 1 within every bound, nearest the ready fields (5.93 ns skew against 7) and the ready toggle (3.42 ns against 8) | routed: seed 1 within every bound, nearest the ready fields (4.74 ns skew against 7) and the ready toggle (4.24 ns against 8) | 2ff470e, `make crossings` and `make crossing-report` of each part in the release run |
+| Interface budgets | each interface budgeted, assumed figures marked | every budget met on seed 1: host input setup 6.82 ns and hold 1.00 ns of slack, I/O register to fabric 6.67, output setup 2.27 and hold 0.50, OE# to first byte 17.08, turnarounds 4.44 and 9.99; egress skew 41.20 ns against 64 | every budget met on seed 1 with the -7 FPGA figures derived from the -8 ones: input setup 6.30 and hold 1.00, I/O register to fabric 4.51, output setup 1.23 and hold 0.50, OE# to first byte 15.52, turnarounds 3.57 and 8.76; egress skew 41.41 ns. The target exits 2 because the layout misses the core clock | 2ff470e, `make io-budget` of each part in the release run |
+| Bitstream | packs | packs: 2,242,973 bytes from seed 1 | not made, because seed 1 fails its timing check | 2ff470e, `make bit` of each part in the release run (not committed, not loaded into a device) |
+| Units out of context | clock plus a third (125 MHz core units, 166 MHz link ports) | link ports met (rx_port 210.88 and 202.47, tx_port 200.44 and 192.34 MHz against 166.67). Not met: nx_core 109.75 and 112.21, copy engine 115.30 and 117.65 MHz against 125 | tx_port met (184.57 MHz). Not met: rx_port 162.81 MHz (its ingress RAM read 160.88), nx_core 84.01 (10.4 % below its own clock), copy engine 97.43 MHz against 125 | 2ff470e, `make ooc` in the release run, which exits 2 on the -7 rx_port |
 
 ## Known issues
 
 Every missed target, failing test, unchecked part and known weakness, with its reason.
 
 Timing and implementation
-- The -7 core clock closes with little margin. In the release run of b7f7253 the committed
-  seed 1 has 0.07 ns of slack (94.36 MHz against 93.75), seeds 2 and 3 reach 93.91 and
-  94.96 MHz, and seed 4 misses at 93.48 MHz. The worst path of seed 1 is 10.60 ns, from a
-  tracker's link up synchroniser to the sequencer's vote count, and like the other near
-  paths it is mostly routing, so a small change of the netlist can move it. The aim of
-  0.45 ns on -7 is not reached. On -8 the core has 1.3 to 13.9 % of margin over the four
-  seeds.
-- The -7 host clock reaches only 63.01 and 63.28 MHz on seeds 2 and 3 against 60 (77.23 on
-  the committed seed). On seed 2 the bridge's program write data reaches an expander's
-  program RAM through one route of 15.21 ns (`make path-report SPEED=7 SEED=2` on the
-  same netlist in the release run of 463c95b). The host input budget's I/O register to
-  fabric term keeps 3.72 ns on seed 1 and would keep 0.80 ns on seed 2.
+- The -7 core clock misses on the committed seed, so the -7 place and route target is not
+  met. In the release run of 2ff470e seed 1 reaches 86.99 MHz against 93.75 (0.83 ns
+  short) and seed 2 92.79 MHz, while seeds 3 and 4 meet at 94.63 and 94.61 MHz with 0.04
+  and 0.03 ns of slack. The 15 failing endpoints of seed 1 are all the sequencer's egress
+  wait and room counters, whose restart takes seven LUTs from the frame end registers and
+  one 2.75 ns route. Every other core path of that seed has at least 0.07 ns
+  (`make path-report SPEED=7 SEED=1`, same netlist in an implementation run of f210f86).
+  The near paths are mostly routing inside the sequencer, which spans about 35 rows, and
+  they move with each netlist change. The layout of 022e3ac missed seed 1 by 0.13 ns on
+  the board reset's 4.22 ns route into the region owed registers, which f210f86 removes
+  (`runs/release_2ff470e.md`), and the release of b7f7253 met seed 1 with 0.07 ns. We
+  expect closing -7 to need less logic depth in the sequencer's restart, clear and hold
+  terms. On -8 the core has 6.7 to 11.2 % of margin over the four seeds.
+- The -7 host clock reaches 70.17 MHz on seed 3 against 60, and 77.34 to 82.28 MHz on the
+  other seeds (release run of 2ff470e). On seed 1 the worst host path is the bridge's
+  program write data into an expander's list length RAM, 10.30 of its 12.40 ns routing;
+  the paths of seed 3 were not read. The host input budget's I/O register to fabric term
+  keeps 4.51 ns on seed 1.
 - When a few endpoints cannot be met, nextpnr's timing-driven rip-up runs on to the
   router's limit of 1,500 iterations (about 40 minutes on -7), so `flow/pnr.sh` stops a run
   after 50 minutes as a guard, and such a seed counts as missed.
 - nx_core and the copy engine out of context stay below the 125 MHz that would leave a
-  third of margin on both parts (release run of b7f7253): nx_core 103.37 and 107.77 MHz on
-  -8 and 89.95 on -7, 4.1 % below its own clock, the copy engine 115.30 and 117.65 on -8
+  third of margin on both parts (release run of 2ff470e): nx_core 109.75 and 112.21 MHz on
+  -8 and 84.01 on -7, 10.4 % below its own clock, the copy engine 115.30 and 117.65 on -8
   and 97.43 on -7. Alone on the device with a register on every port, the units have longer
-  routes than the whole-device floorplan gives them, and the whole device meets the core
-  clock on the committed seed of both parts. The link ports meet their aim on both parts.
+  routes than the whole-device floorplan gives them. On -7 the receive port out of context
+  also misses, at 162.81 MHz on its link clock and 160.88 MHz on its ingress RAM read
+  against 166.67 (171.70 in the release run of b7f7253); the transmit port and both ports on -8
+  meet their aim.
 - The floorplan is coarse (sides, edges and the middle third, with fixed RAM sites and the
   link registers in their link regions), because the static placer's global pass ignores
   regions. Synthesis keeps the crossbar's register copies apart only through `keep`
@@ -129,8 +137,9 @@ Timing and implementation
   analysis (a strict expected failure in the flow tests). The design has no such clock.
   The ECLK to SCLK gearing inside the I/O cells is not timed by nextpnr;
   `runs/clock_routing.rst` gives why it is safe and what it assumes.
-- The ready fields' routed skew on -7 seed 1 is 6.79 ns against the bound of 7 (4.96 ns on
-  -8 seed 1), so a new layout can miss it; `make crossing-report` fails then.
+- The ready fields' routed skew is 5.93 ns on -8 seed 1 and 4.74 ns on -7 seed 1 against
+  the bound of 7 (6.79 ns on -7 in the layout of b7f7253), so a new layout can miss it;
+  `make crossing-report` fails then.
 - The crossing report reads an SDF in which the global clock network has no delay, so
   clock skew is not in its figures. The netlist crossing check is structural: it does not
   check Gray coding, whether fields are held while sampled, or RAM read order. The PLL
@@ -197,19 +206,12 @@ Function
 - An expander whose start is decided in the cycle of its port's drop is busy for one cycle
   before the abort. The unit testbench sees nothing written in that cycle, and no
   top-level check looks at that cycle alone.
-- A loss of the reference stops the core clock before the core reset, which clears the
-  swap state synchronously. Through the PLL reset and relock (over 1 ms) the host still
-  sees swap pending and PROG_DATA is refused with 0x01, although the Interface gives a
-  program write during a core reset as carried out. A board reset clears that state as it
-  asserts, a reference loss does not.
 - After a host reset that may have cut a command, the host purges the device and sends
   nothing for longer than the bridge's idle timeout (1.09 ms) before its next command
   (Interface, Commands and status). A pause of that length inside the cut command would
   let its remaining bytes be parsed, a host that keeps sending is never served, and
   commands already in the device when such a reset comes are dropped. The two bridge
   registers that record the cut are never reset and rely on their configuration value.
-- `led[1]` follows link up in the link clock domain and can stay lit through a board reset
-  until the link clocks run again.
 - The start-up bound and spread do not cover a port that first has to discard a stale
   record, which can start up to 4 cycles after the others. The compiler does not model
   it; on the two programs tried it adds 3 and 4 cycles to the first step's tail, which
@@ -234,6 +236,11 @@ Verification
   them. Masks, publication and counters are checked explicitly. The guards of the scripted
   frames in the link partner and the check that the `drop_at_hold` sweep crossed the hold
   limit's close were never seen to fail.
+- In `relock_swap` the simulated PLL restarts the core clock about 0.4 us after the relock
+  write, against over 1 ms on the board, so the program writes queued behind the write can
+  land after the core has run again, and only the STATUS read right behind the write is
+  sure to fall in the reset. `ref_loss_swap` holds the reference off for 3.6 to 19.6 us
+  and checks the program writes while the core is held in reset.
 - In `board_reset_swap` the simulated PLL restarts the core clock about 0.45 us after the
   board reset ends, against over 1 ms on the board, so the scenario sends a PROG_DATA write
   first to meet the stale window. The four-state run never offers the host bridge a byte.
