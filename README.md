@@ -77,7 +77,7 @@ port out of context.
 
 | Item | Target | -8 | -7 | Commit, run |
 |---|---|---|---|---|
-| `make ci` checks | pass | pass (lint, 248 pytest tests and one expected failure, constraints, 14 unit runs, smoke under Verilator and Icarus, 50 short scenarios, four-state run, synthesis, netlist crossing check, packing, 3 planted faults caught) | same checks, not part dependent | 463c95b, `bash .ci/run` in a clean clone with an empty HOME, 14 min 24 s; again in the release run |
+| `make ci` checks | pass | pass (lint, 248 pytest tests and one expected failure, constraints, 14 unit runs, smoke under Verilator and Icarus, 52 short scenarios, four-state run, synthesis, netlist crossing check, packing, 3 planted faults caught) | same checks, not part dependent | 187f267, `bash .ci/run` in a clean clone with an empty HOME, 23 min 30 s; again in the release run of 2ff470e |
 | Top-level scenarios, Verilator | pass | 79 of 79 pass under `make tb-all`, the step rule, reset, relock, paused swap, link recovery, egress wait, start-up and host FIFO flag scenarios among them | same RTL | 2ff470e, `make tb-all` in the release run |
 | Copy rate, full frames back to back | 244 M copies/s | 244.3 M copies/s (`full_rate`, `last_slot`, `collide_dense`, `staggered_start`) | same RTL | as above |
 | Latency, last ingress bit to first egress bit | 1 us | 383 ns at full rate and for the last slot to every port, 415 ns in `collide_dense`, 419 ns worst with resets (`ref_loss_swap`), 895 ns for a step forced late, 878 ns in a hand-ordered program that goes late by design, 575 ns at L = 1 | same RTL | as above |
@@ -218,8 +218,10 @@ Function
   stays inside the budget (DR-53).
 
 Verification
-- CI took 14 min 24 s at 463c95b in a clean clone with an empty HOME. Its longest parts are
-  the 50 short scenarios, pytest and the planted-fault rebuilds.
+- CI took 23 min 30 s at 187f267 in a clean clone with an empty HOME, over the aim of
+  twenty minutes (14 min 24 s at 463c95b with 50 short scenarios). Its longest parts are
+  the 52 short scenarios, among them `relock_swap` and `ref_loss_swap` at about three
+  minutes each, pytest and the planted-fault rebuilds.
 - The primitive models (DELAYF, IDDRX2F, ODDRX2F, ECLKSYNCB, CLKDIVF, EHXPLLL) are written
   from general knowledge of the parts. Assumed: 25 ps per tap, a 100 ps setup and hold
   window, PLL lock after 100 input cycles.
