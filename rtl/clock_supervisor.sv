@@ -34,6 +34,7 @@ module clock_supervisor #(
   // domain resets
   output logic        rst_osc,
   output logic        rst_core,
+  output logic        rst_core_sequencer,
   output logic        rst_board_core,
   output logic        rst_link_l,
   output logic        rst_link_r,
@@ -465,8 +466,10 @@ module clock_supervisor #(
 
   // Domain resets
   // A side's link reset asserts without its clock, which may be the one that has stopped
-  reset_sync core_reset_sync (
-    .clk(clk_core), .rst_in(board_reset || !core_running), .rst_out(rst_core)
+  // The step sequencer takes a copy of its own, because its reset runs into
+  // many sync resets in a region of its own away from the rest of the core
+  reset_sync #(.COPIES(2)) core_reset_sync (
+    .clk(clk_core), .rst_in(board_reset || !core_running), .rst_out({rst_core_sequencer, rst_core})
   );
 
   reset_sync board_core_reset_sync (

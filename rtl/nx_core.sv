@@ -4,6 +4,7 @@ module nx_core
 (
   input  logic                   clk_core,
   input  logic                   rst_core,
+  input  logic                   rst_core_sequencer,
   input  logic                   rst_board_core,
 
   // Receive ports, link domain
@@ -169,7 +170,7 @@ module nx_core
 
   step_sequencer sequencer (
     .clk_core,
-    .rst_core,
+    .rst_core(rst_core_sequencer),
     .rst_board_core,
     .link_up,
     .record_valid,

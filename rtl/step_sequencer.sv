@@ -122,6 +122,7 @@ module step_sequencer
   logic [3:0]  context_next_phase [4];
   logic [3:0]  cleared;
   logic [3:0]  closing;
+  logic [3:0]  closing_quiet;
   logic [3:0]  closed;
   logic [3:0]  late;
   logic [3:0]  parity;
@@ -147,6 +148,10 @@ module step_sequencer
 
   // Per port
   logic [2:0]  attach_step [8];
+  logic [3:0]  attach_at [8];
+  logic [7:0]  attach_tail;
+  logic [3:0]  expander_at [8];
+  logic [7:0]  expander_tail;
   logic [7:0]  ahead;
   logic [7:0]  open_valid;
   logic [2:0]  open_step [8];
@@ -200,7 +205,10 @@ module step_sequencer
   logic        retire;
   logic        retired_last;
   logic [3:0]  vote_count [4];
+  logic [3:0]  vote_records [4];
+  logic [3:0]  vote_expect;
   logic [3:0]  vote_total;
+  logic [3:0]  counted_total;
 
   // Vote on the oldest step
   logic [3:0]  vote_index;
@@ -413,13 +421,35 @@ module step_sequencer
     end
   end
 
+  // One-hot copies of the attach and expander entries, and whether each pointer is at the
+  // tail, kept beside the step pointers for the wide decisions
+  logic [7:0] leave;
+  logic [7:0] start_now;
+  logic       create;
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 8; p++) begin
+      if (rst_core) begin
+        attach_at[p] <= 4'd1 << reset_step[1:0];
+        expander_at[p] <= 4'd1 << reset_step[1:0];
+        attach_tail[p] <= 1'b1;
+        expander_tail[p] <= 1'b1;
+      end else begin
+        if (leave[p]) attach_at[p] <= {attach_at[p][2:0], attach_at[p][3]};
+        if (start_now[p]) expander_at[p] <= {expander_at[p][2:0], expander_at[p][3]};
+        attach_tail[p] <= attach_step[p] + 3'(leave[p]) == tail + 3'(create);
+        expander_tail[p] <= expander_step[p] + 3'(start_now[p]) == tail + 3'(create);
+      end
+    end
+  end
+
   // A closing step takes no new record, and neither does the newest step while a rename
   // is decided
   always_comb begin
     for (int r = 0; r < 4; r++) entry_shut[r] = closed[r] || closing[r];
     for (int p = 0; p < 8; p++) begin
       attach_entry[p] = attach_step[p][1:0];
-      take[p] = checked[p] && record_valid[p] && link_up[p] && !entry_shut[attach_entry[p]]
+      take[p] = checked[p] && record_valid[p] && link_up[p] && !(|(entry_shut & attach_at[p]))
         && !record_held[p] && !((rename_hold || rename_go) && attach_entry[p] == newest_entry);
       ahead_next[p] = take[p] && !check_match[p] && check_ahead[p];
       pop_next[p] = take[p] && !ahead_next[p];
@@ -427,16 +457,29 @@ module step_sequencer
   end
 
   logic [7:0] pop_matched;
+  logic [3:0] pop_entry [8];
+  logic [3:0] pop_matched_entry [8];
 
+  // The entry of a pop is registered with it, one-hot. A port cannot move on to its next
+  // step in the cycle of a pop decision, because the take found its step open and no
+  // earlier pop or ahead record in flight.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       record_pop <= '0;
       pop_matched <= '0;
       ahead <= '0;
+      for (int p = 0; p < 8; p++) begin
+        pop_entry[p] <= '0;
+        pop_matched_entry[p] <= '0;
+      end
     end else begin
       record_pop <= pop_next;
       pop_matched <= pop_next & check_match;
       ahead <= ahead_next;
+      for (int p = 0; p < 8; p++) begin
+        pop_entry[p] <= {4{pop_next[p]}} & attach_at[p];
+        pop_matched_entry[p] <= {4{pop_next[p] && check_match[p]}} & attach_at[p];
+      end
     end
   end
 
@@ -460,8 +503,8 @@ module step_sequencer
       pop_into[r] = 1'b0;
       pop_matched_into[r] = 1'b0;
       for (int p = 0; p < 8; p++) begin
-        if (record_pop[p] && attach_entry[p] == 2'(r)) pop_into[r] = 1'b1;
-        if (pop_matched[p] && attach_entry[p] == 2'(r)) pop_matched_into[r] = 1'b1;
+        if (pop_entry[p][r]) pop_into[r] = 1'b1;
+        if (pop_matched_entry[p][r]) pop_matched_into[r] = 1'b1;
       end
     end
   end
@@ -484,6 +527,7 @@ module step_sequencer
   logic [7:0] end_seen [4];
   logic [7:0] end_bad_seen [4];
   logic [7:0] end_now [4];
+  logic [1:0] end_any [4];
   logic [7:0] end_bad_now [4];
   logic [7:0] match_end_bits [4];
   logic [7:0] match_end_seen_bits [4];
@@ -519,12 +563,12 @@ module step_sequencer
     for (int r = 0; r < 4; r++) begin
       for (int p = 0; p < 8; p++) begin
         early_seen[r][p] = prior_open[r]
-          && ((attach[p] && attach_entry[p] == 2'(r) && record_ended[p] && ahead_held[p])
+          && ((attach[p] && attach_at[p][r] && record_ended[p] && ahead_held[p])
               || (frame_end[p] && open_valid[p] && open_step[p][1:0] == 2'(r) && open_ahead[p]
                   && !dropped[r][p]));
         early_good_seen[r][p] = early_seen[r][p]
-          && (attach[p] && attach_entry[p] == 2'(r) ? record_crc_ok[p] : frame_crc_ok[p]);
-        attach_end[r][p] = attach[p] && attach_entry[p] == 2'(r) && record_ended[p]
+          && (attach[p] && attach_at[p][r] ? record_crc_ok[p] : frame_crc_ok[p]);
+        attach_end[r][p] = attach[p] && attach_at[p][r] && record_ended[p]
                            && !(ahead_held[p] && prior_open[r]);
         later_end[r][p] = frame_end[p] && open_valid[p] && open_step[p][1:0] == 2'(r)
                           && !dropped[r][p] && !(open_ahead[p] && prior_open[r]);
@@ -542,18 +586,21 @@ module step_sequencer
     for (int r = 0; r < 4; r++) begin
       if (rst_core) begin
         end_now[r] <= '0;
+        end_any[r] <= '0;
         end_bad_now[r] <= '0;
         match_end_bits[r] <= '0;
         early_now[r] <= '0;
         early_good_now[r] <= '0;
       end else if (closed[r] || closing[r]) begin
         end_now[r] <= '0;
+        end_any[r] <= '0;
         end_bad_now[r] <= '0;
         match_end_bits[r] <= '0;
         early_now[r] <= '0;
         early_good_now[r] <= '0;
       end else begin
         end_now[r] <= end_seen[r];
+        end_any[r] <= {|end_seen[r][7:4], |end_seen[r][3:0]};
         end_bad_now[r] <= end_bad_seen[r];
         match_end_bits[r] <= match_end_seen_bits[r];
         early_now[r] <= early_seen[r];
@@ -562,11 +609,13 @@ module step_sequencer
     end
   end
 
-  // The ends are registered per port and only ORed where the window counters use them
+  // The ends are registered per port and only ORed where the window counters use them.
+  // Any end of a step also has its own register, in two halves, for the counters and flags
+  // that restart on it.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       match_end_now[r] = |match_end_bits[r];
-      any_end_now[r] = |end_now[r];
+      any_end_now[r] = |end_any[r];
     end
   end
 
@@ -611,7 +660,7 @@ module step_sequencer
   // port has already reached the tail
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      missing_now[p] = closing[attach_entry[p]] && attach_step[p] != tail;
+      missing_now[p] = |(closing & attach_at[p]) && !attach_tail[p];
       dropped_port_now[p] = 1'b0;
       crc_error_now[p] = 1'b0;
       early_port_now[p] = 1'b0;
@@ -687,6 +736,12 @@ module step_sequencer
   // it was a valid candidate
   logic [2:0] vote_index_b;
 
+  // The voter count of a step with an expectation is the registered count of the counted
+  // ports, which is the same one cycle on
+  always_comb begin
+    for (int r = 0; r < 4; r++) vote_count[r] = vote_expect[r] ? counted_total : vote_records[r];
+  end
+
   assign vote_index_b = 3'(vote_index - 4'd2);
   assign vote_majority = vote_valid_b && vote_agree_b[vote_index_b]
     && {popcount(vote_agree_b), 1'b0} > {1'b0, vote_total};
@@ -725,6 +780,7 @@ module step_sequencer
   // counters to it.
   logic [6:0]        egress_wait [4];
   logic signed [7:0] egress_room [4];
+  logic [3:0]        egress_stop;
   logic [8:0]        spacing_rest;
   logic [10:0]       spacing_left;
   logic [10:0]       egress_due;
@@ -733,12 +789,14 @@ module step_sequencer
 
   always_ff @(posedge clk_core) begin
     for (int r = 0; r < 4; r++) begin
-      if (rst_core || any_end_now[r] || (closing[r] && !soft_open[r])) begin
+      if (rst_core || any_end_now[r] || closing_quiet[r]) begin
         egress_wait[r] <= 7'd1;
         egress_room[r] <= 8'(EGRESS_CYCLES - 5);
-      end else if (egress_wait[r] != 7'h7F) begin
+        egress_stop[r] <= 1'b0;
+      end else if (!egress_stop[r]) begin
         egress_wait[r] <= egress_wait[r] + 7'd1;
         egress_room[r] <= egress_room[r] - 8'sd1;
+        egress_stop[r] <= egress_wait[r] == 7'h7E;
       end
     end
   end
@@ -748,9 +806,17 @@ module step_sequencer
     egress_due = {4'b0000, egress_wait[head_entry]} + 11'd1 + (spacing_left[10] ? 11'd0 : spacing_left);
   end
 
+  // Each entry is compared before the head picks one, so the head pointer is not in front
+  // of the comparators
+  logic [3:0] overdue_entry;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) overdue_entry[r] = $signed({2'b00, spacing_rest}) > 11'(egress_room[r]);
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst_core) overdue <= 1'b0;
-    else overdue <= $signed({2'b00, spacing_rest}) > 11'(egress_room[head_entry]);
+    else overdue <= overdue_entry[head_entry];
   end
 
 `ifndef SYNTHESIS
@@ -802,7 +868,8 @@ module step_sequencer
       withheld <= 1'b0;
       acquire_now <= 1'b0;
       retired_last <= 1'b0;
-      for (int r = 0; r < 4; r++) vote_count[r] <= '0;
+      for (int r = 0; r < 4; r++) vote_records[r] <= '0;
+      vote_expect <= '0;
       vote_total <= '0;
     end else begin
       late_hit <= late_next;
@@ -812,8 +879,8 @@ module step_sequencer
       withheld <= retire_next && publish_allowed && (overdue || drop_empty);
       acquire_now <= (retire_next && vote_reacquire && head_has_expect) || acquire_first;
       retired_last <= retire;
-      for (int r = 0; r < 4; r++)
-        vote_count[r] <= context_expect[r] ? popcount(counted) : popcount(has_record[r] & ~dropped[r]);
+      for (int r = 0; r < 4; r++) vote_records[r] <= popcount(has_record[r] & ~dropped[r]);
+      vote_expect <= context_expect;
       vote_total <= vote_count[head_entry];
     end
   end
@@ -834,7 +901,6 @@ module step_sequencer
   // Expander starts and aborts
   // ---------------------------------------------------------------------------------
 
-  logic [7:0] start_now;
   logic [7:0] expand_now;
   logic [1:0] start_entry [8];
   logic [7:0] started_newest;
@@ -871,9 +937,10 @@ module step_sequencer
   // behind the oldest step, so its next step has a context unless it is the tail.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      started_newest[p] = expander_step[p] == tail;
+      started_newest[p] = expander_tail[p];
       start_entry[p] = expander_step[p][1:0];
-      start_now[p] = startable[start_entry[p]][p] && idle[p] && (!busy[p] || done[p])
+      start_now[p] = |({startable[3][p], startable[2][p], startable[1][p], startable[0][p]} & expander_at[p])
+        && idle[p] && (!busy[p] || done[p])
         && !starts_held && !started_newest[p];
       expand_now[p] = expandable[start_entry[p]][p] && link_up[p]
         && ((live[p] && !flushed[p]) || phase_zero[start_entry[p]]);
@@ -1038,7 +1105,6 @@ module step_sequencer
   // The count is only read after a whole cycle, so it needs no saturation.
   logic [3:0] entry_first;
   logic [3:0] entry_last;
-  logic [7:0] leave;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -1132,7 +1198,6 @@ module step_sequencer
 
   logic       create_next;
   logic       create_pending;
-  logic       create;
   logic       create_swap;
   logic       create_half;
   logic       swap_candidate;
@@ -1166,6 +1231,25 @@ module step_sequencer
 
   assign create_into = create_entry & {4{!acquire_now && !lose_now}};
 
+  // A step closing without a soft window restarts its egress wait. The flag is registered
+  // from the close decision and the next state of the window.
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < 4; r++)
+      closing_quiet[r] <= !rst_core && close_next[r] && (create_into[r] || !(soft_open[r] || any_end_now[r]));
+  end
+
+  // The rename per entry, registered like the create. Its decision needs no create
+  // pending, so the newest entry does not move in between.
+  logic [3:0] rename_entry;
+  logic [3:0] rename_into;
+
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < 4; r++)
+      rename_entry[r] <= !rst_core && rename_go_next && newest_entry == 2'(r);
+  end
+
+  assign rename_into = rename_entry & {4{!acquire_now}};
+
   // Early-end hold after the step before closes. The margin is registered from the
   // lengths, so for two cycles after a create or a rename it would still be the old one.
   // The hold is then kept at zero, which is the rule without the margin. The create and
@@ -1179,7 +1263,7 @@ module step_sequencer
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       length_gain[r] = context_length[r] - context_length[(r + 3) % 4];
-      length_change[r] = create_entry[r] || (rename_go && newest_entry == 2'(r));
+      length_change[r] = create_entry[r] || rename_entry[r];
     end
   end
 
@@ -1261,17 +1345,33 @@ module step_sequencer
   // ahead from behind. An expected step with no link up at all drops the expectation,
   // because nothing paces the steps until the links return. A new context or a change
   // of expectation masks the flags for a cycle, as they were taken from the old entry.
-  logic [2:0] step_offset [4][8];
+  // Whether a port has left each step is registered from the step pointers in front of
+  // their registers. A port that moves on now has one step more of difference.
+  logic [7:0] beyond [4];
+  logic [2:0] context_step_next [4];
+  logic [2:0] offset_next [4][8];
   logic       link_any;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      context_step_next[r] = create_into[r] ? tail : context_step[r];
+      for (int p = 0; p < 8; p++) offset_next[r][p] = attach_step[p] - context_step_next[r];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < 8; p++)
+        if (rst_core) beyond[r][p] <= 1'b1;
+        else if (leave[p]) beyond[r][p] <= offset_next[r][p] <= 3'd3;
+        else beyond[r][p] <= offset_next[r][p] != 3'd0 && offset_next[r][p] <= 3'd4;
+  end
 
   always_comb begin
     link_any = |link_up;
     for (int r = 0; r < 4; r++)
-      for (int p = 0; p < 8; p++) begin
-        step_offset[r][p] = attach_step[p] - context_step[r];
-        gone[r][p] = !link_up[p] || (step_offset[r][p] != 3'd0 && step_offset[r][p] <= 3'd4
-                                     && (!has_record[r][p] || dropped[r][p]));
-      end
+      for (int p = 0; p < 8; p++)
+        gone[r][p] = !link_up[p] || (beyond[r][p] && (!has_record[r][p] || dropped[r][p]));
   end
 
   // Hold limit. Once more than half of the ports with link up have left an expected step
@@ -1282,7 +1382,6 @@ module step_sequencer
   logic [7:0] left_step [4];
   logic [7:0] left_seen [4];
   logic [7:0] settled_seen [4];
-  logic [7:0] counted_seen;
   logic [7:0] in_frame [4];
   logic [3:0] left_majority;
   logic [3:0] none_in_frame;
@@ -1295,7 +1394,7 @@ module step_sequencer
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int p = 0; p < 8; p++) begin
-        left_step[r][p] = counted[p] && step_offset[r][p] != 3'd0 && step_offset[r][p] <= 3'd4
+        left_step[r][p] = counted[p] && beyond[r][p]
                           && (!has_record[r][p] || dropped[r][p]);
         in_frame[r][p] = link_up[p] && has_record[r][p] && matched[r][p] && !ended[r][p]
                        && !dropped[r][p];
@@ -1303,30 +1402,35 @@ module step_sequencer
       held[r] = context_expect[r] && entry_live[r] && !entry_shut[r] && !soft_open[r]
                 && !hard_open[r] && !any_end_now[r] && left_majority[r] && none_in_frame[r]
                 && !pop_matched_into[r] && !created[r] && !created_late[r] && !create_into[r];
-      hold_expired[r] = hold_count[r] == 5'(HOLD);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    counted_seen <= counted;
+    counted_total <= popcount(counted);
     for (int r = 0; r < 4; r++) begin
       left_seen[r] <= left_step[r];
-      left_majority[r] <= {popcount(left_seen[r]), 1'b0} > {1'b0, popcount(counted_seen)};
+      left_majority[r] <= {popcount(left_seen[r]), 1'b0} > {1'b0, counted_total};
       settled_seen[r] <= left_step[r] | (counted & has_record[r] & ended[r]);
-      settled_majority[r] <= {popcount(settled_seen[r]), 1'b0} > {1'b0, popcount(counted_seen)}
-                             || counted_seen == 8'h00;
+      settled_majority[r] <= {popcount(settled_seen[r]), 1'b0} > {1'b0, counted_total}
+                             || counted_total == 4'd0;
       none_in_frame[r] <= !(|in_frame[r]);
     end
     if (rst_core) begin
       created <= '0;
       created_late <= '0;
       for (int r = 0; r < 4; r++) hold_count[r] <= '0;
+      hold_expired <= '0;
     end else begin
       created_late <= created;
       for (int r = 0; r < 4; r++) begin
-        created[r] <= create && tail_entry == 2'(r);
-        if (!held[r]) hold_count[r] <= '0;
-        else if (!hold_expired[r]) hold_count[r] <= hold_count[r] + 5'd1;
+        created[r] <= create_into[r];
+        if (!held[r]) begin
+          hold_count[r] <= '0;
+          hold_expired[r] <= 1'b0;
+        end else if (!hold_expired[r]) begin
+          hold_count[r] <= hold_count[r] + 5'd1;
+          hold_expired[r] <= hold_count[r] == 5'(HOLD - 1);
+        end
       end
     end
   end
@@ -1426,7 +1530,7 @@ module step_sequencer
         if ((clear_state == CLEAR_WAIT && !clear_busy && clear_step[1:0] == 2'(r))
             || (clear_skip && clear_entry == 2'(r)))
           cleared[r] <= 1'b1;
-        if ((create && tail_entry == 2'(r) && !cleared_ahead) || (rename_now && newest_entry == 2'(r))
+        if ((create_into[r] && !cleared_ahead) || rename_into[r]
             || (clear_go && clear_ahead && clear_entry == 2'(r)))
           cleared[r] <= 1'b0;
       end
@@ -1557,7 +1661,7 @@ module step_sequencer
       for (int r = 0; r < 4; r++) begin
         if (retire && head_entry == 2'(r)) context_valid[r] <= 1'b0;
         if (acquire_now || (lose_now && !closed[r])) context_expect[r] <= 1'b0;
-        if (create && tail_entry == 2'(r)) begin
+        if (create_into[r]) begin
           context_valid[r] <= 1'b1;
           context_expect[r] <= acquired;
           context_half[r] <= create_half;
@@ -1567,7 +1671,7 @@ module step_sequencer
           context_length[r] <= run_length[create_half];
           context_next_phase[r] <= create_successor[27:24];
         end
-        if (rename_now && newest_entry == 2'(r)) begin
+        if (rename_into[r]) begin
           context_half[r] <= !active_half;
           context_length[r] <= renamed_length;
           context_next_phase[r] <= renamed_successor[27:24];
@@ -1623,7 +1727,7 @@ module step_sequencer
         if (late_now && head_entry == 2'(r)) late[r] <= 1'b1;
 
         for (int p = 0; p < 8; p++) begin
-          if (attach[p] && attach_entry[p] == 2'(r)) begin
+          if (attach[p] && attach_at[p][r]) begin
             has_record[r][p] <= 1'b1;
             matched[r][p] <= attach_match[p];
           end
@@ -1634,7 +1738,7 @@ module step_sequencer
 
           // Dropped at the window, attached as it closes, or the link went away under the
           // frame. A port that attaches as its step closes also counts as missing.
-          if (drop_now[r][p] || early_now[r][p] || (attach[p] && attach_entry[p] == 2'(r) && closing[r])
+          if (drop_now[r][p] || early_now[r][p] || (attach[p] && attach_at[p][r] && closing[r])
               || (!link_up[p] && has_record[r][p] && !ended[r][p]))
             dropped[r][p] <= 1'b1;
 
@@ -1656,7 +1760,7 @@ module step_sequencer
           // Off-step headers, only while the step is open: a stale record whose frame
           // ended good, and the early end of a record that left this step as ahead
           if (!entry_shut[r]) begin
-            if (discard[p] && attach_entry[p] == 2'(r) && record_ended[p] && record_crc_ok[p])
+            if (discard[p] && attach_at[p][r] && record_ended[p] && record_crc_ok[p])
               off_step[r][p] <= 1'b1;
             if (frame_end[p] && frame_crc_ok[p] && stale_open[p] && stale_step[p] == context_step[r]
                 && entry_live[r])
@@ -1701,12 +1805,12 @@ module step_sequencer
       cleared_next[r] = (cleared[r] || (clear_state == CLEAR_WAIT && !clear_busy
                                         && clear_step[1:0] == 2'(r))
                          || (clear_skip && clear_entry == 2'(r)))
-        && !(create && tail_entry == 2'(r) && !cleared_ahead) && !(rename_now && newest_entry == 2'(r))
+        && !(create_into[r] && !cleared_ahead) && !rename_into[r]
         && !(clear_go && clear_ahead && clear_entry == 2'(r));
       live_next[r] = (entry_live[r] && !(retire && head_entry == 2'(r)))
-        || (create && tail_entry == 2'(r));
+        || create_into[r];
       shut_next[r] = (closed[r] || closing[r] || late[r] || (late_now && head_entry == 2'(r)))
-        && !(create && tail_entry == 2'(r));
+        && !create_into[r];
     end
   end
 
@@ -1720,7 +1824,7 @@ module step_sequencer
       for (int r = 0; r < 4; r++) begin
         entry_ready[r] <= cleared_next[r] && live_next[r];
         entry_skip[r] <= cleared_next[r] && live_next[r] && shut_next[r];
-        all_finished[r] <= &finished_next[r] && !(create && tail_entry == 2'(r));
+        all_finished[r] <= &finished_next[r] && !create_into[r];
       end
       starts_held <= rename_hold_next || rename_hold;
     end
@@ -1798,7 +1902,7 @@ module step_sequencer
         else if ((discard[p] && record_ended[p])
                  || (frame_end[p] && stale_open[p] && stale_step[p] == attach_step[p]))
           stale_ended[p] <= 1'b1;
-        record_held[p] <= stale_ended[p] && (hard_open[attach_entry[p]] || soft_open[attach_entry[p]]);
+        record_held[p] <= stale_ended[p] && |((hard_open | soft_open) & attach_at[p]);
 
         // Silent with link up: sent nothing in the time of a step that closed on the
         // other ports' frames, and no header since
@@ -1806,7 +1910,7 @@ module step_sequencer
         if (record_valid[p] || !link_up[p])
           silent[p] <= 1'b0;
         else if (missing_now[p] && !heard[p]
-                 && (hard_open[attach_entry[p]] || soft_open[attach_entry[p]]))
+                 && |((hard_open | soft_open) & attach_at[p]))
           silent[p] <= 1'b1;
 
         // Expander. A start needs the previous step done, which has already cleared the
@@ -1990,6 +2094,55 @@ module step_sequencer
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Registered splits against the terms they stand for
+  logic       split_armed;
+  logic [7:0] counted_last;
+  logic [2:0] offset_now [4][8];
+
+  always_comb begin
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < 8; p++) offset_now[r][p] = attach_step[p] - context_step[r];
+  end
+
+  always_ff @(posedge clk_core) begin
+    split_armed <= !rst_core;
+    counted_last <= counted;
+    if (!rst_core && split_armed) begin
+      for (int r = 0; r < 4; r++)
+        assert (egress_stop[r] == (egress_wait[r] == 7'h7F) && hold_expired[r] == (hold_count[r] == 5'(HOLD)))
+          else $error("stop flags of entry %0d: egress %0b, hold %0b", r, egress_stop[r], hold_expired[r]);
+      assert (counted_total == popcount(counted_last))
+        else $error("counted total %0d, ports %02h", counted_total, counted_last);
+      for (int r = 0; r < 4; r++) begin
+        assert (any_end_now[r] == |end_now[r])
+          else $error("any end %0b of entry %0d, ends %02h", any_end_now[r], r, end_now[r]);
+        assert (closing_quiet[r] == (closing[r] && !soft_open[r]))
+          else $error("quiet close %0b of entry %0d", closing_quiet[r], r);
+        assert (create_into[r] == (create && tail_entry == 2'(r)))
+          else $error("create into %0b of entry %0d", create_into[r], r);
+        assert (rename_into[r] == (rename_now && newest_entry == 2'(r)))
+          else $error("rename into %0b of entry %0d", rename_into[r], r);
+        for (int p = 0; p < 8; p++) begin
+          if (r == 0) begin
+            assert (attach_at[p] == 4'd1 << attach_step[p][1:0] && expander_at[p] == 4'd1 << expander_step[p][1:0])
+              else $error("entries of port %0d: attach %b, expander %b", p, attach_at[p], expander_at[p]);
+            assert (attach_tail[p] == (attach_step[p] == tail) && expander_tail[p] == (expander_step[p] == tail))
+              else $error("tail flags of port %0d: attach %0b, expander %0b", p, attach_tail[p], expander_tail[p]);
+          end
+          assert (beyond[r][p] == (offset_now[r][p] != 3'd0 && offset_now[r][p] <= 3'd4))
+            else $error("port %0d beyond entry %0d is %0b, offset %0d", p, r, beyond[r][p],
+                        offset_now[r][p]);
+          assert (pop_entry[p][r] == (record_pop[p] && attach_entry[p] == 2'(r)))
+            else $error("pop of port %0d into entry %0d", p, r);
+          assert (pop_matched_entry[p][r] == (pop_matched[p] && attach_entry[p] == 2'(r)))
+            else $error("matched pop of port %0d into entry %0d", p, r);
+        end
+      end
+    end
+  end
+`endif
 
   // ---------------------------------------------------------------------------------
   // Counter events
