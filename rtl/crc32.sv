@@ -9,10 +9,10 @@ module crc32
   output logic [31:0]      crc_out
 );
 
-  function automatic logic [31:0] shift(input logic [31:0] crc, input logic [WIDTH-1:0] bits);
+  function automatic logic [31:0] shift(input logic [31:0] crc, input logic [WIDTH-1:0] data_bits);
     for (int i = WIDTH - 1; i >= 0; i--) begin
-      if (crc[31] ^ bits[i]) crc = {crc[30:0], 1'b0} ^ CRC_POLY;
-      else                   crc = {crc[30:0], 1'b0};
+      if (crc[31] ^ data_bits[i]) crc = {crc[30:0], 1'b0} ^ CRC_POLY;
+      else                        crc = {crc[30:0], 1'b0};
     end
     return crc;
   endfunction

@@ -27,8 +27,11 @@ module rx_lane
   output logic        word_prev_idle,
   output logic        word_prev_train,
   output logic        word_prev_sync,
-  output logic        word_prev2_fill,
+  output logic        word_h0,
+  output logic        word_prev_h0,
+  output logic        word_expected,
   output logic        word_valid,
+  output logic        word_load,
   output logic        trained,
   output logic [6:0]  tap
 );
@@ -97,7 +100,8 @@ module rx_lane
   // The I/O cell's nibble is registered in the fabric before anything reads
   // it, because the logic behind it may be placed far from the pin. Fill and
   // sync flags are registered with each word to keep the compares out of the
-  // port's deskew and CRC paths.
+  // port's deskew and CRC paths. The port's H0 and expected-word terms are
+  // registered here too, from the flags of the word being replaced.
   logic [3:0]  nibble_reg;
   logic [11:0] history;
   logic [15:0] assembled;
@@ -108,6 +112,7 @@ module rx_lane
 
   assign assembled = {history, nibble_reg};
   assign load      = count == 2'd3 && !hold_count;
+  assign word_load = load;
 
   always_ff @(posedge clk_link) begin
     nibble_reg <= nibble;
@@ -115,6 +120,31 @@ module rx_lane
     if (rst_link)        count <= '0;
     else if (!hold_count) count <= count + 2'd1;
   end
+
+  // Upper bits of the next word, compared a cycle early
+  // The history shifts every cycle, so the history of the next cycle is
+  // {history[7:0], nibble_reg}, and at a load only the newest nibble is left
+  // to compare.
+  logic upper_idle;
+  logic upper_train;
+  logic upper_sync;
+  logic upper_zero;
+  logic upper_ones;
+  logic next_idle;
+  logic next_train;
+  logic next_h0;
+
+  always_ff @(posedge clk_link) begin
+    upper_idle  <= {history[7:0], nibble_reg} == IDLE_LANE_WORD[15:4];
+    upper_train <= {history[7:0], nibble_reg} == TRAIN_LANE_WORD[15:4];
+    upper_sync  <= history[7:0] == SYNC_BYTE;
+    upper_zero  <= {history[7:0], nibble_reg} == 12'h000;
+    upper_ones  <= {history[7:0], nibble_reg} == 12'hFFF;
+  end
+
+  assign next_idle  = upper_idle && nibble_reg == IDLE_LANE_WORD[3:0];
+  assign next_train = upper_train && nibble_reg == TRAIN_LANE_WORD[3:0];
+  assign next_h0    = upper_sync && (word_idle || word_train);
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -126,7 +156,9 @@ module rx_lane
       word_prev_idle  <= 1'b0;
       word_prev_train <= 1'b0;
       word_prev_sync  <= 1'b0;
-      word_prev2_fill <= 1'b0;
+      word_h0         <= 1'b0;
+      word_prev_h0    <= 1'b0;
+      word_expected   <= 1'b0;
       word_static     <= 1'b0;
       word_valid      <= 1'b0;
     end else begin
@@ -134,14 +166,16 @@ module rx_lane
       if (load) begin
         word            <= assembled;
         word_prev       <= word;
-        word_idle       <= assembled == IDLE_LANE_WORD;
-        word_train      <= assembled == TRAIN_LANE_WORD;
-        word_sync       <= assembled[15:8] == SYNC_BYTE;
+        word_idle       <= next_idle;
+        word_train      <= next_train;
+        word_sync       <= upper_sync;
         word_prev_idle  <= word_idle;
         word_prev_train <= word_train;
         word_prev_sync  <= word_sync;
-        word_prev2_fill <= word_prev_idle || word_prev_train;
-        word_static     <= assembled == 16'h0000 || assembled == 16'hFFFF;
+        word_h0         <= next_h0;
+        word_prev_h0    <= word_h0;
+        word_expected   <= next_idle || next_train || next_h0 || word_h0;
+        word_static     <= upper_zero && nibble_reg == 4'h0 || upper_ones && nibble_reg == 4'hF;
         word_valid      <= 1'b1;
       end
     end
@@ -160,6 +194,7 @@ module rx_lane
   logic [3:0]  word_rotations;
   logic [3:0]  rotor_match;
   logic [1:0]  match_step;
+  logic        match_live;
   logic        scan_first;
   logic        seen_rotation;
   logic        seen_bit_aligned;
@@ -174,6 +209,7 @@ module rx_lane
     word_rotations <= nibble_rotations(word);
     rotor_match    <= nibble_rotations(rotor);
     match_step     <= rotor_step;
+    match_live     <= rotor_step != 2'd0;
     if (load) begin
       rotor      <= rotate_left(assembled, 1);
       rotor_step <= 2'd1;
@@ -214,7 +250,7 @@ module rx_lane
 
         // A slip holds the count for a cycle, and the rotor's fourth step
         // is then a whole-nibble turn that the word's own flags cover
-        if (match_step != 2'd0 && |rotor_match) begin
+        if (match_live && |rotor_match) begin
           seen_rotation  <= 1'b1;
           seen_offset    <= rotor_offset;
           seen_in_window <= rotor_offset == window_offset;
@@ -262,6 +298,7 @@ module rx_lane
   logic [3:0]  slips;
   logic [1:0]  good_words;
   logic        run_continues;
+  logic        run_longer;
   logic [6:0]  next_run_start;
   logic [7:0]  next_run_length;
 
@@ -291,7 +328,62 @@ module rx_lane
     window_in_run <= window_offset == run_offset;
   end
 
-  assign run_continues = window_stable && run_length != 0 && window_in_run;
+  // Run and best lengths, compared a cycle early
+  // Neither length changes in the WINDOW cycle before TAP_DONE, so their flags
+  // are current there. TAP_BEST takes the compare of the new run length from
+  // TAP_DONE, where a continued run is longer than the best one if it was at
+  // least as long before, and a new run of one tap only if there is no best.
+  logic run_started;
+  logic run_not_shorter;
+  logic best_empty;
+
+  always_ff @(posedge clk_link) begin
+    run_started     <= run_length != 8'd0;
+    run_not_shorter <= run_length >= best_length;
+    best_empty      <= best_length == 8'd0;
+    run_longer      <= run_continues ? run_not_shorter : window_stable && best_empty;
+  end
+
+  assign run_continues = window_stable && run_started && window_in_run;
+
+  // Centre compare, one step early
+  // CENTRE follows CENTRE_LOAD, which loads tap 0, or STEP_LOW, which moves the
+  // tap up by one, so the compare is made on the tap that CENTRE will see. The
+  // target is set two cycles before the first CENTRE and then holds.
+  logic [6:0] target_before;
+  logic       step_hit;
+  logic       centre_hit;
+
+  always_ff @(posedge clk_link) begin
+    target_before <= target - 7'd1;
+    step_hit      <= tap == target_before;
+    centre_hit    <= state == CENTRE_LOAD ? target == 7'd0 : step_hit;
+  end
+
+  // Alignment limits, a cycle late
+  // Both counts change only on a lane word, and ALIGN_CHECK reads the flag on
+  // the next one, at least four cycles later.
+  logic align_give_up;
+
+  always_ff @(posedge clk_link)
+    align_give_up <= slips == MAX_SLIPS || align_words == ALIGN_TIMEOUT_LAST;
+
+`ifndef SYNTHESIS
+  // Every early flag must equal its compare in the state that reads it
+  always @(posedge clk_link) begin
+    if (!restart && state == TAP_DONE && run_started != (run_length != 8'd0))
+      $fatal(1, "rx_lane: run started %b with run length %0d", run_started, run_length);
+    if (!restart && state == TAP_BEST && run_longer != (run_length > best_length))
+      $fatal(1, "rx_lane: run longer %b with lengths %0d and %0d", run_longer, run_length,
+             best_length);
+    if (!restart && state == CENTRE && centre_hit != (tap == target))
+      $fatal(1, "rx_lane: centre hit %b at tap %0d for target %0d", centre_hit, tap, target);
+    if (!restart && state == ALIGN_CHECK && word_valid
+        && align_give_up != (slips == MAX_SLIPS || align_words == ALIGN_TIMEOUT_LAST))
+      $fatal(1, "rx_lane: give-up %b after %0d slips and %0d words", align_give_up, slips,
+             align_words);
+  end
+`endif
 
   always_comb begin
     next_run_start  = run_start;
@@ -304,10 +396,20 @@ module rx_lane
     end
   end
 
+  // I/O cell controls
+  // These flops sit by the pin, far from the training logic, so they take their
+  // own copy of the restart and leave the main one to the state machine.
+  logic restart_io;
+
+  (* keep *) always_ff @(posedge clk_link) restart_io <= rst_link || retrain;
+
   always_ff @(posedge clk_link) begin
-    delay_loadn <= 1'b1;
-    delay_move  <= 1'b0;
-    align_word  <= 1'b0;
+    delay_loadn <= restart_io || !(state == LOAD_ZERO || (state == CENTRE_LOAD && !eye_short));
+    delay_move  <= !restart_io && state == STEP_HIGH;
+    align_word  <= !restart_io && state == SLIP_BIT;
+  end
+
+  always_ff @(posedge clk_link) begin
     hold_count  <= 1'b0;
 
     if (restart) begin
@@ -338,7 +440,6 @@ module rx_lane
 
         // Sweep
         LOAD_ZERO: begin
-          delay_loadn <= 1'b0;
           tap         <= '0;
           run_length  <= '0;
           best_length <= '0;
@@ -401,7 +502,7 @@ module rx_lane
         // sending, so the run that begins here would be cut by the start of
         // fill rather than by the eye. The sweep starts again from tap 0.
         TAP_BEST: begin
-          if (run_length > best_length) begin
+          if (run_longer) begin
             best_start  <= run_start;
             best_length <= run_length;
           end
@@ -411,8 +512,7 @@ module rx_lane
         end
 
         STEP_HIGH: begin
-          delay_move <= 1'b1;
-          state      <= STEP_LOW;
+          state <= STEP_LOW;
         end
 
         STEP_LOW: begin
@@ -435,7 +535,6 @@ module rx_lane
           if (eye_short) begin
             state <= LOAD_ZERO;
           end else begin
-            delay_loadn <= 1'b0;
             tap         <= '0;
             centring    <= 1'b1;
             state       <= CENTRE;
@@ -443,7 +542,7 @@ module rx_lane
         end
 
         CENTRE: begin
-          if (tap == target) begin
+          if (centre_hit) begin
             words       <= '0;
             align_words <= '0;
             slips       <= '0;
@@ -463,7 +562,7 @@ module rx_lane
 
         ALIGN_CHECK: if (word_valid) begin
           align_words <= align_words + 9'd1;
-          if (slips == MAX_SLIPS || align_words == ALIGN_TIMEOUT_LAST) begin
+          if (align_give_up) begin
             state <= LOAD_ZERO;
           end else if (!seen_rotation) begin
             good_words <= '0;
@@ -483,7 +582,6 @@ module rx_lane
         end
 
         SLIP_BIT: begin
-          align_word <= 1'b1;
           words      <= '0;
           good_words <= '0;
           state      <= ALIGN_SETTLE;

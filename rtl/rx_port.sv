@@ -51,12 +51,17 @@ module rx_port
 
   // Port reset
   // The side's reset crosses the die to every port, so each port registers it
-  // once and drives its own wide fanout from there. The register is kept,
+  // once and drives its own wide fanout from there. The registers are kept,
   // because synthesis would otherwise merge the equal registers of all ports
-  // back into one.
-  logic rst_port;
+  // back into one. The CRC and each lane take their own copy, registered in the
+  // same cycle.
+  logic       rst_port;
+  logic       rst_crc;
+  logic [1:0] rst_lane;
 
   (* keep *) always_ff @(posedge clk_link) rst_port <= rst_link;
+  (* keep *) always_ff @(posedge clk_link) rst_crc <= rst_link;
+  (* keep *) always_ff @(posedge clk_link) rst_lane <= {2{rst_link}};
 
   // Lanes
   logic             retrain;
@@ -68,14 +73,17 @@ module rx_port
   logic [1:0]       lane_prev_idle;
   logic [1:0]       lane_prev_train;
   logic [1:0]       lane_prev_sync;
-  logic [1:0]       lane_prev2_fill;
+  logic [1:0]       lane_h0;
+  logic [1:0]       lane_prev_h0;
+  logic [1:0]       lane_expected;
   logic [1:0]       lane_word_valid;
+  logic [1:0]       lane_load;
   logic [1:0]       lane_trained;
 
   for (genvar i = 0; i < LANES; i++) begin : lanes
     rx_lane lane (
       .clk_link(clk_link),
-      .rst_link(rst_port),
+      .rst_link(rst_lane[i]),
       .clk_eclk(clk_eclk),
       .pad(lane_pad[i]),
       .retrain(retrain),
@@ -87,8 +95,11 @@ module rx_port
       .word_prev_idle(lane_prev_idle[i]),
       .word_prev_train(lane_prev_train[i]),
       .word_prev_sync(lane_prev_sync[i]),
-      .word_prev2_fill(lane_prev2_fill[i]),
+      .word_h0(lane_h0[i]),
+      .word_prev_h0(lane_prev_h0[i]),
+      .word_expected(lane_expected[i]),
       .word_valid(lane_word_valid[i]),
+      .word_load(lane_load[i]),
       .trained(lane_trained[i]),
       .tap(tap[i])
     );
@@ -113,35 +124,46 @@ module rx_port
   // words move to lane 1's strobe at the CRC word of the deskew frame, which
   // takes both lanes' newest words and saves up to three cycles of latency.
   logic       strobe;
+  logic       strobe_word;
   logic       strobe_lane1;
+  logic       strobe_lane1_next;
   logic       lane1_later;
   logic [1:0] delay_lane;
-  logic [1:0] h0_now;
-  logic [1:0] h0_before;
-  logic [1:0] lane_expected;
   logic       deskew_found;
   logic       deskew_lost;
   logic       seeking;
   logic [1:0] lane_select;
 
-  assign strobe  = strobe_lane1 ? lane_word_valid[1] : lane_word_valid[0];
   assign seeking = state == SEEK;
 
-  for (genvar i = 0; i < LANES; i++) begin : h0_search
-    assign h0_now[i]        = lane_sync[i] && (lane_prev_idle[i] || lane_prev_train[i]);
-    assign h0_before[i]     = lane_prev_sync[i] && lane_prev2_fill[i];
-    assign lane_expected[i] = lane_idle[i] || lane_train[i] || h0_now[i] || h0_before[i];
-  end
+  // Strobe, registered from the lane loads
+  // The strobe enables every port register, so it is set in the cycle in which
+  // the chosen lane loads its word, from the lane select that the next cycle
+  // will have. The port word takes its own copy.
+  assign strobe_lane1_next = rst_port || state == QUIET ? 1'b0
+                           : strobe && state == CHECK && discard && lane1_later ? 1'b1
+                           : strobe_lane1;
+
+  (* keep *) always_ff @(posedge clk_link)
+    strobe <= !rst_port && (strobe_lane1_next ? lane_load[1] : lane_load[0]);
+  (* keep *) always_ff @(posedge clk_link)
+    strobe_word <= !rst_port && (strobe_lane1_next ? lane_load[1] : lane_load[0]);
+
+`ifndef SYNTHESIS
+  always @(posedge clk_link)
+    if (!rst_port && strobe != (strobe_lane1 ? lane_word_valid[1] : lane_word_valid[0]))
+      $fatal(1, "rx_port: strobe %b against lane strobes %b", strobe, lane_word_valid);
+`endif
 
   // At least one lane must be undelayed, which keeps the latency to one word.
   // Before the deskew frame a lane may show only fill words and the H0 that
   // follows them, so anything else means that the lane has lost its word
   // boundary, for example because the partner was reset.
-  assign deskew_found = (h0_now[0] || h0_before[0]) && (h0_now[1] || h0_before[1])
-                        && (h0_now[0] || h0_now[1]);
+  assign deskew_found = (lane_h0[0] || lane_prev_h0[0]) && (lane_h0[1] || lane_prev_h0[1])
+                        && (lane_h0[0] || lane_h0[1]);
   assign deskew_lost  = !(&lane_expected);
 
-  assign lane_select = seeking ? ~h0_now : delay_lane;
+  assign lane_select = seeking ? ~lane_h0 : delay_lane;
 
   always_ff @(posedge clk_link) begin
     if (rst_port || state == QUIET) begin
@@ -149,8 +171,8 @@ module rx_port
       lane1_later  <= 1'b0;
       delay_lane   <= '0;
     end else if (strobe && seeking && deskew_found) begin
-      lane1_later <= !h0_now[0] && !lane_word_valid[1];
-      delay_lane  <= ~h0_now;
+      lane1_later <= !lane_h0[0] && !lane_word_valid[1];
+      delay_lane  <= ~lane_h0;
     end else if (strobe && state == CHECK && discard && lane1_later) begin
       strobe_lane1 <= 1'b1;
       delay_lane   <= '0;
@@ -158,95 +180,146 @@ module rx_port
   end
 
   // Port word register
-  // The frame logic reads each word in the cycle after its strobe. The word
-  // then shifts up by a half per cycle to feed the CRC, which has gone through
-  // both halves two cycles before the next strobe. That leaves the strobe
-  // cycle of a CRC word to compare it, lane by lane, with the finished CRC.
-  // Whether a word enters the CRC is also decided at its strobe. The state does
-  // not change between a strobe and the read of its word, except that the first
-  // strobe on lane 1 can fall in the read cycle of the CRC word, so CHECK counts
-  // as a gap there.
+  // The frame logic and the CRC read each word in the cycle after its strobe.
+  // Between a strobe and the read of its word the state only moves on from
+  // QUIET or TRAIN, which read no words, or from CHECK to GAP when the first
+  // strobe on lane 1 falls in the read cycle of the CRC word. GAP only reads
+  // words strobed in GAP or CHECK, so it takes fill and H0 flags selected by
+  // the lane delay alone, which do not wait for the lane select.
   logic        select_h0;
   logic        port_valid;
   logic [31:0] port_word;
   logic        port_idle;
   logic        port_train;
+  logic        seek_idle;
+  logic        seek_train;
   logic        port_lost;
   logic        port_h0;
   logic        port_found;
-  logic        port_in_crc;
   logic [1:0]  port_crc_match;
   logic [31:0] crc;
 
-  assign select_h0 = (lane_select[0] ? lane_prev_sync[0] : lane_sync[0])
-                     && (lane_select[1] ? lane_prev_sync[1] : lane_sync[1]);
+  assign select_h0 = (delay_lane[0] ? lane_prev_sync[0] : lane_sync[0])
+                     && (delay_lane[1] ? lane_prev_sync[1] : lane_sync[1]);
 
   always_ff @(posedge clk_link) begin
     if (rst_port) begin
       port_valid     <= 1'b0;
-      port_word      <= '0;
       port_idle      <= 1'b0;
       port_train     <= 1'b0;
+      seek_idle      <= 1'b0;
+      seek_train     <= 1'b0;
       port_lost      <= 1'b0;
       port_h0        <= 1'b0;
       port_found     <= 1'b0;
-      port_in_crc    <= 1'b0;
       port_crc_match <= '0;
     end else begin
       port_valid <= strobe;
       if (strobe) begin
-        port_word   <= {lane_select[0] ? lane_word_prev[0] : lane_word[0],
-                        lane_select[1] ? lane_word_prev[1] : lane_word[1]};
-        port_idle   <= (lane_select[0] ? lane_prev_idle[0] : lane_idle[0])
+        port_idle   <= (delay_lane[0] ? lane_prev_idle[0] : lane_idle[0])
+                       && (delay_lane[1] ? lane_prev_idle[1] : lane_idle[1]);
+        port_train  <= (delay_lane[0] ? lane_prev_train[0] : lane_train[0])
+                       && (delay_lane[1] ? lane_prev_train[1] : lane_train[1]);
+        seek_idle   <= (lane_select[0] ? lane_prev_idle[0] : lane_idle[0])
                        && (lane_select[1] ? lane_prev_idle[1] : lane_idle[1]);
-        port_train  <= seeking ? &lane_train
+        seek_train  <= seeking ? &lane_train
                                : (lane_select[0] ? lane_prev_train[0] : lane_train[0])
                                  && (lane_select[1] ? lane_prev_train[1] : lane_train[1]);
         port_lost   <= deskew_lost;
         port_h0     <= select_h0;
         port_found  <= seeking && deskew_found;
-        port_in_crc <= state == HEADER || state == SLOTS || (seeking && deskew_found)
-                       || ((state == GAP || state == CHECK) && select_h0);
         port_crc_match[0] <= (delay_lane[0] ? lane_word_prev[0] : lane_word[0]) == crc[31:16];
         port_crc_match[1] <= (delay_lane[1] ? lane_word_prev[1] : lane_word[1]) == crc[15:0];
-      end else begin
-        port_word <= {port_word[15:0], 16'h0000};
       end
     end
   end
 
-  // CRC, one half word per link cycle
-  // The register holds the initial value between frames, so a frame needs no
-  // load step.
+  always_ff @(posedge clk_link) begin
+    if (rst_port)         port_word <= '0;
+    else if (strobe_word) port_word <= {lane_select[0] ? lane_word_prev[0] : lane_word[0],
+                                        lane_select[1] ? lane_word_prev[1] : lane_word[1]};
+  end
+
+  // CRC, one word in three link cycles
+  // Over a whole word the update only depends on the CRC XOR the word, so we
+  // register that sum, then the two halves of the shift through it, and then
+  // their XOR. The CRC is final in the strobe cycle of the next word, in time
+  // to compare the CRC word lane by lane. Words are four cycles apart except
+  // across the move to lane 1's strobe, which happens at a CRC word, whose
+  // frame end clears the steps. The register holds the initial value between
+  // frames, so a frame needs no load step.
   logic        crc_take;
-  logic        crc_second;
-  logic [31:0] crc_next;
   logic        crc_good;
   logic        frame_end;
+  logic [31:0] crc_sum;
+  logic        crc_sum_valid;
+  logic [31:0] crc_upper_next;
+  logic [31:0] crc_lower_next;
+  logic [31:0] crc_upper;
+  logic [31:0] crc_lower;
+  logic        crc_halves_valid;
 
-  assign crc_take  = port_valid && port_in_crc;
+  // A word enters the CRC by the state that reads it, CHECK counting as a gap
+  assign crc_take  = port_valid && (state == HEADER || state == SLOTS || (seeking && port_found)
+                                    || ((state == GAP || state == CHECK) && port_h0));
   assign frame_end = port_valid && state == CHECK;
   assign crc_good  = &port_crc_match;
 
   crc32 #(
-    .WIDTH(16)
-  ) crc_step (
-    .crc_in(crc),
-    .data(port_word[31:16]),
-    .crc_out(crc_next)
+    .WIDTH(32)
+  ) crc_upper_shift (
+    .crc_in('0),
+    .data({crc_sum[31:16], 16'h0000}),
+    .crc_out(crc_upper_next)
   );
+
+  crc32 #(
+    .WIDTH(32)
+  ) crc_lower_shift (
+    .crc_in('0),
+    .data({16'h0000, crc_sum[15:0]}),
+    .crc_out(crc_lower_next)
+  );
+
+  always_ff @(posedge clk_link) begin
+    crc_sum   <= crc ^ port_word;
+    crc_upper <= crc_upper_next;
+    crc_lower <= crc_lower_next;
+  end
 
   // Quiet also restarts the CRC. A deskew frame that fails its CRC with lane 1 a cycle
   // behind can fold the next frame's H0 into the register on the way to quiet.
   always_ff @(posedge clk_link) begin
-    if (rst_port || frame_end || state == QUIET) begin
-      crc        <= CRC_INIT;
-      crc_second <= 1'b0;
+    if (rst_crc || frame_end || state == QUIET) begin
+      crc              <= CRC_INIT;
+      crc_sum_valid    <= 1'b0;
+      crc_halves_valid <= 1'b0;
     end else begin
-      crc_second <= crc_take;
-      if (crc_take || crc_second) crc <= crc_next;
+      crc_sum_valid    <= crc_take;
+      crc_halves_valid <= crc_sum_valid;
+      if (crc_halves_valid) crc <= crc_upper ^ crc_lower;
     end
   end
+
+`ifndef SYNTHESIS
+  // The frame logic reads each word in the state of its strobe, but for the moves above
+  state_t strobe_state;
+
+  always @(posedge clk_link) begin
+    if (!rst_port && port_valid && state != strobe_state
+        && !(strobe_state == CHECK && state == GAP)
+        && !(strobe_state == QUIET && state == TRAIN)
+        && !(strobe_state == TRAIN && state == SEEK))
+      $fatal(1, "rx_port: word strobed in %s read in %s", strobe_state.name(), state.name());
+    if (strobe) strobe_state <= state;
+  end
+
+  // No word may reach the CRC, or a CRC word its compare, with a word still in the steps
+  always @(posedge clk_link)
+    if (!rst_port && (crc_take || (strobe && state == CHECK))
+        && (crc_sum_valid || crc_halves_valid))
+      $fatal(1, "rx_port: CRC read with a word in its steps");
+`endif
 
   // Ingress slot buffer
   logic [31:0] ingress [INGRESS_WORDS];
@@ -281,6 +354,22 @@ module rx_port
   // because the core takes it through a synchroniser.
   logic        receiver_up;
   logic [10:0] quiet_count;
+  logic        quiet_end;
+
+  // Quiet count, cleared in every other state
+  // The end compare lags a cycle. It is only read in QUIET, which starts from
+  // zero and counts one a cycle.
+  always_ff @(posedge clk_link) begin
+    if (!rst_port && state == QUIET) quiet_count <= quiet_count + 11'd1;
+    else                             quiet_count <= '0;
+    quiet_end <= quiet_count == 11'(QUIET_CYCLES - 2);
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_link)
+    if (!rst_port && state == QUIET && quiet_end != (quiet_count == 11'(QUIET_CYCLES - 1)))
+      $fatal(1, "rx_port: quiet end %b at count %0d", quiet_end, quiet_count);
+`endif
 
   always_ff @(posedge clk_link) begin
     if (rst_port) link_up <= 1'b0;
@@ -299,7 +388,6 @@ module rx_port
   always_ff @(posedge clk_link) begin
     if (rst_port) begin
       state            <= QUIET;
-      quiet_count      <= '0;
       retrain          <= 1'b1;
       aligned          <= 1'b0;
       partner_training <= 1'b1;
@@ -324,8 +412,7 @@ module rx_port
 
         // Lanes held in reset while frames in flight pass
         QUIET: begin
-          quiet_count <= quiet_count + 11'd1;
-          if (quiet_count == 11'(QUIET_CYCLES - 1)) begin
+          if (quiet_end) begin
             retrain <= 1'b0;
             state   <= TRAIN;
           end
@@ -347,12 +434,11 @@ module rx_port
           end else if (port_lost) begin
             aligned          <= 1'b0;
             partner_training <= 1'b1;
-            quiet_count      <= '0;
             retrain          <= 1'b1;
             state            <= QUIET;
-          end else if (port_idle) begin
+          end else if (seek_idle) begin
             partner_training <= 1'b0;
-          end else if (port_train) begin
+          end else if (seek_train) begin
             partner_training <= 1'b1;
           end
         end
@@ -371,7 +457,6 @@ module rx_port
             receiver_up      <= 1'b0;
             aligned          <= 1'b0;
             partner_training <= 1'b1;
-            quiet_count      <= '0;
             retrain          <= 1'b1;
             if (drops != '1) drops <= drops + 16'd1;
             state <= QUIET;
@@ -408,8 +493,7 @@ module rx_port
             end else begin
               aligned          <= 1'b0;
               partner_training <= 1'b1;
-              quiet_count      <= '0;
-              retrain          <= 1'b1;
+                retrain          <= 1'b1;
               state            <= QUIET;
             end
           end else begin
@@ -424,7 +508,6 @@ module rx_port
           receiver_up      <= 1'b0;
           aligned          <= 1'b0;
           partner_training <= 1'b1;
-          quiet_count      <= '0;
           retrain          <= 1'b1;
           state            <= QUIET;
         end
