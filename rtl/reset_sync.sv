@@ -7,15 +7,27 @@ module reset_sync #(
   output logic [COPIES-1:0] rst_out
 );
 
-  // The last stage is kept once per output, so that each far group of users gets a
-  // reset of the same cycle from a flop of its own
-  (* async_reg = "true", keep *) logic [COPIES+1:0] chain;
+  (* async_reg = "true" *) logic chain [COPIES + 2];
 
   always_ff @(posedge clk or posedge rst_in) begin
-    if (rst_in) chain <= '1;
-    else        chain <= {{COPIES{chain[1]}}, chain[0], 1'b0};
+    if (rst_in) begin
+      chain[0] <= 1'b1;
+      chain[1] <= 1'b1;
+    end else begin
+      chain[0] <= 1'b0;
+      chain[1] <= chain[0];
+    end
   end
 
-  assign rst_out = chain[COPIES+1:2];
+  // The last stage is kept once per output, so that each far group of users gets a
+  // reset of the same cycle from a flop of its own
+  for (genvar i = 0; i < COPIES; i++) begin : last
+    (* keep *) always_ff @(posedge clk or posedge rst_in) begin
+      if (rst_in) chain[2 + i] <= 1'b1;
+      else        chain[2 + i] <= chain[1];
+    end
+
+    assign rst_out[i] = chain[2 + i];
+  end
 
 endmodule

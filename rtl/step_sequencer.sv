@@ -1468,10 +1468,6 @@ module step_sequencer
   assign clear_ahead = !acquired && depth == 3'd1 && clear_next == tail && !create_pending
                        && !cleared_ahead;
   assign clear_entry = clear_next[1:0];
-  assign clear_go = clear_state == CLEAR_IDLE && !rename_hold && !rename_go
-                    && ((clear_next != tail && !cleared_ahead && context_expect[clear_entry])
-                        || clear_ahead)
-                    && region_free[clear_entry];
 
   // A step without an expectation never expands, so nothing writes or sends its region.
   // It is passed over without a clear, and after a core reset the clear ahead starts at
@@ -1480,6 +1476,39 @@ module step_sequencer
 
   assign clear_skip = clear_state == CLEAR_IDLE && !rename_hold && !rename_go
                       && clear_next != tail && !cleared_ahead && !context_expect[clear_entry];
+
+  // Which framers owe the region to be cleared next is registered from the next owed
+  // regions and the next clear pointer, so only the framers' active flags are left in
+  // front of the clear decision
+  logic [3:0] owed_next [8];
+  logic [1:0] clear_entry_next;
+  logic [7:0] owed_at_clear;
+  logic       clear_region_free;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      if (active_rise[p]) owed_next[p] = publish ? 4'd1 << head_entry : 4'd0;
+      else owed_next[p] = owed_after_send[p] | (publish && active_sync[p] ? 4'd1 << head_entry : 4'd0);
+    end
+    clear_entry_next = clear_entry;
+    if (clear_state == CLEAR_IDLE && clear_skip) clear_entry_next = clear_entry + 2'd1;
+    if (clear_state != CLEAR_IDLE && clear_state != CLEAR_ISSUED && !clear_busy)
+      clear_entry_next = clear_step[1:0] + 2'd1;
+    if (rename_now && (clear_next == tail || clear_next == tail + 3'd1)) clear_entry_next = newest_entry;
+    if (rst_core) clear_entry_next = reset_step[1:0];
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 8; p++)
+      owed_at_clear[p] <= !rst_board_sequencer && owed_next[p][clear_entry_next];
+  end
+
+  assign clear_region_free = !(|(active_sync & owed_at_clear));
+
+  assign clear_go = clear_state == CLEAR_IDLE && !rename_hold && !rename_go
+                    && ((clear_next != tail && !cleared_ahead && context_expect[clear_entry])
+                        || clear_ahead)
+                    && clear_region_free;
 
   // The engine raises clear_busy in the cycle after the registered clear_start, which is
   // the cycle the state machine enters CLEAR_WAIT
@@ -2113,6 +2142,8 @@ module step_sequencer
       for (int r = 0; r < 4; r++)
         assert (egress_stop[r] == (egress_wait[r] == 7'h7F) && hold_expired[r] == (hold_count[r] == 5'(HOLD)))
           else $error("stop flags of entry %0d: egress %0b, hold %0b", r, egress_stop[r], hold_expired[r]);
+      assert (clear_region_free == region_free[clear_entry])
+        else $error("free flag %0b of region %0d to clear", clear_region_free, clear_entry);
       assert (counted_total == popcount(counted_last))
         else $error("counted total %0d, ports %02h", counted_total, counted_last);
       for (int r = 0; r < 4; r++) begin
