@@ -170,7 +170,7 @@ module core_regs
   // own cycle.
   localparam int OTHER_WORDS = 9;
 
-  logic [2:0]             select_port;
+  logic [2:0]             select_port [5];
   logic [4:0]             select_kind;
   logic [OTHER_WORDS-1:0] select_other;
   logic                   select_port_range;
@@ -189,7 +189,6 @@ module core_regs
   always_ff @(posedge clk_core) begin
     logic count_range;
     count_range = access_addr[11:3] == COUNT_BASE[11:3];
-    select_port <= count_range ? access_addr[2:0] : access_addr[4:2];
     select_kind <= '0;
     if (count_range) select_kind[4] <= 1'b1;
     else select_kind[{1'b0, access_addr[1:0]}] <= 1'b1;
@@ -219,14 +218,20 @@ module core_regs
     select_we <= access_we;
   end
 
+  // The port select fans out to 640 counter bits, so each counter kind takes a kept copy
+  for (genvar k = 0; k < 5; k++) begin : port_select
+    (* keep *) always_ff @(posedge clk_core)
+      select_port[k] <= access_addr[11:3] == COUNT_BASE[11:3] ? access_addr[2:0] : access_addr[4:2];
+  end
+
   always_ff @(posedge clk_core) begin
     logic [15:0] counter;
     counter = '0;
-    if (select_kind[0]) counter = counter | frames[select_port];
-    if (select_kind[1]) counter = counter | crc_errors[select_port];
-    if (select_kind[2]) counter = counter | flushes[select_port];
-    if (select_kind[3]) counter = counter | drops[select_port];
-    if (select_kind[4]) counter = counter | count_errors[select_port];
+    if (select_kind[0]) counter = counter | frames[select_port[0]];
+    if (select_kind[1]) counter = counter | crc_errors[select_port[1]];
+    if (select_kind[2]) counter = counter | flushes[select_port[2]];
+    if (select_kind[3]) counter = counter | drops[select_port[3]];
+    if (select_kind[4]) counter = counter | count_errors[select_port[4]];
     port_word <= counter;
 
     other_word <= ({32{select_other[0]}} & {31'd0, control_word})
