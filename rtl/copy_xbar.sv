@@ -290,28 +290,35 @@ module copy_xbar
     end
   end
 
-  // Write stage, next to the port's banks
+  // Write stage, next to the port's banks. The grants are one-hot, so the winner is an AND-OR
+  // over the eight sources, built as four kept pair terms and an OR of them. Synthesis
+  // otherwise folds the mux with the clear address and maps it four LUTs deep.
   for (genvar b = 0; b < BANKS; b++) begin : write_stage
+    (* keep *) logic [3:0][38:0] pair;
     logic  [2:0] winner_port;
     logic [38:0] winner;
 
     always_comb begin
-      logic [38:0] source;
+      logic [38:0] source [2];
       winner_port = '0;
-      winner      = '0;
-      for (int e = 0; e < PORTS; e++) begin
-        source = port_request[b / 4][e];
-        if (grant_local[b][0][e]) begin
-          winner_port  = winner_port | 3'(e);
-          winner[9:0]  = winner[9:0] | source[9:0];
+      for (int e = 0; e < PORTS; e++)
+        if (grant_local[b][0][e])
+          winner_port = winner_port | 3'(e);
+      for (int j = 0; j < 4; j++) begin
+        pair[j] = '0;
+        for (int i = 0; i < 2; i++) begin
+          source[i] = port_request[b / 4][2 * j + i];
+          if (grant_local[b][0][2 * j + i])
+            pair[j][9:0] = pair[j][9:0] | source[i][9:0];
+          if (grant_local[b][1][2 * j + i])
+            pair[j][19:10] = pair[j][19:10] | source[i][19:10];
+          if (grant_local[b][2][2 * j + i])
+            pair[j][29:20] = pair[j][29:20] | source[i][29:20];
+          if (grant_local[b][3][2 * j + i])
+            pair[j][38:30] = pair[j][38:30] | source[i][38:30];
         end
-        if (grant_local[b][1][e])
-          winner[19:10] = winner[19:10] | source[19:10];
-        if (grant_local[b][2][e])
-          winner[29:20] = winner[29:20] | source[29:20];
-        if (grant_local[b][3][e])
-          winner[38:30] = winner[38:30] | source[38:30];
       end
+      winner = pair[0] | pair[1] | pair[2] | pair[3];
     end
 
     always_ff @(posedge clk_core) begin

@@ -74,7 +74,6 @@ module fanout_expander
   } queued_copy_t;
 
   typedef struct packed {
-    logic [4:0]  bank;
     logic [4:0]  row;
     logic [31:0] value;
   } skid_entry_t;
@@ -115,6 +114,7 @@ module fanout_expander
   logic [11:0]       ram_write;
   logic  [9:0]       ram_write_address;
   logic  [8:0]       fetch_index;
+  logic              credit_full;
   logic  [9:0]       fetch_address;
   logic [11:0]       fetch_select;
   wire  [11:0][17:0] ram_word;
@@ -164,7 +164,7 @@ module fanout_expander
 
   assign running = state == STEP_RUN;
   assign fetch_credit = queue_count + {2'b00, ram_valid} + {2'b00, word_valid};
-  assign fetch = running && !abort && !list_end && fetch_credit < 3'(QUEUE_DEPTH);
+  assign fetch = running && !abort && !list_end && !credit_full;
 
   always_comb begin
     ram_merged = '0;
@@ -176,27 +176,54 @@ module fanout_expander
     fetched <= ram_merged;
   end
 
-  // Copy queue, with its oldest entry mirrored in a register
+  // Copy queue, with its two oldest entries mirrored in registers (head and second). Each
+  // entry keeps its bank decoded as well, so the head's bank vector is a register.
   queued_copy_t [QUEUE_DEPTH-1:0] queue;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_onehot;
   queued_copy_t head;
-  queued_copy_t head_stay;
-  queued_copy_t head_move;
+  queued_copy_t second;
+  (* keep *) queued_copy_t head_stay;
+  (* keep *) queued_copy_t head_move;
   queued_copy_t incoming;
+  logic [31:0] head_onehot;
+  logic [31:0] second_onehot;
+  logic [31:0] incoming_onehot;
+  (* keep *) logic [31:0] stay_onehot;
+  (* keep *) logic [31:0] move_onehot;
   logic  [1:0] queue_read;
+  logic  [1:0] queue_after;
   logic  [1:0] queue_write;
   logic  [8:0] progress;
   logic        issue;
-  logic        slot_arrived;
+  logic        queue_any;
+  logic        queue_more;
 
   assign incoming.source_slot     = fetched.source_slot;
   assign incoming.ingress_address = step_base + {2'b00, fetched.source_slot};
   assign incoming.bank            = bank_of(fetched);
   assign incoming.row             = fetched.dest_slot[6:2];
   assign incoming.parity_bad      = ^fetched;
+  assign incoming_onehot          = 32'd1 << bank_of(fetched);
 
   always_ff @(posedge clk_core) begin
-    if (word_valid)
-      queue[queue_write] <= incoming;
+    if (word_valid) begin
+      queue[queue_write]        <= incoming;
+      queue_onehot[queue_write] <= incoming_onehot;
+    end
+  end
+
+  // Second entry, valid while the queue holds two or more. After an issue it is the third
+  // entry, or the incoming word that is written there in the same cycle.
+  assign queue_after = queue_read + 2'd2;
+
+  always_ff @(posedge clk_core) begin
+    if (issue && queue_count > 3'd2) begin
+      second        <= queue[queue_after];
+      second_onehot <= queue_onehot[queue_after];
+    end else if (issue || queue_count < 3'd2) begin
+      second        <= incoming;
+      second_onehot <= incoming_onehot;
+    end
   end
 
   // Arrival progress. The count comes from the frame tracker across the die, so the
@@ -205,48 +232,105 @@ module fanout_expander
     progress <= arrived - step_base;
   end
 
-  // Head and its arrival check for both outcomes of issue. Every candidate is compared with
-  // the progress register before the muxes, so issue selects only single bits. This makes
-  // slot_arrived equal to progress > head source slot.
-  logic [QUEUE_DEPTH-1:0] queue_here;
-  logic        incoming_here;
-  logic        head_here;
-  logic        stay_here;
-  logic        move_here;
+  // Head and its arrival for both outcomes of issue. Every candidate is compared with the
+  // progress register before the muxes. Both outcomes of the head are kept as wires, so that
+  // issue and the abort select in the last LUT.
+  (* keep *) logic second_here;
+  (* keep *) logic incoming_here;
+  (* keep *) logic head_here;
 
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++)
-      queue_here[i] = progress > {2'b00, queue[i].source_slot};
-    incoming_here = progress > {2'b00, incoming.source_slot};
-    head_here = progress > {2'b00, head.source_slot};
-  end
+  // Progress above a slot. The low bits are compared by the borrow of a subtraction, which
+  // maps onto the carry chain with one LUT after it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic slot_here(input logic [8:0] count, input logic [6:0] slot);
+    logic [7:0] difference;
+    difference = {1'b0, slot} - {1'b0, count[6:0]};
+    return count[8:7] != 2'b00 || difference[7];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign head_stay = queue_count == 3'd0 ? incoming : head;
-  assign head_move = queue_count[2:1] != 2'b00 ? queue[queue_read + 2'd1] : incoming;
-  assign stay_here = queue_count == 3'd0 ? incoming_here : head_here;
-  assign move_here = queue_count[2:1] != 2'b00 ? queue_here[queue_read + 2'd1] : incoming_here;
+  assign second_here   = slot_here(progress, second.source_slot);
+  assign incoming_here = slot_here(progress, incoming.source_slot);
+  assign head_here     = slot_here(progress, head.source_slot);
+
+  assign queue_any   = queue_count != 3'd0;
+  assign queue_more  = queue_count[2:1] != 2'b00;
+  assign head_stay   = queue_any ? head : incoming;
+  assign head_move   = queue_more ? second : incoming;
+  assign stay_onehot = queue_any ? head_onehot : incoming_onehot;
+  assign move_onehot = queue_more ? second_onehot : incoming_onehot;
 
   always_ff @(posedge clk_core) begin
     if (issue) begin
-      head         <= head_move;
-      slot_arrived <= move_here;
+      head        <= head_move;
+      head_onehot <= move_onehot;
     end else begin
-      head         <= head_stay;
-      slot_arrived <= stay_here;
+      head        <= head_stay;
+      head_onehot <= stay_onehot;
     end
   end
 
   assign ingress_rd_addr = head.ingress_address;
 
-  // Issue: the source slot has arrived and the skid buffer can take the copy
+  // Issue: the head's source slot has arrived and the skid buffer can take the copy.
+  // The two ready registers hold that condition, short of the abort, split by whether a copy
+  // is already in flight behind the offer (ready_one) or not (ready_empty), and a third holds
+  // their OR. They are set from the next queue, arrival and skid state for both outcomes of
+  // issue, so issue itself is one gate with the abort. Both outcomes of take are kept as
+  // wires, so that take from the crossbar selects in the last LUT, and the abort clears
+  // through the reset.
+  logic        ready_empty;
+  logic        ready_one;
+  logic        ready;
+  logic  [1:0] in_flight;
   logic        read_valid;
-  logic  [4:0] read_bank;
-  logic [31:0] read_onehot;
   logic  [4:0] read_row;
   logic  [1:0] skid_count;
+  logic        room_none;
+  logic        room_one;
+  logic        room_some;
+  logic        flight_full;
+  logic        stay_ready;
+  logic        move_ready;
+  (* keep *) logic empty_if_take;
+  (* keep *) logic empty_if_stall;
+  (* keep *) logic one_if_take;
+  (* keep *) logic one_if_stall;
+  (* keep *) logic ready_if_take;
+  (* keep *) logic ready_if_stall;
 
-  assign issue = running && !abort && queue_count != 3'd0 && slot_arrived
-              && ({1'b0, skid_count} + {2'b00, read_valid}) < 3'd2;
+  assign issue = ready && !abort;
+
+  // Skid state
+  assign in_flight   = skid_count + {1'b0, read_valid};
+  assign room_none   = !ready && in_flight == 2'd0;
+  assign room_one    = !ready && in_flight == 2'd1;
+  assign room_some   = !ready && in_flight != 2'd2;
+  assign flight_full = in_flight == 2'd2;
+
+  // Arrival of the head for each outcome of issue
+  assign stay_ready = queue_any ? head_here : word_valid && incoming_here;
+  assign move_ready = queue_more ? second_here : word_valid && incoming_here;
+
+  // Next state for each outcome of take
+  assign empty_if_take  = stay_ready && room_some;
+  assign empty_if_stall = stay_ready && room_none;
+  assign one_if_take    = ready ? move_ready : stay_ready && flight_full;
+  assign one_if_stall   = ready_empty ? move_ready : stay_ready && room_one;
+  assign ready_if_take  = ready ? move_ready : stay_ready;
+  assign ready_if_stall = ready_empty ? move_ready : stay_ready && room_some;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_local || abort) begin
+      ready_empty <= 1'b0;
+      ready_one   <= 1'b0;
+      ready       <= 1'b0;
+    end else begin
+      ready_empty <= take ? empty_if_take : empty_if_stall;
+      ready_one   <= take ? one_if_take : one_if_stall;
+      ready       <= take ? ready_if_take : ready_if_stall;
+    end
+  end
 
   // Offer to the crossbar, oldest first
   skid_entry_t [1:0] skid;
@@ -283,58 +367,53 @@ module fanout_expander
   // write pointer is always free and the write needs no stall term
   always_ff @(posedge clk_core) begin
     if (read_valid)
-      skid[skid_write] <= {read_bank, read_row, ingress_rd_data};
+      skid[skid_write] <= {read_row, ingress_rd_data};
   end
 
-  // Bank of the next cycle's offer for a stall and for a take. Every source is decoded to
-  // one-hot first, and issue, which arrives last, only gates the head's bank in the LUT in
-  // front of the register. An abort clears the offer here rather than through the reset.
-  logic [31:0] head_onehot;
-  logic [31:0] skid_head_onehot;
-  logic [31:0] skid_other_onehot;
-  logic [31:0] other_onehot;
-  logic        head_selected;
+  // Bank of the next cycle's offer. The copies not yet taken form a queue of at most two in
+  // the skid buffer and the read stage, plus the head if it issues. The next offer is the
+  // oldest of them after a take leaves, so we keep the current offer (offer_held) and the copy
+  // behind it (offer_behind) as bank vectors, and take selects between two kept wires in the
+  // last LUT. An abort clears the offer through the synchronous reset of its registers.
+  logic [31:0] offer_held;
+  logic [31:0] offer_behind;
+  (* keep *) logic [31:0] offer_if_take;
+  (* keep *) logic [31:0] offer_if_stall;
   logic [31:0] offer_next;
 
-  assign head_onehot       = 32'd1 << head.bank;
-  assign skid_head_onehot  = 32'd1 << skid[skid_read].bank;
-  assign skid_other_onehot = 32'd1 << skid[~skid_read].bank;
+  assign offer_if_take  = offer_behind | ({32{ready}} & head_onehot);
+  assign offer_if_stall = offer_held | ({32{ready_empty}} & head_onehot);
+  assign offer_next     = take ? offer_if_take : offer_if_stall;
 
-  always_comb begin
-    other_onehot = 32'd0;
-    if (take) begin
-      head_selected = !(skid_count == 2'd2 || (skid_count == 2'd1 && read_valid));
-      if (skid_count == 2'd2)
-        other_onehot = skid_other_onehot;
-      else if (skid_count == 2'd1 && read_valid)
-        other_onehot = read_onehot;
-    end else begin
-      head_selected = skid_count == 2'd0 && !read_valid;
-      if (skid_count != 2'd0)
-        other_onehot = skid_head_onehot;
-      else if (read_valid)
-        other_onehot = read_onehot;
-    end
-    if (cancel)
-      other_onehot = 32'd0;
+  always_ff @(posedge clk_core) begin
+    if (rst_local || abort || take)
+      offer_behind <= '0;
+    else
+      offer_behind <= offer_behind | ({32{ready_one}} & head_onehot);
   end
 
-  assign offer_next = other_onehot | ({32{issue && head_selected}} & head_onehot);
-
   // The crossbar's request rows and its collision check read separate copies, which must not
-  // share logic. Both are kept, because synthesis merges equal registers.
+  // share logic, and the expander reads a third. All are kept, because synthesis merges equal
+  // registers.
   (* keep *) always_ff @(posedge clk_core) begin
-    if (rst_local)
+    if (rst_local || abort)
       offer_onehot <= '0;
     else
       offer_onehot <= offer_next;
   end
 
   (* keep *) always_ff @(posedge clk_core) begin
-    if (rst_local)
+    if (rst_local || abort)
       offer_check <= '0;
     else
       offer_check <= offer_next;
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    if (rst_local || abort)
+      offer_held <= '0;
+    else
+      offer_held <= offer_next;
   end
 
   // Step control
@@ -356,10 +435,6 @@ module fanout_expander
       last_index  <= start_length - 9'd1;
     end
     if (issue)
-      read_bank <= head.bank;
-    if (issue)
-      read_onehot <= head_onehot;
-    if (issue)
       read_row <= head.row;
   end
 
@@ -368,6 +443,7 @@ module fanout_expander
       state           <= STEP_IDLE;
       step_parity_bad <= 1'b0;
       fetch_index     <= '0;
+      credit_full     <= 1'b0;
       list_end        <= 1'b1;
       ram_valid       <= 1'b0;
       word_valid      <= 1'b0;
@@ -401,6 +477,7 @@ module fanout_expander
       // Abort drops every copy that has not reached the crossbar
       if (cancel) begin
         list_end    <= 1'b1;
+        credit_full <= 1'b0;
         ram_valid   <= 1'b0;
         word_valid  <= 1'b0;
         queue_count <= '0;
@@ -415,7 +492,8 @@ module fanout_expander
           fetch_index <= fetch_index + 9'd1;
           list_end    <= fetch_index == last_index;
         end
-        ram_valid  <= fetch;
+        credit_full <= !issue && (credit_full || (fetch && fetch_credit == 3'(QUEUE_DEPTH - 1)));
+        ram_valid   <= fetch;
         word_valid <= ram_valid;
 
         if (word_valid)
