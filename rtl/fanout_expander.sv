@@ -1,10 +1,13 @@
 // Fanout expander: walks one ingress port's copy list for a step and offers each copy to the crossbar
 //
 // The list of the step's half and phase is read ahead from the program RAMs into a four-entry
-// queue. The head copy issues once its source slot has arrived, which reads the ingress buffer,
-// and one cycle later the copy and its value are offered to the crossbar. Offers that the
-// crossbar cannot take wait in a two-entry skid buffer. The request register that the crossbar
-// reads sits here, next to the ingress data, and a take of our own copy loads it.
+// queue. Each RAM is read one cycle early, with the next state of the fetch index, and lands in a
+// register of its own, so the merge of the twelve RAMs starts from registers and a word still
+// reaches the queue two cycles after its fetch. The head copy issues once its source slot has
+// arrived, which reads the ingress buffer, and one cycle later the copy and its value are
+// offered to the crossbar. Offers that the crossbar cannot take wait in a two-entry skid buffer.
+// The request register that the crossbar reads sits here, next to the ingress data, and a take
+// of our own copy loads it.
 module fanout_expander
   import nx_pkg::*;
 #(
@@ -110,12 +113,16 @@ module fanout_expander
   assign start_length = list_length[{start_half, start_phase}];
 
   // Program RAMs, written from clk_host and read in clk_core under the same quasi-static rule.
-  // A RAM that is not selected resets its output to zero, so the read mux is an OR.
+  // A RAM that is not selected clears its landing register, so the read mux is an OR.
   logic [11:0]       ram_write;
   logic  [9:0]       ram_write_address;
   logic  [8:0]       fetch_index;
+  logic  [6:0]       fetch_index_ahead;
+  logic              fetch;
   logic              credit_full;
-  logic  [9:0]       fetch_address;
+  logic  [6:0]       read_index;
+  logic  [2:0]       read_phase;
+  logic  [9:0]       read_address;
   logic [11:0]       fetch_select;
   wire  [11:0][17:0] ram_word;
 
@@ -132,29 +139,40 @@ module fanout_expander
     fetch_select[ram_number(step_half, step_phase[3], fetch_index[8:7])] = 1'b1;
   end
 
-  assign fetch_address = {step_phase[2:0], fetch_index[6:0]};
+  // Read address one cycle ahead, the next state of the fetch index. The index after a fetch
+  // waits in fetch_index_ahead, so fetch only selects. The address follows the index in every
+  // cycle, because a word read while the queue is empty still reaches ingress_rd_addr.
+  assign read_index   = rst_local || (start && idle) ? 7'd0
+                      : fetch ? fetch_index_ahead : fetch_index[6:0];
+  assign read_phase   = start && idle ? start_phase[2:0] : step_phase[2:0];
+  assign read_address = {read_phase, read_index};
 
   for (genvar r = 0; r < PROGRAM_RAMS; r++) begin : program_ram
     logic [COPY_WORD_BITS-1:0] memory [1024];
     logic [COPY_WORD_BITS-1:0] word;
+    logic [COPY_WORD_BITS-1:0] landed;
 
     always_ff @(posedge clk_host) begin
       if (ram_write[r])
         memory[ram_write_address] <= prog_wdata;
     end
 
+    // The landing register takes the RAM output with no logic in front, so it can be placed
+    // next to the RAM. Its select is that of the word read in the cycle before. Note that a
+    // host write to the word under the read address is now seen one core cycle later than a
+    // read at the fetch would see it, which the quasi-static rule leaves unused.
     always_ff @(posedge clk_core) begin
+      word <= memory[read_address];
       if (!fetch_select[r])
-        word <= '0;
+        landed <= '0;
       else
-        word <= memory[fetch_address];
+        landed <= word;
     end
 
-    assign ram_word[r] = word;
+    assign ram_word[r] = landed;
   end
 
   // Fetch pipeline
-  logic        fetch;
   logic        ram_valid;
   logic        word_valid;
   copy_word_t  fetched;
@@ -443,6 +461,7 @@ module fanout_expander
       state           <= STEP_IDLE;
       step_parity_bad <= 1'b0;
       fetch_index     <= '0;
+      fetch_index_ahead <= 7'd1;
       credit_full     <= 1'b0;
       list_end        <= 1'b1;
       ram_valid       <= 1'b0;
@@ -464,6 +483,7 @@ module fanout_expander
               state <= STEP_RUN;
             step_parity_bad <= 1'b0;
             fetch_index     <= '0;
+            fetch_index_ahead <= 7'd1;
             list_end        <= !start_expand || start_length == 9'd0;
           end
         end
@@ -489,8 +509,9 @@ module fanout_expander
         skid_write  <= 1'b0;
       end else begin
         if (fetch) begin
-          fetch_index <= fetch_index + 9'd1;
-          list_end    <= fetch_index == last_index;
+          fetch_index       <= fetch_index + 9'd1;
+          fetch_index_ahead <= fetch_index_ahead + 7'd1;
+          list_end          <= fetch_index == last_index;
         end
         credit_full <= !issue && (credit_full || (fetch && fetch_credit == 3'(QUEUE_DEPTH - 1)));
         ram_valid   <= fetch;
