@@ -194,6 +194,15 @@ module fanout_expander
     fetched <= ram_merged;
   end
 
+  // Second copy of the source slot for the arrival compare, so that fetched can stay next to
+  // the merge and this copy next to the compare. It is kept, because synthesis merges equal
+  // registers.
+  (* keep *) logic [6:0] fetched_slot;
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    fetched_slot <= ram_merged[16:10];
+  end
+
   // Copy queue, with its two oldest entries mirrored in registers (head and second). Each
   // entry keeps its bank decoded as well, so the head's bank vector is a register.
   queued_copy_t [QUEUE_DEPTH-1:0] queue;
@@ -268,7 +277,7 @@ module fanout_expander
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign second_here   = slot_here(progress, second.source_slot);
-  assign incoming_here = slot_here(progress, incoming.source_slot);
+  assign incoming_here = slot_here(progress, fetched_slot);
   assign head_here     = slot_here(progress, head.source_slot);
 
   assign queue_any   = queue_count != 3'd0;
