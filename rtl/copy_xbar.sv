@@ -299,24 +299,26 @@ module copy_xbar
     logic [38:0] winner;
 
     always_comb begin
-      logic [38:0] source [2];
+      logic [38:0] source;
+      logic [38:0] term;
       winner_port = '0;
       for (int e = 0; e < PORTS; e++)
         if (grant_local[b][0][e])
           winner_port = winner_port | 3'(e);
       for (int j = 0; j < 4; j++) begin
-        pair[j] = '0;
+        term = '0;
         for (int i = 0; i < 2; i++) begin
-          source[i] = port_request[b / 4][2 * j + i];
+          source = port_request[b / 4][2 * j + i];
           if (grant_local[b][0][2 * j + i])
-            pair[j][9:0] = pair[j][9:0] | source[i][9:0];
+            term[9:0] = term[9:0] | source[9:0];
           if (grant_local[b][1][2 * j + i])
-            pair[j][19:10] = pair[j][19:10] | source[i][19:10];
+            term[19:10] = term[19:10] | source[19:10];
           if (grant_local[b][2][2 * j + i])
-            pair[j][29:20] = pair[j][29:20] | source[i][29:20];
+            term[29:20] = term[29:20] | source[29:20];
           if (grant_local[b][3][2 * j + i])
-            pair[j][38:30] = pair[j][38:30] | source[i][38:30];
+            term[38:30] = term[38:30] | source[38:30];
         end
+        pair[j] = term;
       end
       winner = pair[0] | pair[1] | pair[2] | pair[3];
     end
