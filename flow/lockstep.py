@@ -36,7 +36,7 @@ def header(text, module):
     if body.lstrip().startswith("#("):
         depth = 0
         start = body.index("#(")
-        for index in range(start, len(body)):
+        for index in range(start + 1, len(body)):
             depth += body[index] == "("
             depth -= body[index] == ")"
             if depth == 0:
