@@ -181,8 +181,9 @@ module rx_port
 
   // Port word register
   // The frame logic and the CRC read each word in the cycle after its strobe.
-  // Between a strobe and the read of its word the state only moves on from
-  // QUIET or TRAIN, which read no words, or from CHECK to GAP when the first
+  // Between a strobe and the read of its word the state only moves to QUIET,
+  // which reads no word and restarts the CRC, on from QUIET or TRAIN, which
+  // read no words, or from CHECK to GAP when the first
   // strobe on lane 1 falls in the read cycle of the CRC word. GAP only reads
   // words strobed in GAP or CHECK, so it takes fill and H0 flags selected by
   // the lane delay alone, which do not wait for the lane select.
@@ -303,10 +304,11 @@ module rx_port
 
 `ifndef SYNTHESIS
   // The frame logic reads each word in the state of its strobe, but for the moves above
+  // and a move to QUIET, which reads no word and restarts the CRC
   state_t strobe_state;
 
   always @(posedge clk_link) begin
-    if (!rst_port && port_valid && state != strobe_state
+    if (!rst_port && port_valid && state != strobe_state && state != QUIET
         && !(strobe_state == CHECK && state == GAP)
         && !(strobe_state == QUIET && state == TRAIN)
         && !(strobe_state == TRAIN && state == SEEK))
