@@ -117,9 +117,9 @@ Each domain has its own active-high reset, made by a ``reset_sync`` of three flo
 domain's clock. It asserts at once and releases on the third clock edge, so a domain
 whose clock is stopped is still held in reset. Its synchronously reset registers keep
 their values until the clock runs again, which the asynchronous clears below allow for.
-The core reset's last flop is doubled. The step sequencer takes the copy, whose value is
-the same in every cycle, so that its many synchronous resets are not on the same long net
-as the rest of the core.
+The core reset's last flop is kept three times. The step sequencer and the frame trackers
+take a copy each, whose value is the same in every cycle, so that their many synchronous
+resets are not on the same long net as the rest of the core.
 
 .. list-table::
    :header-rows: 1

@@ -35,6 +35,7 @@ module clock_supervisor #(
   output logic        rst_osc,
   output logic        rst_core,
   output logic        rst_core_sequencer,
+  output logic        rst_core_tracker,
   output logic        rst_board_core,
   output logic        rst_link_l,
   output logic        rst_link_r,
@@ -466,10 +467,11 @@ module clock_supervisor #(
 
   // Domain resets
   // A side's link reset asserts without its clock, which may be the one that has stopped
-  // The step sequencer takes a copy of its own, because its reset runs into
-  // many sync resets in a region of its own away from the rest of the core
-  reset_sync #(.COPIES(2)) core_reset_sync (
-    .clk(clk_core), .rst_in(board_reset || !core_running), .rst_out({rst_core_sequencer, rst_core})
+  // The step sequencer and the frame trackers take copies of their own, because
+  // the core reset runs into many sync resets spread over the die
+  reset_sync #(.COPIES(3)) core_reset_sync (
+    .clk(clk_core), .rst_in(board_reset || !core_running),
+    .rst_out({rst_core_tracker, rst_core_sequencer, rst_core})
   );
 
   reset_sync board_core_reset_sync (

@@ -5,6 +5,7 @@ module nx_core
   input  logic                   clk_core,
   input  logic                   rst_core,
   input  logic                   rst_core_sequencer,
+  input  logic                   rst_core_tracker,
   input  logic                   rst_board_core,
 
   // Receive ports, link domain
@@ -107,7 +108,7 @@ module nx_core
   for (genvar p = 0; p < PORTS; p++) begin : tracker
     frame_tracker port (
       .clk_core,
-      .rst_core,
+      .rst_core(rst_core_tracker),
       .rst_board_core,
       .link_up         (rx_link_up[p]),
       .arrived_gray    (rx_arrived_gray[p]),

@@ -123,6 +123,11 @@ module step_sequencer
   logic [3:0]  cleared;
   logic [3:0]  closing;
   logic [3:0]  closing_quiet;
+  logic [3:0]  closing_ports;
+  logic        acquire_ports;
+  logic        acquire_entries;
+  logic        lose_ports;
+  logic        lose_entries;
   logic [3:0]  closed;
   logic [3:0]  late;
   logic [3:0]  parity;
@@ -449,7 +454,7 @@ module step_sequencer
     for (int r = 0; r < 4; r++) entry_shut[r] = closed[r] || closing[r];
     for (int p = 0; p < 8; p++) begin
       attach_entry[p] = attach_step[p][1:0];
-      take[p] = checked[p] && record_valid[p] && link_up[p] && !(|(entry_shut & attach_at[p]))
+      take[p] = checked[p] && record_valid[p] && link_up[p] && !(|((closed | closing_ports) & attach_at[p]))
         && !record_held[p] && !((rename_hold || rename_go) && attach_entry[p] == newest_entry);
       ahead_next[p] = take[p] && !check_match[p] && check_ahead[p];
       pop_next[p] = take[p] && !ahead_next[p];
@@ -651,6 +656,12 @@ module step_sequencer
     else closing <= close_next;
   end
 
+  // The ports take the close, the acquisition and the loss from copies of their own, and
+  // the per-step flags take the acquisition and the loss from another, because their
+  // logic sits far apart in the sequencer. The copies are kept, because synthesis merges
+  // equal registers.
+  (* keep *) always_ff @(posedge clk_core) closing_ports <= rst_core ? 4'd0 : close_next;
+
   // Ports with no record when a step closes move on to the next step
   logic [7:0] missing_now;
   logic [7:0] dropped_port_now;
@@ -660,7 +671,7 @@ module step_sequencer
   // port has already reached the tail
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      missing_now[p] = |(closing & attach_at[p]) && !attach_tail[p];
+      missing_now[p] = |(closing_ports & attach_at[p]) && !attach_tail[p];
       dropped_port_now[p] = 1'b0;
       crc_error_now[p] = 1'b0;
       early_port_now[p] = 1'b0;
@@ -757,6 +768,13 @@ module step_sequencer
   logic acquire_first;
 
   assign acquire_first = vote_reacquire && !head_has_expect && !acquired && !acquire_now;
+
+  logic acquire_next;
+
+  assign acquire_next = (retire_next && vote_reacquire && head_has_expect) || acquire_first;
+
+  (* keep *) always_ff @(posedge clk_core) acquire_ports <= !rst_core && acquire_next;
+  (* keep *) always_ff @(posedge clk_core) acquire_entries <= !rst_core && acquire_next;
 
   // The spacing flag runs two cycles ahead of its count because the retire is registered.
   // Steps retire at most every third cycle, so that neither flag belongs to the step before.
@@ -877,7 +895,7 @@ module step_sequencer
       retire <= retire_next;
       publish <= retire_next && publish_allowed && !overdue && !drop_empty;
       withheld <= retire_next && publish_allowed && (overdue || drop_empty);
-      acquire_now <= (retire_next && vote_reacquire && head_has_expect) || acquire_first;
+      acquire_now <= acquire_next;
       retired_last <= retire;
       for (int r = 0; r < 4; r++) vote_records[r] <= popcount(has_record[r] & ~dropped[r]);
       vote_expect <= context_expect;
@@ -1027,7 +1045,7 @@ module step_sequencer
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      flush_all[p] = link_lost[p] || record_overflow[p] || acquire_now || lose_now;
+      flush_all[p] = link_lost[p] || record_overflow[p] || acquire_ports || lose_ports;
       flush_port[p] = flush_all[p] || crc_error_now[p] || missing_now[p] || dropped_port_now[p]
         || early_port_now[p] || (attach[p] && context_expect[attach_entry[p]] && !attach_match[p])
         || discard[p] || ahead_now[p];
@@ -1042,7 +1060,7 @@ module step_sequencer
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      copy_drop[p] = attach[p] || ahead_now[p] || missing_now[p] || acquire_now || lose_now
+      copy_drop[p] = attach[p] || ahead_now[p] || missing_now[p] || acquire_ports || lose_ports
         || (rename_now && attach_entry[p] == newest_entry);
       copy_load[p] = !copy_valid[p] && broadcast_valid && attach_step[p] == broadcast_step;
     end
@@ -1139,7 +1157,7 @@ module step_sequencer
         count_gap[p] <= (ahead_now[p] || missing_now[p]) && !attach[p];
         count_extra[p] <= discard[p] && !(check_prior[p] && entry_first[attach_entry[p]]);
         count_extra_old[p] <= discard[p] && check_prior[p] && entry_first[attach_entry[p]];
-        count_clear[p] <= acquire_now || lose_now || !link_up[p] || record_overflow[p];
+        count_clear[p] <= acquire_ports || lose_ports || !link_up[p] || record_overflow[p];
       end
     end
     for (int p = 0; p < 8; p++) begin
@@ -1229,7 +1247,7 @@ module step_sequencer
       create_entry[r] <= !rst_core && create_next && tail_next == 2'(r);
   end
 
-  assign create_into = create_entry & {4{!acquire_now && !lose_now}};
+  assign create_into = create_entry & {4{!acquire_entries && !lose_entries}};
 
   // A step closing without a soft window restarts its egress wait. The flag is registered
   // from the close decision and the next state of the window.
@@ -1248,7 +1266,7 @@ module step_sequencer
       rename_entry[r] <= !rst_core && rename_go_next && newest_entry == 2'(r);
   end
 
-  assign rename_into = rename_entry & {4{!acquire_now}};
+  assign rename_into = rename_entry & {4{!acquire_entries}};
 
   // Early-end hold after the step before closes. The margin is registered from the
   // lengths, so for two cycles after a create or a rename it would still be the old one.
@@ -1450,6 +1468,9 @@ module step_sequencer
       lose_now <= |(close_next & stranded & stranded_unlinked);
     end
   end
+
+  (* keep *) always_ff @(posedge clk_core) lose_ports <= !rst_core && |(close_next & stranded & stranded_unlinked);
+  (* keep *) always_ff @(posedge clk_core) lose_entries <= !rst_core && |(close_next & stranded & stranded_unlinked);
 
   // ---------------------------------------------------------------------------------
   // Region clear
@@ -1904,7 +1925,7 @@ module step_sequencer
         // stays ahead for its next frame too, so that a port whose count runs one step
         // ahead never opens a window a frame early.
         if (ahead_now[p] || early_port_now[p]) ahead_held[p] <= 1'b1;
-        else if (attach[p] || missing_now[p] || link_lost[p] || acquire_now) ahead_held[p] <= 1'b0;
+        else if (attach[p] || missing_now[p] || link_lost[p] || acquire_ports) ahead_held[p] <= 1'b0;
 
         // The newest frame of the port, until it ends
         if (attach[p]) begin
@@ -1926,7 +1947,7 @@ module step_sequencer
         // Once a stale frame has ended in a step whose window is open, the port's next
         // frame belongs to the step after, so its record waits for the close. Otherwise it
         // would be discarded here as well and the port would stay a step behind.
-        if (attach[p] || ahead_now[p] || missing_now[p] || !link_up[p] || acquire_now || lose_now)
+        if (attach[p] || ahead_now[p] || missing_now[p] || !link_up[p] || acquire_ports || lose_ports)
           stale_ended[p] <= 1'b0;
         else if ((discard[p] && record_ended[p])
                  || (frame_end[p] && stale_open[p] && stale_step[p] == attach_step[p]))
@@ -2142,6 +2163,9 @@ module step_sequencer
       for (int r = 0; r < 4; r++)
         assert (egress_stop[r] == (egress_wait[r] == 7'h7F) && hold_expired[r] == (hold_count[r] == 5'(HOLD)))
           else $error("stop flags of entry %0d: egress %0b, hold %0b", r, egress_stop[r], hold_expired[r]);
+      assert (closing_ports == closing && acquire_ports == acquire_now && acquire_entries == acquire_now
+              && lose_ports == lose_now && lose_entries == lose_now)
+        else $error("copies of the close, acquisition or loss differ");
       assert (clear_region_free == region_free[clear_entry])
         else $error("free flag %0b of region %0d to clear", clear_region_free, clear_entry);
       assert (counted_total == popcount(counted_last))
