@@ -119,7 +119,9 @@ whose clock is stopped is still held in reset. Its synchronously reset registers
 their values until the clock runs again, which the asynchronous clears below allow for.
 The core reset's last flop is kept three times. The step sequencer and the frame trackers
 take a copy each, whose value is the same in every cycle, so that their many synchronous
-resets are not on the same long net as the rest of the core.
+resets are not on the same long net as the rest of the core. Each receive port registers
+its side's link reset once for the port, once for its CRC and once for each lane, so all of
+them leave reset in the same link cycle, one cycle after the side's synchroniser.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +145,7 @@ resets are not on the same long net as the rest of the core.
      - once the side runs, 17 to 25 oscillator cycles after the PLL is running
    * - Core
      - board reset, loss of the reference, host request
-     - ``core_reset_sync``, ``board_core_reset_sync``
+     - ``core_reset_sync`` (three copies of its last flop), ``board_core_reset_sync``
      - last, 26 oscillator cycles (1.04 us) after the PLL is running
    * - Host
      - board reset, host request by register

@@ -269,8 +269,8 @@ start to the first write).
        availability.
    * - Request pipeline, available to request (E)
      - 4
-     - expander progress register, registered arrival check, offer register with the
-       ingress read, request row
+     - expander progress register, issue readiness register with the arrival check,
+       offer register with the ingress read, request row
    * - Header to start (H)
      - 5
      - from the cycle in which H1 is available in the core, which is also the cycle of the
@@ -288,7 +288,8 @@ start to the first write).
        it. See Start-up spread.
    * - Start to first request (S)
      - 6
-     - list fetch through the program RAM, word register and queue
+     - list read through the program RAM (addressed in the cycle of start), its landing
+       register, the merged word register and the queue
    * - Grant to egress write (W)
      - 4
      - grant register, side copy, grant copy at the bank, write stage register

@@ -85,8 +85,11 @@ The DP16KD sites are fixed. The device has 208 of them in rows 22, 46, 70 and 82
 
 The crossbar writes into all 32 egress banks, so the egress row sits where both halves of
 the crossbar reach it, and each expander's program sits over the half of the die where its
-port's framer is. An expander reads one of its 12 program RAMs at a time through a 12-way
-OR in front of its fetch register, and that OR spans the 24 tiles between the two rows.
+port's framer is. An expander reads all 12 of its program RAMs in every cycle, at the
+address of the next fetch, and each RAM's word lands in a register of its own with no logic
+in front, so that it can be placed next to the RAM. The landing registers of the RAMs that
+the fetch does not select are cleared, so the fetch register takes a 12-way OR of all
+twelve, and that OR spans the 24 tiles between the two rows.
 At eab4e89 the path from a program RAM to the fetch register is 8.57 ns on -8 seed 1 and
 9.91 ns on -7 seed 1, 0.75 ns inside the core period. Blocks of thirteen columns in one
 row were tried on -7. They shortened the OR, but the four expanders in row 22 then kept their

@@ -55,11 +55,12 @@ access to the register file for one cycle (the bus request) and registers the
 acknowledge before it returns it. The core and link register files register the bus
 request with its address and write data before they decode it, because the crossing is
 placed with the host bridge at the top of the die and the route from it has a cycle to
-itself. The core registers then register the decoded address as one-hot selects, which
-cross to the counters and status words on a cycle of their own, select the word in the next
-cycle and answer in the cycle after that. The link registers select each port's word next
-to that port in the cycle after the registered request, and answer with the addressed
-port's word in the cycle after that.
+itself. The core registers then register the decoded address as one-hot selects, and the
+counter's port number in one register for each kind of counter. These cross to the counters
+and status words on a cycle of their own, select the word in the next cycle and answer in
+the cycle after that. The link registers select each port's word next to that port in the
+cycle after the registered request, and answer with the addressed port's word in the cycle
+after that.
 
 .. list-table::
    :header-rows: 1

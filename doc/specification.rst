@@ -467,6 +467,12 @@ needs no bit reversal. The receiver recomputes the CRC and compares it with the 
 so no residue constant is needed. Note that the CRC runs over the word in bit order 31 to
 0, not in the order the bits appear on the two lanes.
 
+The receive port folds each port word into its CRC in three registered link cycles. The
+first takes the XOR of the CRC with the word, the second the shift of each half of that
+sum, and the third the XOR of the two halves. Port words arrive four link cycles apart, so
+the CRC over H0 to the last slot is final in the cycle in which the CRC word arrives, and
+it is compared with that word lane by lane.
+
 Frame length and step rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -553,8 +559,8 @@ For example, half 1, phase 10, index 300 is RAM 11, address 300. Next to the cop
 the program holds a list length per expander, half and phase (0 to 384), a frame length L
 per half and phase (1 to 128) and a phase count P per half (1 to 16).
 
-The host writes only the shadow half. The core reads only the active half. The swap
-handshake keeps the two apart, so the program memory and the length tables cross from
+The host writes only the shadow half. The core takes words only from the active half. The
+swap handshake keeps the two apart, so the program memory and the length tables cross from
 the host to the core domain as quasi-static data.
 
 Per-port copy limit
@@ -2412,8 +2418,9 @@ they may arrive up to 32 ns after it, less setup. We hold them to 30 ns.
      - DP16KD, dual clock
      - none
      - none
-     - Written only in the shadow half and read only in the active half. The swap
-       handshake keeps the two apart.
+     - Written only in the shadow half. Every RAM is read in every core cycle, but only
+       the word of the expander's step half passes its landing register. The swap
+       handshake keeps the two halves apart.
    * - ``program_tables``
      - host
      - core
@@ -3569,8 +3576,9 @@ on any seed and the change that takes it.
      - 11.53
      - A side stage between the centre and each port's copies, for the request data, the
        grants and the bank use, and four grant copies per bank in place of two, each
-       driving about ten write mux inputs. The region clear reads the bank use of the
-       stage in front of the write register, as before.
+       driving about ten write mux inputs. The write stage builds each bank's winner as
+       an OR of four kept terms, one per pair of expanders. The region clear reads the
+       bank use of the stage in front of the write register, as before.
      - W + 1 (see above)
    * - Head pointer and early votes into the vote (all seeds)
      - 11.46
@@ -3585,31 +3593,39 @@ on any seed and the change that takes it.
      - one core cycle per core register access, none in the step
    * - Expander fetch and done logic (all seeds)
      - 11.11
-     - The end of the list is a flag registered from its next state, and the crossbar
-       registers each expander's pending flag from the next request rows.
+     - The end of the list and a full fetch credit are flags registered from their next
+       state, and the crossbar registers each expander's pending flag from the next
+       request rows.
      - none
    * - Expander issue loop and offer registers (seeds 2, 3, 4)
      - 10.84
-     - None in the RTL. These are local loops of 4 to 6 LUTs spread over 8 to 9 ns of
-       routing, and the changes above take the reset and the fetch logic off the same
-       area.
+     - These are local loops of 4 to 6 LUTs spread over 8 to 9 ns of routing. Issue
+       readiness is kept in registers set from the next queue, arrival and skid state,
+       so issue is one gate with the abort. The second queue entry is mirrored in a
+       register, every entry keeps its bank decoded, and the next offer is built from
+       the current offer, the copy behind it and the head's bank, so take and the abort
+       meet the offer registers in the last LUT. The changes above also take the reset
+       and the fetch logic off the same area.
      - none
    * - Program RAM to the fetched word (seeds 2, 3, 4)
      - 10.64
-     - None. Program RAM blocks in one row shortened the 12-way OR, but drew the issue
-       and offer logic of the expanders in row 22 away from the collision check, and that
-       loop missed instead, so the blocks stay in two rows.
-     - none
+     - Each program RAM is read a cycle early, at the next state of the fetch index, and
+       its word lands in a register of its own, so the 12-way OR into the fetched word
+       starts from registers. The fetched word's source slot has a second register next
+       to the arrival check. Program RAM blocks in one row shortened the OR, but drew the
+       issue and offer logic of the expanders in row 22 away from the collision check,
+       and that loop missed instead, so the blocks stay in two rows.
+     - none, a word still reaches the queue two cycles after its fetch
    * - Region clear last row into the bank flags (seed 4)
      - 10.95
      - One copy of the last row per group of four banks, loaded with the one register.
      - none
    * - ``lose_now`` through the new-context decision into the per-step flags (seed 1)
      - 10.85
-     - The decision to make a context in entry r is registered per entry from its next
-       state (the pending creation, not cancelled by the next acquisition or loss, and the
-       next tail), and the per-step flags read that register. Its input takes in the
-       retire decision, so the next run must show that the path has not just moved.
+     - The decision to make a context in entry r is registered per entry from the
+       pending creation and the next tail. The per-step flags read that register, and
+       the cancel by an acquisition or a loss is applied behind it, from copies of the
+       acquisition and loss flags kept for the per-step logic.
      - none
    * - Right link register read (all seeds)
      - 8.30 (link)
@@ -3631,13 +3647,18 @@ register access latencies and the cycle whose counter events a read includes are
 Registers, Bus timing.
 
 A change that adds no cycle must leave every output of its module equal in every cycle.
-The copy writes and ``done`` are compared with the cycle model by the tail check. The
-sequencer and the region clear are run in lockstep with their release versions
-(``flow/lockstep.py``), which fails on the first cycle in which any output differs, under
-their unit testbenches and the top-level scenarios. The receive lane cannot be run that
-way, because the I/O cell model draws random bits inside its setup window, so an
-assertion in the lane compares the registered match with the comparison whenever the
-sweep reads it.
+The early program RAM read is the one exception. While an expander's queue is empty, its
+``ingress_rd_addr`` follows the program word under the read address, and because the RAM
+is read a cycle ahead of the fetch, a host write to that word shows there one core cycle
+later than in the release version. Nothing uses the address then, and the quasi-static
+rule keeps host writes off the words that a running step reads. The copy writes and
+``done`` are compared with the cycle model by the tail check. The sequencer and the region
+clear are run in lockstep with their release versions (``flow/lockstep.py``), which fails
+on the first cycle in which any output differs, under their unit testbenches and the
+top-level scenarios. The receive lane cannot be run that way, because the I/O cell model
+draws random bits inside its setup window, so assertions in the lane compare each
+registered match and early flag (the window match, the run lengths, the centre tap and the
+alignment give-up) with its comparison whenever the state machine reads it.
 
 The aim was every core path below 10.2 ns on -7 (0.45 ns, about 4 %, of margin) and every
 link path below 7.6 ns, on the committed seed and at least one other, with -8 still met on
