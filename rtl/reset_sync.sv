@@ -7,7 +7,8 @@ module reset_sync #(
   output logic [COPIES-1:0] rst_out
 );
 
-  (* async_reg = "true" *) logic chain [COPIES + 2];
+  // The chain's nets are kept, so that each copy keeps the synchroniser's name and mark
+  (* async_reg = "true", keep *) logic chain [COPIES + 2];
 
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) begin
