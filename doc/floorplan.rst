@@ -9,10 +9,10 @@ with its fill and its reason, and a map of the die. ``make pnr`` uses it, and
 ``FLOORPLAN=`` places the design without it.
 
 The -8 and -7 parts use the same floorplan. The script reads nothing that depends on the
-speed grade, and the region listings of -8 seed 1 and -7 seed 1 for the RTL of commit
-eab4e89 are identical, with every region, fill and RAM site below. The link registers joined the link
-regions for the -7 build and stay there on -8 as well. The -7 build also tried the program
-RAMs in one row and went back to two (RAM sites, below).
+speed grade, and the region listings of -8 seed 1 and -7 seed 1 in the release run of
+6dc443c are identical, with every region, fill and RAM site below. The link registers joined
+the link regions for the -7 build and stay there on -8 as well. The -7 build also tried the
+program RAMs in one row and went back to two (RAM sites, below).
 
 Regions
 -------
@@ -23,28 +23,28 @@ Regions
 
    * - Region
      - Tiles (x, y)
-     - Own LUTs at eab4e89
+     - Own LUTs at 6dc443c
      - Reason
    * - ``link_left``
      - 2 to 37, 27 to 93
-     - 6,802 of 17,856 (38 %)
+     - 7,000 of 17,856 (39 %)
      - receivers, transmitters and link registers of ports 0 to 3, between their lane pins
        and their egress RAMs
    * - ``link_right``
      - 87 to 124, 27 to 93
-     - 6,777 of 18,848 (36 %)
+     - 6,962 of 18,848 (37 %)
      - the same for ports 4 to 7
    * - ``xbar_left``
      - 2 to 62, 40 to 93
-     - 3,930 of 24,400 (16 %)
+     - 3,780 of 24,400 (15 %)
      - crossbar data stages of the left banks, next to their egress RAMs
    * - ``xbar_right``
      - 64 to 124, 40 to 93
-     - 3,930 of 24,400 (16 %)
+     - 3,780 of 24,400 (15 %)
      - the same for the right banks
    * - ``xbar_centre``
      - 31 to 93, 34 to 66
-     - 514 of 15,120 (3 %)
+     - 869 of 15,120 (6 %)
      - collision logic and registers that feed both sides, midway between them
 
 The regions are wide because nextpnr's static placer ignores regions in its global pass,
@@ -90,17 +90,19 @@ address of the next fetch, and each RAM's word lands in a register of its own wi
 in front, so that it can be placed next to the RAM. The landing registers of the RAMs that
 the fetch does not select are cleared, so the fetch register takes a 12-way OR of all
 twelve, and that OR spans the 24 tiles between the two rows.
-At eab4e89 the path from a program RAM to the fetch register is 8.57 ns on -8 seed 1 and
-9.91 ns on -7 seed 1, 0.75 ns inside the core period. Blocks of thirteen columns in one
-row were tried on -7. They shortened the OR, but the four expanders in row 22 then kept their
-issue and offer logic away from the crossbar's collision check, and that loop missed
-instead (the -7 run record of 9ca374c).
+In the release run of 6dc443c the path from a program RAM to its landing register is 7.14 ns
+on -8 seed 1 and 8.16 ns on -7 seed 1, and from the landing registers through the OR into
+the fetch register 5.26 and 5.87 ns, so the RAM read keeps 2.51 ns of the core period on -7.
+Blocks of thirteen columns in one row were tried on -7. They shortened the OR, but the four
+expanders in row 22 then kept their issue and offer logic away from the crossbar's collision
+check, and that loop missed instead (the -7 run record of 9ca374c).
 
 Placement on the committed seeds
 --------------------------------
 
-Both parts meet every clock on their committed seed at eab4e89. The figures below come from
-the nextpnr log and ``make path-report`` of each run. The units that the
+In the release run of 6dc443c, -8 meets every clock on its committed seed, and -7 misses the
+core clock on its committed seed by 0.03 ns (93.49 MHz against 93.75). The figures below come
+from the nextpnr log and ``make path-report`` of each run. The units that the
 floorplan leaves free land in the same places on both: the host bridge and the supervisor
 along the top edge, the sequencer and the rest of the core in the middle of the upper half,
 and the expanders in port order from left to right around the lower program row.
@@ -113,21 +115,24 @@ and the expanders in port order from left to right around the lower program row.
      - -8, seed 1
      - -7, seed 1
    * - Core clock
-     - 101.15 MHz
-     - 94.36 MHz
+     - 99.34 MHz
+     - 93.49 MHz, missed
    * - Worst core path
-     - 9.89 ns, the sequencer's hard window flag into the reset of its hold counts,
-       8 LUTs and 7.76 ns of routing
-     - 10.60 ns, a tracker's link up synchroniser into the sequencer's vote counts,
-       7 LUTs and 8.68 ns of routing
-   * - Program RAM to fetch register
-     - 8.57 ns
-     - 9.91 ns
+     - 10.07 ns, the expect flag of a context entry into the sequencer's entry loss
+       register, 7 LUTs and 8.41 ns of routing
+     - 10.70 ns, the crossbar's row copy of an expander's stall into the row's request flag
+       (``row_any``), 4 LUTs and 9.40 ns of routing, 5.71 ns of it on one route
+   * - Program RAM to landing register
+     - 7.14 ns
+     - 8.16 ns
+   * - Landing registers to fetch register
+     - 5.26 ns
+     - 5.87 ns
    * - Right link registers, word select
-     - 5.64 ns
-     - 6.88 ns
+     - 5.53 ns
+     - 6.09 ns
 
-``runs/pnr_38ab7c2_placement.png`` (-8 seed 1) and ``runs/pnr7_38ab7c2_placement.png`` (-7
+``runs/pnr_6dc443c_placement.png`` (-8 seed 1) and ``runs/pnr7_6dc443c_placement.png`` (-7
 seed 1) show the placement of the whole design, one colour per unit with the region
 outlines. ``flow/placement_png.py ROUTED_JSON OUTPUT_PNG [FLOORPLAN_TXT]`` draws the same
 picture from any routed run, where ``FLOORPLAN_TXT`` is the region listing that ``make pnr``
@@ -141,7 +146,7 @@ takes the tile corners and a reason, and a cell joins a region by its instance p
 ``logic_owner``. RAMs are given sites in ``ram_owner`` and the site lists below it. The
 script refuses a device whose RAM grid or lane pins differ from the plan, and a region
 whose own cells would fill it over the limit. After a change, run all four seeds of both
-parts (``make seeds SPEED=8`` and ``SPEED=7``) rather than one, because the core clock
-spreads from 95.29 to 103.06 MHz over the four -8 seeds at 0ad3e4a, and from 93.48 to
-94.96 MHz over the four -7 seeds at eab4e89. Then compare the region fill lines and the
-map in ``floorplan.txt``.
+parts (``make seeds SPEED=8`` and ``SPEED=7``) rather than one, because in the release run of
+6dc443c the core clock spreads from 99.34 to 101.77 MHz over the four -8 seeds and from
+93.49 to 96.87 MHz over the four -7 seeds, which is enough to move -7 across its target.
+Then compare the region fill lines and the map in ``floorplan.txt``.

@@ -2580,13 +2580,12 @@ have no routed bound and are listed without a figure. The report goes to
 ``build/crossings/s8-1/crossings.md`` for seed 1 on -8 and
 ``build/crossings/s7-1/crossings.md`` for seed 1 on -7 (``SPEED=7``).
 
-On the netlist of the RTL of eab4e89, routed on -8 seed 1 and on -7 seed 1, every crossing
-is within its bounds on both parts. The closest are the ready fields, whose latest field
-arrives 4.96 ns (-8) and 6.79 ns (-7) after the ready toggle against 7 ns, so -7 keeps only
-0.21 ns. Their worst delay is 6.69 and 8.28 ns, from ``ready_region`` through the framer's
-header mux. The table gives
-the seven crossings whose figure on -7 comes nearest its bound, nearest first, and ``make
-crossing-report`` gives every row.
+In the release run of 6dc443c (``make release``), routed on -8 seed 1 and on -7 seed 1,
+every crossing is within its bounds on both parts. The closest are the ready fields, whose
+latest field arrives 4.19 ns (-8) and 4.88 ns (-7) after the ready toggle against 7 ns, so
+-7 keeps 2.12 ns. Their worst delay is 6.53 and 7.96 ns, from ``ready_region`` through the
+framer's header mux. The table gives the seven crossings whose figure on -7 comes nearest
+its bound, nearest first, and ``make crossing-report`` gives every row.
 
 .. list-table::
    :header-rows: 1
@@ -2600,38 +2599,38 @@ crossing-report`` gives every row.
    * - ``ready_fields``
      - skew
      - 7
-     - 4.96
-     - 6.79
-   * - ``ready_toggle``
-     - delay
-     - 8
-     - 3.74
-     - 4.65
+     - 4.19
+     - 4.88
    * - ``side_joined``
      - delay
      - 10.7
-     - 4.63
-     - 5.62
-   * - ``domain_reset``
+     - 5.14
+     - 5.53
+   * - ``ready_toggle``
      - delay
      - 8
-     - 2.34
-     - 3.00
+     - 3.43
+     - 4.11
    * - ``tx_active``
      - delay
      - 10.7
-     - 3.12
      - 2.98
+     - 3.40
+   * - ``domain_reset``
+     - delay
+     - 8
+     - 2.03
+     - 2.42
    * - ``link_up``
      - delay
      - 10.7
-     - 2.92
-     - 2.80
+     - 2.55
+     - 2.68
    * - ``end_crc_ok``
      - skew
      - 30
-     - 6.43
-     - 6.97
+     - 5.70
+     - 6.20
 
 
 Pins and banks
@@ -2772,7 +2771,7 @@ its own edge clock with a CLKDIVF. We add the contributions as bounds.
      - 22.8 ns
      -
 
-The routed figures come from the netlist of eab4e89 on -8 seed 1 and -7 seed 1, read by
+The routed figures come from the release run of 6dc443c on -8 seed 1 and -7 seed 1, read by
 ``make io-budget`` (``flow/io_budget.py``), and are the same on both parts. nextpnr's delay
 model gives fixed delays to the edge clock cells (0.25 ns from CLKOP to every left lane and
 0.40 ns to every right lane) and no delay inside ECLKSYNCB, the bridge or the output
@@ -2894,9 +2893,10 @@ always passes one (0 by default), so the RTL gives the 59 taps as well. With the
 the cells would be built with no delay at all. ``make io-budget`` reads the taps from the
 routed netlist and fails on any other value.
 
-What the routed designs show (the netlist of the RTL of commit eab4e89 with the floorplan,
-on -8 seed 1 and on -7 seed 1, the committed seed of each part, read by ``make io-budget``).
-The budget reports name f17ab8a, the checkout that they ran in, which has the RTL of eab4e89.
+What the routed designs show (the release run of 6dc443c with the floorplan, on -8 seed 1
+and on -7 seed 1, the committed seed of each part, read by ``make io-budget``). On -7 the
+budget report is complete, but ``make io-budget`` ends with an error because that seed
+misses the core clock (Timing). Every host FIFO check below passes on both parts.
 
 * All twelve outputs sit in SIOLOGIC output registers on the host clock, 0.10 ns from the
   pad, at the same sites on both parts. RD#, WR#, OE# and SIWU# start high and have
@@ -2904,18 +2904,18 @@ The budget reports name f17ab8a, the checkout that they ran in, which has the RT
 * All ten inputs sit in SIOLOGIC input registers on the host clock with a delay of 59
   taps, and the pads feed nothing else (0.05 ns from pad to I/O cell in the model). The
   pin path into the host clock that nextpnr reports is the board reset into its
-  synchroniser (2.59 ns on -8, 3.44 ns on -7).
+  synchroniser (3.52 ns on -8, 3.68 ns on -7).
 * From the input registers into the fabric the paths belong to the host clock, which
-  meets 110.31 MHz on -8 and 77.23 MHz on -7 against 60. Its worst path is a program
-  write into a program RAM on both parts (9.06 ns on -8, 12.95 ns on -7), not a FIFO
-  path.
+  meets 99.59 MHz on -8 and 81.90 MHz on -7 against 60. Its worst path is a program
+  write into a program RAM on both parts (10.04 ns on -8 into a data input, 12.21 ns on -7
+  into a write address), not a FIFO path.
 * The host clock goes from its pad through a DCCA onto a global net. The model gives
   0.25 ns from the pad to the DCCA on both parts and nothing for the global tree, and it
   has no clock-to-out for an I/O cell register and no input or output buffer delays, which
   is why the checks use the data sheet figures.
 * The data enable is a fabric register (``bridge.drive``) on the host clock. It reaches
-  the enable input of each data pad through one LUT in 1.29 to 2.23 ns from its clock on
-  -8 and 1.47 to 2.66 ns on -7, clock-to-out included. ``make io-budget`` reads these from
+  the enable input of each data pad through one LUT in 1.42 to 2.24 ns from its clock on
+  -8 and 1.27 to 2.47 ns on -7, clock-to-out included. ``make io-budget`` reads these from
   the SDF that it writes for the run.
 
 The FPGA figures depend on the speed grade. The -8 figures are the data sheet's for an I/O
@@ -2994,7 +2994,7 @@ and refuses a ``SPEED`` or an SDF of any other grade.
 The clock reaches the FPGA over a board trace, as do the device's outputs, so the two
 traces cancel in the input checks. For the outputs the clock trace and the output trace
 add. The table gives the sum and the slack of each check on the committed seed of each part
-at eab4e89, where the routed terms are those of that run.
+in the release run of 6dc443c, where the routed terms are those of that run.
 
 .. list-table::
    :header-rows: 1
@@ -3010,8 +3010,8 @@ at eab4e89, where the routed terms are those of that run.
      - 1.00 - 0.00 = 1.00
      - 1.00 - 0.00 = 1.00
    * - Inputs, I/O register to fabric
-     - 1000 / 60 - 1000 / 110.31 (routed host clock) = 7.60
-     - 1000 / 60 - 1000 / 77.23 (routed host clock) = 3.72
+     - 1000 / 60 - 1000 / 99.59 (routed host clock) = 6.63
+     - 1000 / 60 - 1000 / 81.90 (routed host clock) = 4.46
    * - Outputs, setup
      - 16.67 - 5.40 - 2 x 0.50 - 8.00 = 2.27
      - 16.67 - 6.44 - 2 x 0.50 - 8.00 = 1.23
@@ -3022,11 +3022,11 @@ at eab4e89, where the routed terms are those of that run.
      - 2 x 16.67 - 5.40 - 2 x 0.50 - 7.15 - 2.70 = 17.08
      - 2 x 16.67 - 6.44 - 2 x 0.50 - 7.15 - 3.22 = 15.52
    * - Turnaround, read to write
-     - 16.67 + 1.29 (routed) - 5.40 - 2 x 0.50 - 7.15 = 4.41
-     - 16.67 + 1.47 (routed) - 6.44 - 2 x 0.50 - 7.15 = 3.54
+     - 16.67 + 1.42 (routed) - 5.40 - 2 x 0.50 - 7.15 = 4.54
+     - 16.67 + 1.27 (routed) - 6.44 - 2 x 0.50 - 7.15 = 3.35
    * - Turnaround, write to read
-     - 16.67 + 0 + 2 x 0.50 + 0 - 2.70 - 2.23 (routed) - 2.70 = 10.04
-     - 16.67 + 0 + 2 x 0.50 + 0 - 3.22 - 2.66 (routed) - 3.22 = 8.57
+     - 16.67 + 0 + 2 x 0.50 + 0 - 2.70 - 2.24 (routed) - 2.70 = 10.03
+     - 16.67 + 0 + 2 x 0.50 + 0 - 3.22 - 2.47 (routed) - 3.22 = 8.75
 
 The first byte of a burst is sampled two edges after OE# is launched low, because OE#
 leads RD# by one edge (Interface, FIFO signalling). OE# must reach the device and the
@@ -3045,7 +3045,7 @@ later, which we take as the shortest routed enable path with no clock insertion 
 instant buffer. For write to read, the latest FPGA turn-off (clock insertion, the longest
 routed enable path and the buffer) must come before the earliest device drive one period
 later, with OE# taken to leave at once and the device to drive at once. The read-to-write
-margin is the smaller, 4.41 ns on -8 and 3.54 ns on -7, and it rests on the assumed release
+margin is the smaller, 4.54 ns on -8 and 3.35 ns on -7, and it rests on the assumed release
 time.
 
 Before the inputs were registered in the I/O cells, D[7:0] went from the pads straight
@@ -3059,8 +3059,8 @@ figures on the left.
 
    * - Check
      - 72df03d, -8 seed 1
-     - eab4e89, -8 seed 1
-     - eab4e89, -7 seed 1
+     - 6dc443c, -8 seed 1
+     - 6dc443c, -7 seed 1
    * - Inputs, setup
      - 3.84 ns (TXE# to the D[7] output register, 5.93 ns routed)
      - 6.82 ns
@@ -3071,13 +3071,13 @@ figures on the left.
      - 1.00 ns
    * - Host clock
      - 93.8 MHz
-     - 110.31 MHz
-     - 77.23 MHz
+     - 99.59 MHz
+     - 81.90 MHz
 
 The setup margin is wide enough for any plausible setup figure of the delayed register,
 so the figure assumed for it matters little. The hold rests on the zero-hold figure of the
 register and on the device's 1.0 ns shortest clock-to-out, and both must be confirmed
-before the board goes into service. The routed netlist of eab4e89 contains every change to
+before the board goes into service. The routed netlist of 6dc443c contains every change to
 the bridge up to then, including the zero on the data pins after the last reply byte
 (cbdfe2e), the return from Write hold to Write after a refused byte (ecf0ac5) and the bytes
 dropped after a reset that may have cut a command (f00533a).
@@ -3155,8 +3155,8 @@ not been measured, and the configuration default is taken from the documents nam
 Resources
 ---------
 
-The whole design was synthesized with ``synth_ecp5 -nowidelut`` from the RTL of commit
-eab4e89 (``make synth``), the netlist that both parts are placed and routed from. The
+The whole design was synthesized with ``synth_ecp5 -nowidelut`` in the release run of
+6dc443c (``make synth``), the netlist that both parts are placed and routed from. The
 device has 83,640 LUT4s and 208 block RAMs (DP16KD).
 
 .. list-table::
@@ -3168,19 +3168,19 @@ device has 83,640 LUT4s and 208 block RAMs (DP16KD).
      - Device
      - Customer's estimate
    * - LUT4
-     - 34,338
+     - 35,691
      - 83,640
      -
    * - CCU2C (two LUT4 each)
-     - 2,306
+     - 2,321
      -
      -
    * - LUT4 equivalents
-     - 38,950
+     - 40,333
      - 83,640
      - 44,900
    * - Flip-flops
-     - 25,787
+     - 30,834
      - 83,640
      -
    * - LUT RAM (TRELLIS_DPR16X4)
@@ -3204,8 +3204,9 @@ The block RAMs are 8 ingress + 96 program + 32 egress = 136. The plan had 4 more
 host bridge, but its queues are small enough to sit in LUT RAM. Each ingress buffer is
 one DP16KD at 512 x 36, of which 32 bits are used, and holds four full frames.
 
-Per unit, against the customer's estimates, the out-of-context figures are as follows.
-LUT counts are LUT4s without the CCU2C carry cells unless the row says otherwise.
+Per unit, against the customer's estimates, the out-of-context synthesis figures of the
+release run of 6dc443c (``make ooc``) are as follows. LUT counts are LUT4s without the
+CCU2C carry cells unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -3221,32 +3222,32 @@ LUT counts are LUT4s without the CCU2C carry cells unless the row says otherwise
      - 8
      - 1,400, 1
      - 11,200
-     - 797 LUT4 + 93 CCU2C each
-     - Link ports out of context
+     - 949 LUT4 + 97 CCU2C each
+     - ``build/ooc-link/ooc_rx_port.stat``
    * - Transmit framing (tx_port)
      - 8
      - 700, 0
      - 5,600
-     - 526 LUT4 + 13 CCU2C each
-     - Link ports out of context
+     - 555 LUT4 + 13 CCU2C each, with the port's egress buffer
+     - ``build/ooc-link/ooc_tx_port.stat``
    * - Fanout expanders, copy crossbar and region clear (copy engine)
      - 8 + 1
      - 1,500, 12 and 6,000, 0
      - 18,000
-     - about 15,000 LUT4 + 292 CCU2C, 96 DP16KD, 48 LUT RAMs
-     - Copy engine out of context
+     - 14,696 LUT4 + 396 CCU2C, 96 DP16KD, 48 LUT RAMs
+     - ``build/ooc-engine/copy_engine.stat``
    * - Banked egress slot buffers
      - 8
      - 600, 4
      - 4,800
-     - 4 DP16KD and no fabric logic each
-     - Copy engine out of context
+     - 4 DP16KD each
+     - ``build/ooc-link/ooc_tx_port.stat``
    * - Step sequencer, flush and latency control
      - 1
      - 1,800, 0
      - 1,800
-     - 5,135 LUT4
-     - step_sequencer synthesized alone
+     - 6,149 LUT4
+     - ``build/ooc-core/step_sequencer.stat``
    * - Host FIFO bridge, register bus, program loader, counters
      - 1
      - 3,500, 4
@@ -3254,12 +3255,15 @@ LUT counts are LUT4s without the CCU2C carry cells unless the row says otherwise
      - not measured alone
      -
 
-The step sequencer is almost three times its estimate. The link ports and the copy engine
-are well inside theirs, so the whole design is still 5,950 LUT4 equivalents below the
+The step sequencer is 3.4 times its estimate. The link ports and the copy engine are well
+inside theirs, so the whole design is still 4,567 LUT4 equivalents below the
 44,900 of the estimate. From 9660083 to 0ad3e4a, which added the stages of the -7 build,
 the host FIFO input registers and the egress wait, the design grew by 2,543 LUT4
 equivalents, 7 %. The step window rules, the expander abort, the flush count, the board
-reset clears and the bridge's drop after a cut reset added 442 more up to eab4e89.
+reset clears and the bridge's drop after a cut reset added 442 more up to eab4e89. Up to
+6dc443c the register splits for the -7 clocks, in the expanders, the crossbar, the step
+sequencer, the receive ports and the core registers, together with the link up and link LED
+reset changes, added 1,383 more and 5,047 flip-flops.
 
 
 Host interface
@@ -3420,23 +3424,41 @@ build, and their run records give the worst paths and the fixes that followed.
      - 94.4, 93.9, 95.0, 93.5
      - 129.2, 134.4, 139.3, 134.3
      - 140.4, 137.6, 138.8, 131.1
+   * - 6dc443c, seeds 1 to 4 (release run)
+     - -8
+     - 99.3, 100.5, 101.8, 99.4
+     - 163.2, 155.3, 164.1, 174.8
+     - 147.7, 153.8, 163.1, 163.3
+   * - 6dc443c, seeds 1 to 4 (release run)
+     - -7
+     - 93.5, 96.1, 94.1, 96.9
+     - 151.3, 147.7, 149.2, 134.9
+     - 145.9, 146.4, 144.7, 140.2
 
 Figures are routed Fmax in MHz. The oscillator clock passes with a wide margin on every
 run (102.8 to 165.5 MHz against 25). The host clock passes on every run too (63.0 to
 110.3 MHz against 60), but -7 seeds 2 and 3 at eab4e89 reach only 63.0 and 63.3 MHz
-on it. On the committed -7 seed its worst path is a program write from the bridge at the
+on it, and the lowest in the release run of 6dc443c is 69.2 MHz on -7 seed 2. On the
+committed -7 seed of that run its worst path is a program write from the bridge at the
 top of the die into a program RAM (Host FIFO timing). At b0f144c every
 finished -7 seed missed on the egress wait's sum of the wait and the spacing in front of
 its compare (11.1 to 11.3 ns, 23 to 26 levels), which 0ad3e4a replaces by two counters
 (``runs/pnr_0ad3e4a.md``). At 0ad3e4a -7 seed 1 misses the core clock by 0.02 ns, and seed
 3 reaches only 90.8 MHz after its rip-up has run to the router's iteration limit. At eab4e89
--7 seed 4 misses the core clock at 93.48 MHz, and seeds 1 to 3 meet every clock. The -7 core paths that remain
-near the period are an expander's issue loop into its offer registers (4 to 7 LUTs over
-about 9 ns of routing), the framers' active bits into the region clear, and single routes
-next to the egress RAM row, where the crossbar's write stages, the framers and the link
-logic share the routing around the 32 egress RAMs. Between seeds and between small changes
-of the netlist the -7 core figure moves by 1 to 2 %, which is about the margin that the -7
-build has.
+-7 seed 4 misses the core clock at 93.48 MHz, and seeds 1 to 3 meet every clock.
+
+In the release run of 6dc443c, -8 meets every clock on all four seeds. On -7, seed 1, the
+committed seed, misses the core clock at 93.49 MHz (by 0.03 ns), while seeds 2, 3 and 4
+meet every clock, so ``make seeds SPEED=7`` fails and the run gives no -7 bitstream. The
+core paths of -7 seed 1 over 10.1 ns are of two kinds. Most are routing over 2 to 4 LUTs,
+each with one route of 5.7 to 7.7 ns: the crossbar's row copy of an expander's stall into
+the row's request flag (10.70 ns, the worst), a grant copy into the egress write address,
+the crossbar's row reset into the loser copies and the offer checks, and the core's reset
+copy for the sequencer into the reset of its dropped flags. The others are the sequencer's
+record flags into its loss registers (7 LUTs) and an expander's state into the read
+address of its program RAMs (4 LUTs), at 10.53 and 10.52 ns. Over the four -7 seeds the
+core figure spreads by 3.6 % (93.49 to 96.87 MHz), so placement alone decides whether -7
+meets the core clock.
 
 The -7 build
 ------------
@@ -3662,10 +3684,12 @@ alignment give-up) with its comparison whenever the state machine reads it.
 
 The aim was every core path below 10.2 ns on -7 (0.45 ns, about 4 %, of margin) and every
 link path below 7.6 ns, on the committed seed and at least one other, with -8 still met on
-the same netlist. At eab4e89 every clock is met on -7 seeds 1, 2 and 3, with less margin
-than that. On the committed seed the core keeps 0.07 ns of slack and the left link
-0.26 ns (see Timing). The worst paths of the committed seed, seed 1 (``make path-report
-SPEED=7 SEED=1``), are these:
+the same netlist. The release run of 6dc443c does not reach it on -7. Every clock is met on
+seeds 2, 3 and 4, but the committed seed misses the core clock by 0.03 ns, and no seed has
+its core paths below 10.2 ns (the best, seed 4, reaches 10.32 ns). Every -7 seed has its
+link paths below 7.6 ns (7.41 ns at worst, on the left link of seed 4). On the committed
+seed the right link keeps 1.15 ns of slack (see Timing). The worst paths of the committed
+seed, seed 1 (``make path-report SPEED=7 SEED=1``), are these:
 
 .. list-table::
    :header-rows: 1
@@ -3675,47 +3699,57 @@ SPEED=7 SEED=1``), are these:
      - Logic
      - Routing
      - LUTs
-     - From, to (-7 seed 1, eab4e89)
-   * - 10.60
+     - From, to (-7 seed 1, release run of 6dc443c)
+   * - 10.70
+     - 1.29
+     - 9.40
+     - 4
+     - the crossbar's row copy of an expander's stall (``stall_copy``) to the row's
+       ``row_any`` flag, one route of 5.71 ns
+   * - 10.53
      - 1.92
-     - 8.68
+     - 8.62
      - 7
-     - a tracker's synchronised link state to the sequencer's ``vote_count``
-   * - 10.54
-     - 2.06
-     - 8.48
-     - 6
-     - the sequencer's registered frame ends (``end_now``) to the reset of its
-       ``egress_room`` counts
+     - the sequencer's ``has_record`` flags to its ``lose_entries`` register
    * - 10.52
-     - 2.27
-     - 8.25
-     - 7
-     - the same frame ends to the reset of the sequencer's ``hold_count``
-   * - 10.50
-     - 1.92
-     - 8.59
-     - 7
-     - the crossbar's stall copy for an expander to the expander's ``offer_check``
-   * - 10.44
+     - 1.48
+     - 9.04
+     - 4
+     - an expander's ``state`` to the read address of its program RAMs
+   * - 10.52
+     - 1.08
+     - 9.43
+     - 3
+     - a crossbar grant copy to the egress write address, one route of 7.74 ns
+   * - 10.46
+     - 1.23
+     - 9.23
+     - 2
+     - the core's reset copy for the sequencer to the reset of its ``dropped`` flags,
+       one route of 7.21 ns
+   * - 8.16
+     - 5.05
+     - 3.11
+     - 0
+     - a program RAM read to its landing register (``landed``)
+   * - 5.87
      - 0.88
-     - 9.56
+     - 4.99
      - 2
-     - a crossbar grant copy to the egress write data, one route of 8.91 ns
-   * - 9.91
-     - 5.46
-     - 4.45
-     - 2
-     - a program RAM read through the 12-way OR to the fetched word
-   * - 7.74 (link)
-     - 1.92
-     - 5.83
-     - 7
-     - a lane's rotor match to its ``seen_in_window`` flag, left link
+     - the landing registers through the 12-way OR to the fetched word
+   * - 6.85 (link)
+     - 1.71
+     - 5.15
+     - 6
+     - a framer's ``crc`` register to its output ``word``, right link
 
-Every one but the program RAM read is mostly routing, so the margin moves with placement. Each unit out of context
-is run on -7 and -8 against its clock plus a third (125 MHz for the core units, 166 MHz
-for the link ports).
+Every core path but the program RAM read into its landing register is mostly routing, so
+the margin moves with placement. That read is mostly the RAM's own clock-to-out and keeps
+2.51 ns of the period. Each unit out of context is run on -7 and -8 against its clock plus
+a third (125 MHz for the core units, 166 MHz for the link ports). In the release run of
+6dc443c (``make ooc``, ``build/ooc-report.md``) the link ports reach it in every case, and
+the core and the copy engine miss it on the core clock in every case (95.76 and 98.87 MHz
+on -7 seed 1).
 
 Verification
 ------------

@@ -26,7 +26,8 @@ PLACEMENT_UNITS = ["bridge.", "supervisor.", "core.sequencer."] + \
 
 # Named path groups of the documents, as path_report.group_name gives them
 NAMED_PATHS = {
-    "program_ram_to_fetch": ("clk_core", r"\.program_ram\[\*\]\.memory", r"\.unit\.fetched$"),
+    "program_ram_to_landing": ("clk_core", r"\.program_ram\[\*\]\.memory", r"\.program_ram\[\*\]\.landed$"),
+    "landing_to_fetched": ("clk_core", r"\.program_ram\[\*\]\.landed$", r"\.unit\.fetched$"),
     "right_word_select": ("clk_link_r", r"^right_regs\.port_select\[\*\]\.offset$", r"^right_regs\.port_word$"),
 }
 WORST_GROUPS = {"clk_core": 8, "clk_link_l": 3, "clk_link_r": 3}
