@@ -16,7 +16,8 @@ DR-52 from the link recovery scenarios. DR-53 and DR-54 come from a review of th
 rules as changed at b952735 and f329fed and of the start-up spread model at 0f96dd8 to
 1a88514, made at b0f144c. DR-55 to DR-62 come from a run of release 2.0 at its pins with
 eight link partners and a host FIFO device, and DR-63 from a run of the release of b7f7253
-the same way. DR-64 was found by looking for the same cause in the other domains. Each row gives the failing case, the fix taken into
+the same way. DR-64 was found by looking for the same cause in the other domains, and DR-65 came
+from the -7 layout of the release of 2ff470e. Each row gives the failing case, the fix taken into
 the design and the test or run that covers it. Where a row says that a unit testbench was
 changed for the case, the case was added to a copy of that testbench and run outside the
 committed tests, at the commit named in the row. Top-level scenarios (``full_rate`` and the
@@ -710,6 +711,21 @@ Verification section of the Specification, on Verilator.
      - Fixed at 022e3ac. The LED takes a copy of link up that clears as the link reset
        asserts.
      - ``board_reset_swap``; ``tb_link_pair``
+   * - DR-65
+     - serious
+     - The release of 2ff470e missed the -7 core clock on the committed seed (86.99 MHz).
+       The sequencer's egress wait restart took seven LUTs from the frame end registers,
+       and its clear, hold, strand and start terms sat within 0.1 ns of the clock on every
+       earlier layout, so each new netlist moved a long route onto one of them. The
+       receive port (162.81 MHz against 166.67) and nx_core (84.01 MHz) slowed out of
+       context on -7 as well.
+     - Register splits with the same cycle behaviour at the ports, from 3450e73 to
+       6dc443c: registered restart, hold, strand, start, vote and clear terms in the
+       sequencer, kept copies of its far-reaching controls and of the core reset, the
+       receive port's word flags and CRC in registered steps, the expander's issue terms
+       and its program RAMs read a cycle early into landing registers.
+     - Lockstep of each changed module against e6ce033 (``flow/lockstep.py``); release run
+       of 6dc443c: -7 seed 1 still 0.03 ns short, seeds 2 to 4 met
 
 Four suspicions were raised without a failing case. The first, that a registered stall on
 -7 could let a winning expander request one cycle earlier than the -8 model allows, no
