@@ -60,40 +60,42 @@ Other targets:
 | `make model` | the link recovery model in Rumur, as written and with each rule reversed |
 | `make release` | every result above for both parts from the committed files, simulation and implementation halves side by side |
 
-`python3 tb/run_tb.py NAME... --sim verilator --jobs N --build DIR` runs chosen scenarios
+`python3 flow/routed_figures.py BUILD` prints every routed and synthesis figure that the
+documents quote, from the build folder of a release run, and fails on a missing report or
+an unparsed line. `python3 tb/run_tb.py NAME... --sim verilator --jobs N --build DIR` runs chosen scenarios
 after one build. `build/` holds every generated file; stages are redone when the content
 of their inputs changes.
 
 ## Status
 
-The design at 2ff470e meets every whole-device target on -8 and misses the -7 core clock
-on the committed seed. Its release run (`make release` in a clean clone with an empty HOME,
-1 h 51 min, record in `runs/release_2ff470e.md`) gives the figures below unless a row names
-another run. The RTL is that of f210f86, with one new synthesis and place and route of both
-parts and no ECO, so no ECO script or patch exists. Commits after f210f86 change
-testbenches, the CI scenario list, documents and run records. The simulation half of the
-run exited zero. The implementation half exited 2, on the -7 seeds and on the -7 receive
-port out of context.
+The design at 6dc443c meets every whole-device target on -8 and misses the -7 core clock
+on the committed seed by 0.03 ns, while the three other -7 seeds meet every clock. Its
+release run (`make release` in a clean clone with an empty HOME, 1 h 55 min, record in
+`runs/release_6dc443c.md`) gives the figures below unless a row names another run. The RTL is
+that of 6dc443c, with one new synthesis and place and route of both parts and no ECO, so no
+ECO script or patch exists. Commits after 6dc443c change documents, run records, this file,
+the planted fault table (F05), `flow/routed_figures.py` and the run name that
+`tools/pinplan.py` writes into the pin plan. The simulation half of the run exited zero. The implementation half exited 2, on the -7 seeds.
 
 | Item | Target | -8 | -7 | Commit, run |
 |---|---|---|---|---|
-| `make ci` checks | pass | pass (lint, 248 pytest tests and one expected failure, constraints, 14 unit runs, smoke under Verilator and Icarus, 52 short scenarios, four-state run, synthesis, netlist crossing check, packing, 3 planted faults caught) | same checks, not part dependent | 187f267, `bash .ci/run` in a clean clone with an empty HOME, 23 min 30 s; again in the release run of 2ff470e |
-| Top-level scenarios, Verilator | pass | 79 of 79 pass under `make tb-all`, the step rule, reset, relock, paused swap, link recovery, egress wait, start-up and host FIFO flag scenarios among them | same RTL | 2ff470e, `make tb-all` in the release run |
+| `make ci` checks | pass | pass (lint, 250 pytest tests and one expected failure, constraints, 14 unit runs, smoke under Verilator and Icarus, 52 short scenarios, four-state run, synthesis, netlist crossing check, packing, 3 planted faults caught) | same checks, not part dependent | 691aa8c, `bash .ci/run` in a clean clone with an empty HOME, 29 min 11 s beside the release run's coverage; the release run of 6dc443c ran the same checks with 2 planted faults, before F05 was drawn |
+| Top-level scenarios, Verilator | pass | 79 of 79 pass under `make tb-all`, the step rule, reset, relock, paused swap, link recovery, egress wait, start-up and host FIFO flag scenarios among them | same RTL | 6dc443c, `make tb-all` in the release run |
 | Copy rate, full frames back to back | 244 M copies/s | 244.3 M copies/s (`full_rate`, `last_slot`, `collide_dense`, `staggered_start`) | same RTL | as above |
 | Latency, last ingress bit to first egress bit | 1 us | 383 ns at full rate and for the last slot to every port, 415 ns in `collide_dense`, 419 ns worst with resets (`ref_loss_swap`), 895 ns for a step forced late, 878 ns in a hand-ordered program that goes late by design, 575 ns at L = 1 | same RTL | as above |
 | Egress skew | 64 ns | 0 ns without resets in simulation, 20 ns worst after a side restarts; hardware budget 41.20 ns | hardware budget 41.41 ns | as above; `make io-budget` on each committed seed |
 | Link recovery without a core reset | every slot checked again | 99 us after a partner's lock loss, 101 us after a side restart, 175 us with one port dead both ways, 94 us after a deskew frame with a bad CRC | same RTL | as above |
-| Line coverage of `rtl/` from the top-level testbench | 90 % | 2,373 of 2,404 lines, 98.7 % (99.0 % with the unit testbenches beside it), exit zero; lowest reg_cdc 88.6 % and rx_port 95.8 % | same RTL | 2ff470e, `make coverage` in the release run |
-| Smoke scenario on the synthesized netlist | pass | pass: `smoke_short`, 688 frames and 11,008 slots checked, 391 ns worst latency; outside CI | same netlist | 2ff470e, `make gate` in the release run |
+| Line coverage of `rtl/` from the top-level testbench | 90 % | 2,524 of 2,554 lines, 98.8 % (99.1 % with the unit testbenches beside it), exit zero; lowest reg_cdc 88.6 % and rx_port 96.8 % | same RTL | 6dc443c, `make coverage` in the release run |
+| Smoke scenario on the synthesized netlist | pass | pass: `smoke_short`, 688 frames and 11,008 slots checked, 391 ns worst latency; outside CI | same netlist | 6dc443c, `make gate` in the release run |
 | Four-state run after reset (Icarus) | no unknown output | 40,000 checks, none unknown | same RTL | `make xcheck` in CI |
-| LUTs | at most 41,813 LUT4 equivalents, checked by `make synth` | 38,967 LUT4 equivalents (34,347 LUT4 and 2,310 CCU2C), 25,797 FF, 240 LUT RAMs, no multipliers | same netlist | 2ff470e, `make synth` in the release run |
+| LUTs | at most 41,813 LUT4 equivalents, checked by `make synth` | 40,333 LUT4 equivalents, 30,834 FF, no multipliers | same netlist | 6dc443c, `make synth` in the release run |
 | Block RAMs | at most 140 DP16KD, checked by `make synth` | 136 DP16KD | same netlist | as above |
-| Place and route, every clock | met on the committed seed and one other, all four reported | met on all four seeds, no hold line. clk_core 101.35 (seed 1, committed), 100.05, 102.33 and 104.25 MHz against 93.75; links 147.28 to 167.59 against 125; host 83.00 to 100.03 against 60; oscillator 137.99 to 151.03 against 25 | **not met**: the committed seed 1 misses the core clock at 86.99 MHz, seed 2 at 92.79; seeds 3 and 4 meet at 94.63 and 94.61 MHz. Links 125.57 to 141.70 against 125 on every seed; host 70.17 to 82.28; oscillator 119.88 to 132.75; no hold line on any seed | 2ff470e, `make seeds` of each part in the release run |
+| Place and route, every clock | met on the committed seed and one other, all four reported | met on all four seeds, no hold line. clk_core 99.34 (seed 1, committed), 100.47, 101.77 and 99.39 MHz against 93.75; links 147.71 to 174.83 against 125; host 86.99 to 100.33 against 60; oscillator 132.19 to 147.51 against 25 | **not met**: the committed seed 1 misses the core clock at 93.49 MHz (0.03 ns short, one endpoint); seeds 2, 3 and 4 meet at 96.14, 94.09 and 96.87 MHz. Links 134.90 to 151.33 against 125 on every seed; host 69.20 to 81.90; oscillator 116.43 to 136.99; no hold line on any seed | 6dc443c, `make seeds` of each part in the release run |
 | Hold | no violation | no hold line on any seed | no hold line on any seed | as above |
-| Clock crossings | listed, synchronised, bounded in the routed delays | netlist check: 4,333 paths in 30 crossings, each listed and ending in its synchroniser; routed: seed 1 within every bound, nearest the ready fields (5.93 ns skew against 7) and the ready toggle (3.42 ns against 8) | routed: seed 1 within every bound, nearest the ready fields (4.74 ns skew against 7) and the ready toggle (4.24 ns against 8) | 2ff470e, `make crossings` and `make crossing-report` of each part in the release run |
-| Interface budgets | each interface budgeted, assumed figures marked | every budget met on seed 1: host input setup 6.82 ns and hold 1.00 ns of slack, I/O register to fabric 6.67, output setup 2.27 and hold 0.50, OE# to first byte 17.08, turnarounds 4.44 and 9.99; egress skew 41.20 ns against 64 | every budget met on seed 1 with the -7 FPGA figures derived from the -8 ones: input setup 6.30 and hold 1.00, I/O register to fabric 4.51, output setup 1.23 and hold 0.50, OE# to first byte 15.52, turnarounds 3.57 and 8.76; egress skew 41.41 ns. The target exits 2 because the layout misses the core clock | 2ff470e, `make io-budget` of each part in the release run |
-| Bitstream | packs | packs: 2,242,973 bytes from seed 1 | not made, because seed 1 fails its timing check | 2ff470e, `make bit` of each part in the release run (not committed, not loaded into a device) |
-| Units out of context | clock plus a third (125 MHz core units, 166 MHz link ports) | link ports met (rx_port 210.88 and 202.47, tx_port 200.44 and 192.34 MHz against 166.67). Not met: nx_core 109.75 and 112.21, copy engine 115.30 and 117.65 MHz against 125 | tx_port met (184.57 MHz). Not met: rx_port 162.81 MHz (its ingress RAM read 160.88), nx_core 84.01 (10.4 % below its own clock), copy engine 97.43 MHz against 125 | 2ff470e, `make ooc` in the release run, which exits 2 on the -7 rx_port |
+| Clock crossings | listed, synchronised, bounded in the routed delays | netlist check: 4,337 paths in 30 crossings, each listed and ending in its synchroniser; routed: seed 1 within every bound, nearest the ready fields (4.19 ns skew against 7) and the ready toggle (3.43 ns against 8) | routed: seed 1 within every bound, nearest the ready fields (4.88 ns skew against 7) and the ready toggle (4.11 ns against 8) | 6dc443c, `make crossings` and `make crossing-report` of each part in the release run |
+| Interface budgets | each interface budgeted, assumed figures marked | every budget met on seed 1: host input setup 6.82 ns and hold 1.00 ns of slack, I/O register to fabric 6.63, output setup 2.27 and hold 0.50, OE# to first byte 17.08, turnarounds 4.54 and 10.03; egress skew 41.20 ns against 64 | every budget met on seed 1 with the -7 FPGA figures derived from the -8 ones: input setup 6.30 and hold 1.00, I/O register to fabric 4.46, output setup 1.23 and hold 0.50, OE# to first byte 15.52, turnarounds 3.35 and 8.75; egress skew 41.41 ns. The target exits 2 because the layout misses the core clock | 6dc443c, `make io-budget` of each part in the release run |
+| Bitstream | packs | packs: 2,242,973 bytes from seed 1 | not made, because seed 1 fails its timing check | 6dc443c, `make bit` of each part in the release run (not committed, not loaded into a device) |
+| Units out of context | clock plus a third (125 MHz core units, 166 MHz link ports) | link ports met (rx_port 236.69 and 197.94, tx_port 200.44 and 192.34 MHz against 166.67). Not met: nx_core 99.48 and 111.71, copy engine 104.17 and 122.32 MHz against 125 | link ports met (rx_port 196.23, its ingress RAM read 161.24 against 125; tx_port 184.57). Not met: nx_core 95.76 (2.1 % over its own clock), copy engine 98.87 MHz against 125 | 6dc443c, `make ooc` in the release run, which exits zero |
 
 ## Known issues
 
@@ -101,34 +103,36 @@ Every missed target, failing test, unchecked part and known weakness, with its r
 
 Timing and implementation
 - The -7 core clock misses on the committed seed, so the -7 place and route target is not
-  met. In the release run of 2ff470e seed 1 reaches 86.99 MHz against 93.75 (0.83 ns
-  short) and seed 2 92.79 MHz, while seeds 3 and 4 meet at 94.63 and 94.61 MHz with 0.04
-  and 0.03 ns of slack. The 15 failing endpoints of seed 1 are all the sequencer's egress
-  wait and room counters, whose restart takes seven LUTs from the frame end registers and
-  one 2.75 ns route. Every other core path of that seed has at least 0.07 ns
-  (`make path-report SPEED=7 SEED=1`, same netlist in an implementation run of f210f86).
-  The near paths are mostly routing inside the sequencer, which spans about 35 rows, and
-  they move with each netlist change. The layout of 022e3ac missed seed 1 by 0.13 ns on
-  the board reset's 4.22 ns route into the region owed registers, which f210f86 removes
-  (`runs/release_2ff470e.md`), and the release of b7f7253 met seed 1 with 0.07 ns. We
-  expect closing -7 to need less logic depth in the sequencer's restart, clear and hold
-  terms. On -8 the core has 6.7 to 11.2 % of margin over the four seeds.
-- The -7 host clock reaches 70.17 MHz on seed 3 against 60, and 77.34 to 82.28 MHz on the
-  other seeds (release run of 2ff470e). On seed 1 the worst host path is the bridge's
-  program write data into an expander's list length RAM, 10.30 of its 12.40 ns routing;
-  the paths of seed 3 were not read. The host input budget's I/O register to fabric term
-  keeps 4.51 ns on seed 1.
+  met. In the release run of 6dc443c seed 1 reaches 93.49 MHz against 93.75 (0.03 ns short,
+  one endpoint), while seeds 2, 3 and 4 meet at 96.14, 94.09 and 96.87 MHz. The failing
+  endpoint is a crossbar row flag reached over a 5.71 ns route across nine tiles, a detour
+  around congestion by the egress RAM row. The register splits from 3450e73 to 6dc443c took
+  the sequencer's worst path on -7 seed 1 from 11.50 to 10.53 ns, but over the last four
+  layouts seed 1 stayed between 93.49 and 94.24 MHz while the worst path moved between the
+  sequencer, the expanders and the crossbar (`runs/release_6dc443c.md`). The Specification's
+  -7 aim of every core path below 10.2 ns is not met either: seven path groups of seed 1 are
+  above it, each with 8.4 to 9.5 ns of routing. We expect closing -7 with margin to need
+  shorter routes across the core rather than less depth in one unit, because the sequencer
+  spans about 35 rows and the crossbar's stall and grant copies cross the egress RAM row. On
+  -8 the core has 6.0 to 8.6 % of margin over the four seeds.
+- The -7 host clock reaches 69.20 MHz on seed 2 against 60, and 75.83 to 81.90 MHz on the
+  other seeds (release run of 6dc443c); the paths of seed 2 were not read. The host input
+  budget's I/O register to fabric term keeps 4.46 ns on seed 1.
 - When a few endpoints cannot be met, nextpnr's timing-driven rip-up runs on to the
   router's limit of 1,500 iterations (about 40 minutes on -7), so `flow/pnr.sh` stops a run
   after 50 minutes as a guard, and such a seed counts as missed.
 - nx_core and the copy engine out of context stay below the 125 MHz that would leave a
-  third of margin on both parts (release run of 2ff470e): nx_core 109.75 and 112.21 MHz on
-  -8 and 84.01 on -7, 10.4 % below its own clock, the copy engine 115.30 and 117.65 on -8
-  and 97.43 on -7. Alone on the device with a register on every port, the units have longer
-  routes than the whole-device floorplan gives them. On -7 the receive port out of context
-  also misses, at 162.81 MHz on its link clock and 160.88 MHz on its ingress RAM read
-  against 166.67 (171.70 in the release run of b7f7253); the transmit port and both ports on -8
-  meet their aim.
+  third of margin on both parts (release run of 6dc443c): nx_core 99.48 and 111.71 MHz on
+  -8 and 95.76 on -7 (84.01 at 2ff470e), the copy engine 104.17 and 122.32 on -8 and 98.87
+  on -7. Alone on the device with a register on every port, the units have longer routes
+  than the whole-device floorplan gives them. nx_core on -8 seed 1 fell from 109.75 to
+  99.48 MHz with the new netlist; that path was not read. The copy engine's host clock on -8
+  seed 2 is 83.65 MHz against its 80. The receive port meets its aim on both parts again
+  (196.23 MHz on -7); its ingress DP16KD is read without the RAM's output register, 5.05 ns
+  clock to out on -7, so its core-clock figure stays at 161.24 MHz.
+- Synthesis gives 40,333 LUT4 equivalents against the limit of 41,813 (96.5 %), 1,366 more
+  than at 2ff470e, and 30,834 flip-flops against 25,797, mostly for the register splits and
+  the expanders' landing registers. Little room is left for further splits.
 - The floorplan is coarse (sides, edges and the middle third, with fixed RAM sites and the
   link registers in their link regions), because the static placer's global pass ignores
   regions. Synthesis keeps the crossbar's register copies apart only through `keep`
@@ -137,7 +141,7 @@ Timing and implementation
   analysis (a strict expected failure in the flow tests). The design has no such clock.
   The ECLK to SCLK gearing inside the I/O cells is not timed by nextpnr;
   `runs/clock_routing.rst` gives why it is safe and what it assumes.
-- The ready fields' routed skew is 5.93 ns on -8 seed 1 and 4.74 ns on -7 seed 1 against
+- The ready fields' routed skew is 4.19 ns on -8 seed 1 and 4.88 ns on -7 seed 1 against
   the bound of 7 (6.79 ns on -7 in the layout of b7f7253), so a new layout can miss it;
   `make crossing-report` fails then.
 - The crossing report reads an SDF in which the global clock network has no delay, so
@@ -216,12 +220,32 @@ Function
   record, which can start up to 4 cycles after the others. The compiler does not model
   it; on the two programs tried it adds 3 and 4 cycles to the first step's tail, which
   stays inside the budget (DR-53).
+- With the IDDRX2F model's in-window samples read as 0 instead of a random bit,
+  `side_restart` fails its region check at 268.572 us: framer 4 reads region 3 with 5 copy
+  writes in flight. It fails the same way on the RTL of e6ce033, so the register splits did
+  not bring it in. The case was not looked into, and the committed model does not reach it.
+- The expander reads its program RAMs a core cycle ahead of the fetch, so a host write to
+  the word under its read address shows on `ingress_rd_addr` a cycle later than before,
+  while the queue is empty and nothing reads that address. Every other port of the
+  expander keeps its cycle behaviour.
 
 Verification
-- CI took 23 min 30 s at 187f267 in a clean clone with an empty HOME, over the aim of
+- CI took 29 min 11 s at 691aa8c in a clean clone with an empty HOME, with the release
+  run's coverage on the same machine, and 23 min 30 s alone at 187f267, over the aim of
   twenty minutes (14 min 24 s at 463c95b with 50 short scenarios). Its longest parts are
   the 52 short scenarios, among them `relock_swap` and `ref_loss_swap` at about three
   minutes each, pytest and the planted-fault rebuilds.
+- Planted fault F04 (`starts_held`, or to and) passes lint, `smoke_short` and every unit
+  testbench, and `swap_skew_80`, `paused_swap_p1`, `collide_program` and `registers` as
+  well, so the rename hold it weakens is not checked by any committed test. It stays in the
+  fault table as a listed miss, outside the active rows; F01 is retired because its line
+  left the expander.
+- The register splits were checked by lockstep against e6ce033 (`flow/lockstep.py`). For
+  the receive path this needed a scratch copy of the IDDRX2F model whose in-window samples
+  read as 0, because the committed model's random bit makes two copies of a lane differ;
+  that copy is not in the tree. The expander's lockstep leaves out `ingress_rd_addr` while
+  the queue is empty (Function, above), and the crossbar's lockstep stops in `late_step`,
+  which forces the collision terms of one copy only.
 - The primitive models (DELAYF, IDDRX2F, ODDRX2F, ECLKSYNCB, CLKDIVF, EHXPLLL) are written
   from general knowledge of the parts. Assumed: 25 ps per tap, a 100 ps setup and hold
   window, PLL lock after 100 input cycles.
