@@ -140,7 +140,7 @@ def checks(category, tree, build):
     if category == "rtl":
         return [["make", "-C", tree, "lint"],
                 [python, "tb/run_tb.py", "smoke_short", "--sim", "verilator", "--build", f"{build}/tb"],
-                [python, "flow/run_unit.py", "--build", f"{build}/unit"]]
+                [python, "flow/run_unit.py", "--fail-fast", "--build", f"{build}/unit"]]
     if category == "compiler":
         return [[python, "-m", "pytest", "-q", "-x", "tests/test_compiler.py"]]
     return [[python, "flow/check_constraints.py"]]

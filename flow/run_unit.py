@@ -7,10 +7,21 @@ import os
 import re
 import subprocess
 import sys
+import threading
 
 PLUSARGS = []
 COVERAGE = []
 SUMMARY = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed", re.M)
+
+# With --fail-fast the first failed run stops every other: runs not yet started are left
+# out and running ones are killed. Neither counts as passed, and the exit code is 1.
+STOP = threading.Event()
+RUNNING = set()
+RUNNING_LOCK = threading.Lock()
+
+
+class Stopped(Exception):
+    pass
 
 
 def rtl_files():
@@ -26,11 +37,37 @@ def sources(bench):
 
 def run(command, log, timeout):
     with open(log, "w") as f:
+        with RUNNING_LOCK:
+            if STOP.is_set():
+                raise Stopped()
+            process = subprocess.Popen(command, stdout=f, stderr=subprocess.STDOUT, start_new_session=True)
+            RUNNING.add(process)
         try:
-            result = subprocess.run(command, stdout=f, stderr=subprocess.STDOUT, timeout=timeout)
+            code = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            kill(process)
+            process.wait()
             return None
-    return result.returncode
+        finally:
+            with RUNNING_LOCK:
+                RUNNING.discard(process)
+    if STOP.is_set():
+        raise Stopped()
+    return code
+
+
+def kill(process):
+    try:
+        os.killpg(process.pid, 9)
+    except ProcessLookupError:
+        pass
+
+
+def stop_all():
+    with RUNNING_LOCK:
+        STOP.set()
+        for process in RUNNING:
+            kill(process)
 
 
 def verilator(bench, top, build, timeout):
@@ -83,6 +120,8 @@ def main():
     parser.add_argument("--plusargs", nargs="*", default=[])
     parser.add_argument("--coverage", action="store_true",
                         help="Verilator line coverage of rtl/, TOP.verilator.coverage.dat in the build folder")
+    parser.add_argument("--fail-fast", action="store_true",
+                        help="stop every run at the first failure, for checks that only need to know of one")
     parser.add_argument("benches", nargs="*")
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
@@ -100,18 +139,32 @@ def main():
             if name not in args.sims.split(","):
                 continue
             jobs.append((top, name, runner, bench))
-    passed = failed = 0
+    passed = failed = stopped = 0
+
+    def one(job):
+        try:
+            error = job[2](job[3], job[0], args.build, args.timeout)
+        except Stopped:
+            return "stopped"
+        if error and args.fail_fast:
+            stop_all()
+        return error
+
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = pool.map(lambda job: job[2](job[3], job[0], args.build, args.timeout), jobs)
-        for (top, name, _, _), error in zip(jobs, results):
-            if error:
+        futures = [pool.submit(one, job) for job in jobs]
+        for (top, name, _, _), future in zip(jobs, futures):
+            error = future.result()
+            if error == "stopped":
+                stopped += 1
+                print(f"STOP {top} {name}: not run to its end after the first failure")
+            elif error:
                 failed += 1
                 print(f"FAIL {top} {name}: {error}")
             else:
                 passed += 1
                 print(f"ok   {top} {name}")
-    print(f"{passed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    print(f"{passed} passed, {failed} failed" + (f", {stopped} stopped" if stopped else ""))
+    sys.exit(1 if failed or stopped else 0)
 
 
 if __name__ == "__main__":
