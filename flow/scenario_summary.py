@@ -9,7 +9,8 @@ LATENCY = re.compile(r"worst latency (\d+) ns to the first egress bit.*worst ske
 RATE = re.compile(r"copy rate ([\d.]+) M copies/s")
 LATE = re.compile(r"late steps (\d+)")
 RECOVERY = re.compile(r"link recovery: worst (\d+) ns")
-RESULT = re.compile(r"^(ok|FAIL) +([a-z0-9_]+) (verilator|icarus) (rtl|model|netlist)(?::|$)")
+RESULT = re.compile(r"^(ok|FAIL) +([a-z0-9_]+) (verilator|icarus) (rtl|model|netlist)(?::| \(\d+ s\)$|$)")
+TOTAL = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 
 
 def main():
@@ -25,6 +26,12 @@ def main():
             results[match.group(2)] = (match.group(1), match.group(3), match.group(4))
     if not results:
         sys.exit(f"scenario_summary: no scenario result in {args.output}")
+    totals = TOTAL.findall(Path(args.output).read_text())
+    if not totals:
+        sys.exit(f"scenario_summary: no summary line in {args.output}")
+    if sum(map(int, totals[-1])) != len(results):
+        sys.exit(f"scenario_summary: {len(results)} scenario results read from {args.output}, "
+                 f"its summary line counts {sum(map(int, totals[-1]))}")
 
     print("| Scenario | Result | Worst latency | Worst skew | Copy rate | Late steps | Link recovery |")
     print("|---|---|---|---|---|---|---|")

@@ -9,6 +9,7 @@ import shutil
 import subprocess
 import sys
 import threading
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -451,6 +452,7 @@ def main():
 
     def run_one(name):
         label = f"{name} {args.sim} {args.dut}" + (f" plant={args.plant}" if args.plant else "")
+        started = time.monotonic()
         try:
             if name != IO_MODELS and name not in SCENARIOS:
                 raise Failure("unknown scenario")
@@ -482,10 +484,10 @@ def main():
                     raise Failure(f"{error}; {tail_error}")
                 raise
             check_tail(name, args.dut, folder, args.timeout)
-            print(f"ok   {label}", flush=True)
+            print(f"ok   {label} ({time.monotonic() - started:.0f} s)", flush=True)
             return True
         except Failure as error:
-            print(f"FAIL {label}: {error}", flush=True)
+            print(f"FAIL {label}: {error} ({time.monotonic() - started:.0f} s)", flush=True)
             return False
 
     # One build per bench, then the scenarios side by side
