@@ -68,19 +68,26 @@ module copy_xbar
   logic [PORTS-1:0][31:0] loser_check;
 
   // The core reset comes from the top of the die and met the abort in one LUT in front of the
-  // request and loser rows. A local copy keeps that route out of the cycle. The rows leave
-  // reset in the same cycle as the expanders, which take their own copy.
-  (* keep *) logic rst_rows;
+  // request and loser rows. Local copies keep that route out of the cycle, one per expander's
+  // rows, so that each reaches its 97 loads and not all of them. The rows leave reset in the
+  // same cycle as the expanders, which take their own copy.
+  logic [PORTS-1:0] rst_rows;
 
-  always_ff @(posedge clk_core) begin
-    rst_rows <= rst_core;
+  for (genvar e = 0; e < PORTS; e++) begin : reset_copy
+    (* keep *) logic copy;
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      copy <= rst_core;
+    end
+
+    assign rst_rows[e] = copy;
   end
 
   for (genvar e = 0; e < PORTS; e++) begin : loser_copy
     (* keep *) logic [31:0] copy;
 
     (* keep *) always_ff @(posedge clk_core) begin
-      if (rst_rows)
+      if (rst_rows[e])
         copy <= '0;
       else
         copy <= next_loser[e];
@@ -172,7 +179,7 @@ module copy_xbar
     (* keep *) logic [31:0] loser;
 
     (* keep *) always_ff @(posedge clk_core) begin
-      if (rst_rows) begin
+      if (rst_rows[e]) begin
         bank  <= '0;
         loser <= '0;
       end else begin
@@ -242,13 +249,25 @@ module copy_xbar
   // and the next clear of its region behind that write. The flag follows the row exactly,
   // from registers of the row's next contents and of its clear by an abort or the reset, so
   // that the abort's route from the sequencer does not meet the OR of the row.
+  // Each of the two candidate rows is ORed on its own, as a kept wire, and the row's copy of
+  // the stall picks one of them in the last LUT. The stall then reaches one LUT per flag
+  // instead of the 32 bank terms of the row, and the loop's stall has no more loads.
   logic [7:0] row_any;
   logic [7:0] row_cleared;
+  (* keep *) logic [7:0] loser_row_any;
+  (* keep *) logic [7:0] offer_row_any;
+
+  always_comb begin
+    for (int e = 0; e < PORTS; e++) begin
+      loser_row_any[e] = |loser_bank[e];
+      offer_row_any[e] = |offer_onehot[e];
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     for (int e = 0; e < PORTS; e++) begin
-      row_any[e]     <= |(hold[e] ? loser_bank[e] : offer_onehot[e]);
-      row_cleared[e] <= rst_rows || cancel[e];
+      row_any[e]     <= hold[e] ? loser_row_any[e] : offer_row_any[e];
+      row_cleared[e] <= rst_rows[e] || cancel[e];
     end
   end
 

@@ -55,12 +55,13 @@ module fanout_expander
   localparam int QUEUE_DEPTH = 4;
 
   // Local reset
-  // The core reset comes from one flop at the top of the die. Each expander takes its own
-  // copy here and leaves reset a cycle after the sequencer, which starts nothing in its
-  // first cycles. The crossbar's request rows use a copy of the same age.
+  // The core reset comes from the copy engine's flop of the synchroniser. Each expander takes
+  // its own copy here and leaves reset a cycle after the sequencer, which starts nothing in
+  // its first cycles. The crossbar's request rows use copies of the same age. The flop is
+  // kept, or synthesis merges the eight copies and the crossbar's into one.
   (* keep *) logic rst_local;
 
-  always_ff @(posedge clk_core) rst_local <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_local <= rst_core;
 
   typedef enum logic [1:0] {
     STEP_IDLE,
@@ -118,7 +119,7 @@ module fanout_expander
   logic  [9:0]       ram_write_address;
   logic  [8:0]       fetch_index;
   logic  [6:0]       fetch_index_ahead;
-  logic              fetch;
+  (* keep *) logic   fetch;
   logic              credit_full;
   logic  [6:0]       read_index;
   logic  [2:0]       read_phase;
@@ -142,8 +143,12 @@ module fanout_expander
   // Read address one cycle ahead, the next state of the fetch index. The index after a fetch
   // waits in fetch_index_ahead, so fetch only selects. The address follows the index in every
   // cycle, because a word read while the queue is empty still reaches ingress_rd_addr.
-  assign read_index   = rst_local || (start && idle) ? 7'd0
-                      : fetch ? fetch_index_ahead : fetch_index[6:0];
+  // The restart and the fetch are kept wires of one LUT each, so that the index is a single
+  // LUT behind them and the address leaves the state two LUTs deep for the RAMs.
+  (* keep *) logic read_restart;
+
+  assign read_restart = rst_local || (start && idle);
+  assign read_index   = read_restart ? 7'd0 : fetch ? fetch_index_ahead : fetch_index[6:0];
   assign read_phase   = start && idle ? start_phase[2:0] : step_phase[2:0];
   assign read_address = {read_phase, read_index};
 
@@ -180,9 +185,11 @@ module fanout_expander
   logic  [2:0] queue_count;
   logic  [2:0] fetch_credit;
 
+  // The list end is set in every state but the run, so a fetch reads no state: an open
+  // list means a running step (asserted below).
   assign running = state == STEP_RUN;
   assign fetch_credit = queue_count + {2'b00, ram_valid} + {2'b00, word_valid};
-  assign fetch = running && !abort && !list_end && !credit_full;
+  assign fetch = !abort && !list_end && !credit_full;
 
   always_comb begin
     ram_merged = '0;
@@ -548,5 +555,18 @@ module fanout_expander
   assign idle = state == STEP_IDLE || state == STEP_DONE;
   assign done = state == STEP_DONE;
   assign parity_error = done && step_parity_bad;
+
+`ifndef SYNTHESIS
+  logic list_armed;
+
+  initial list_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_local)
+      list_armed <= 1'b1;
+    else if (list_armed)
+      assert (running || list_end) else $error("list open in state %0d", state);
+  end
+`endif
 
 endmodule

@@ -11,7 +11,11 @@ module step_sequencer
   import nx_pkg::*;
 (
   input  logic                  clk_core,
+  // Three copies of one core reset, of the same cycle, each from a flop of its own: the
+  // header records and the context and copy tables take their own, the rest the first
   input  logic                  rst_core,
+  input  logic                  rst_core_records,
+  input  logic                  rst_core_contexts,
   input  logic                  rst_board_core,
 
   // Frame trackers
@@ -432,9 +436,30 @@ module step_sequencer
   logic [7:0] start_now;
   logic       create;
 
+  // A pointer is at the tail after this cycle when its step plus its move equals the tail
+  // plus the create. The three compares of the registers alone are kept wires, so the move
+  // and the create, which come late, meet them only in the last LUTs.
+  (* keep *) logic [7:0] attach_even;
+  (* keep *) logic [7:0] attach_up;
+  (* keep *) logic [7:0] attach_down;
+  (* keep *) logic [7:0] expander_even;
+  (* keep *) logic [7:0] expander_up;
+  (* keep *) logic [7:0] expander_down;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      attach_even[p]   = attach_step[p] == tail;
+      attach_up[p]     = attach_step[p] + 3'd1 == tail;
+      attach_down[p]   = attach_step[p] == tail + 3'd1;
+      expander_even[p] = expander_step[p] == tail;
+      expander_up[p]   = expander_step[p] + 3'd1 == tail;
+      expander_down[p] = expander_step[p] == tail + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 8; p++) begin
-      if (rst_core) begin
+      if (rst_core_records) begin
         attach_at[p] <= 4'd1 << reset_step[1:0];
         expander_at[p] <= 4'd1 << reset_step[1:0];
         attach_tail[p] <= 1'b1;
@@ -442,8 +467,9 @@ module step_sequencer
       end else begin
         if (leave[p]) attach_at[p] <= {attach_at[p][2:0], attach_at[p][3]};
         if (start_now[p]) expander_at[p] <= {expander_at[p][2:0], expander_at[p][3]};
-        attach_tail[p] <= attach_step[p] + 3'(leave[p]) == tail + 3'(create);
-        expander_tail[p] <= expander_step[p] + 3'(start_now[p]) == tail + 3'(create);
+        attach_tail[p] <= leave[p] == create ? attach_even[p] : leave[p] ? attach_up[p] : attach_down[p];
+        expander_tail[p] <= start_now[p] == create ? expander_even[p]
+                          : start_now[p] ? expander_up[p] : expander_down[p];
       end
     end
   end
@@ -469,7 +495,7 @@ module step_sequencer
   // step in the cycle of a pop decision, because the take found its step open and no
   // earlier pop or ahead record in flight.
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core_records) begin
       record_pop <= '0;
       pop_matched <= '0;
       ahead <= '0;
@@ -589,7 +615,7 @@ module step_sequencer
 
   always_ff @(posedge clk_core) begin
     for (int r = 0; r < 4; r++) begin
-      if (rst_core) begin
+      if (rst_core_records) begin
         end_now[r] <= '0;
         end_any[r] <= '0;
         end_bad_now[r] <= '0;
@@ -1013,7 +1039,7 @@ module step_sequencer
   // Copy engine controls, straight from flops. A start is given only with the expander
   // idle and never together with an abort, because an abort needs the expander busy.
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core_contexts) begin
       start <= '0;
       abort <= '0;
       start_expand <= '0;
@@ -1069,7 +1095,7 @@ module step_sequencer
   // The broadcast passes through a register stage. An entry read in a cycle that
   // changes the table is not offered, because the register would hold the old contents.
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core_contexts) begin
       broadcast_entry <= '0;
       broadcast_valid <= 1'b0;
     end else begin
@@ -1086,7 +1112,7 @@ module step_sequencer
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core_contexts) begin
       copy_valid <= '0;
       copy_expect <= '0;
       for (int p = 0; p < 8; p++) begin
@@ -1380,7 +1406,7 @@ module step_sequencer
   always_ff @(posedge clk_core) begin
     for (int r = 0; r < 4; r++)
       for (int p = 0; p < 8; p++)
-        if (rst_core) beyond[r][p] <= 1'b1;
+        if (rst_core_records) beyond[r][p] <= 1'b1;
         else if (leave[p]) beyond[r][p] <= offset_next[r][p] <= 3'd3;
         else beyond[r][p] <= offset_next[r][p] != 3'd0 && offset_next[r][p] <= 3'd4;
   end
@@ -1453,6 +1479,12 @@ module step_sequencer
     end
   end
 
+  // A loss needs a stranded entry, and a stranded entry that may close closes whatever its
+  // window says, so the loss reads the close without its window term: close_next & stranded
+  // is close_ready & stranded. The frame and window logic then stays out of the loss.
+  logic [3:0] close_ready;
+  logic       lose_next;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       stranded <= '0;
@@ -1465,12 +1497,18 @@ module step_sequencer
           && !create_into[r] && !lose_now && !acquire_now;
         stranded_unlinked[r] <= !link_any && context_expect[r];
       end
-      lose_now <= |(close_next & stranded & stranded_unlinked);
+      lose_now <= lose_next;
     end
   end
 
-  (* keep *) always_ff @(posedge clk_core) lose_ports <= !rst_core && |(close_next & stranded & stranded_unlinked);
-  (* keep *) always_ff @(posedge clk_core) lose_entries <= !rst_core && |(close_next & stranded & stranded_unlinked);
+  always_comb begin
+    for (int r = 0; r < 4; r++)
+      close_ready[r] = entry_live[r] && !entry_shut[r] && prior_closed[r];
+    lose_next = |(close_ready & stranded & stranded_unlinked);
+  end
+
+  (* keep *) always_ff @(posedge clk_core) lose_ports <= !rst_core && lose_next;
+  (* keep *) always_ff @(posedge clk_core) lose_entries <= !rst_core && lose_next;
 
   // ---------------------------------------------------------------------------------
   // Region clear
@@ -1480,6 +1518,9 @@ module step_sequencer
   logic       clear_go;
   logic       clear_ahead;
   logic       cleared_ahead;
+  logic [3:0] cleared_next;
+  (* keep *) logic [3:0] cleared_kept;
+  (* keep *) logic [3:0] ahead_at;
 
   // Without an expectation the table holds the acquisition step alone. The region of the
   // step after it is cleared ahead, over all 32 rows because its length is not known
@@ -1576,14 +1617,10 @@ module step_sequencer
       if (create || rename_now) cleared_ahead <= 1'b0;
       if (clear_go && clear_ahead) cleared_ahead <= 1'b1;
 
-      for (int r = 0; r < 4; r++) begin
-        if ((clear_state == CLEAR_WAIT && !clear_busy && clear_step[1:0] == 2'(r))
-            || (clear_skip && clear_entry == 2'(r)))
-          cleared[r] <= 1'b1;
-        if ((create_into[r] && !cleared_ahead) || rename_into[r]
-            || (clear_go && clear_ahead && clear_entry == 2'(r)))
-          cleared[r] <= 1'b0;
-      end
+      // Set by the end of its clear or a skip, taken away by a create, a rename or the
+      // clear ahead. The flags' next state is formed once, below, with the clear decision
+      // in its last LUT.
+      cleared <= cleared_next;
     end
   end
 
@@ -1624,7 +1661,7 @@ module step_sequencer
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core_contexts) begin
       head <= reset_step;
       tail <= reset_step;
       acquired <= 1'b0;
@@ -1735,7 +1772,7 @@ module step_sequencer
   // ---------------------------------------------------------------------------------
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core_records) begin
       closed <= '0;
       late <= '0;
       parity <= '0;
@@ -1845,22 +1882,28 @@ module step_sequencer
     end
   end
 
-  // Entry readiness for starts and the finished summary, from the next state of the flags
-  logic [3:0] cleared_next;
+  // Entry readiness for starts and the finished summary, from the next state of the flags.
+  // The clear decision only takes the cleared flag away from the entry it clears ahead, so
+  // readiness is formed without it as kept wires and the clear decision comes in last.
   logic [3:0] live_next;
   logic [3:0] shut_next;
+  (* keep *) logic [3:0] ready_if_kept;
+  (* keep *) logic [3:0] skip_if_kept;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      cleared_next[r] = (cleared[r] || (clear_state == CLEAR_WAIT && !clear_busy
+      cleared_kept[r] = (cleared[r] || (clear_state == CLEAR_WAIT && !clear_busy
                                         && clear_step[1:0] == 2'(r))
                          || (clear_skip && clear_entry == 2'(r)))
-        && !(create_into[r] && !cleared_ahead) && !rename_into[r]
-        && !(clear_go && clear_ahead && clear_entry == 2'(r));
+        && !(create_into[r] && !cleared_ahead) && !rename_into[r];
+      ahead_at[r] = clear_ahead && clear_entry == 2'(r);
+      cleared_next[r] = cleared_kept[r] && !(clear_go && ahead_at[r]);
       live_next[r] = (entry_live[r] && !(retire && head_entry == 2'(r)))
         || create_into[r];
       shut_next[r] = (closed[r] || closing[r] || late[r] || (late_now && head_entry == 2'(r)))
         && !create_into[r];
+      ready_if_kept[r] = cleared_kept[r] && live_next[r];
+      skip_if_kept[r] = cleared_kept[r] && live_next[r] && shut_next[r];
     end
   end
 
@@ -1872,8 +1915,8 @@ module step_sequencer
       starts_held <= 1'b0;
     end else begin
       for (int r = 0; r < 4; r++) begin
-        entry_ready[r] <= cleared_next[r] && live_next[r];
-        entry_skip[r] <= cleared_next[r] && live_next[r] && shut_next[r];
+        entry_ready[r] <= ready_if_kept[r] && !(clear_go && ahead_at[r]);
+        entry_skip[r] <= skip_if_kept[r] && !(clear_go && ahead_at[r]);
         all_finished[r] <= &finished_next[r] && !create_into[r];
       end
       starts_held <= rename_hold_next || rename_hold;
@@ -2156,9 +2199,16 @@ module step_sequencer
       for (int p = 0; p < 8; p++) offset_now[r][p] = attach_step[p] - context_step[r];
   end
 
+  logic [3:0] cleared_last;
+  logic [3:0] live_last;
+  logic [3:0] shut_last;
+
   always_ff @(posedge clk_core) begin
     split_armed <= !rst_core;
     counted_last <= counted;
+    cleared_last <= cleared_next;
+    live_last <= live_next;
+    shut_last <= shut_next;
     if (!rst_core && split_armed) begin
       for (int r = 0; r < 4; r++)
         assert (egress_stop[r] == (egress_wait[r] == 7'h7F) && hold_expired[r] == (hold_count[r] == 5'(HOLD)))
@@ -2166,6 +2216,10 @@ module step_sequencer
       assert (closing_ports == closing && acquire_ports == acquire_now && acquire_entries == acquire_now
               && lose_ports == lose_now && lose_entries == lose_now)
         else $error("copies of the close, acquisition or loss differ");
+      assert (lose_next == |(close_next & stranded & stranded_unlinked))
+        else $error("loss %0b without the window term", lose_next);
+      assert (entry_ready == (cleared_last & live_last) && entry_skip == (cleared_last & live_last & shut_last))
+        else $error("entry ready %b, skip %b", entry_ready, entry_skip);
       assert (clear_region_free == region_free[clear_entry])
         else $error("free flag %0b of region %0d to clear", clear_region_free, clear_entry);
       assert (counted_total == popcount(counted_last))
