@@ -23,34 +23,45 @@ Regions
 
    * - Region
      - Tiles (x, y)
-     - Own LUTs at 6dc443c
+     - Own LUTs at 65e12a1
      - Reason
    * - ``link_left``
      - 2 to 37, 27 to 93
-     - 7,000 of 17,856 (39 %)
+     - 7,036 of 17,856 (39 %)
      - receivers, transmitters and link registers of ports 0 to 3, between their lane pins
        and their egress RAMs
    * - ``link_right``
      - 87 to 124, 27 to 93
-     - 6,962 of 18,848 (37 %)
+     - 6,987 of 18,848 (37 %)
      - the same for ports 4 to 7
    * - ``xbar_left``
      - 2 to 62, 40 to 93
-     - 3,780 of 24,400 (15 %)
+     - 3,767 of 24,400 (15 %)
      - crossbar data stages of the left banks, next to their egress RAMs
    * - ``xbar_right``
      - 64 to 124, 40 to 93
-     - 3,780 of 24,400 (15 %)
+     - 3,759 of 24,400 (15 %)
      - the same for the right banks
    * - ``xbar_centre``
      - 31 to 93, 34 to 66
-     - 869 of 15,120 (6 %)
+     - 1,383 of 15,120 (9 %)
      - collision logic and registers that feed both sides, midway between them
+   * - ``sequencer``
+     - 35 to 91, 14 to 58
+     - 7,136 of 18,696 (38 %)
+     - the step sequencer above the crossbar, so that its table and the step headers it
+       publishes stay with it and out of the write stages by the egress RAM row
 
 The regions are wide because nextpnr's static placer ignores regions in its global pass,
 and narrow regions made legalisation stall. A region's own cells may take at most 65 % of
 its logic sites, because regions overlap and unconstrained logic lands in them too. The
-host bridge, the supervisor, the sequencer and the expanders are left free. The link
+host bridge, the supervisor and the expanders are left free. The sequencer has a region of
+its own. Left free, it had 73 cells at x 50 to 70 below row 60 in the -7 seed 1
+layout of the release run of 6dc443c, but about 1,400 there (its step header, context and
+catch-up registers among them) in trial layouts of the later register splits, pulled toward
+the transmitters into the band by the egress RAM row where the crossbar's write stages
+already congest the routing, and those layouts were slower than the release run on every
+seed that finished. Its region keeps it above that band. The link
 registers select each port's word next to that port, so they are held in their side's link
 region. Left free, the placer put their copies of the bus address next to the host bridge at
 the top of the die, which left the route across the die in front of the word select (8.08 ns

@@ -82,6 +82,9 @@ region("xbar_right", MIDDLE + 1, EXPANDER_ROWS[1] - 6, X_MAX, Y_MAX,
        "crossbar data stages of the right banks on the right half, next to their egress RAMs")
 region("xbar_centre", column(12), EXPANDER_ROWS[0] + 12, column(39), EGRESS_ROW - 4,
        "collision logic and registers that feed both sides, midway between the two halves")
+region("sequencer", column(14), EXPANDER_ROWS[0] - 8, column(38), EGRESS_ROW - 12,
+       "step sequencer above the crossbar, so that its table and the step headers it "
+       "publishes stay with it and out of the write stages by the egress RAM row")
 
 # RAM sites per owner. Expander blocks are seven and six columns wide, alternating between
 # the two rows, which gives each exactly thirteen sites.
@@ -130,6 +133,8 @@ def logic_owner(name):
         return f"link_{m.group(1)}"
     if re.match(r"^core\.engine\.(xbar|clear)\.", name):
         return "xbar"
+    if name.startswith("core.sequencer."):
+        return "sequencer"
     return None
 
 
