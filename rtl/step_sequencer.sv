@@ -446,15 +446,13 @@ module step_sequencer
   (* keep *) logic [7:0] expander_up;
   (* keep *) logic [7:0] expander_down;
 
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      attach_even[p]   = attach_step[p] == tail;
-      attach_up[p]     = attach_step[p] + 3'd1 == tail;
-      attach_down[p]   = attach_step[p] == tail + 3'd1;
-      expander_even[p] = expander_step[p] == tail;
-      expander_up[p]   = expander_step[p] + 3'd1 == tail;
-      expander_down[p] = expander_step[p] == tail + 3'd1;
-    end
+  for (genvar p = 0; p < 8; p++) begin : tail_compare
+    assign attach_even[p]   = attach_step[p] == tail;
+    assign attach_up[p]     = attach_step[p] + 3'd1 == tail;
+    assign attach_down[p]   = attach_step[p] == tail + 3'd1;
+    assign expander_even[p] = expander_step[p] == tail;
+    assign expander_up[p]   = expander_step[p] + 3'd1 == tail;
+    assign expander_down[p] = expander_step[p] == tail + 3'd1;
   end
 
   always_ff @(posedge clk_core) begin
@@ -1617,10 +1615,14 @@ module step_sequencer
       if (create || rename_now) cleared_ahead <= 1'b0;
       if (clear_go && clear_ahead) cleared_ahead <= 1'b1;
 
-      // Set by the end of its clear or a skip, taken away by a create, a rename or the
-      // clear ahead. The flags' next state is formed once, below, with the clear decision
-      // in its last LUT.
-      cleared <= cleared_next;
+      for (int r = 0; r < 4; r++) begin
+        if ((clear_state == CLEAR_WAIT && !clear_busy && clear_step[1:0] == 2'(r))
+            || (clear_skip && clear_entry == 2'(r)))
+          cleared[r] <= 1'b1;
+        if ((create_into[r] && !cleared_ahead) || rename_into[r]
+            || (clear_go && clear_ahead && clear_entry == 2'(r)))
+          cleared[r] <= 1'b0;
+      end
     end
   end
 
