@@ -44,15 +44,18 @@ tb-smoke:
 tb-smoke-icarus:
 	$(PYTHON) tb/run_tb.py smoke_short --sim icarus --build $(BUILD)/tb-icarus
 
-# Short fault, program and reset scenarios that fit the CI time
-CI_SCENARIOS := faults frames_extra frames_short frames_slip2 parity late_step swap_skew_80 \
-  mixed_lengths reset_first host_load collide_program partner_lock_loss port_drop_both side_restart registers \
-  silent_port_alone majority_behind host_flags majority_one_behind majority_one_ahead hold_limit length_extremes \
-  vote_minority wait_missed_40_8 wait_held_40_8 wait_ahead_40_8 wait_missed_128_32 wait_held_128_32 \
-  wait_ahead_128_32 late_mask_edge deskew_lost deskew_crc dead_tap align_timeout host_reset_cut board_reset_swap \
-  early_end_long early_end_long_p4 pause_extra_crc pause_extra_cycle hold_mismatch_8 hold_mismatch_16 \
-  drop_at_close_16 drop_at_close_48 drop_at_hold link_lost_frame
-CI_SCENARIOS += paused_swap_p1 paused_swap_p2 paused_swap_p3 paused_swap_p4 ref_loss_swap relock_swap
+# Short fault, program and reset scenarios that fit the CI time. Five run side by side, longest
+# first by the durations that tb/run_tb.py printed in a CI run at de95a38, so that no long one
+# is left to run alone at the end.
+CI_SCENARIOS := faults parity frames_slip2 frames_extra frames_short late_step link_lost_frame \
+  host_reset_cut registers relock_swap drop_at_close_48 mixed_lengths board_reset_swap \
+  ref_loss_swap reset_first drop_at_hold drop_at_close_16 port_drop_both side_restart \
+  swap_skew_80 host_flags host_load collide_program align_timeout deskew_lost wait_missed_128_32 \
+  wait_held_128_32 deskew_crc wait_ahead_128_32 paused_swap_p4 length_extremes silent_port_alone \
+  partner_lock_loss late_mask_edge hold_mismatch_16 early_end_long dead_tap paused_swap_p2 \
+  early_end_long_p4 pause_extra_crc paused_swap_p1 majority_behind majority_one_ahead hold_limit \
+  pause_extra_cycle paused_swap_p3 majority_one_behind hold_mismatch_8 wait_missed_40_8 \
+  wait_held_40_8 vote_minority wait_ahead_40_8
 
 tb-scenarios:
 	$(PYTHON) tb/run_tb.py $(CI_SCENARIOS) --sim verilator --jobs 5 --build $(BUILD)/tb-scenarios
