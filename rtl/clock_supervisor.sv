@@ -34,10 +34,7 @@ module clock_supervisor #(
   // domain resets
   output logic        rst_osc,
   output logic        rst_core,
-  output logic        rst_core_engine,
   output logic        rst_core_sequencer,
-  output logic        rst_core_records,
-  output logic        rst_core_contexts,
   output logic        rst_core_tracker,
   output logic        rst_board_core,
   output logic        rst_link_l,
@@ -470,12 +467,11 @@ module clock_supervisor #(
 
   // Domain resets
   // A side's link reset asserts without its clock, which may be the one that has stopped
-  // The copy engine, the frame trackers and three parts of the step sequencer take copies
-  // of their own, because the core reset runs into many sync resets spread over the die
-  reset_sync #(.COPIES(6)) core_reset_sync (
+  // The step sequencer and the frame trackers take copies of their own, because
+  // the core reset runs into many sync resets spread over the die
+  reset_sync #(.COPIES(3)) core_reset_sync (
     .clk(clk_core), .rst_in(board_reset || !core_running),
-    .rst_out({rst_core_engine, rst_core_tracker, rst_core_contexts, rst_core_records, rst_core_sequencer,
-              rst_core})
+    .rst_out({rst_core_tracker, rst_core_sequencer, rst_core})
   );
 
   reset_sync board_core_reset_sync (

@@ -68,26 +68,19 @@ module copy_xbar
   logic [PORTS-1:0][31:0] loser_check;
 
   // The core reset comes from the top of the die and met the abort in one LUT in front of the
-  // request and loser rows. Local copies keep that route out of the cycle, one per expander's
-  // rows, so that each reaches its 97 loads and not all of them. The rows leave reset in the
-  // same cycle as the expanders, which take their own copy.
-  logic [PORTS-1:0] rst_rows;
+  // request and loser rows. A local copy keeps that route out of the cycle. The rows leave
+  // reset in the same cycle as the expanders, which take their own copy.
+  (* keep *) logic rst_rows;
 
-  for (genvar e = 0; e < PORTS; e++) begin : reset_copy
-    (* keep *) logic copy;
-
-    (* keep *) always_ff @(posedge clk_core) begin
-      copy <= rst_core;
-    end
-
-    assign rst_rows[e] = copy;
+  always_ff @(posedge clk_core) begin
+    rst_rows <= rst_core;
   end
 
   for (genvar e = 0; e < PORTS; e++) begin : loser_copy
     (* keep *) logic [31:0] copy;
 
     (* keep *) always_ff @(posedge clk_core) begin
-      if (rst_rows[e])
+      if (rst_rows)
         copy <= '0;
       else
         copy <= next_loser[e];
@@ -179,7 +172,7 @@ module copy_xbar
     (* keep *) logic [31:0] loser;
 
     (* keep *) always_ff @(posedge clk_core) begin
-      if (rst_rows[e]) begin
+      if (rst_rows) begin
         bank  <= '0;
         loser <= '0;
       end else begin
@@ -267,7 +260,7 @@ module copy_xbar
   always_ff @(posedge clk_core) begin
     for (int e = 0; e < PORTS; e++) begin
       row_any[e]     <= hold[e] ? loser_row_any[e] : offer_row_any[e];
-      row_cleared[e] <= rst_rows[e] || cancel[e];
+      row_cleared[e] <= rst_rows || cancel[e];
     end
   end
 

@@ -55,13 +55,12 @@ module fanout_expander
   localparam int QUEUE_DEPTH = 4;
 
   // Local reset
-  // The core reset comes from the copy engine's flop of the synchroniser. Each expander takes
-  // its own copy here and leaves reset a cycle after the sequencer, which starts nothing in
-  // its first cycles. The crossbar's request rows use copies of the same age. The flop is
-  // kept, or synthesis merges the eight copies and the crossbar's into one.
+  // The core reset comes from one flop at the top of the die. Each expander takes its own
+  // copy here and leaves reset a cycle after the sequencer, which starts nothing in its
+  // first cycles. The crossbar's request rows use a copy of the same age.
   (* keep *) logic rst_local;
 
-  (* keep *) always_ff @(posedge clk_core) rst_local <= rst_core;
+  always_ff @(posedge clk_core) rst_local <= rst_core;
 
   typedef enum logic [1:0] {
     STEP_IDLE,

@@ -4,10 +4,7 @@ module nx_core
 (
   input  logic                   clk_core,
   input  logic                   rst_core,
-  input  logic                   rst_core_engine,
   input  logic                   rst_core_sequencer,
-  input  logic                   rst_core_records,
-  input  logic                   rst_core_contexts,
   input  logic                   rst_core_tracker,
   input  logic                   rst_board_core,
 
@@ -175,8 +172,6 @@ module nx_core
   step_sequencer sequencer (
     .clk_core,
     .rst_core(rst_core_sequencer),
-    .rst_core_records,
-    .rst_core_contexts,
     .rst_board_core,
     .link_up,
     .record_valid,
@@ -237,7 +232,7 @@ module nx_core
   // Copy engine
   copy_engine engine (
     .clk_core,
-    .rst_core(rst_core_engine),
+    .rst_core,
     .start,
     .start_expand,
     .start_phase,

@@ -43,10 +43,7 @@ module nx_top
   logic       clk_link_r;
   logic       rst_osc;
   logic       rst_core;
-  logic       rst_core_engine;
   logic       rst_core_sequencer;
-  logic       rst_core_records;
-  logic       rst_core_contexts;
   logic       rst_core_tracker;
   logic       rst_board_core;
   logic       rst_link_l;
@@ -79,8 +76,7 @@ module nx_top
     .clk_osc(osc_clk), .board_reset,
     .clk_core, .clk_link_l, .clk_link_r, .clk_host(host_clk),
     .pll_lock, .pll_reset, .eclk_stop, .divider_reset,
-    .rst_osc, .rst_core, .rst_core_engine, .rst_core_sequencer, .rst_core_records, .rst_core_contexts,
-    .rst_core_tracker, .rst_board_core,
+    .rst_osc, .rst_core, .rst_core_sequencer, .rst_core_tracker, .rst_board_core,
     .rst_link_l, .rst_link_r, .rst_host,
     .side_running(),
     .side_joined,
@@ -214,8 +210,7 @@ module nx_top
   logic        swap_pending;
 
   nx_core core (
-    .clk_core, .rst_core, .rst_core_engine, .rst_core_sequencer, .rst_core_records, .rst_core_contexts,
-    .rst_core_tracker, .rst_board_core,
+    .clk_core, .rst_core, .rst_core_sequencer, .rst_core_tracker, .rst_board_core,
     .rx_link_up(core_link_up), .rx_arrived_gray, .rx_header_toggle, .rx_header_base, .rx_header_phase,
     .rx_header_length, .rx_header_cycle, .rx_end_toggle, .rx_end_crc_ok,
     .ingress_rd_addr, .ingress_rd_data,

@@ -11,11 +11,7 @@ module step_sequencer
   import nx_pkg::*;
 (
   input  logic                  clk_core,
-  // Three copies of one core reset, of the same cycle, each from a flop of its own: the
-  // header records and the context and copy tables take their own, the rest the first
   input  logic                  rst_core,
-  input  logic                  rst_core_records,
-  input  logic                  rst_core_contexts,
   input  logic                  rst_board_core,
 
   // Frame trackers
@@ -457,7 +453,7 @@ module step_sequencer
 
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 8; p++) begin
-      if (rst_core_records) begin
+      if (rst_core) begin
         attach_at[p] <= 4'd1 << reset_step[1:0];
         expander_at[p] <= 4'd1 << reset_step[1:0];
         attach_tail[p] <= 1'b1;
@@ -493,7 +489,7 @@ module step_sequencer
   // step in the cycle of a pop decision, because the take found its step open and no
   // earlier pop or ahead record in flight.
   always_ff @(posedge clk_core) begin
-    if (rst_core_records) begin
+    if (rst_core) begin
       record_pop <= '0;
       pop_matched <= '0;
       ahead <= '0;
@@ -613,7 +609,7 @@ module step_sequencer
 
   always_ff @(posedge clk_core) begin
     for (int r = 0; r < 4; r++) begin
-      if (rst_core_records) begin
+      if (rst_core) begin
         end_now[r] <= '0;
         end_any[r] <= '0;
         end_bad_now[r] <= '0;
@@ -1037,7 +1033,7 @@ module step_sequencer
   // Copy engine controls, straight from flops. A start is given only with the expander
   // idle and never together with an abort, because an abort needs the expander busy.
   always_ff @(posedge clk_core) begin
-    if (rst_core_contexts) begin
+    if (rst_core) begin
       start <= '0;
       abort <= '0;
       start_expand <= '0;
@@ -1093,7 +1089,7 @@ module step_sequencer
   // The broadcast passes through a register stage. An entry read in a cycle that
   // changes the table is not offered, because the register would hold the old contents.
   always_ff @(posedge clk_core) begin
-    if (rst_core_contexts) begin
+    if (rst_core) begin
       broadcast_entry <= '0;
       broadcast_valid <= 1'b0;
     end else begin
@@ -1110,7 +1106,7 @@ module step_sequencer
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core_contexts) begin
+    if (rst_core) begin
       copy_valid <= '0;
       copy_expect <= '0;
       for (int p = 0; p < 8; p++) begin
@@ -1404,7 +1400,7 @@ module step_sequencer
   always_ff @(posedge clk_core) begin
     for (int r = 0; r < 4; r++)
       for (int p = 0; p < 8; p++)
-        if (rst_core_records) beyond[r][p] <= 1'b1;
+        if (rst_core) beyond[r][p] <= 1'b1;
         else if (leave[p]) beyond[r][p] <= offset_next[r][p] <= 3'd3;
         else beyond[r][p] <= offset_next[r][p] != 3'd0 && offset_next[r][p] <= 3'd4;
   end
@@ -1663,7 +1659,7 @@ module step_sequencer
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core_contexts) begin
+    if (rst_core) begin
       head <= reset_step;
       tail <= reset_step;
       acquired <= 1'b0;
@@ -1774,7 +1770,7 @@ module step_sequencer
   // ---------------------------------------------------------------------------------
 
   always_ff @(posedge clk_core) begin
-    if (rst_core_records) begin
+    if (rst_core) begin
       closed <= '0;
       late <= '0;
       parity <= '0;

@@ -316,7 +316,7 @@ module tb_step_sequencer;
   logic             event_parity;
 
   step_sequencer dut (
-    .clk_core, .rst_core, .rst_core_records(rst_core), .rst_core_contexts(rst_core), .rst_board_core,
+    .clk_core, .rst_core, .rst_board_core,
     .link_up, .record_valid, .record_base, .record_phase, .record_length, .record_cycle,
     .record_ended, .record_crc_ok, .record_pop, .frame_end, .frame_crc_ok, .record_overflow,
     .tx_active, .tx_sent_gray(sent_gray_in),
