@@ -244,9 +244,9 @@ def place_and_route(figures):
 
 # Floorplan listing of the committed seeds
 REGION = re.compile(r"^floorplan: (\w+)\s+x\s+(\d+)-\s*(\d+) y (\d+)-(\d+)\s+TRELLIS_COMB (\d+)/(\d+), "
-                    r"TRELLIS_FF (\d+)/(\d+)\s+\((.+)\)$")
+                    r"TRELLIS_FF (\d+)/(\d+)(?:, TRELLIS_RAMW (\d+)/(\d+))?\s+\((.+)\)$")
 RAMS = re.compile(r"^floorplan: (egress|ingress|program)(\d)\s+(\d+) DP16KD at ((?:\d+/\d+ ?)+)$")
-FLOORPLAN_OTHER = re.compile(r"^floorplan: (logic x |port \d lanes at |left unconstrained |map, |[.a-e#]+$)")
+FLOORPLAN_OTHER = re.compile(r"^floorplan: (logic x |port \d lanes at |left unconstrained |map, |[.a-f#]+$)")
 
 
 def floorplan(figures):
@@ -279,8 +279,8 @@ def floorplan(figures):
                 continue
             if not FLOORPLAN_OTHER.match(line):
                 raise FigureError(f"pnr/{run}/floorplan.txt: unparsed line {line_number}: {line}")
-        if regions != 5:
-            raise FigureError(f"pnr/{run}/floorplan.txt: {regions} regions, expected 5")
+        if regions != 6:
+            raise FigureError(f"pnr/{run}/floorplan.txt: {regions} regions, expected 6")
     figures.emit("floorplan.listings_of_both_parts", "identical" if listings[8] == listings[7] else "differ")
 
 
