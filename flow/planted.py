@@ -137,10 +137,12 @@ def draw(count, seed, categories):
 
 def checks(category, tree, build):
     python = sys.executable
+    # The checks of a category run in order until one fails. The unit runs stop at their
+    # first failure, so they go before the smoke scenario, whose build takes longer.
     if category == "rtl":
         return [["make", "-C", tree, "lint"],
-                [python, "tb/run_tb.py", "smoke_short", "--sim", "verilator", "--build", f"{build}/tb"],
-                [python, "flow/run_unit.py", "--fail-fast", "--build", f"{build}/unit"]]
+                [python, "flow/run_unit.py", "--fail-fast", "--build", f"{build}/unit"],
+                [python, "tb/run_tb.py", "smoke_short", "--sim", "verilator", "--build", f"{build}/tb"]]
     if category == "compiler":
         return [[python, "-m", "pytest", "-q", "-x", "tests/test_compiler.py"]]
     return [[python, "flow/check_constraints.py"]]
