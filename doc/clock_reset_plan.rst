@@ -48,7 +48,7 @@ Clocks
      - pin D13 (PCLKT1_0)
      - global net 0
 
-The routed designs of the release run of 6dc443c (``make release``) on -8 seed 1 and -7
+The routed designs of the release run of ae50b99 (``make release``) on -8 seed 1 and -7
 seed 1 use the same clock resources: one EHXPLLL of four, at X2/Y94 next to the reference
 pin, 5 DCCA of 56, 2 ECLKSYNCB of 10, 2 edge clock buffers of 8, 1 ECLKBRIDGECS of 2 and 2
 CLKDIVF of 4. The nextpnr logs of both runs name the edge clock banks and the global nets
@@ -64,27 +64,27 @@ above. The clocks that nextpnr times reach these frequencies:
      - -7, seed 1 (MHz)
    * - ``clk_core``
      - 93.75
-     - 99.34
-     - 93.49
+     - 95.48
+     - 93.79
    * - ``clk_link_l``
      - 125
-     - 163.19
-     - 151.33
+     - 171.41
+     - 143.93
    * - ``clk_link_r``
      - 125
-     - 147.71
-     - 145.90
+     - 177.12
+     - 133.24
    * - ``host_clk``
      - 60
-     - 99.59
-     - 81.90
+     - 90.84
+     - 84.28
    * - ``osc_clk``
      - 25
-     - 147.51
-     - 123.43
+     - 113.56
+     - 110.61
 
-The core clock misses its target on -7 seed 1 by 0.03 ns, and seeds 2, 3 and 4 of the same
-run meet it (specification, Timing). nextpnr gives no figure for the two 250 MHz edge
+The core clock meets its target on -7 seed 1 with 0.005 ns of slack, and seeds 2, 3 and 4
+of the same run miss it (specification, Timing). nextpnr gives no figure for the two 250 MHz edge
 clocks, which drive only the lane I/O cells and the clock dividers.
 
 PLL settings
@@ -162,9 +162,9 @@ section.
 
 The reset and clock control paths leave the oscillator domain as registers and are checked
 in the routed delays like every other crossing (specification, Clock crossings). In the
-release run of 6dc443c the reset release reaches the domains' synchronisers in at most
-2.03 ns on -8 seed 1 and 2.42 ns on -7 seed 1 against 8 ns, and STOP and the divider
-resets reach the clock cells in 5.45 and 6.84 ns against 40 ns.
+release run of ae50b99 the reset release reaches the domains' synchronisers in at most
+2.41 ns on -8 seed 1 and 3.19 ns on -7 seed 1 against 8 ns, and STOP and the divider
+resets reach the clock cells in 5.82 and 6.28 ns against 40 ns.
 
 The PLL reset pulse (1 ms) and the lock wait (20 ms) are assumed figures, chosen well
 above the ECP5 data sheet's PLL reset and lock times, and are to be checked.

@@ -723,16 +723,21 @@ Verification section of the Specification, on Verilator.
        6dc443c: registered restart, hold, strand, start, vote and clear terms in the
        sequencer, kept copies of its far-reaching controls and of the core reset, the
        receive port's word flags and CRC in registered steps, the expander's issue terms
-       and its program RAMs read a cycle early into landing registers.
-     - Lockstep of each changed module against e6ce033 (``flow/lockstep.py``); release run
-       of 6dc443c: -7 seed 1 still 0.03 ns short, seeds 2 to 4 met
+       and its program RAMs read a cycle early into landing registers. Then, to ae50b99,
+       term splits with the late input in the last LUT (the crossbar's row flag, the
+       sequencer's loss, entry readiness and tail flags, the expander's fetch, the region
+       clear's flags) and a floorplan region for the sequencer. Open: -7 has no margin.
+     - Lockstep of each changed module against e6ce033 and 931592b
+       (``flow/lockstep.py``); release run of 6dc443c: -7 seed 1 0.03 ns short, seeds 2 to
+       4 met; release run of ae50b99: -7 seed 1 met with 0.005 ns, seeds 2 to 4 missed
+       (``runs/release_ae50b99.md``)
 
 Four suspicions were raised without a failing case. The first, that a registered stall on
 -7 could let a winning expander request one cycle earlier than the -8 model allows, no
 longer applies, because the -8 build already uses the registered stall with the cycle
 behaviour of the combinational one, which ``tb_copy_engine`` checks in all 4,140
 collision patterns. The second stays open: with whole-design synthesis and the
-planted-fault rebuilds, CI may run past its twenty minutes. A third came with the hold
+planted-fault rebuilds, CI runs past its twenty minutes (README, Known issues). A third came with the hold
 limit. A port whose frame leaves its partner more than 85 ns after the others, and which
 first has to discard a stale record, may have its record attached in the very cycle in
 which the hold limit closes the step, so it can be flushed where a skew window would have

@@ -10,7 +10,7 @@ with its fill and its reason, and a map of the die. ``make pnr`` uses it, and
 
 The -8 and -7 parts use the same floorplan. The script reads nothing that depends on the
 speed grade, and the region listings of -8 seed 1 and -7 seed 1 in the release run of
-6dc443c are identical, with every region, fill and RAM site below. The link registers joined
+ae50b99 are identical, with every region, fill and RAM site below. The link registers joined
 the link regions for the -7 build and stay there on -8 as well. The -7 build also tried the
 program RAMs in one row and went back to two (RAM sites, below).
 
@@ -23,32 +23,32 @@ Regions
 
    * - Region
      - Tiles (x, y)
-     - Own LUTs at 65e12a1
+     - Own LUTs at ae50b99
      - Reason
    * - ``link_left``
      - 2 to 37, 27 to 93
-     - 7,036 of 17,856 (39 %)
+     - 6,963 of 17,856 (39 %)
      - receivers, transmitters and link registers of ports 0 to 3, between their lane pins
        and their egress RAMs
    * - ``link_right``
      - 87 to 124, 27 to 93
-     - 6,987 of 18,848 (37 %)
+     - 6,982 of 18,848 (37 %)
      - the same for ports 4 to 7
    * - ``xbar_left``
      - 2 to 62, 40 to 93
-     - 3,767 of 24,400 (15 %)
+     - 3,771 of 24,400 (15 %)
      - crossbar data stages of the left banks, next to their egress RAMs
    * - ``xbar_right``
      - 64 to 124, 40 to 93
-     - 3,759 of 24,400 (15 %)
+     - 3,765 of 24,400 (15 %)
      - the same for the right banks
    * - ``xbar_centre``
      - 31 to 93, 34 to 66
-     - 1,383 of 15,120 (9 %)
+     - 1,599 of 15,120 (11 %)
      - collision logic and registers that feed both sides, midway between them
    * - ``sequencer``
      - 35 to 91, 14 to 58
-     - 7,136 of 18,696 (38 %)
+     - 7,153 of 18,696 (38 %)
      - the step sequencer above the crossbar, so that its table and the step headers it
        publishes stay with it and out of the write stages by the egress RAM row
 
@@ -101,9 +101,9 @@ address of the next fetch, and each RAM's word lands in a register of its own wi
 in front, so that it can be placed next to the RAM. The landing registers of the RAMs that
 the fetch does not select are cleared, so the fetch register takes a 12-way OR of all
 twelve, and that OR spans the 24 tiles between the two rows.
-In the release run of 6dc443c the path from a program RAM to its landing register is 7.14 ns
-on -8 seed 1 and 8.16 ns on -7 seed 1, and from the landing registers through the OR into
-the fetch register 5.26 and 5.87 ns, so the RAM read keeps 2.51 ns of the core period on -7.
+In the release run of ae50b99 the path from a program RAM to its landing register is 7.55 ns
+on -8 seed 1 and 8.82 ns on -7 seed 1, and from the landing registers through the OR into
+the fetch register 5.20 and 6.58 ns, so the RAM read keeps 1.85 ns of the core period on -7.
 Blocks of thirteen columns in one row were tried on -7. They shortened the OR, but the four
 expanders in row 22 then kept their issue and offer logic away from the crossbar's collision
 check, and that loop missed instead (the -7 run record of 9ca374c).
@@ -111,12 +111,12 @@ check, and that loop missed instead (the -7 run record of 9ca374c).
 Placement on the committed seeds
 --------------------------------
 
-In the release run of 6dc443c, -8 meets every clock on its committed seed, and -7 misses the
-core clock on its committed seed by 0.03 ns (93.49 MHz against 93.75). The figures below come
-from the nextpnr log and ``make path-report`` of each run. The units that the
-floorplan leaves free land in the same places on both: the host bridge and the supervisor
-along the top edge, the sequencer and the rest of the core in the middle of the upper half,
-and the expanders in port order from left to right around the lower program row.
+In the release run of ae50b99 both parts meet every clock on their committed seed, -7 with
+0.005 ns of slack on the core clock (93.79 MHz against 93.75). The figures below come from
+the nextpnr log and ``make path-report`` of each run. The units that the floorplan leaves
+free land in the same places on both: the host bridge in the upper middle (x 48, y 30 at
+the median of its cells), the supervisor in the middle of the die (y 62), and the expanders
+in port order from left to right (x 22 to 103) around the lower program row.
 
 .. list-table::
    :header-rows: 1
@@ -126,24 +126,24 @@ and the expanders in port order from left to right around the lower program row.
      - -8, seed 1
      - -7, seed 1
    * - Core clock
-     - 99.34 MHz
-     - 93.49 MHz, missed
+     - 95.48 MHz
+     - 93.79 MHz
    * - Worst core path
-     - 10.07 ns, the expect flag of a context entry into the sequencer's entry loss
-       register, 7 LUTs and 8.41 ns of routing
-     - 10.70 ns, the crossbar's row copy of an expander's stall into the row's request flag
-       (``row_any``), 4 LUTs and 9.40 ns of routing, 5.71 ns of it on one route
+     - 10.47 ns, an expander's abort into its second-entry bank register, 4 LUTs and
+       9.36 ns of routing
+     - 10.66 ns, a crossbar grant copy into the egress write address, 3 LUTs and 9.58 ns of
+       routing, 7.53 ns of it on one route between registers a few tiles apart
    * - Program RAM to landing register
-     - 7.14 ns
-     - 8.16 ns
+     - 7.55 ns
+     - 8.82 ns
    * - Landing registers to fetch register
-     - 5.26 ns
-     - 5.87 ns
+     - 5.20 ns
+     - 6.58 ns
    * - Right link registers, word select
-     - 5.53 ns
-     - 6.09 ns
+     - 5.20 ns
+     - 6.72 ns
 
-``runs/pnr_6dc443c_placement.png`` (-8 seed 1) and ``runs/pnr7_6dc443c_placement.png`` (-7
+``runs/pnr_ae50b99_placement.png`` (-8 seed 1) and ``runs/pnr7_ae50b99_placement.png`` (-7
 seed 1) show the placement of the whole design, one colour per unit with the region
 outlines. ``flow/placement_png.py ROUTED_JSON OUTPUT_PNG [FLOORPLAN_TXT]`` draws the same
 picture from any routed run, where ``FLOORPLAN_TXT`` is the region listing that ``make pnr``
@@ -158,6 +158,7 @@ takes the tile corners and a reason, and a cell joins a region by its instance p
 script refuses a device whose RAM grid or lane pins differ from the plan, and a region
 whose own cells would fill it over the limit. After a change, run all four seeds of both
 parts (``make seeds SPEED=8`` and ``SPEED=7``) rather than one, because in the release run of
-6dc443c the core clock spreads from 99.34 to 101.77 MHz over the four -8 seeds and from
-93.49 to 96.87 MHz over the four -7 seeds, which is enough to move -7 across its target.
+ae50b99 the core clock spreads from 94.74 to 99.42 MHz over the four -8 seeds and from
+92.46 to 93.79 MHz over the four -7 seeds, and in that of 6dc443c from 93.49 to 96.87 MHz
+on -7, which is enough to move -7 across its target.
 Then compare the region fill lines and the map in ``floorplan.txt``.

@@ -2580,10 +2580,10 @@ have no routed bound and are listed without a figure. The report goes to
 ``build/crossings/s8-1/crossings.md`` for seed 1 on -8 and
 ``build/crossings/s7-1/crossings.md`` for seed 1 on -7 (``SPEED=7``).
 
-In the release run of 6dc443c (``make release``), routed on -8 seed 1 and on -7 seed 1,
+In the release run of ae50b99 (``make release``), routed on -8 seed 1 and on -7 seed 1,
 every crossing is within its bounds on both parts. The closest are the ready fields, whose
-latest field arrives 4.19 ns (-8) and 4.88 ns (-7) after the ready toggle against 7 ns, so
--7 keeps 2.12 ns. Their worst delay is 6.53 and 7.96 ns, from ``ready_region`` through the
+latest field arrives 5.23 ns (-8) and 6.80 ns (-7) after the ready toggle against 7 ns, so
+-7 keeps 0.20 ns. Their worst delay is 8.05 and 9.82 ns, from ``ready_region`` through the
 framer's header mux. The table gives the seven crossings whose figure on -7 comes nearest
 its bound, nearest first, and ``make crossing-report`` gives every row.
 
@@ -2599,38 +2599,38 @@ its bound, nearest first, and ``make crossing-report`` gives every row.
    * - ``ready_fields``
      - skew
      - 7
-     - 4.19
-     - 4.88
+     - 5.23
+     - 6.80
    * - ``side_joined``
      - delay
      - 10.7
-     - 5.14
-     - 5.53
+     - 3.94
+     - 5.47
    * - ``ready_toggle``
      - delay
      - 8
-     - 3.43
-     - 4.11
-   * - ``tx_active``
-     - delay
-     - 10.7
-     - 2.98
-     - 3.40
+     - 3.39
+     - 3.61
    * - ``domain_reset``
      - delay
      - 8
-     - 2.03
-     - 2.42
+     - 2.41
+     - 3.19
    * - ``link_up``
      - delay
      - 10.7
-     - 2.55
-     - 2.68
-   * - ``end_crc_ok``
-     - skew
-     - 30
-     - 5.70
-     - 6.20
+     - 3.08
+     - 4.15
+   * - ``tx_active``
+     - delay
+     - 10.7
+     - 2.73
+     - 3.07
+   * - ``arrived_gray``
+     - delay
+     - 10.7
+     - 1.85
+     - 2.53
 
 
 Pins and banks
@@ -2771,7 +2771,7 @@ its own edge clock with a CLKDIVF. We add the contributions as bounds.
      - 22.8 ns
      -
 
-The routed figures come from the release run of 6dc443c on -8 seed 1 and -7 seed 1, read by
+The routed figures come from the release run of ae50b99 on -8 seed 1 and -7 seed 1, read by
 ``make io-budget`` (``flow/io_budget.py``), and are the same on both parts. nextpnr's delay
 model gives fixed delays to the edge clock cells (0.25 ns from CLKOP to every left lane and
 0.40 ns to every right lane) and no delay inside ECLKSYNCB, the bridge or the output
@@ -2893,10 +2893,9 @@ always passes one (0 by default), so the RTL gives the 59 taps as well. With the
 the cells would be built with no delay at all. ``make io-budget`` reads the taps from the
 routed netlist and fails on any other value.
 
-What the routed designs show (the release run of 6dc443c with the floorplan, on -8 seed 1
-and on -7 seed 1, the committed seed of each part, read by ``make io-budget``). On -7 the
-budget report is complete, but ``make io-budget`` ends with an error because that seed
-misses the core clock (Timing). Every host FIFO check below passes on both parts.
+What the routed designs show (the release run of ae50b99 with the floorplan, on -8 seed 1
+and on -7 seed 1, the committed seed of each part, read by ``make io-budget``). Every host
+FIFO check below passes on both parts.
 
 * All twelve outputs sit in SIOLOGIC output registers on the host clock, 0.10 ns from the
   pad, at the same sites on both parts. RD#, WR#, OE# and SIWU# start high and have
@@ -2904,18 +2903,18 @@ misses the core clock (Timing). Every host FIFO check below passes on both parts
 * All ten inputs sit in SIOLOGIC input registers on the host clock with a delay of 59
   taps, and the pads feed nothing else (0.05 ns from pad to I/O cell in the model). The
   pin path into the host clock that nextpnr reports is the board reset into its
-  synchroniser (3.52 ns on -8, 3.68 ns on -7).
+  synchroniser (5.99 ns on -8, 7.32 ns on -7).
 * From the input registers into the fabric the paths belong to the host clock, which
-  meets 99.59 MHz on -8 and 81.90 MHz on -7 against 60. Its worst path is a program
-  write into a program RAM on both parts (10.04 ns on -8 into a data input, 12.21 ns on -7
-  into a write address), not a FIFO path.
+  meets 90.84 MHz on -8 and 84.28 MHz on -7 against 60. Its worst path is a program
+  write into an expander's list length RAM on both parts (11.01 ns on -8, 11.86 ns on -7,
+  into a write data input), not a FIFO path.
 * The host clock goes from its pad through a DCCA onto a global net. The model gives
   0.25 ns from the pad to the DCCA on both parts and nothing for the global tree, and it
   has no clock-to-out for an I/O cell register and no input or output buffer delays, which
   is why the checks use the data sheet figures.
 * The data enable is a fabric register (``bridge.drive``) on the host clock. It reaches
-  the enable input of each data pad through one LUT in 1.42 to 2.24 ns from its clock on
-  -8 and 1.27 to 2.47 ns on -7, clock-to-out included. ``make io-budget`` reads these from
+  the enable input of each data pad through one LUT in 1.47 to 2.37 ns from its clock on
+  -8 and 1.49 to 2.73 ns on -7, clock-to-out included. ``make io-budget`` reads these from
   the SDF that it writes for the run.
 
 The FPGA figures depend on the speed grade. The -8 figures are the data sheet's for an I/O
@@ -2994,7 +2993,7 @@ and refuses a ``SPEED`` or an SDF of any other grade.
 The clock reaches the FPGA over a board trace, as do the device's outputs, so the two
 traces cancel in the input checks. For the outputs the clock trace and the output trace
 add. The table gives the sum and the slack of each check on the committed seed of each part
-in the release run of 6dc443c, where the routed terms are those of that run.
+in the release run of ae50b99, where the routed terms are those of that run.
 
 .. list-table::
    :header-rows: 1
@@ -3010,8 +3009,8 @@ in the release run of 6dc443c, where the routed terms are those of that run.
      - 1.00 - 0.00 = 1.00
      - 1.00 - 0.00 = 1.00
    * - Inputs, I/O register to fabric
-     - 1000 / 60 - 1000 / 99.59 (routed host clock) = 6.63
-     - 1000 / 60 - 1000 / 81.90 (routed host clock) = 4.46
+     - 1000 / 60 - 1000 / 90.84 (routed host clock) = 5.66
+     - 1000 / 60 - 1000 / 84.28 (routed host clock) = 4.80
    * - Outputs, setup
      - 16.67 - 5.40 - 2 x 0.50 - 8.00 = 2.27
      - 16.67 - 6.44 - 2 x 0.50 - 8.00 = 1.23
@@ -3022,11 +3021,11 @@ in the release run of 6dc443c, where the routed terms are those of that run.
      - 2 x 16.67 - 5.40 - 2 x 0.50 - 7.15 - 2.70 = 17.08
      - 2 x 16.67 - 6.44 - 2 x 0.50 - 7.15 - 3.22 = 15.52
    * - Turnaround, read to write
-     - 16.67 + 1.42 (routed) - 5.40 - 2 x 0.50 - 7.15 = 4.54
-     - 16.67 + 1.27 (routed) - 6.44 - 2 x 0.50 - 7.15 = 3.35
+     - 16.67 + 1.47 (routed) - 5.40 - 2 x 0.50 - 7.15 = 4.59
+     - 16.67 + 1.49 (routed) - 6.44 - 2 x 0.50 - 7.15 = 3.57
    * - Turnaround, write to read
-     - 16.67 + 0 + 2 x 0.50 + 0 - 2.70 - 2.24 (routed) - 2.70 = 10.03
-     - 16.67 + 0 + 2 x 0.50 + 0 - 3.22 - 2.47 (routed) - 3.22 = 8.75
+     - 16.67 + 0 + 2 x 0.50 + 0 - 2.70 - 2.37 (routed) - 2.70 = 9.90
+     - 16.67 + 0 + 2 x 0.50 + 0 - 3.22 - 2.73 (routed) - 3.22 = 8.50
 
 The first byte of a burst is sampled two edges after OE# is launched low, because OE#
 leads RD# by one edge (Interface, FIFO signalling). OE# must reach the device and the
@@ -3045,7 +3044,7 @@ later, which we take as the shortest routed enable path with no clock insertion 
 instant buffer. For write to read, the latest FPGA turn-off (clock insertion, the longest
 routed enable path and the buffer) must come before the earliest device drive one period
 later, with OE# taken to leave at once and the device to drive at once. The read-to-write
-margin is the smaller, 4.54 ns on -8 and 3.35 ns on -7, and it rests on the assumed release
+margin is the smaller, 4.59 ns on -8 and 3.57 ns on -7, and it rests on the assumed release
 time.
 
 Before the inputs were registered in the I/O cells, D[7:0] went from the pads straight
@@ -3059,8 +3058,8 @@ figures on the left.
 
    * - Check
      - 72df03d, -8 seed 1
-     - 6dc443c, -8 seed 1
-     - 6dc443c, -7 seed 1
+     - ae50b99, -8 seed 1
+     - ae50b99, -7 seed 1
    * - Inputs, setup
      - 3.84 ns (TXE# to the D[7] output register, 5.93 ns routed)
      - 6.82 ns
@@ -3071,13 +3070,13 @@ figures on the left.
      - 1.00 ns
    * - Host clock
      - 93.8 MHz
-     - 99.59 MHz
-     - 81.90 MHz
+     - 90.84 MHz
+     - 84.28 MHz
 
 The setup margin is wide enough for any plausible setup figure of the delayed register,
 so the figure assumed for it matters little. The hold rests on the zero-hold figure of the
 register and on the device's 1.0 ns shortest clock-to-out, and both must be confirmed
-before the board goes into service. The routed netlist of 6dc443c contains every change to
+before the board goes into service. The routed netlist of ae50b99 contains every change to
 the bridge up to then, including the zero on the data pins after the last reply byte
 (cbdfe2e), the return from Write hold to Write after a refused byte (ecf0ac5) and the bytes
 dropped after a reset that may have cut a command (f00533a).
@@ -3156,7 +3155,7 @@ Resources
 ---------
 
 The whole design was synthesized with ``synth_ecp5 -nowidelut`` in the release run of
-6dc443c (``make synth``), the netlist that both parts are placed and routed from. The
+ae50b99 (``make synth``), the netlist that both parts are placed and routed from. The
 device has 83,640 LUT4s and 208 block RAMs (DP16KD).
 
 .. list-table::
@@ -3168,15 +3167,15 @@ device has 83,640 LUT4s and 208 block RAMs (DP16KD).
      - Device
      - Customer's estimate
    * - LUT4
-     - 35,691
+     - 35,797
      - 83,640
      -
    * - CCU2C (two LUT4 each)
-     - 2,321
+     - 2,318
      -
      -
    * - LUT4 equivalents
-     - 40,333
+     - 40,433
      - 83,640
      - 44,900
    * - Flip-flops
@@ -3205,7 +3204,7 @@ host bridge, but its queues are small enough to sit in LUT RAM. Each ingress buf
 one DP16KD at 512 x 36, of which 32 bits are used, and holds four full frames.
 
 Per unit, against the customer's estimates, the out-of-context synthesis figures of the
-release run of 6dc443c (``make ooc``) are as follows. LUT counts are LUT4s without the
+release run of ae50b99 (``make ooc``) are as follows. LUT counts are LUT4s without the
 CCU2C carry cells unless the row says otherwise.
 
 .. list-table::
@@ -3234,7 +3233,7 @@ CCU2C carry cells unless the row says otherwise.
      - 8 + 1
      - 1,500, 12 and 6,000, 0
      - 18,000
-     - 14,696 LUT4 + 396 CCU2C, 96 DP16KD, 48 LUT RAMs
+     - 14,759 LUT4 + 393 CCU2C, 96 DP16KD, 48 LUT RAMs
      - ``build/ooc-engine/copy_engine.stat``
    * - Banked egress slot buffers
      - 8
@@ -3246,7 +3245,7 @@ CCU2C carry cells unless the row says otherwise.
      - 1
      - 1,800, 0
      - 1,800
-     - 6,149 LUT4
+     - 6,166 LUT4
      - ``build/ooc-core/step_sequencer.stat``
    * - Host FIFO bridge, register bus, program loader, counters
      - 1
@@ -3256,14 +3255,16 @@ CCU2C carry cells unless the row says otherwise.
      -
 
 The step sequencer is 3.4 times its estimate. The link ports and the copy engine are well
-inside theirs, so the whole design is still 4,567 LUT4 equivalents below the
+inside theirs, so the whole design is still 4,467 LUT4 equivalents below the
 44,900 of the estimate. From 9660083 to 0ad3e4a, which added the stages of the -7 build,
 the host FIFO input registers and the egress wait, the design grew by 2,543 LUT4
 equivalents, 7 %. The step window rules, the expander abort, the flush count, the board
 reset clears and the bridge's drop after a cut reset added 442 more up to eab4e89. Up to
 6dc443c the register splits for the -7 clocks, in the expanders, the crossbar, the step
 sequencer, the receive ports and the core registers, together with the link up and link LED
-reset changes, added 1,383 more and 5,047 flip-flops.
+reset changes, added 1,383 more and 5,047 flip-flops. The term splits of ae50b99 in the
+crossbar's row flag, the sequencer, the expanders' fetch and the region clear add 100 LUT4
+equivalents and no flip-flop.
 
 
 Host interface
@@ -3434,31 +3435,42 @@ build, and their run records give the worst paths and the fixes that followed.
      - 93.5, 96.1, 94.1, 96.9
      - 151.3, 147.7, 149.2, 134.9
      - 145.9, 146.4, 144.7, 140.2
+   * - ae50b99, seeds 1 to 4 (release run)
+     - -8
+     - 95.5, 96.9, 94.7, 99.4
+     - 171.4, 167.8, 144.4, 174.6
+     - 177.1, 156.6, 157.9, 172.0
+   * - ae50b99, seeds 1 to 4 (release run)
+     - -7
+     - 93.8, 92.6, 93.7, 92.5
+     - 143.9, 144.1, 139.7, 132.4
+     - 133.2, 142.1, 146.7, 140.4
 
 Figures are routed Fmax in MHz. The oscillator clock passes with a wide margin on every
-run (102.8 to 165.5 MHz against 25). The host clock passes on every run too (63.0 to
+run (100.2 to 165.5 MHz against 25). The host clock passes on every run too (60.7 to
 110.3 MHz against 60), but -7 seeds 2 and 3 at eab4e89 reach only 63.0 and 63.3 MHz
-on it, and the lowest in the release run of 6dc443c is 69.2 MHz on -7 seed 2. On the
-committed -7 seed of that run its worst path is a program write from the bridge at the
-top of the die into a program RAM (Host FIFO timing). At b0f144c every
+on it, and -7 seed 2 of the release run of ae50b99 only 60.68 MHz. Its worst path there is
+a program write from the bridge into the clamp of a list length, which synthesis shares
+between the eight expanders, so one copy feeds all eight list length RAMs across the die
+(Host FIFO timing). At b0f144c every
 finished -7 seed missed on the egress wait's sum of the wait and the spacing in front of
 its compare (11.1 to 11.3 ns, 23 to 26 levels), which 0ad3e4a replaces by two counters
 (``runs/pnr_0ad3e4a.md``). At 0ad3e4a -7 seed 1 misses the core clock by 0.02 ns, and seed
 3 reaches only 90.8 MHz after its rip-up has run to the router's iteration limit. At eab4e89
 -7 seed 4 misses the core clock at 93.48 MHz, and seeds 1 to 3 meet every clock.
 
-In the release run of 6dc443c, -8 meets every clock on all four seeds. On -7, seed 1, the
-committed seed, misses the core clock at 93.49 MHz (by 0.03 ns), while seeds 2, 3 and 4
-meet every clock, so ``make seeds SPEED=7`` fails and the run gives no -7 bitstream. The
-core paths of -7 seed 1 over 10.1 ns are of two kinds. Most are routing over 2 to 4 LUTs,
-each with one route of 5.7 to 7.7 ns: the crossbar's row copy of an expander's stall into
-the row's request flag (10.70 ns, the worst), a grant copy into the egress write address,
-the crossbar's row reset into the loser copies and the offer checks, and the core's reset
-copy for the sequencer into the reset of its dropped flags. The others are the sequencer's
-record flags into its loss registers (7 LUTs) and an expander's state into the read
-address of its program RAMs (4 LUTs), at 10.53 and 10.52 ns. Over the four -7 seeds the
-core figure spreads by 3.6 % (93.49 to 96.87 MHz), so placement alone decides whether -7
-meets the core clock.
+In the release run of ae50b99, -8 meets every clock on all four seeds, with 1.1 to 6.0 %
+over the core clock. On -7 the committed seed 1 meets every clock, the core at 93.79 MHz
+with 0.005 ns of slack, but seeds 2, 3 and 4 miss the core clock (92.57, 93.74 and
+92.46 MHz), so ``make seeds SPEED=7`` fails; the -7 bitstream of seed 1 packs. The core paths
+of -7 seed 1 are routing over 1 to 7 LUTs: all 15 path groups of its path report lie
+between 10.36 and 10.66 ns, each with 8.25 to 9.58 ns of routing, in the crossbar (a grant
+copy into the egress write address over one route of 7.53 ns), the sequencer (the close
+into its per-step flags, 7 LUTs), the expanders (the abort and the shared reset flop into
+the program RAM addresses and the offer registers) and the region clear alike. Over the
+four -7 seeds of one netlist the core figure spreads by 1.4 to 3.6 % in the release runs
+of 6dc443c and ae50b99, as far as the netlists differ, so placement alone decides whether
+-7 meets the core clock on a given seed.
 
 The -7 build
 ------------
@@ -3649,6 +3661,40 @@ on any seed and the change that takes it.
        the cancel by an acquisition or a loss is applied behind it, from copies of the
        acquisition and loss flags kept for the per-step logic.
      - none
+   * - Crossbar stall copy into the row flag (-7 seed 1, release run of 6dc443c)
+     - 10.70
+     - Each candidate row, the losers and the offers, is ORed as a kept wire of its own,
+       and the row's stall copy picks one of the two in the last LUT, so the stall meets
+       one LUT per flag instead of the 32 bank terms of the row. The stall keeps its 16
+       loads.
+     - none
+   * - Sequencer record flags into the loss registers (same run)
+     - 10.53
+     - The loss reads the close without its window term: a stranded entry that may close
+       closes whatever its window says, so close_ready & stranded equals
+       close_next & stranded (asserted).
+     - none
+   * - Expander state into the program RAM read address (same run)
+     - 10.52
+     - The list end is set in every state but the run, so a fetch reads no state
+       (asserted), and the read index is one LUT behind the kept restart and fetch wires.
+     - none
+   * - Loss and close into the pointer tail flags (trial layouts of this change)
+     - 10.59
+     - The tail flags of the attach and expander pointers compare the registers alone,
+       equal, one ahead and one behind, as kept wires, and the late move and create only
+       select among them.
+     - none
+   * - Region clear length into the pending flags (trial layouts of this change)
+     - 10.65
+     - The flag of any row and the last row come from the length directly, without the
+       adder of the row count (asserted against it).
+     - none
+   * - Clear decision into entry ready and skip (out of context)
+     - not read
+     - Ready and skip are formed without the clear decision as kept wires, and the clear
+       ahead takes the flag away in the last LUT (asserted).
+     - none
    * - Right link register read (all seeds)
      - 8.30 (link)
      - A second stage in the link registers, which selects each port's word next to the
@@ -3674,22 +3720,23 @@ The early program RAM read is the one exception. While an expander's queue is em
 is read a cycle ahead of the fetch, a host write to that word shows there one core cycle
 later than in the release version. Nothing uses the address then, and the quasi-static
 rule keeps host writes off the words that a running step reads. The copy writes and
-``done`` are compared with the cycle model by the tail check. The sequencer and the region
-clear are run in lockstep with their release versions (``flow/lockstep.py``), which fails
-on the first cycle in which any output differs, under their unit testbenches and the
-top-level scenarios. The receive lane cannot be run that way, because the I/O cell model
+``done`` are compared with the cycle model by the tail check. The sequencer, the crossbar,
+the expanders and the region clear are run in lockstep with their earlier versions
+(``flow/lockstep.py``), which fails on the first cycle in which any output differs, under
+top-level scenarios (``runs/release_ae50b99.md`` lists them for the term splits of that
+release). The receive lane cannot be run that way, because the I/O cell model
 draws random bits inside its setup window, so assertions in the lane compare each
 registered match and early flag (the window match, the run lengths, the centre tap and the
 alignment give-up) with its comparison whenever the state machine reads it.
 
 The aim was every core path below 10.2 ns on -7 (0.45 ns, about 4 %, of margin) and every
 link path below 7.6 ns, on the committed seed and at least one other, with -8 still met on
-the same netlist. The release run of 6dc443c does not reach it on -7. Every clock is met on
-seeds 2, 3 and 4, but the committed seed misses the core clock by 0.03 ns, and no seed has
-its core paths below 10.2 ns (the best, seed 4, reaches 10.32 ns). Every -7 seed has its
-link paths below 7.6 ns (7.41 ns at worst, on the left link of seed 4). On the committed
-seed the right link keeps 1.15 ns of slack (see Timing). The worst paths of the committed
-seed, seed 1 (``make path-report SPEED=7 SEED=1``), are these:
+the same netlist. The release run of ae50b99 does not reach it on -7. The committed seed
+meets every clock, but with 0.005 ns on the core clock, seeds 2, 3 and 4 miss the core
+clock, and no seed has its core paths below 10.2 ns. Every -7 seed has its link paths below
+7.6 ns (7.55 ns at worst, on the left link of seed 4). On the committed seed the right link
+keeps 0.50 ns of slack (see Timing). The worst paths of the committed seed, seed 1
+(``make path-report SPEED=7 SEED=1``), are these:
 
 .. list-table::
    :header-rows: 1
@@ -3699,57 +3746,66 @@ seed, seed 1 (``make path-report SPEED=7 SEED=1``), are these:
      - Logic
      - Routing
      - LUTs
-     - From, to (-7 seed 1, release run of 6dc443c)
-   * - 10.70
-     - 1.29
-     - 9.40
-     - 4
-     - the crossbar's row copy of an expander's stall (``stall_copy``) to the row's
-       ``row_any`` flag, one route of 5.71 ns
-   * - 10.53
-     - 1.92
-     - 8.62
-     - 7
-     - the sequencer's ``has_record`` flags to its ``lose_entries`` register
-   * - 10.52
-     - 1.48
-     - 9.04
-     - 4
-     - an expander's ``state`` to the read address of its program RAMs
-   * - 10.52
+     - From, to (-7 seed 1, release run of ae50b99)
+   * - 10.66
      - 1.08
-     - 9.43
+     - 9.58
      - 3
-     - a crossbar grant copy to the egress write address, one route of 7.74 ns
-   * - 10.46
-     - 1.23
-     - 9.23
+     - a crossbar grant copy to the egress write address, one route of 7.53 ns between
+       registers a few tiles apart
+   * - 10.66
+     - 1.92
+     - 8.75
+     - 7
+     - the sequencer's ``closing_ports`` to its per-step ``beyond`` flags
+   * - 10.64
+     - 1.06
+     - 9.57
      - 2
-     - the core's reset copy for the sequencer to the reset of its ``dropped`` flags,
-       one route of 7.21 ns
-   * - 8.16
+     - the shared reset flop of the crossbar rows and the expanders (``rst_rows``) to the
+       read address of a program RAM, one route of 5.05 ns
+   * - 10.62
+     - 1.29
+     - 9.33
+     - 4
+     - an expander's ``abort`` to its second-entry bank register
+   * - 10.57
+     - 1.86
+     - 8.72
+     - 5
+     - the sequencer's ``swap_step`` to the reset of its ``acknowledge`` flag
+   * - 10.57
+     - 1.08
+     - 9.48
+     - 3
+     - the sequencer's ``clear_length`` to the region clear's pending flags, one route of
+       5.90 ns
+   * - 8.82
      - 5.05
-     - 3.11
+     - 3.77
      - 0
      - a program RAM read to its landing register (``landed``)
-   * - 5.87
+   * - 6.58
      - 0.88
-     - 4.99
+     - 5.70
      - 2
      - the landing registers through the 12-way OR to the fetched word
-   * - 6.85 (link)
-     - 1.71
-     - 5.15
-     - 6
-     - a framer's ``crc`` register to its output ``word``, right link
+   * - 7.51 (link)
+     - 1.08
+     - 6.42
+     - 3
+     - a receive lane's ``word`` register to its ``word_rotations``, right link
 
 Every core path but the program RAM read into its landing register is mostly routing, so
 the margin moves with placement. That read is mostly the RAM's own clock-to-out and keeps
-2.51 ns of the period. Each unit out of context is run on -7 and -8 against its clock plus
+1.85 ns of the period. Each unit out of context is run on -7 and -8 against its clock plus
 a third (125 MHz for the core units, 166 MHz for the link ports). In the release run of
-6dc443c (``make ooc``, ``build/ooc-report.md``) the link ports reach it in every case, and
-the core and the copy engine miss it on the core clock in every case (95.76 and 98.87 MHz
-on -7 seed 1).
+ae50b99 (``make ooc``, ``build/ooc-report.md``) the link ports reach it in every case, and
+the core and the copy engine miss it on the core clock in every case (117.03 and
+123.99 MHz on -8 seed 1, 96.08 and 95.77 MHz on -7 seed 1). On -8 seed 1 nx_core is limited
+by the crossbar's collision loop (loser copies through the check tree into the stall and an
+expander's stall copy, 8.55 ns, 6 LUTs) and the copy engine by an expander's issue
+readiness (the fetched source slot through the arrival compare into ``ready``, 8.06 ns).
 
 Verification
 ------------

@@ -142,8 +142,8 @@ module fanout_expander
   // Read address one cycle ahead, the next state of the fetch index. The index after a fetch
   // waits in fetch_index_ahead, so fetch only selects. The address follows the index in every
   // cycle, because a word read while the queue is empty still reaches ingress_rd_addr.
-  // The restart and the fetch are kept wires of one LUT each, so that the index is a single
-  // LUT behind them and the address leaves the state two LUTs deep for the RAMs.
+  // The restart and the fetch are kept wires, so that the index is a single LUT behind them
+  // and its fan-out to the twelve RAMs carries no more logic than that one LUT.
   (* keep *) logic read_restart;
 
   assign read_restart = rst_local || (start && idle);

@@ -248,7 +248,7 @@ def write_rst(path, device, groups):
         "",
         "The plan is the same for the -8 and the -7 part. Both grades are built from one LPF, which",
         "names no speed grade, so pins, banks, I/O standards, terminations and pull modes do not",
-        "change between them. The routed designs of the release run of 6dc443c on -8 seed 1 and -7 seed 1",
+        "change between them. The routed designs of the release run of ae50b99 on -8 seed 1 and -7 seed 1",
         "both place all 52 pins at the sites below, with the standards, terminations and pull modes listed.",
         "",
         "Only the true pin of a differential pair is named in the design. The complement is placed",

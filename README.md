@@ -68,71 +68,86 @@ of their inputs changes.
 
 ## Status
 
-The design at 6dc443c meets every whole-device target on -8 and misses the -7 core clock
-on the committed seed by 0.03 ns, while the three other -7 seeds meet every clock. Its
-release run (`make release` in a clean clone with an empty HOME, 1 h 55 min, record in
-`runs/release_6dc443c.md`) gives the figures below unless a row names another run. The RTL is
-that of 6dc443c, with one new synthesis and place and route of both parts and no ECO, so no
-ECO script or patch exists. Commits after 6dc443c change documents, run records, this file,
-the planted fault table (F05), `flow/routed_figures.py` and the run name that
-`tools/pinplan.py` writes into the pin plan. The simulation half of the run exited zero. The implementation half exited 2, on the -7 seeds.
+The design at ae50b99 meets every whole-device target on -8, and on -7 it meets every clock
+on the committed seed 1 (the core with 0.005 ns of slack) but on none of seeds 2, 3 and 4,
+so the -7 place and route target, the committed seed and one other, is not met. Its release
+run (`make release` in a clean clone with an empty HOME, 1 h 18 min, record in
+`runs/release_ae50b99.md`) gives the figures below unless a row names another run. The RTL
+is that of ae50b99, with one new synthesis and place and route of both parts and no ECO, so
+no ECO script or patch exists. Commits after ae50b99 change documents, run records, this
+file, a comment in `rtl/fanout_expander.sv` (same lines and netlist), `flow/routed_figures.py`,
+the order of the planted checks in `flow/planted.py` and the run name that `tools/pinplan.py` writes into the pin plan. The simulation half of
+the run exited zero. The implementation half exited 2, on the -7 seeds.
 
 | Item | Target | -8 | -7 | Commit, run |
 |---|---|---|---|---|
-| `make ci` checks | pass | pass (lint, 250 pytest tests and one expected failure, constraints, 14 unit runs, smoke under Verilator and Icarus, 52 short scenarios, four-state run, synthesis, netlist crossing check, packing, 3 planted faults caught) | same checks, not part dependent | 691aa8c, `bash .ci/run` in a clean clone with an empty HOME, 29 min 11 s beside the release run's coverage; the release run of 6dc443c ran the same checks with 2 planted faults, before F05 was drawn |
-| Top-level scenarios, Verilator | pass | 79 of 79 pass under `make tb-all`, the step rule, reset, relock, paused swap, link recovery, egress wait, start-up and host FIFO flag scenarios among them | same RTL | 6dc443c, `make tb-all` in the release run |
+| `make ci` checks | pass | pass (lint, 256 pytest tests and one expected failure, constraints, 14 unit runs, smoke under Verilator and Icarus, 52 short scenarios, four-state run, synthesis, netlist crossing check, packing, 3 planted faults caught) | same checks, not part dependent | ae50b99, `make ci` in the release run; CI alone under Known issues, Verification |
+| Top-level scenarios, Verilator | pass | 79 of 79 pass under `make tb-all`, the step rule, reset, relock, paused swap, link recovery, egress wait, start-up and host FIFO flag scenarios among them | same RTL | ae50b99, `make tb-all` in the release run |
 | Copy rate, full frames back to back | 244 M copies/s | 244.3 M copies/s (`full_rate`, `last_slot`, `collide_dense`, `staggered_start`) | same RTL | as above |
 | Latency, last ingress bit to first egress bit | 1 us | 383 ns at full rate and for the last slot to every port, 415 ns in `collide_dense`, 419 ns worst with resets (`ref_loss_swap`), 895 ns for a step forced late, 878 ns in a hand-ordered program that goes late by design, 575 ns at L = 1 | same RTL | as above |
 | Egress skew | 64 ns | 0 ns without resets in simulation, 20 ns worst after a side restarts; hardware budget 41.20 ns | hardware budget 41.41 ns | as above; `make io-budget` on each committed seed |
 | Link recovery without a core reset | every slot checked again | 99 us after a partner's lock loss, 101 us after a side restart, 175 us with one port dead both ways, 94 us after a deskew frame with a bad CRC | same RTL | as above |
-| Line coverage of `rtl/` from the top-level testbench | 90 % | 2,524 of 2,554 lines, 98.8 % (99.1 % with the unit testbenches beside it), exit zero; lowest reg_cdc 88.6 % and rx_port 96.8 % | same RTL | 6dc443c, `make coverage` in the release run |
-| Smoke scenario on the synthesized netlist | pass | pass: `smoke_short`, 688 frames and 11,008 slots checked, 391 ns worst latency; outside CI | same netlist | 6dc443c, `make gate` in the release run |
+| Line coverage of `rtl/` from the top-level testbench | 90 % | 2,544 of 2,574 lines, 98.8 % (99.1 % with the unit testbenches beside it), exit zero; lowest reg_cdc 88.6 % and rx_port 96.8 % | same RTL | ae50b99, `make coverage` in the release run |
+| Smoke scenario on the synthesized netlist | pass | pass: `smoke_short`, 688 frames and 11,008 slots checked, 391 ns worst latency; outside CI | same netlist | ae50b99, `make gate` in the release run |
 | Four-state run after reset (Icarus) | no unknown output | 40,000 checks, none unknown | same RTL | `make xcheck` in CI |
-| LUTs | at most 41,813 LUT4 equivalents, checked by `make synth` | 40,333 LUT4 equivalents, 30,834 FF, no multipliers | same netlist | 6dc443c, `make synth` in the release run |
+| LUTs | at most 41,813 LUT4 equivalents, checked by `make synth` | 40,433 LUT4 equivalents, 30,834 FF, no multipliers | same netlist | ae50b99, `make synth` in the release run |
 | Block RAMs | at most 140 DP16KD, checked by `make synth` | 136 DP16KD | same netlist | as above |
-| Place and route, every clock | met on the committed seed and one other, all four reported | met on all four seeds, no hold line. clk_core 99.34 (seed 1, committed), 100.47, 101.77 and 99.39 MHz against 93.75; links 147.71 to 174.83 against 125; host 86.99 to 100.33 against 60; oscillator 132.19 to 147.51 against 25 | **not met**: the committed seed 1 misses the core clock at 93.49 MHz (0.03 ns short, one endpoint); seeds 2, 3 and 4 meet at 96.14, 94.09 and 96.87 MHz. Links 134.90 to 151.33 against 125 on every seed; host 69.20 to 81.90; oscillator 116.43 to 136.99; no hold line on any seed | 6dc443c, `make seeds` of each part in the release run |
+| Place and route, every clock | met on the committed seed and one other, all four reported | met on all four seeds, no hold line. clk_core 95.48 (seed 1, committed), 96.88, 94.74 and 99.42 MHz against 93.75; links 144.36 to 177.12 against 125; host 68.84 to 106.94 against 60; oscillator 108.41 to 133.48 against 25 | **not met**: the committed seed 1 meets every clock, the core at 93.79 MHz (0.005 ns of slack); seeds 2, 3 and 4 miss the core clock at 92.57, 93.74 and 92.46 MHz. Links 132.40 to 146.69 against 125 on every seed; host 60.68 to 86.84; oscillator 100.23 to 110.61; no hold line on any seed | ae50b99, `make seeds` of each part in the release run |
 | Hold | no violation | no hold line on any seed | no hold line on any seed | as above |
-| Clock crossings | listed, synchronised, bounded in the routed delays | netlist check: 4,337 paths in 30 crossings, each listed and ending in its synchroniser; routed: seed 1 within every bound, nearest the ready fields (4.19 ns skew against 7) and the ready toggle (3.43 ns against 8) | routed: seed 1 within every bound, nearest the ready fields (4.88 ns skew against 7) and the ready toggle (4.11 ns against 8) | 6dc443c, `make crossings` and `make crossing-report` of each part in the release run |
-| Interface budgets | each interface budgeted, assumed figures marked | every budget met on seed 1: host input setup 6.82 ns and hold 1.00 ns of slack, I/O register to fabric 6.63, output setup 2.27 and hold 0.50, OE# to first byte 17.08, turnarounds 4.54 and 10.03; egress skew 41.20 ns against 64 | every budget met on seed 1 with the -7 FPGA figures derived from the -8 ones: input setup 6.30 and hold 1.00, I/O register to fabric 4.46, output setup 1.23 and hold 0.50, OE# to first byte 15.52, turnarounds 3.35 and 8.75; egress skew 41.41 ns. The target exits 2 because the layout misses the core clock | 6dc443c, `make io-budget` of each part in the release run |
-| Bitstream | packs | packs: 2,242,973 bytes from seed 1 | not made, because seed 1 fails its timing check | 6dc443c, `make bit` of each part in the release run (not committed, not loaded into a device) |
-| Units out of context | clock plus a third (125 MHz core units, 166 MHz link ports) | link ports met (rx_port 236.69 and 197.94, tx_port 200.44 and 192.34 MHz against 166.67). Not met: nx_core 99.48 and 111.71, copy engine 104.17 and 122.32 MHz against 125 | link ports met (rx_port 196.23, its ingress RAM read 161.24 against 125; tx_port 184.57). Not met: nx_core 95.76 (2.1 % over its own clock), copy engine 98.87 MHz against 125 | 6dc443c, `make ooc` in the release run, which exits zero |
+| Clock crossings | listed, synchronised, bounded in the routed delays | netlist check: 4,337 paths in 30 crossings, each listed and ending in its synchroniser; routed: seed 1 within every bound, nearest the ready fields (5.23 ns skew against 7) and the ready toggle (3.39 ns against 8) | routed: seed 1 within every bound, nearest the ready fields (6.80 ns skew against 7) and the side-joined level (5.47 ns against 10.7) | ae50b99, `make crossings` and `make crossing-report` of each part in the release run |
+| Interface budgets | each interface budgeted, assumed figures marked | every budget met on seed 1: host input setup 6.82 ns and hold 1.00 ns of slack, I/O register to fabric 5.66, output setup 2.27 and hold 0.50, OE# to first byte 17.08, turnarounds 4.59 and 9.90; egress skew 41.20 ns against 64 | every budget met on seed 1 with the -7 FPGA figures derived from the -8 ones: input setup 6.30 and hold 1.00, I/O register to fabric 4.80, output setup 1.23 and hold 0.50, OE# to first byte 15.52, turnarounds 3.57 and 8.50; egress skew 41.41 ns | ae50b99, `make io-budget` of each part in the release run |
+| Bitstream | packs | packs: 2,242,973 bytes from seed 1 | packs: 2,242,973 bytes from seed 1 | ae50b99, `make bit` of each part in the release run (not committed, not loaded into a device) |
+| Units out of context | clock plus a third (125 MHz core units, 166 MHz link ports) | link ports met (rx_port 236.69 and 197.94, tx_port 200.44 and 192.34 MHz against 166.67). Not met: nx_core 117.03 and 116.92, copy engine 123.99 and 119.19 MHz against 125 (limiting paths under Known issues) | link ports met (rx_port 196.23, its ingress RAM read 161.24 against 125; tx_port 184.57). Not met: nx_core 96.08 (2.5 % over its own clock), copy engine 95.77 MHz against 125 | ae50b99, `make ooc` in the release run, which exits zero |
 
 ## Known issues
 
 Every missed target, failing test, unchecked part and known weakness, with its reason.
 
 Timing and implementation
-- The -7 core clock misses on the committed seed, so the -7 place and route target is not
-  met. In the release run of 6dc443c seed 1 reaches 93.49 MHz against 93.75 (0.03 ns short,
-  one endpoint), while seeds 2, 3 and 4 meet at 96.14, 94.09 and 96.87 MHz. The failing
-  endpoint is a crossbar row flag reached over a 5.71 ns route across nine tiles, a detour
-  around congestion by the egress RAM row. The register splits from 3450e73 to 6dc443c took
-  the sequencer's worst path on -7 seed 1 from 11.50 to 10.53 ns, but over the last four
-  layouts seed 1 stayed between 93.49 and 94.24 MHz while the worst path moved between the
-  sequencer, the expanders and the crossbar (`runs/release_6dc443c.md`). The Specification's
-  -7 aim of every core path below 10.2 ns is not met either: seven path groups of seed 1 are
-  above it, each with 8.4 to 9.5 ns of routing. We expect closing -7 with margin to need
-  shorter routes across the core rather than less depth in one unit, because the sequencer
-  spans about 35 rows and the crossbar's stall and grant copies cross the egress RAM row. On
-  -8 the core has 6.0 to 8.6 % of margin over the four seeds.
-- The -7 host clock reaches 69.20 MHz on seed 2 against 60, and 75.83 to 81.90 MHz on the
-  other seeds (release run of 6dc443c); the paths of seed 2 were not read. The host input
-  budget's I/O register to fabric term keeps 4.46 ns on seed 1.
+- The -7 place and route target is not met. In the release run of ae50b99 the committed
+  seed 1 meets every clock, the core at 93.79 MHz against 93.75 (0.005 ns of slack), but
+  seeds 2, 3 and 4 miss the core clock at 92.57, 93.74 and 92.46 MHz, so `make seeds
+  SPEED=7` fails, where the target asks for the committed seed and one other. The layout has
+  no margin: all 15 core path groups in the path report of seed 1 lie between 10.36 and
+  10.66 ns against 10.67, each with 8.25 to 9.58 ns of routing, in the sequencer, the
+  expanders and the crossbar alike. The Specification's -7 aim of every core path below
+  10.2 ns is not met. Over seven trial netlists of this release, three of them
+  with and without the sequencer's floorplan region (`runs/release_ae50b99.md`), the -7
+  core figure stayed between 92.38 and 94.45 MHz on every finished seed but one, and no change moved the four seeds as a group; the release of
+  6dc443c (93.49, 96.14, 94.09, 96.87 MHz) remains the best group of four. We expect a
+  layout with margin on -7 to need less routing across the core, not a shorter term in one
+  unit.
+- The -8 core keeps 1.1 to 6.0 % over its clock on the four seeds (95.48 MHz on the
+  committed seed), against 6.0 to 8.6 % in the release of 6dc443c.
+- The -7 host clock reaches 60.68 MHz on seed 2 against 60 (release run of ae50b99). Its
+  worst path is a program write: synthesis shares the clamp of the list length between the
+  eight expanders, so one expander's copy drives all eight list length RAMs across the die.
+  The SDF path report gives that group 0.25 ns more than nextpnr's own analysis, which the
+  sign-off check reads; the difference was not read further. The -8 host clock reaches
+  68.84 MHz on seed 2.
 - When a few endpoints cannot be met, nextpnr's timing-driven rip-up runs on to the
   router's limit of 1,500 iterations (about 40 minutes on -7), so `flow/pnr.sh` stops a run
-  after 50 minutes as a guard, and such a seed counts as missed.
+  after 50 minutes as a guard, and such a seed counts as missed. In one trial layout the
+  rip-up ran to that limit and ended at 83.08 MHz.
 - nx_core and the copy engine out of context stay below the 125 MHz that would leave a
-  third of margin on both parts (release run of 6dc443c): nx_core 99.48 and 111.71 MHz on
-  -8 and 95.76 on -7 (84.01 at 2ff470e), the copy engine 104.17 and 122.32 on -8 and 98.87
-  on -7. Alone on the device with a register on every port, the units have longer routes
-  than the whole-device floorplan gives them. nx_core on -8 seed 1 fell from 109.75 to
-  99.48 MHz with the new netlist; that path was not read. The copy engine's host clock on -8
-  seed 2 is 83.65 MHz against its 80. The receive port meets its aim on both parts again
-  (196.23 MHz on -7); its ingress DP16KD is read without the RAM's output register, 5.05 ns
-  clock to out on -7, so its core-clock figure stays at 161.24 MHz.
-- Synthesis gives 40,333 LUT4 equivalents against the limit of 41,813 (96.5 %), 1,366 more
-  than at 2ff470e, and 30,834 flip-flops against 25,797, mostly for the register splits and
-  the expanders' landing registers. Little room is left for further splits.
+  third of margin (release run of ae50b99): nx_core 117.03 and 116.92 MHz on -8 and 96.08 on
+  -7, the copy engine 123.99 and 119.19 on -8 and 95.77 on -7. The copy engine's -8 seed 2
+  and -7 figures are below those of the release of 6dc443c (122.32 and 98.87). nx_core on -8
+  seed 1 is limited by the crossbar's collision loop (loser copies through the check tree
+  into the stall and an expander's stall copy, 6 LUTs, 7.07 ns of routing), the copy engine
+  on -8 seed 1 by an expander's issue readiness (fetched source slot through the arrival
+  compare into `ready`, 5.77 ns of routing). On -7 both are limited by a program RAM that the
+  unit placed alone sits far from its expander: 5.36 ns from a RAM to its landing register
+  for nx_core, and the shared reset flop through the read restart into a RAM address 39
+  tiles away for the copy engine. The receive port meets its aim on both parts (196.23 MHz
+  on -7); its ingress DP16KD is read without the RAM's output register, 5.05 ns clock to
+  out on -7, so its core-clock figure stays at 161.24 MHz.
+- Synthesis gives 40,433 LUT4 equivalents against the limit of 41,813 (96.7 %) and 30,834
+  flip-flops, against 25,797 at 2ff470e, mostly for the register splits and the expanders'
+  landing registers. Little room is left for further splits. Synthesis makes one flop of the
+  crossbar's row reset and the eight expanders' local resets, which carry the same value, and
+  that flop reaches both the crossbar and every expander (10.64 ns on -7 seed 1 into a
+  program RAM address).
 - The floorplan is coarse (sides, edges and the middle third, with fixed RAM sites and the
   link registers in their link regions), because the static placer's global pass ignores
   regions. Synthesis keeps the crossbar's register copies apart only through `keep`
@@ -141,9 +156,10 @@ Timing and implementation
   analysis (a strict expected failure in the flow tests). The design has no such clock.
   The ECLK to SCLK gearing inside the I/O cells is not timed by nextpnr;
   `runs/clock_routing.rst` gives why it is safe and what it assumes.
-- The ready fields' routed skew is 4.19 ns on -8 seed 1 and 4.88 ns on -7 seed 1 against
-  the bound of 7 (6.79 ns on -7 in the layout of b7f7253), so a new layout can miss it;
-  `make crossing-report` fails then.
+- The ready fields' routed skew is 5.23 ns on -8 seed 1 and 6.80 ns on -7 seed 1 against
+  the bound of 7 (release run of ae50b99; 4.88 ns on -7 in that of 6dc443c), so the -7
+  layout keeps 0.20 ns and a new layout can miss it; `make crossing-report` fails then. The
+  -7 right link keeps 0.50 ns of slack on seed 1 (133.24 MHz against 125).
 - The crossing report reads an SDF in which the global clock network has no delay, so
   clock skew is not in its figures. The netlist crossing check is structural: it does not
   check Gray coding, whether fields are held while sampled, or RAM read order. The PLL
@@ -230,11 +246,20 @@ Function
   expander keeps its cycle behaviour.
 
 Verification
-- CI took 29 min 11 s at 691aa8c in a clean clone with an empty HOME, with the release
-  run's coverage on the same machine, and 23 min 30 s alone at 187f267, over the aim of
-  twenty minutes (14 min 24 s at 463c95b with 50 short scenarios). Its longest parts are
-  the 52 short scenarios, among them `relock_swap` and `ref_loss_swap` at about three
-  minutes each, pytest and the planted-fault rebuilds.
+- CI alone is longer than before the register splits. The CI targets that need no Python
+  packages (`make -k -j6 -O lint constraints unit tb-smoke tb-smoke-icarus tb-scenarios
+  xcheck synth pack planted`), each in a clean clone with an empty HOME, alone on the
+  15-core machine and pinned to eight of its cores, took 1,079 s at ea7aaec, 1,084 s at
+  4ae98ce (the same RTL, before the planted checks' new order) and 899 s at e6ce033, before
+  the splits, so CI alone is 180 s (20 %) longer than before them. The planted fault F05
+  now stops at the first failing unit bench and runs before the smoke scenario, and the 52
+  short scenarios run longest first, but the planted order gained 5 s, so the planted
+  checks do not hold the wall time. The larger RTL (30,834 flip-flops against 25,797) makes
+  every simulation longer; which target holds the wall time was not measured target by
+  target. `bash .ci/run`, which adds
+  pytest and the netlist crossing check, was not timed alone at this tree; it took 29 min
+  11 s at 691aa8c beside the release run's coverage and 23 min 30 s alone at 187f267, over
+  the aim of twenty minutes.
 - Planted fault F04 (`starts_held`, or to and) passes lint, `smoke_short` and every unit
   testbench, and `swap_skew_80`, `paused_swap_p1`, `collide_program` and `registers` as
   well, so the rename hold it weakens is not checked by any committed test. It stays in the
@@ -282,6 +307,13 @@ Verification
   judges the start-up of `backlog_start` on the five ports that expand its first step.
   No committed tail-checked scenario withholds a step.
 - Most top-level scenarios ran under Verilator only; Icarus runs the smoke scenario in CI.
+- Under Icarus, `$error` does not end a run, so an assertion that fails there does not fail
+  the unit run. `tb_step_sequencer` under Icarus prints 1,343 failures of the sequencer's
+  assertion that the free flag of the region to clear matches that region's flag, at
+  931592b as it does now, while Verilator, where an assertion ends the run, passes the same
+  bench. The difference between the two simulators there was not read.
+- The lockstep runs of the changed modules (`runs/release_ae50b99.md`) cover 3 to 12
+  scenarios each, not every scenario.
 - The -7 run figures come from one netlist; no gate-level or scenario run is part
   dependent.
 
